@@ -1,0 +1,378 @@
+Beamformer interface
+====================
+
+This is what you see at the ports and registers of ``beamformer``. It is
+complete enough to verify the block from, together with the arithmetic in
+:doc:`plan`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     -
+     - Core clock, 103 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     -
+     - Register clock, 25 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - async
+     - Register reset, active low
+   * - ``snap_valid``
+     - in
+     - clk
+     - A snapshot is offered
+   * - ``snap_ready``
+     - out
+     - clk
+     - The block takes the snapshot at this edge if ``snap_valid`` is high
+   * - ``snap_channel``
+     - in
+     - clk
+     - AIS channel of the snapshot (0 or 1)
+   * - ``snap_data[191:0]``
+     - in
+     - clk
+     - Antenna ``a`` in bits ``24a + 23 .. 24a``: I in the low 12 bits, Q in
+       the high 12 bits, two's complement
+   * - ``beam_valid``
+     - out
+     - clk
+     - A beam sample is offered
+   * - ``beam_ready``
+     - in
+     - clk
+     - The framer takes the sample at this edge if ``beam_valid`` is high
+   * - ``beam_i[15:0]``, ``beam_q[15:0]``
+     - out
+     - clk
+     - Beam sample ``y[n]``
+   * - ``beam_soft[7:0]``
+     - out
+     - clk
+     - NRZI-decoded soft bit, two's complement, positive for a 1
+   * - ``beam_tag[7:0]``
+     - out
+     - clk
+     - Candidate tag: the count of queued candidates since the core reset,
+       modulo 256, at the time this one was queued
+   * - ``beam_doppler[4:0]``
+     - out
+     - clk
+     - Hypothesis index ``h`` of the candidate
+   * - ``beam_stamp[15:0]``
+     - out
+     - clk
+     - Stamp of the snapshot this sample was formed from, ``r + n``
+   * - ``beam_channel``
+     - out
+     - clk
+     - AIS channel
+   * - ``beam_first``
+     - out
+     - clk
+     - Sample 0 of the beam (the ramp)
+   * - ``beam_last``
+     - out
+     - clk
+     - Last sample of the beam: sample 511, or the sample at which an
+       overrun ended it
+   * - ``beam_error``
+     - out
+     - clk
+     - With ``beam_last``: the beam ended early because its samples were
+       about to be overwritten
+   * - ``reg_req``
+     - in
+     - reg_clk
+     - Access request
+   * - ``reg_write``
+     - in
+     - reg_clk
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[7:0]``
+     - in
+     - reg_clk
+     - Register address
+   * - ``reg_wdata[31:0]``
+     - in
+     - reg_clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - reg_clk
+     - High for one cycle when the access is done
+   * - ``reg_rdata[31:0]``
+     - out
+     - reg_clk
+     - Read data, or the write response, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - both
+     - Scan shift enable; also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - static
+     - Scan test mode: bypasses the reset synchronizers
+   * - ``scan_in[7:0]``
+     - in
+     - both
+     - Scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - both
+     - Scan chain outputs; low in functional mode before scan insertion
+
+Every input is driven by sg13g2_buf_4 and every output drives 20 fF. The
+``snap_`` port has 3.9 ns of the core period outside the block in each
+direction, the ``beam_`` port 4.4 ns, and the ``reg_`` port 20 ns of the
+register period. In shift mode every port has 10 ns each way.
+
+Snapshot port
+-------------
+
+A snapshot moves at each rising edge of ``clk`` at which ``snap_valid`` and
+``snap_ready`` are both high. ``snap_ready`` comes from a register and does
+not depend on ``snap_valid`` in the same cycle. The block holds up to two
+snapshots in its input buffer, so ``snap_ready`` falls only when both
+entries are full.
+
+The writer moves the oldest buffered snapshot into the ring when its
+channel can take it. While a channel is still filling (fewer than 492
+snapshots written since the core reset) or the search is disabled, it can
+always take it. Otherwise the snapshot also asks for a search, and the
+writer holds at most two search requests. With both held it waits, the
+buffer fills, and ``snap_ready`` falls. At the nominal rate, one snapshot
+every 2,682 cycles on average, in any spacing of the two channels, the port
+never stalls.
+
+Beam port
+---------
+
+A sample moves at each rising edge of ``clk`` at which ``beam_valid`` and
+``beam_ready`` are both high. While ``beam_valid`` is high and
+``beam_ready`` low, the sample and all its fields stay unchanged.
+``beam_ready`` may stay low for any time. The samples of one beam leave in
+order, from ``beam_first`` to ``beam_last``. Samples of different beams
+interleave in an order that is free.
+
+A beam has 512 samples unless it is overrun. A beam whose next sample is
+more than 500 snapshots behind the writer of its channel ends at once: its
+last sample carries ``beam_last`` and ``beam_error`` together, and
+``OVERRUNS`` counts it. No sample of the next slot ever leaves under the old
+tag.
+
+With ``beam_ready`` high, a sample reaches the port register exactly 11
+cycles after its ring read. The block measures this itself and reports it in
+``LATENCY``.
+
+Register port
+-------------
+
+An access starts at the first rising edge of ``reg_clk`` at which
+``reg_req`` is seen high after having been low (or after the register
+reset). The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` until
+it sees ``reg_ack``, and may then drop ``reg_req``. A new access needs
+``reg_req`` low for at least one cycle. ``reg_ack`` is high for exactly one
+cycle, and ``reg_rdata`` is valid in that cycle.
+
+Local registers (``ID``, ``CONTROL``, ``THRESHOLD``, ``SCALE``,
+``TABLE_ADDR``, ``TABLE_LO``, and reads of ``STATUS``) answer 2 cycles after
+the access starts. Accesses that go to the core (writes of ``CONTROL``,
+``THRESHOLD`` and ``SCALE``, writes of ``TABLE_HI``, and reads of the core's
+status registers) take a toggle handshake there and back, and answer within
+16 cycles. Only one access is in flight at a time, so accesses never meet.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Reads of an address not listed return 0, and
+writes to it are acknowledged and ignored. The response of a write is 0,
+except for ``TABLE_HI``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 14 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - R
+     - 0x54424631
+     - Block identifier
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0
+     - Bit 0: ``search_enable``
+   * - 0x02
+     - THRESHOLD
+     - RW
+     - 0xFFFF
+     - Bits 15 to 0: compressed metric threshold
+   * - 0x03
+     - SCALE
+     - RW
+     - 0x0C64
+     - Bits 3 to 0: ``load_shift``; bits 7 to 4: ``beam_shift``; bits 12 to
+       8: ``soft_shift``
+   * - 0x04
+     - STATUS
+     - R, W1C
+     - see below
+     - Bit 0: channel 0 filling; bit 1: channel 1 filling; bit 2: core idle;
+       bit 3: core in reset; bit 4: table write refused (sticky, write 1 to
+       clear)
+   * - 0x05
+     - CANDIDATES
+     - R
+     - 0
+     - Candidates queued since the core reset, 16 bits, saturating
+   * - 0x06
+     - DROPS_FULL
+     - R
+     - 0
+     - Candidates dropped because the queue was full, saturating
+   * - 0x07
+     - DROPS_LATE
+     - R
+     - 0
+     - Candidates dropped at the ramp deadline, saturating
+   * - 0x08
+     - OVERRUNS
+     - R
+     - 0
+     - Beams ended by an overrun, saturating
+   * - 0x09
+     - CORR_CYCLES
+     - R
+     - 0
+     - Longest search since the core reset, in cycles, 12 bits, saturating
+   * - 0x0A
+     - SOLVE_STEP
+     - R
+     - 0
+     - Longest interval between successive unknowns in substitution, 8 bits
+   * - 0x0B
+     - LATENCY
+     - R
+     - 0x00FF
+     - Bits 7 to 0: shortest, bits 15 to 8: longest ring-read-to-port latency
+       of samples that met no stall
+   * - 0x0C
+     - BEAMS_DONE
+     - R
+     - 0
+     - Beams that ended with sample 511, saturating
+   * - 0x10
+     - TABLE_ADDR
+     - RW
+     - 0
+     - Bits 7 to 0: reference word to write next
+   * - 0x11
+     - TABLE_LO
+     - RW
+     - 0
+     - Low half of the next reference word
+   * - 0x12
+     - TABLE_HI
+     - W
+     -
+     - Writes ``{wdata, TABLE_LO}`` to reference word ``TABLE_ADDR``
+
+The status registers 0x05 to 0x0C live in the core. Their reset values
+apply after a core reset. ``STATUS`` bits 0 to 2 come from the core, bit 3
+from the register side, and bit 4 lives on the register side.
+
+Writing ``CONTROL``, ``THRESHOLD`` or ``SCALE`` sends the whole
+configuration (all three) to the core in one transfer. The core uses it from
+the cycle in which it arrives. A search that is running when
+``search_enable`` falls finishes, but the detector judges no ramp while the
+search is disabled, and its history restarts when the search is enabled
+again. Queued candidates and running beams go on.
+
+Table load
+~~~~~~~~~~
+
+The reference table is loaded one 64-bit word at a time: write
+``TABLE_ADDR`` once, then ``TABLE_LO`` and ``TABLE_HI`` for each word.
+The write of ``TABLE_HI`` is accepted only while the core is idle:
+``search_enable`` is 0 in the core, no search is running or waiting, the
+queue is empty, and ``u_cov`` and the solver are idle (``STATUS`` bit 2).
+Running beams do not count, because they never read the table. An accepted
+write stores the word and increments ``TABLE_ADDR`` modulo 256. A refused
+write stores nothing, leaves ``TABLE_ADDR`` unchanged, sets ``STATUS`` bit
+4, and returns 1 in ``reg_rdata`` bit 0 of its acknowledge. An accepted one
+returns 0. The next search after the load uses the new table.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously to
+their own clock through a two-flop synchronizer. Each is also synchronized
+into the other domain. Both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core side
+     - Register side
+   * - ``rst_n`` alone
+     - Everything clears: input buffer, fill counts (each channel waits for
+       492 snapshots again), search requests, detector history, queue, beam
+       slots, skid buffer, counters. The configuration takes its reset
+       values. The ring, covariance, factor and reference macros keep their
+       contents, and the reference table stays valid.
+     - The register values are kept. ``STATUS`` bit 3 is 1 while the core is
+       in reset. An access in flight to the core completes as if the core
+       were in reset. When the core leaves reset, the register side sends
+       the whole configuration again before it serves the next access that
+       needs the core.
+   * - ``reg_rst_n`` alone
+     - The core's end of the handshake clears, and the configuration takes
+       its reset values, so the search stops. Queued candidates and running
+       beams go on.
+     - All registers take their reset values, an access in progress is
+       abandoned without ``reg_ack``, and ``STATUS`` bit 4 clears.
+   * - Both
+     - As for ``rst_n``.
+     - As for ``reg_rst_n``.
+
+While the core is in reset, ``snap_ready`` and ``beam_valid`` are low.
+While the register side is in reset, ``reg_ack`` is low. While the core is
+in reset, writes of the configuration update the registers and are
+acknowledged at local speed, reads of the core's status registers return 0,
+and writes of ``TABLE_HI`` are refused.
+
+Each reset must stay low for at least 160 ns (four ``reg_clk`` cycles,
+sixteen ``clk`` cycles). That covers the two-flop synchronizer into the
+other domain and the clearing of every pipeline and handshake. A
+``reg_req`` held high across the release of ``reg_rst_n`` starts an access
+in the first cycle after the release.
+
+Scan
+----
+
+In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at
+25 MHz in phase. The 8 chains run from ``scan_in[k]`` to ``scan_out[k]``.
+In functional mode ``scan_mode`` and ``scan_en`` must be 0.

@@ -1,0 +1,720 @@
+Ticino-BF beamformer specification
+==================================
+
+The beamformer is the spatial front end of a satellite AIS receiver. It takes
+8-antenna snapshots of both AIS channels, searches them for the known
+preamble of an AIS packet, solves for minimum mean-square-error (MMSE)
+weights for every packet it finds, and sends the weighted sum of the
+antennas, demodulated to soft bits, to the framer. It runs on one core clock
+of 103 MHz (9.708 ns) and a register clock of 25 MHz. The block is built
+flat as one level, ``beamformer``, on IHP SG13G2 with six SRAM macros. The
+same RTL synthesizes on sky130 behind that kit's memory and clock-gate
+wrappers, so that the two netlists can be compared cycle by cycle.
+
+The ports and registers are specified in :doc:`interface`. This document
+gives the function, the arithmetic that the reference model and the RTL
+share bit for bit, the cycle budgets, the memory maps, the clocking and the
+floorplan.
+
+Signal model
+------------
+
+AIS sends GMSK at 9,600 symbols/s. The channelizer delivers both channels at
+two samples per symbol, 19.2 ksps each, as 12-bit I and Q for each antenna.
+One snapshot is the 8 antennas of one channel at one sample instant. With
+two channels the block receives 38,400 snapshots/s, one every 2,682 core
+cycles on average, and 5,364 cycles apart within one channel.
+
+A packet starts with a 24-bit training sequence and an 8-bit start flag,
+preceded by an 8-bit ramp. These 40 symbols (80 samples) are known, except
+for the carrier offset. Doppler at low earth orbit moves the carrier by up to
+plus or minus 4.8 kHz, so the correlator tries ``HYPOTHESES`` carrier
+offsets across that range.
+
+Time and stamps
+~~~~~~~~~~~~~~~
+
+Each channel counts its snapshots. The stamp of a snapshot is that count
+modulo 65,536, and the snapshot with stamp ``t`` is held in the ring at
+index ``t mod 512``. Stamp arithmetic is modulo 65,536 throughout.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Unit (instance)
+     - Job
+     - Main figures
+   * - Snapshot writer (``u_writer``)
+     - Accepts snapshots on the ``snap_`` port, writes them into the ring
+       and asks the correlator to search.
+     - Two-entry input buffer. The ring write has top priority.
+   * - Correlator (``u_corr``)
+     - Correlates every antenna against every hypothesis in four
+       segments and sums the squared segment magnitudes.
+     - ``LANES`` complex multiply-accumulates per cycle. At most 2,150
+       cycles per snapshot at 6 lanes.
+   * - Detector and queue (``u_detect``)
+     - Finds peaks of the metric over time and Doppler above the
+       threshold and queues them as candidates.
+     - 10 queue entries. A full queue drops and counts.
+   * - Covariance accumulator (``u_cov``)
+     - Builds the covariance ``R`` and the phase-aligned
+       cross-correlation ``p`` over the candidate's 80 known samples.
+     - Covariance and solve together at most 2,600 cycles per candidate.
+   * - Solver (``u_solver``)
+     - Cholesky factorization of the loaded covariance, then forward and
+       back substitution to 8 complex weights.
+     - One unknown to the next in at most 4 cycles.
+   * - Beam and re-demodulator (``u_beam``)
+     - Applies the weights to the candidate's 512 samples from the ramp,
+       then one-symbol differential detection and NRZI decoding.
+     - 48 beam slots. Ring read to the port register in exactly 11 cycles.
+   * - Registers (``u_regs``)
+     - Register port on ``reg_clk``, configuration, table load and status.
+     - Toggle handshake to the core.
+
+Search schedule
+~~~~~~~~~~~~~~~
+
+The correlator searches old data on purpose. When snapshot ``t`` of a
+channel has been written, the search looks for a preamble whose ramp is
+snapshot ``r = t - 491`` of that channel, over snapshots ``r`` to
+``r + 79``. A candidate's slot (512 samples from its ramp) then ends at
+``r + 511 = t + 20``, and all but its last 20 samples are already in the
+ring when it is found. Its ramp is overwritten when stamp ``r + 512`` is
+written, 21 channel snapshots (about 112,600 cycles at the nominal rate)
+after the search. That is the deadline for its covariance and its first
+beam read.
+
+After a core reset each channel's search waits until 492 snapshots of that
+channel have been written (stamps 0 to 491), so it never reads a ring word
+written before the reset or never written. ``STATUS`` shows the wait.
+
+Burst sizing
+~~~~~~~~~~~~
+
+The packets of one AIS slot reach a low orbit spread over the slant-range
+delay, about 140 snapshots of a channel, so candidates arrive in bursts.
+Storage is split by phase. A queue entry lives from detection until its
+weights are written. The candidate then holds one of 48 beam slots in the
+factor macro until its beam ends, about 21 channel snapshots later. With 48
+candidates on each channel spread over 140 channel snapshots, about 14 beams
+are active at once, and 48 slots cover a slot's whole burst on one channel
+even if every beam overlapped. The covariance and solve take at most 2,600
+cycles per candidate, so one candidate per snapshot of either channel
+(2,682 cycles) is sustained, and the queue absorbs the rest of a burst. The
+tenth queued candidate has its weights about 26,000 cycles after detection,
+far inside the 112,600-cycle ramp deadline.
+
+The block has no slot timing input, so a window of 512 snapshots has no
+fixed phase against the AIS slots. A cap of 48 candidates per such window
+would drop valid candidates whenever a slot boundary fell inside a burst.
+The detector therefore has no cap. The queue, the beam slots and the ramp
+deadline bound the storage, and every drop is counted.
+
+Arithmetic
+----------
+
+The reference model (``model/``) and the RTL compute the same integers.
+The definitions below use these operations on signed integers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operation
+     - Meaning
+   * - ``asr(v, k)``
+     - Arithmetic shift right, the floor of ``v / 2**k``. For ``k < 0``
+       it is ``v * 2**-k``.
+   * - ``sat(v, n)``
+     - ``v`` clamped to the ``n``-bit two's-complement range.
+   * - ``bitlen(v)``
+     - For ``v > 0``, the number of bits of ``v`` (``bitlen(1) = 1``);
+       ``bitlen(0) = 0``.
+   * - ``isqrt(v)``
+     - The floor of the square root of ``v >= 0``.
+   * - ``a * b`` on complex values
+     - The exact complex product, ``(aI bI - aQ bQ) + j (aI bQ + aQ bI)``.
+   * - ``conj(a)``
+     - ``aI - j aQ``.
+
+Every sum of products is exact and has no rounding inside it, so the order
+in which the hardware forms it is free. Rounding happens only where a
+formula shows ``asr`` or ``sat``.
+
+Snapshot
+~~~~~~~~
+
+``x_a[n]`` is antenna ``a`` (0 to 7) of snapshot ``n``: 12-bit signed I and
+Q, from ``snap_data`` bits ``24a + 11 .. 24a`` (I) and
+``24a + 23 .. 24a + 12`` (Q).
+
+Reference table
+~~~~~~~~~~~~~~~
+
+The host computes the Doppler-rotated preamble for each hypothesis and
+loads it into the reference macro (see the memory map). For hypothesis
+``h`` and sample ``n`` (0 to 79), ``c_h[n]`` is a complex value with 4-bit
+signed I and Q. It is already conjugated, so the hardware only multiplies.
+The host also loads one rotation per hypothesis, ``u_h``, a complex value
+with 16-bit signed I and Q in units of ``2**-14``. For the carrier offset
+``f_h`` of hypothesis ``h``, the table generator in ``model/`` writes
+
+* ``c_h[n] = sat4(round(7 * conj(s[n]) * exp(-j 2 pi f_h n / 19200)))``,
+  where ``s[n]`` is the unit-magnitude preamble waveform and ``sat4``
+  clamps each part to -8 to 7,
+* ``u_h = round(16384 * exp(j 2 pi f_h * 2 / 19200))``, the carrier
+  rotation over one symbol, clamped to 16 bits, and
+* ``f_h = -4800 + h * 9600 / (HYPOTHESES - 1)`` Hz.
+
+The hardware does not depend on these choices, only on the table.
+
+Correlation metric
+~~~~~~~~~~~~~~~~~~
+
+For the search at ramp ``r`` of channel ``ch`` and each hypothesis ``h``:
+
+.. code-block:: text
+
+   for a in 0..7, k in 0..3:
+       acc[h][a][k] = sum over n in 20k .. 20k+19 of x_a[r + n] * c_h[n]
+       q = asr(acc[h][a][k], 7)                 # each part, 14-bit signed
+       e[h][a][k] = qI*qI + qQ*qQ
+   M[h] = sum over a, k of e[h][a][k]           # below 2**31
+
+``acc`` needs 21 bits for each part and is exact. ``M`` is compressed to a
+16-bit value that keeps its order:
+
+.. code-block:: text
+
+   compress(M) = M                              if M < 2048
+               = (b - 11) * 2048 + (asr(M, b - 12) - 2048)   otherwise, b = bitlen(M)
+
+All detector comparisons use ``m[h] = compress(M[h])``.
+
+Peak detection
+~~~~~~~~~~~~~~
+
+The detector keeps, per channel, the compressed metrics of the previous two
+searched ramps. After the search at ramp ``r`` it has ``m(r-2)``,
+``m(r-1)`` and ``m(r)`` and judges ramp ``r - 1``. Hypothesis ``h`` at ramp
+``r - 1`` becomes a candidate when all of these hold:
+
+* ``m(r-1)[h] >= THRESHOLD``
+* ``m(r-1)[h] > m(r-2)[h]`` and ``m(r-1)[h] >= m(r)[h]``
+* ``m(r-1)[h] > m(r-1)[h-1]`` if ``h > 0``
+* ``m(r-1)[h] >= m(r-1)[h+1]`` if ``h < HYPOTHESES - 1``
+
+The strict and non-strict comparisons make a plateau of equal values give
+exactly one candidate, at its earliest ramp and lowest hypothesis. Several
+hypotheses of one ramp can be candidates, and they are queued in increasing
+``h``. After a core reset, or while the search is disabled, both history
+arrays of the channel are zero, and the first search after that judges no
+ramp (it only fills ``m(r)``).
+
+Covariance and cross-correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a candidate with ramp ``r`` and hypothesis ``h`` on channel ``ch``:
+
+.. code-block:: text
+
+   for i >= j:  R[i][j] = sum over n in 0..79 of x_i[r+n] * conj(x_j[r+n])     # 31-bit parts
+   for k in 0..3, i in 0..7:
+       P[k][i] = sum over n in 20k .. 20k+19 of x_i[r+n] * c_h[n]               # 22-bit parts
+
+The diagonal of ``R`` is real. A packet can lie up to 253 Hz from the
+nearest hypothesis, which turns its carrier by up to 1.05 turns over the 80
+samples. A plain sum of ``P`` over the four segments would then cancel. The
+segments are brought into phase before they are added:
+
+.. code-block:: text
+
+   Q[k][i] = asr(P[k][i], 8)
+   z = sum over i in 0..7, k in 0..2 of Q[k+1][i] * conj(Q[k][i])
+   s = max(0, bitlen(max(|zI|, |zQ|)) - 15)
+   zn = asr(z, s)                                       # each part
+   for d in 0..15:  D[d] = round(127 cos(2 pi d / 16)) + j round(127 sin(2 pi d / 16))
+   step = the d that maximizes  znI * D[d]I + znQ * D[d]Q,  the lowest d on a tie
+   p[i] = asr(sum over k in 0..3 of P[k][i] * D[(16 - k*step) mod 16], 7)
+
+``step`` is the phase turn from one segment to the next, in sixteenths of a
+turn, and ``p`` is the cross-correlation with each segment turned back by
+``k * step``. The table ``D`` is, from ``d = 0``: (127, 0), (117, 49),
+(90, 90), (49, 117), (0, 127), (-49, 117), (-90, 90), (-117, 49), (-127, 0),
+(-117, -49), (-90, -90), (-49, -117), (0, -127), (49, -117), (90, -90),
+(117, -49).
+
+Solve
+~~~~~
+
+The solver normalizes ``R`` and ``p`` by block exponents, adds diagonal
+loading, factors, and substitutes. ``ls`` is ``SCALE.load_shift``.
+
+.. code-block:: text
+
+   dmax = max over i of R[i][i]
+   e = 0 if dmax == 0 else bitlen(dmax) - 14             # may be negative
+   A[i][j] = asr(R[i][j], e)                             # each part; |A| < 2**14
+   delta = asr(asr(dmax, e), ls) + 1
+   A[i][i] = A[i][i] + delta                              # below 2**15
+
+   pmax = max over i of max(|p[i]I|, |p[i]Q|)
+   f = 0 if pmax == 0 else bitlen(pmax) - 14
+   b[i] = asr(p[i], f)                                    # each part; |b| < 2**14
+
+   for j in 0..7:                                         # Cholesky, A = L L^H
+       D = A[j][j] * 2**14 - sum over k < j of (L[j][k]I**2 + L[j][k]Q**2)
+       D = max(D, 1)
+       L[j][j] = isqrt(D)                                 # 1 .. 23170
+       g[j] = bitlen(L[j][j])
+       v[j] = min(floor(2**(g[j] + 15) / L[j][j]), 65535) # reciprocal, 2**15 .. 65535
+       for i in j+1..7:
+           N = A[i][j] * 2**14 - sum over k < j of L[i][k] * conj(L[j][k])
+           L[i][j] = sat(asr(N * v[j], g[j] + 15), 16)    # each part
+
+   for i in 0..7:                                         # forward, L y = b
+       S = b[i] * 2**14 - sum over k < i of L[i][k] * y[k]
+       y[i] = sat(asr(S * v[i], g[i] + 15), 16)
+
+   for i in 7..0:                                         # back, L^H w = y
+       T = y[i] * 2**13 - sum over k > i of conj(L[k][i]) * w[k]
+       w[i] = sat(asr(T * v[i], g[i] + 15), 16)
+
+In real terms ``L`` carries 7 fractional bits, ``y`` 7 and ``w`` 13, so a
+weight of 1.0 is 8,192. ``N * v[j]`` and its like multiply a complex value by
+the real ``v[j]`` (each part alone).
+
+Beam and demodulation
+~~~~~~~~~~~~~~~~~~~~~
+
+For sample ``n`` (0 to 511) of a beam, ``x = x[r + n]``, with the candidate's
+weights ``w``, rotation ``u = u_h`` and the ``SCALE`` fields ``bs``
+(beam_shift) and ``ss`` (soft_shift):
+
+.. code-block:: text
+
+   acc = sum over i of conj(w[i]) * x_i                  # exact
+   y[n] = sat(asr(acc, 4 + bs), 16)                      # each part: beam_i, beam_q
+   v[n] = sat(asr(y[n] * u, 14), 16)                     # each part, rotated for the next symbol
+   zq = y[n]Q * v[n-2]I - y[n]I * v[n-2]Q                # imaginary part of y[n] conj(v[n-2])
+   sd[n] = sat(asr(zq, ss), 8)
+   hard[n] = 1 if sd[n] >= 0 else 0
+   beam_soft = sd[n] if hard[n-2] == 1 else sat(-sd[n], 8)
+
+``v[-1] = v[-2] = 0`` and ``hard[-1] = hard[-2] = 1`` at the start of a
+beam. ``beam_soft`` is the NRZI-decoded soft bit: positive for a data 1 (no
+change of the NRZI level from the previous symbol). The framer picks one of
+the two samples per symbol. Because ``u`` removes the hypothesis's carrier
+turn over one symbol, the soft bits hold their sign over the whole Doppler
+range. The residual offset, at most half a hypothesis step, turns the
+product by at most 9.5 degrees.
+
+Cycle budgets
+-------------
+
+Correlator
+~~~~~~~~~~
+
+The work for one snapshot is ``HYPOTHESES x 8 x 80`` complex
+multiply-accumulates. At 6 lanes that is 12,800, or 2,134 cycles at one per
+lane per cycle. The hypotheses run in four passes of
+``ceil(HYPOTHESES / 4)`` or ``floor(HYPOTHESES / 4)`` hypotheses, so that
+only one pass's accumulators (at most 48) exist at a time. Within a pass the
+operations form one stream ordered by sample, then hypothesis, then antenna,
+and the lanes take six consecutive operations of the stream every cycle, so
+no lane waits for another. Consecutive passes run back to back in the same
+stream. One ring word (a whole snapshot) serves 40 operations at 6 lanes,
+so the correlator reads each snapshot once a pass, 320 ring reads a search,
+and holds a window of three ring words (the current one, the next one and
+one in flight). A ring read lost to the writer delays the stream by one
+cycle.
+
+.. list-table:: Correlator cycles per search (model, ``make model-cycles``)
+   :header-rows: 1
+
+   * - LANES
+     - HYPOTHESES
+     - Stream cycles
+     - Search cycles with fill
+   * - 4
+     - 16
+     - 2,560
+     - see ``runs/model_cycles.rst``
+   * - 5
+     - 18
+     - 2,304
+     -
+   * - 6
+     - 20
+     - 2,134
+     -
+   * - 7
+     - 22
+     - 2,012
+     -
+   * - 8
+     - 24
+     - 1,920
+     -
+
+``corr_cycles`` counts from the cycle in which a search starts to the cycle
+in which its last metric reaches the detector. A search starts when the
+previous one has ended and a request is waiting. The writer holds at most
+two requests, so two snapshots that arrive together are searched one after
+the other, and two snapshots per 5,364 cycles are sustained in any spacing.
+
+Covariance and solver
+~~~~~~~~~~~~~~~~~~~~~
+
+``u_cov`` forms ``R`` in passes over the 80 snapshots with three complex
+12 x 12 multipliers, and ``P`` with the same multipliers. The solver's
+substitution recurrence has two dependent multiplies per unknown, the update
+by the newest unknown and the product with the stored reciprocal, each in
+two cycles, so one unknown follows the next in 4 cycles. The other updates
+run on a second multiplier in the shadow of the recurrence. The reciprocals
+come from an iterative unit during the factorization. The budget for
+covariance and solve together is 2,600 cycles per candidate.
+
+Beam pipeline
+~~~~~~~~~~~~~
+
+A ring read issued in cycle ``c`` gives its beam sample in the ``beam_``
+port register in cycle ``c + 11``, with ``beam_ready`` high. The combiner
+has four complex multipliers and takes one sample every two cycles. The
+rotation of ``y[n]`` for the next symbol runs beside the output path, so the
+differential product needs only one multiply on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - c
+     - Ring read request (address to the macros)
+   * - c+1
+     - Macro access; data at the macro pins late in the cycle
+   * - c+2
+     - Wrapper read register at the macro pins
+   * - c+3
+     - Beam capture register at the channel mouth
+   * - c+4, c+5
+     - Antenna products, four antennas a cycle
+   * - c+6
+     - Sum over antennas
+   * - c+7
+     - Shift and saturate to ``y[n]``
+   * - c+8
+     - Differential product with the rotated history
+   * - c+9
+     - Soft bit, saturation
+   * - c+10
+     - NRZI decision, output selection (direct or skid buffer)
+   * - c+11
+     - ``beam_`` port register, ``beam_valid`` high
+
+The beam unit issues a read only when the result can land without loss.
+Samples in flight when ``beam_ready`` falls go to a skid buffer of 8
+entries, and after a stall the unit issues nothing until the buffer has
+drained, so that every sample sent with ``beam_ready`` high and no stall in
+its flight has the same latency. The unit measures that latency itself
+(``LATENCY`` register), since the ring read is not visible at the ports.
+
+Beam scheduling
+~~~~~~~~~~~~~~~
+
+The unit visits the active beam slots in turn, from the slot after the
+last one visited. A visit loads the slot's seven words, issues reads for
+the beam's available samples, at most 64, one every two cycles, waits until
+the last of them has passed the differential stage, and writes the history
+and state words back. A sample is available when its snapshot has been
+written. A beam whose next sample is more than 500 snapshots behind the
+writer of its channel is about to be overrun: it ends at once with a sample
+flagged ``beam_last`` and ``beam_error`` and is counted in ``OVERRUNS``.
+A beam ends normally after sample 511, flagged ``beam_last``, and its slot
+is freed.
+
+Queue and deadlines
+~~~~~~~~~~~~~~~~~~~
+
+The queue holds 10 entries in order of detection. ``u_cov`` takes the
+oldest entry that has no covariance yet, and the solver the oldest one that
+has. The solver claims a free beam slot before it writes the weights. If
+none is free it waits. An entry whose ramp lies 500 or more snapshots
+behind its channel's writer when the solver would start it is dropped and
+counted in ``DROPS_LATE``, and its queue entry is freed. A candidate found
+while all 10 entries are in use is dropped and counted in ``DROPS_FULL``.
+
+Memories
+--------
+
+Every memory sits behind a per-kit wrapper with one access per cycle
+(enable, write, address, write data). A read requested in cycle ``c`` is on
+the wrapper's ``rdata`` from cycle ``c + 2`` until the data of the next read
+replaces it. A write does not change ``rdata``. Each wrapper ties the macro's
+BIST inputs off, its bit mask to all ones and ``A_DLY`` to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory (instance)
+     - IHP macro
+     - sky130 macros
+     - Contents
+   * - Snapshot ring (``u_ring0``, ``u_ring1``, ``u_ring2``)
+     - 3 x RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 12 x sky130_sram_2kbyte_1rw1r_32x512_8
+     - 2 channels x 512 snapshots; ``u_ringK`` holds bits ``64K+63 .. 64K``
+   * - Covariance (``u_cov_ram``)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 x sky130_sram_2kbyte_1rw1r_32x512_8
+     - ``R`` and ``p`` of the queue entries
+   * - Factor (``u_factor_ram``)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 x sky130_sram_2kbyte_1rw1r_32x512_8
+     - Beam slots and the solver's workspace
+   * - Reference (``u_ref_ram``)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2 x sky130_sram_1kbyte_1rw1r_32x256_8
+     - Correlation references and rotations
+
+The sky130 macros give read data after the falling edge, and the wrapper
+registers it on the next rising edge, so both kits have the same cycle
+timing. At the slow corner the IHP macros' clock-to-output is 7.27 ns
+(1024x64), 6.42 ns (512x64) and 5.15 ns (256x64), for a period of 9.708 ns.
+The wrapper's read register therefore stands at the macro's pins, and the
+macro's clock must not arrive later than that register's.
+
+Ring
+~~~~
+
+Address ``{channel, stamp mod 512}``. Arbitration per cycle, highest first:
+writer, correlator, covariance, beam. A unit whose request loses simply
+asks again. Per snapshot interval the correlator takes 320 reads and a
+candidate's covariance (400 reads) and catch-up (492 reads) fit in the rest.
+
+Covariance macro
+~~~~~~~~~~~~~~~~
+
+Queue entry ``e`` (0 to 9) owns words ``48e`` to ``48e + 47``. The lower
+triangle of ``R`` is packed by ``tri(i, j) = i (i + 1) / 2 + j`` for
+``i >= j``. A complex word holds I in bits 31 to 0 and Q in bits 63 to 32,
+each sign-extended to 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - ``48e + tri(i, j)``
+     - ``R[i][j]``, complex (the diagonal has Q = 0)
+   * - ``48e + 36 + i``
+     - ``p[i]``, complex
+   * - ``48e + 44``
+     - ``u_h`` of the candidate: I in bits 15 to 0, Q in bits 31 to 16
+   * - ``480 + 8k + i``
+     - ``P[k][i]`` of the entry in work, complex (scratch of ``u_cov``)
+
+Access order: the solver first, then ``u_cov``.
+
+Factor macro
+~~~~~~~~~~~~
+
+Beam slot ``s`` (0 to 47) owns words ``7s`` to ``7s + 6``. Words 336 to 511
+are the solver's workspace, whose layout is the solver's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - ``7s + k``, k = 0 to 3
+     - ``w[2k]`` in bits 31 to 0 and ``w[2k+1]`` in bits 63 to 32, each with
+       I in the low and Q in the high 16 bits
+   * - ``7s + 4``
+     - History: ``v[n-1]`` in bits 31 to 0, ``v[n-2]`` in bits 63 to 32
+   * - ``7s + 5``
+     - State: next sample ``n`` (bits 9 to 0), ``hard[n-1]`` (10),
+       ``hard[n-2]`` (11), channel (12), hypothesis (17 to 13), tag (25 to
+       18), ramp stamp (41 to 26)
+   * - ``7s + 6``
+     - ``u_h``: I in bits 15 to 0, Q in bits 31 to 16
+
+The solver writes all seven words of a slot before it starts the beam, with
+``n = 0``, a zero history and both ``hard`` bits at 1. Access order: the
+beam unit first, then the solver.
+
+Reference macro
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - ``10h + s``, s = 0 to 9
+     - ``c_h[8s + t]`` for t = 0 to 7: I in bits ``8t + 3 .. 8t``, Q in bits
+       ``8t + 7 .. 8t + 4``
+   * - ``240 + floor(h / 2)``
+     - ``u_h``: I in bits ``32(h mod 2) + 15 .. 32(h mod 2)``, Q in the next
+       16 bits
+
+At 24 hypotheses the table takes 252 of the 256 words. Access order: table
+load from the register port, then the correlator, then ``u_cov``. A table
+load is accepted only while the core is idle (see :doc:`interface`), so it
+never meets a search or a covariance.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Derivation
+   * - Snapshot interval, both channels
+     - 103 MHz / 38,400 = 2,682 cycles
+   * - Ring depth per channel
+     - One slot of 512 samples from the ramp, so 512 snapshots
+   * - Ramp deadline
+     - Search at ``r + 491``, ramp overwritten at ``r + 512``: 21 channel
+       snapshots, 112,644 cycles
+   * - Correlator stream at 6 lanes
+     - 20 x 8 x 80 / 6 = 2,134 cycles
+   * - Correlator accumulators
+     - ``ceil(HYPOTHESES / 4) x 8``: 40 at 6 lanes, 48 at 8
+   * - Queue
+     - 10 entries x 48 words = 480 words of 512
+   * - Beam slots
+     - 48 x 7 words = 336 words of 512
+   * - Catch-up of a new beam
+     - 492 samples x 2 cycles, plus a visit overhead of about 20 cycles per
+       64 samples: about 1,150 cycles
+   * - Beam latency
+     - 11 cycles from ring read to the port register (table above)
+   * - Skid buffer
+     - At most 6 reads in flight plus one cycle for the registered
+       ``beam_ready``: 8 entries
+
+``LANES`` is a parameter of ``beamformer`` (4 to 8, 6 by default), and
+``HYPOTHESES = 2 x LANES + 8``. The first synthesis records the cells per
+unit in ``runs/``.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode func
+     - Mode shift
+   * - Core
+     - ``clk``
+     - 9.708 ns
+     - 40 ns
+   * - Register
+     - ``reg_clk``
+     - 40 ns, asynchronous to ``clk``
+     - 40 ns, in phase with ``clk``
+
+Uncertainty is 0.3 ns for setup and 0.05 ns for hold, with 5% OCV. Setup
+is signed off at slow_1p08V_125C with maximum RC and hold at
+fast_1p32V_m40C with minimum RC as well. The kit's SRAM fast view is at
+-55 C, and it is used for the fast corner.
+
+Each domain has its own reset (``rst_n``, ``reg_rst_n``), asserted
+asynchronously and released through a two-flop synchronizer. Each reset is
+also synchronized into the other domain, where it clears that domain's end
+of the handshake. In scan mode (``scan_mode`` high) the synchronizers are
+bypassed so that the resets are controlled from the pins.
+
+Configuration lives on the ``reg_clk`` side and reaches the core by a
+toggle handshake with one transfer in flight. The request carries a held
+bus that the receiver takes only after the synchronized toggle has
+changed, so the bus crossing is qualified by the toggle. What each reset
+does alone is given in :doc:`interface`.
+
+Every unit has at least one clock gate, through the ``clock_gate``
+wrapper (sg13g2_slgcp_1 on IHP, sky130_fd_sc_hd__sdlclkp_1 on sky130), whose
+test enable is ``scan_en``. Full scan runs in 8 chains of nearly equal
+length, stitched by placement. A chain that passes from ``reg_clk`` to
+``clk`` registers does so through a lockup latch, and no chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is about 2:1, long side west to east, sized for 53%
+utilization (cells and macros over the core area). The six macros take
+1.19 mm2 (3 x 784.48 x 336.46, 2 x 784.48 x 191.34 and 784.48 x 118.78
+um). The IHP macros have all their pins on the bottom edge on Metal2 and
+block Metal1 to Metal4.
+
+* West: a logic column of about 80 um along the west edge holds the
+  writer. East of it the three ring macros are stacked from the north edge
+  to the south edge. ``u_ring0`` at R0 (pins down) and ``u_ring1`` at MX
+  (pins up) face each other across channel A, and ``u_ring2`` at MX faces
+  channel B below ``u_ring1``. The snapshot pins on the west edge line up
+  with the mouths of the two channels, so the write bus runs straight into
+  them. Each wrapper's read register sits in its channel at the pins, and
+  the read bus leaves by the channels' east mouths.
+* Centre: the correlator lanes, ``u_cov`` and the beam combiner stand at the
+  east mouths of the channels. ``u_ref_ram`` is on the north edge above the
+  lanes at R0, pins down.
+* East: ``u_factor_ram`` on the north edge at R0 and ``u_cov_ram`` on the
+  south edge at MX face the solver between them. The re-demodulator and the
+  ``beam_`` port registers run along the east edge.
+* North: the register block and the clock, reset and ``reg_`` pins sit in
+  the gap between the reference and factor macros, kept at 120 um or more.
+  The test pins are on the south edge.
+
+Signals route on Metal2 to Metal5, and only Metal5 is free over the macros.
+The power grid has Metal1 rails, Metal5 straps, which also join the SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are the block's supply
+pins. TopMetal2 belongs to the chip and is left empty. The static IR drop is
+at most 3% per rail, and the strap pitch over the macros leaves Metal5
+tracks for the buses. The floorplan scripts derive the die from the placed
+cell area (see ``flow/``), and the figures of the current layout are in
+``README.rst``.
+
+Verification
+------------
+
+The reference model in ``model/`` is bit-exact for every output, and
+cycle-accurate where this document fixes cycles (the correlator stream, the
+substitution recurrence and the beam pipeline). It generates the reference
+table and every test case in ``tests/cases/`` with its expected outputs.
+
+The self-checking testbench in ``tb/`` is written from this specification
+and :doc:`interface`. It compares every beam, keyed by channel, ramp stamp
+and hypothesis, sample by sample with the model; the interleaving of beams
+on the port is free. It prints these figures, read from the status
+registers at the end of a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE line
+     - Meaning
+     - Target
+   * - ``corr_cycles``
+     - Longest search, from its start to its last metric
+     - at most 2,150
+   * - ``solve_step_cycles``
+     - Longest interval between two successive unknowns in substitution
+     - at most 4
+   * - ``beam_latency_cycles``
+     - Ring read to the port register with ``beam_ready`` high; the bench
+       fails if the minimum and maximum differ
+     - 11, fixed
+   * - ``slot_candidates``
+     - Fewest candidates fully beamed on one channel in the workload's slot
+     - at least 48

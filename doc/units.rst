@@ -1,0 +1,203 @@
+Unit interfaces
+===============
+
+The units of ``beamformer`` talk over the signals below, which
+``rtl/beamformer.v`` wires together. Every unit runs on ``clk`` and is
+reset by the synchronized core reset, except ``u_regs``, which spans both
+clocks. This page gives what each signal means and when it may change, so
+that a unit can be written and tested against it alone.
+
+Conventions
+-----------
+
+* A pulse is high for exactly one cycle.
+* Every unit drives its outputs from registers, except the memory request
+  signals, which may be combinational from registers of the same unit.
+* Every unit instantiates at least one ``clock_gate`` (enable, ``scan_en``
+  as test enable) and clocks its datapath registers from the gated clock.
+  A register that must see every cycle (a request flag, a counter) stays on
+  ``clk``.
+
+Memory requests
+~~~~~~~~~~~~~~~
+
+A unit asks for a memory by driving ``*_req`` high with the address (and,
+where it writes, ``*_we`` and ``*_wdata``) in cycle ``c``. The arbiter
+answers with ``*_gnt`` in the same cycle, combinationally, by fixed
+priority. A granted access takes place at the end of cycle ``c``, and for a
+read the data is on the memory's ``*_rdata`` throughout cycle ``c + 2``. A
+unit must capture it then, because a later read by another unit replaces
+it. A request that is not granted has no effect, and the unit may repeat it
+or change it in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Priority, highest first
+     - Read data
+   * - Ring (192 bits, address ``{channel, stamp[8:0]}``)
+     - writer (writes only, always granted), ``u_corr``, ``u_cov``,
+       ``u_beam``
+     - ``ring_rdata``
+   * - Reference (64 bits, 256 words)
+     - table write from ``u_regs`` (always granted), ``u_corr``, ``u_cov``
+     - ``ref_rdata``
+   * - Covariance (64 bits, 512 words)
+     - ``u_solver`` (reads only), ``u_cov``
+     - ``covram_rdata``
+   * - Factor (64 bits, 512 words)
+     - ``u_beam``, ``u_solver``
+     - ``factor_rdata``
+
+Writer and correlator
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``search_req_valid``, ``search_req_channel``, ``search_req_stamp``
+     - writer
+     - The oldest of at most two search requests. The stamp is that of the
+       snapshot whose write made the request (the search's ramp is
+       ``stamp - 491``).
+   * - ``search_req_take``
+     - correlator
+     - Pulse in a cycle with ``search_req_valid`` high: the request is
+       removed.
+   * - ``written_stamp0``, ``written_stamp1``
+     - writer
+     - Snapshots written to each channel since the core reset, modulo 65,536,
+       which is the stamp that the next one will get. It increments in the
+       cycle after the ring write, so any read of a stamp below it sees the
+       written word.
+   * - ``filling[1:0]``
+     - writer
+     - A channel has had fewer than 492 snapshots written since the core
+       reset.
+
+The writer asks for a search with each snapshot it writes while
+``search_enable`` is high and the channel is no longer filling. It writes a
+snapshot only when it can also store the request it makes.
+
+Correlator and detector
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``search_start``
+     - correlator
+     - Pulse when a search begins. ``search_channel`` and ``search_stamp``
+       (the request's stamp) are valid from then until ``search_done``.
+   * - ``metric_valid``, ``metric_hyp``, ``metric_value``
+     - correlator
+     - ``M[h]`` of the running search (31 bits, uncompressed), one
+       hypothesis per pulse, each exactly once, in increasing ``h``.
+   * - ``search_done``
+     - correlator
+     - Pulse in a cycle after the last metric of the search.
+   * - ``busy``
+     - correlator
+     - A search is running.
+   * - ``corr_cycles``
+     - correlator
+     - The longest search since the core reset, from the ``search_start``
+       cycle to the ``search_done`` cycle, saturating at 4,095.
+
+Queue
+-----
+
+The queue lives in ``u_detect`` as 10 entries in a ring of indices 0 to 9,
+which are also the entries' places in the covariance macro. An entry holds
+the channel, the ramp stamp, the hypothesis and the tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``cov_entry_valid``, ``cov_entry``, ``cov_entry_channel``,
+       ``cov_entry_stamp``, ``cov_entry_hyp``
+     - detector
+     - The oldest entry without a covariance. The stamp is the ramp ``r``.
+   * - ``cov_entry_take``
+     - covariance
+     - Pulse: ``u_cov`` has started that entry.
+   * - ``cov_entry_done``
+     - covariance
+     - Pulse: ``R``, ``p`` and ``u_h`` of the entry last taken are in the
+       covariance macro.
+   * - ``solve_entry_valid``, ``solve_entry``, ``solve_entry_channel``,
+       ``solve_entry_stamp``, ``solve_entry_hyp``, ``solve_entry_tag``
+     - detector
+     - The oldest entry, when its covariance is done.
+   * - ``solve_entry_release``
+     - solver
+     - Pulse: the oldest entry is finished (beam started, or dropped late)
+       and its place is free.
+   * - ``queue_empty``
+     - detector
+     - No entry is in use.
+   * - ``candidates``, ``drops_full``
+     - detector
+     - Saturating 16-bit counts since the core reset.
+
+Beam slots
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``free_slot_valid``, ``free_slot``
+     - beam
+     - The lowest slot that is neither claimed nor active.
+   * - ``slot_claim``
+     - solver
+     - Pulse with ``free_slot_valid`` high: that slot is claimed. The
+       beam unit shows the next free slot from the following cycle on.
+   * - ``slot_start``, ``slot_start_id``
+     - solver
+     - Pulse: all seven words of the claimed slot are written, and the beam
+       becomes active. A slot is free again once its beam has ended.
+
+Solver timing figures
+---------------------
+
+``solve_step`` is the longest interval, in cycles, between two successive
+unknowns of the sequence ``y[0]`` to ``y[7]`` then ``w[7]`` to ``w[0]``,
+counted from the cycle in which one is final to the cycle in which the next
+is, since the core reset. ``drops_late`` counts entries dropped at the ramp
+deadline.
+
+Beam figures
+------------
+
+``latency_min`` and ``latency_max`` are the shortest and longest number of
+cycles from a ring read request to the cycle in which its sample is in the
+port register, over the samples that went straight to the port register
+without waiting in the skid buffer (reset values 255 and 0).
+``overruns`` and ``beams_done`` are saturating 16-bit counts.
+
+Registers and core
+------------------
+
+``u_regs`` drives ``search_enable``, ``threshold``, ``load_shift``,
+``beam_shift`` and ``soft_shift`` from core-side registers, and writes the
+reference table with a ``table_we`` pulse carrying ``table_addr`` and
+``table_wdata`` when a ``TABLE_HI`` transfer arrives while ``core_idle`` is
+high. It reads the status inputs when a read transfer arrives.
