@@ -1,7 +1,7 @@
 # Bit-exact datapath of the beamformer
 
 from .arith import asr, sat, bitlen, isqrt
-from .arith import cmul, conj, cadd, csub, casr, csat, cscale, compress
+from .arith import cmul, conj, cadd, csub, casr, csat, cscale
 
 ANTENNAS = 8
 PREAMBLE = 80
