@@ -1,0 +1,1150 @@
+// Weight solver
+
+module solver (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire [3:0]  load_shift,
+    input  wire [15:0] written_stamp0,
+    input  wire [15:0] written_stamp1,
+
+    input  wire        entry_valid,
+    input  wire [3:0]  entry,
+    input  wire        entry_channel,
+    input  wire [15:0] entry_stamp,
+    input  wire [4:0]  entry_hyp,
+    input  wire [7:0]  entry_tag,
+    output reg         entry_release,
+
+    output wire        covram_req,
+    output wire [8:0]  covram_addr,
+    input  wire        covram_gnt,
+    input  wire [63:0] covram_rdata,
+
+    output wire        factor_req,
+    output wire        factor_we,
+    output wire [8:0]  factor_addr,
+    output wire [63:0] factor_wdata,
+    input  wire        factor_gnt,
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [63:0] factor_rdata,
+    // verilator lint_on UNUSEDSIGNAL
+
+    input  wire        free_slot_valid,
+    input  wire [5:0]  free_slot,
+    output reg         slot_claim,
+    output reg         slot_start,
+    output reg  [5:0]  slot_start_id,
+
+    output reg         busy,
+    output reg  [15:0] drops_late,
+    output reg  [7:0]  solve_step
+);
+
+    // unit states
+    localparam [3:0] S_IDLE   = 4'd0;
+    localparam [3:0] S_WAIT   = 4'd1;
+    localparam [3:0] S_CLAIM  = 4'd2;
+    localparam [3:0] S_SCAN   = 4'd3;
+    localparam [3:0] S_SCALE  = 4'd4;
+    localparam [3:0] S_FACTOR = 4'd5;
+    localparam [3:0] S_LOAD   = 4'd6;
+    localparam [3:0] S_SUBST  = 4'd7;
+    localparam [3:0] S_FETCH  = 4'd8;
+    localparam [3:0] S_WRITE  = 4'd9;
+    localparam [3:0] S_START  = 4'd10;
+    localparam [3:0] S_DROP   = 4'd11;
+
+    // factorization steps of one column
+    localparam [2:0] C_DIAG  = 3'd0;
+    localparam [2:0] C_DWAIT = 3'd1;
+    localparam [2:0] C_ROOT  = 3'd2;
+    localparam [2:0] C_NORM  = 3'd3;
+    localparam [2:0] C_RECIP = 3'd4;
+    localparam [2:0] C_ROWS  = 3'd5;
+    localparam [2:0] C_RWAIT = 3'd6;
+
+    // operation kinds
+    localparam [2:0] K_MAC  = 3'd0;
+    localparam [2:0] K_DIAG = 3'd1;
+    localparam [2:0] K_PEAK = 3'd2;
+    localparam [2:0] K_RHS  = 3'd3;
+    localparam [2:0] K_ROT  = 3'd4;
+    localparam [2:0] K_COPY = 3'd5;
+
+    // partial sum start values
+    localparam [1:0] B_COV = 2'd0;
+    localparam [1:0] B_RHS = 2'd1;
+    localparam [1:0] B_Y   = 2'd2;
+
+    // merge targets
+    localparam [1:0] T_DIAG    = 2'd0;
+    localparam [1:0] T_LOWER   = 2'd1;
+    localparam [1:0] T_UNKNOWN = 2'd2;
+
+    // index helpers
+    function [4:0] lower_index;
+        input [2:0] i;
+        input [2:0] j;
+        reg [4:0] base;
+        begin
+            case (i)
+                3'd2:    base = 5'd1;
+                3'd3:    base = 5'd3;
+                3'd4:    base = 5'd6;
+                3'd5:    base = 5'd10;
+                3'd6:    base = 5'd15;
+                3'd7:    base = 5'd21;
+                default: base = 5'd0;
+            endcase
+            lower_index = base + {2'd0, j};
+        end
+    endfunction
+
+    function [5:0] tri_index;
+        input [2:0] i;
+        input [2:0] j;
+        reg [5:0] base;
+        begin
+            case (i)
+                3'd1:    base = 6'd1;
+                3'd2:    base = 6'd3;
+                3'd3:    base = 6'd6;
+                3'd4:    base = 6'd10;
+                3'd5:    base = 6'd15;
+                3'd6:    base = 6'd21;
+                3'd7:    base = 6'd28;
+                default: base = 6'd0;
+            endcase
+            tri_index = base + {3'd0, j};
+        end
+    endfunction
+
+    // L[m][m-1] of the step that takes unknown u
+    function [4:0] loop_index;
+        input [3:0] u;
+        begin
+            case (u)
+                4'd1:    loop_index = 5'd0;
+                4'd2:    loop_index = 5'd2;
+                4'd3:    loop_index = 5'd5;
+                4'd4:    loop_index = 5'd9;
+                4'd5:    loop_index = 5'd14;
+                4'd6:    loop_index = 5'd20;
+                4'd7:    loop_index = 5'd27;
+                4'd9:    loop_index = 5'd27;
+                4'd10:   loop_index = 5'd20;
+                4'd11:   loop_index = 5'd14;
+                4'd12:   loop_index = 5'd9;
+                4'd13:   loop_index = 5'd5;
+                4'd14:   loop_index = 5'd2;
+                default: loop_index = 5'd0;
+            endcase
+        end
+    endfunction
+
+    // Second-multiplier schedule of one substitution pass, earliest deadline
+    // first. Slot s issues in cycle s - 6 relative to unknown 0 becoming
+    // final. Result {valid, init, start_only, row, term}.
+    function [8:0] shadow_op;
+        input [4:0] slot;
+        begin
+            case (slot)
+                5'd0:    shadow_op = {3'b111, 3'd0, 3'd0};
+                5'd1:    shadow_op = {3'b111, 3'd1, 3'd0};
+                5'd6:    shadow_op = {3'b110, 3'd2, 3'd0};
+                5'd7:    shadow_op = {3'b110, 3'd3, 3'd0};
+                5'd9:    shadow_op = {3'b110, 3'd4, 3'd0};
+                5'd10:   shadow_op = {3'b100, 3'd3, 3'd1};
+                5'd11:   shadow_op = {3'b100, 3'd4, 3'd1};
+                5'd13:   shadow_op = {3'b110, 3'd5, 3'd0};
+                5'd14:   shadow_op = {3'b100, 3'd4, 3'd2};
+                5'd15:   shadow_op = {3'b100, 3'd5, 3'd1};
+                5'd16:   shadow_op = {3'b100, 3'd5, 3'd2};
+                5'd17:   shadow_op = {3'b110, 3'd6, 3'd0};
+                5'd18:   shadow_op = {3'b100, 3'd5, 3'd3};
+                5'd19:   shadow_op = {3'b100, 3'd6, 3'd1};
+                5'd20:   shadow_op = {3'b100, 3'd6, 3'd2};
+                5'd21:   shadow_op = {3'b100, 3'd6, 3'd3};
+                5'd22:   shadow_op = {3'b100, 3'd6, 3'd4};
+                5'd23:   shadow_op = {3'b110, 3'd7, 3'd0};
+                5'd24:   shadow_op = {3'b100, 3'd7, 3'd1};
+                5'd25:   shadow_op = {3'b100, 3'd7, 3'd2};
+                5'd26:   shadow_op = {3'b100, 3'd7, 3'd3};
+                5'd27:   shadow_op = {3'b100, 3'd7, 3'd4};
+                5'd28:   shadow_op = {3'b100, 3'd7, 3'd5};
+                default: shadow_op = 9'd0;
+            endcase
+        end
+    endfunction
+
+    // asr(value, code - 13), low 16 bits
+    function [15:0] scale_part;
+        input [31:0] value;
+        input [4:0]  code;
+        reg signed [44:0] wide;
+        begin
+            wide = {value, 13'd0};
+            wide = wide >>> code;
+            scale_part = wide[15:0];
+        end
+    endfunction
+
+    // bitlen(value) - 1, the index of the highest set bit
+    function [4:0] top_bit;
+        input [31:0] value;
+        integer n;
+        begin
+            top_bit = 5'd0;
+            for (n = 0; n < 32; n = n + 1) begin
+                if (value[n])
+                    top_bit = n[4:0];
+            end
+        end
+    endfunction
+
+    // bitlen(value) - 1 of a root, 0 .. 14
+    function [3:0] root_top;
+        input [14:0] value;
+        integer n;
+        begin
+            root_top = 4'd0;
+            for (n = 0; n < 15; n = n + 1) begin
+                if (value[n])
+                    root_top = n[3:0];
+            end
+        end
+    endfunction
+
+    function [31:0] magnitude;
+        input [31:0] value;
+        begin
+            if (value[31])
+                magnitude = ~value + 32'd1;
+            else
+                magnitude = value;
+        end
+    endfunction
+
+    function [31:0] clamp32;
+        input [36:0] value;
+        begin
+            if (value[36:31] == 6'b000000 || value[36:31] == 6'b111111)
+                clamp32 = value[31:0];
+            else if (value[36])
+                clamp32 = 32'h80000000;
+            else
+                clamp32 = 32'h7fffffff;
+        end
+    endfunction
+
+    // sat(asr(S v, shift + 16), 16) from the partial products high = S[31:16] v
+    // and low = (S[15:0] v)[31:16]; the low 16 bits of S[15:0] v never reach it.
+    function [15:0] scale_out;
+        input [31:0] high;
+        input [15:0] low;
+        input [3:0]  shift;
+        reg signed [32:0] sum;
+        reg signed [32:0] shifted;
+        begin
+            sum = {high[31], high} + {17'd0, low};
+            shifted = sum >>> shift;
+            if (shifted[32:15] == 18'h00000 || shifted[32:15] == 18'h3ffff)
+                scale_out = shifted[15:0];
+            else if (shifted[32])
+                scale_out = 16'h8000;
+            else
+                scale_out = 16'h7fff;
+        end
+    endfunction
+
+    // control registers
+    reg [3:0]  state;
+    reg [3:0]  next_state;
+    reg [2:0]  step;
+    reg [2:0]  col;
+    reg [2:0]  row;
+    reg [2:0]  term;
+    reg [4:0]  count;
+    reg [6:0]  tick;
+    reg [2:0]  word;
+    reg [8:0]  entry_base;
+    reg [8:0]  factor_address;
+    reg        gate_on;
+
+    reg        q_valid;
+    reg        q_read;
+    reg [8:0]  q_addr;
+    reg        p0_valid;
+    reg        p1_valid;
+    reg        p2_valid;
+    reg        m_valid;
+    reg [1:0]  m_target;
+    reg        l2_valid;
+    reg [1:0]  l2_target;
+    reg        l3_valid;
+    reg [1:0]  l3_target;
+    reg        l0_go;
+
+    reg        final_pulse;
+    reg        step_armed;
+    reg [7:0]  step_count;
+
+    // Operation stages: q memory request, p0 operand select, p1 products,
+    // p2 partial sums, m merge, l2 reciprocal product, l3 output. The loop
+    // product of the recurrence (l0) shares the l2 multipliers.
+    reg [2:0]  q_kind;
+    reg [4:0]  q_a;
+    reg        q_b_unknown;
+    reg [2:0]  q_b;
+    reg        q_conj_a;
+    reg        q_conj_b;
+    reg        q_init;
+    reg        q_start_only;
+    reg        q_acc_sel;
+    reg        q_last;
+    reg [1:0]  q_base;
+    reg        q_diag;
+    reg [2:0]  q_row;
+    reg        q_lower;
+    reg [4:0]  q_dest;
+
+    reg [2:0]  p0_kind;
+    reg [4:0]  p0_a;
+    reg        p0_b_unknown;
+    reg [2:0]  p0_b;
+    reg        p0_conj_a;
+    reg        p0_conj_b;
+    reg        p0_init;
+    reg        p0_start_only;
+    reg        p0_acc_sel;
+    reg        p0_last;
+    reg [1:0]  p0_base;
+    reg        p0_diag;
+    reg [2:0]  p0_row;
+    reg        p0_lower;
+    reg [4:0]  p0_dest;
+
+    reg [2:0]  p1_kind;
+    reg        p1_conj_a;
+    reg        p1_conj_b;
+    reg        p1_init;
+    reg        p1_start_only;
+    reg        p1_acc_sel;
+    reg        p1_last;
+    reg [1:0]  p1_base;
+    reg        p1_diag;
+    reg [2:0]  p1_row;
+    reg        p1_lower;
+    reg [4:0]  p1_dest;
+
+    reg        p2_init;
+    reg        p2_start_only;
+    reg        p2_acc_sel;
+    reg        p2_last;
+    reg        p2_scale13;
+    reg        p2_conj_b;
+    reg        p2_lower;
+    reg [4:0]  p2_dest;
+
+    reg        m_from_y;
+    reg        m_acc_sel;
+    reg        m_loop;
+    reg [4:0]  m_dest;
+    reg [4:0]  l2_dest;
+    reg [4:0]  l3_dest;
+
+    // datapath registers
+    reg [31:0] lower [0:27];
+    reg [31:0] unknown [0:7];
+    reg [15:0] reciprocal [0:7];
+    reg [3:0]  post_shift [0:7];
+
+    reg [15:0] op_a_i;
+    reg [15:0] op_a_q;
+    reg [15:0] op_b_i;
+    reg [16:0] op_a_sum;
+    reg [16:0] op_b_diff;
+    reg [16:0] op_b_sum;
+    reg [32:0] shadow_real;
+    reg [32:0] shadow_imag;
+    reg [15:0] base_i;
+    reg [15:0] base_q;
+    reg [35:0] acc0_i;
+    reg [35:0] acc0_q;
+    reg [35:0] acc1_i;
+    reg [35:0] acc1_q;
+    // merged sum; also the maxima of the scan and D for the square root
+    reg [31:0] merged_i;
+    reg [31:0] merged_q;
+    reg [47:0] prod_i;
+    reg [47:0] prod_q;
+    reg [15:0] newest_i;
+    reg [15:0] newest_q;
+    reg [31:0] step_lower;
+    reg [15:0] step_recip;
+    reg [3:0]  step_shift;
+    reg        step_conj;
+    reg [4:0]  escale;
+    reg [4:0]  fscale;
+    reg [15:0] delta;
+    reg [16:0] remainder;
+    reg [14:0] root;
+    reg [16:0] quotient;
+
+    // clock gate for the datapath
+    wire gated_clk;
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(gate_on),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+    );
+
+    // ramp deadline
+    wire [15:0] written = entry_channel ? written_stamp1 : written_stamp0;
+    wire [15:0] age = written - entry_stamp;
+    wire        late = age >= 16'd500;
+
+    // operation stage flow
+    wire q_take = q_valid & (~q_read | covram_gnt);
+    wire q_open = ~q_valid | q_take;
+    wire pipe_busy = q_valid | p0_valid | p1_valid | p2_valid | m_valid | l2_valid | l3_valid;
+
+    // column bounds
+    wire [2:0] last_term = (col == 3'd0) ? 3'd0 : col - 3'd1;
+    wire       term_last = term == last_term;
+
+    // substitution phase
+    wire       tick_forward = tick < 7'd32;
+    wire       tick_back = tick > 7'd32 && tick < 7'd61;
+    wire [4:0] shadow_slot = tick[4:0];
+    wire [8:0] shadow = shadow_op(shadow_slot);
+    wire       shadow_valid = shadow[8] & (tick_forward | tick_back);
+    wire [2:0] shadow_row = shadow[5:3];
+    wire [2:0] shadow_term = shadow[2:0];
+    wire       preload = tick[1:0] == 2'd3 && tick < 7'd64;
+    wire [3:0] preload_u = tick[5:2];
+    wire [2:0] preload_index = preload_u[3] ? 3'd7 - preload_u[2:0] : preload_u[2:0];
+    wire       merge_go = tick[1:0] == 2'd0 && tick >= 7'd4 && tick <= 7'd64;
+    wire [3:0] merge_u = tick[5:2] - 4'd1;
+
+    // next operation
+    reg        issue;
+    reg        n_read;
+    reg [5:0]  n_offset;
+    reg [2:0]  n_kind;
+    reg [4:0]  n_a;
+    reg        n_b_unknown;
+    reg [2:0]  n_b;
+    reg        n_conj_a;
+    reg        n_conj_b;
+    reg        n_init;
+    reg        n_start_only;
+    reg        n_acc_sel;
+    reg        n_last;
+    reg [1:0]  n_base;
+    reg        n_diag;
+    reg [2:0]  n_row;
+    reg        n_lower;
+    reg [4:0]  n_dest;
+
+    always @(*) begin
+        issue = 1'b0;
+        n_read = 1'b0;
+        n_offset = 6'd0;
+        n_kind = K_MAC;
+        n_a = 5'd0;
+        n_b_unknown = 1'b0;
+        n_b = 3'd0;
+        n_conj_a = 1'b0;
+        n_conj_b = 1'b0;
+        n_init = 1'b0;
+        n_start_only = 1'b0;
+        n_acc_sel = 1'b0;
+        n_last = 1'b0;
+        n_base = B_COV;
+        n_diag = 1'b0;
+        n_row = 3'd0;
+        n_lower = 1'b0;
+        n_dest = 5'd0;
+        case (state)
+            S_SCAN: begin
+                issue = q_open & ~count[4];
+                n_read = 1'b1;
+                n_kind = count[3] ? K_PEAK : K_DIAG;
+                n_offset = count[3] ? 6'd36 + {3'd0, count[2:0]} : tri_index(count[2:0], count[2:0]);
+            end
+            S_LOAD: begin
+                issue = q_open & ~count[3];
+                n_read = 1'b1;
+                n_kind = K_RHS;
+                n_offset = 6'd36 + {3'd0, count[2:0]};
+                n_row = count[2:0];
+            end
+            S_FACTOR: begin
+                n_conj_b = 1'b1;
+                n_init = term == 3'd0;
+                n_read = term == 3'd0;
+                n_start_only = col == 3'd0;
+                n_last = term_last;
+                n_b = term;
+                if (step == C_DIAG) begin
+                    issue = q_open;
+                    n_offset = tri_index(col, col);
+                    n_a = lower_index(col, term);
+                    n_diag = 1'b1;
+                end else if (step == C_ROOT) begin
+                    issue = q_open & ({2'd0, col} > count);
+                    n_read = 1'b0;
+                    n_kind = K_COPY;
+                    n_a = lower_index(col, count[2:0]);
+                    n_row = count[2:0];
+                end else if (step == C_ROWS) begin
+                    issue = q_open;
+                    n_offset = tri_index(row, col);
+                    n_a = lower_index(row, term);
+                    n_b_unknown = 1'b1;
+                    n_lower = 1'b1;
+                    n_dest = lower_index(row, col);
+                end
+            end
+            S_SUBST: begin
+                issue = shadow_valid;
+                n_init = shadow[7];
+                n_start_only = shadow[6];
+                n_acc_sel = shadow_row[0];
+                n_b_unknown = 1'b1;
+                if (tick_forward) begin
+                    n_a = lower_index(shadow_row, shadow_term);
+                    n_b = shadow_term;
+                    n_base = B_RHS;
+                    n_row = shadow_row;
+                end else begin
+                    n_a = lower_index(3'd7 - shadow_term, 3'd7 - shadow_row);
+                    n_b = 3'd7 - shadow_term;
+                    n_base = B_Y;
+                    n_row = 3'd7 - shadow_row;
+                    n_conj_a = 1'b1;
+                end
+            end
+            S_FETCH: begin
+                issue = q_open & (count == 5'd0);
+                n_read = 1'b1;
+                n_kind = K_ROT;
+                n_offset = 6'd44;
+            end
+            default: begin
+                issue = 1'b0;
+            end
+        endcase
+    end
+
+    // unit state
+    always @(*) begin
+        next_state = state;
+        case (state)
+            S_IDLE: begin
+                if (entry_valid)
+                    next_state = S_WAIT;
+            end
+            S_WAIT: begin
+                if (late)
+                    next_state = S_DROP;
+                else if (free_slot_valid)
+                    next_state = S_CLAIM;
+            end
+            S_CLAIM: begin
+                next_state = S_SCAN;
+            end
+            S_SCAN: begin
+                if (count == 5'd16 && !pipe_busy)
+                    next_state = S_SCALE;
+            end
+            S_SCALE: begin
+                if (count == 5'd2)
+                    next_state = S_FACTOR;
+            end
+            S_FACTOR: begin
+                if (step == C_RECIP && count == 5'd17 && col == 3'd7)
+                    next_state = S_LOAD;
+            end
+            S_LOAD: begin
+                if (count == 5'd8 && !pipe_busy)
+                    next_state = S_SUBST;
+            end
+            S_SUBST: begin
+                if (tick == 7'd68)
+                    next_state = S_FETCH;
+            end
+            S_FETCH: begin
+                if (count == 5'd1 && !pipe_busy)
+                    next_state = S_WRITE;
+            end
+            S_WRITE: begin
+                if (factor_gnt && word == 3'd6)
+                    next_state = S_START;
+            end
+            S_START: begin
+                next_state = S_IDLE;
+            end
+            S_DROP: begin
+                next_state = S_IDLE;
+            end
+            default: begin
+                next_state = S_IDLE;
+            end
+        endcase
+    end
+
+    // control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= S_IDLE;
+            step <= C_DIAG;
+            col <= 3'd0;
+            row <= 3'd0;
+            term <= 3'd0;
+            count <= 5'd0;
+            tick <= 7'd0;
+            word <= 3'd0;
+            entry_base <= 9'd0;
+            factor_address <= 9'd0;
+            gate_on <= 1'b0;
+            busy <= 1'b0;
+            slot_claim <= 1'b0;
+            slot_start <= 1'b0;
+            slot_start_id <= 6'd0;
+            entry_release <= 1'b0;
+            drops_late <= 16'd0;
+            q_valid <= 1'b0;
+            q_read <= 1'b0;
+            q_addr <= 9'd0;
+            p0_valid <= 1'b0;
+            p1_valid <= 1'b0;
+            p2_valid <= 1'b0;
+            m_valid <= 1'b0;
+            m_target <= T_DIAG;
+            l2_valid <= 1'b0;
+            l2_target <= T_DIAG;
+            l3_valid <= 1'b0;
+            l3_target <= T_DIAG;
+            l0_go <= 1'b0;
+        end else begin
+            state <= next_state;
+            busy <= next_state != S_IDLE;
+            slot_claim <= next_state == S_CLAIM;
+            slot_start <= next_state == S_START;
+            entry_release <= next_state == S_START || next_state == S_DROP;
+            gate_on <= next_state == S_CLAIM || next_state == S_SCAN || next_state == S_SCALE
+                       || next_state == S_LOAD || next_state == S_FACTOR || next_state == S_SUBST
+                       || next_state == S_FETCH;
+            tick <= (state == S_SUBST) ? tick + 7'd1 : 7'd0;
+
+            // take, drop and claim
+            if (state == S_IDLE && entry_valid)
+                entry_base <= {entry, 5'd0} + {1'b0, entry, 4'd0};
+            if (state == S_WAIT && late && drops_late != 16'hffff)
+                drops_late <= drops_late + 16'd1;
+            if (state == S_CLAIM)
+                slot_start_id <= free_slot;
+
+            // step counters
+            if (state != next_state) begin
+                count <= 5'd0;
+            end else begin
+                case (state)
+                    S_SCAN: begin
+                        if (issue)
+                            count <= count + 5'd1;
+                    end
+                    S_SCALE: begin
+                        count <= count + 5'd1;
+                    end
+                    S_LOAD: begin
+                        if (issue)
+                            count <= count + 5'd1;
+                    end
+                    S_FETCH: begin
+                        if (issue)
+                            count <= 5'd1;
+                    end
+                    default: begin
+                        count <= count;
+                    end
+                endcase
+            end
+
+            // column sequence
+            if (state == S_SCALE && next_state == S_FACTOR) begin
+                step <= C_DIAG;
+                col <= 3'd0;
+                term <= 3'd0;
+            end
+            if (state == S_FACTOR) begin
+                case (step)
+                    C_DIAG: begin
+                        if (issue) begin
+                            term <= term + 3'd1;
+                            if (term_last) begin
+                                term <= 3'd0;
+                                step <= C_DWAIT;
+                            end
+                        end
+                    end
+                    C_DWAIT: begin
+                        if (!pipe_busy) begin
+                            count <= 5'd0;
+                            step <= C_ROOT;
+                        end
+                    end
+                    C_ROOT: begin
+                        count <= count + 5'd1;
+                        if (count == 5'd14)
+                            step <= C_NORM;
+                    end
+                    C_NORM: begin
+                        count <= 5'd0;
+                        step <= C_RECIP;
+                    end
+                    C_RECIP: begin
+                        count <= count + 5'd1;
+                        if (count == 5'd17) begin
+                            count <= 5'd0;
+                            row <= col + 3'd1;
+                            term <= 3'd0;
+                            step <= C_ROWS;
+                        end
+                    end
+                    C_ROWS: begin
+                        if (issue) begin
+                            term <= term + 3'd1;
+                            if (term_last) begin
+                                term <= 3'd0;
+                                row <= row + 3'd1;
+                                if (row == 3'd7)
+                                    step <= C_RWAIT;
+                            end
+                        end
+                    end
+                    C_RWAIT: begin
+                        if (!pipe_busy) begin
+                            col <= col + 3'd1;
+                            step <= C_DIAG;
+                        end
+                    end
+                    default: begin
+                        step <= C_DIAG;
+                    end
+                endcase
+            end
+
+            // weight write
+            if (state == S_FETCH)
+                factor_address <= {slot_start_id, 3'd0} - {3'd0, slot_start_id};
+            if (state == S_WRITE && factor_gnt)
+                factor_address <= factor_address + 9'd1;
+            if (state == S_WRITE) begin
+                if (factor_gnt)
+                    word <= word + 3'd1;
+            end else begin
+                word <= 3'd0;
+            end
+
+            // operation stages
+            if (issue) begin
+                q_valid <= 1'b1;
+                q_read <= n_read;
+                q_addr <= entry_base + {3'd0, n_offset};
+            end else if (q_take) begin
+                q_valid <= 1'b0;
+                q_read <= 1'b0;
+            end
+            p0_valid <= q_take;
+            p1_valid <= p0_valid;
+            p2_valid <= p1_valid & (p1_kind == K_MAC);
+
+            // merge, reciprocal product and output
+            if (state == S_SUBST) begin
+                m_valid <= merge_go;
+                m_target <= T_UNKNOWN;
+            end else begin
+                m_valid <= p2_valid & p2_last;
+                m_target <= (p2_valid && p2_lower) ? T_LOWER : T_DIAG;
+            end
+            l2_valid <= m_valid & (m_target != T_DIAG);
+            l2_target <= m_target;
+            l3_valid <= l2_valid;
+            l3_target <= l2_target;
+            l0_go <= state == S_SUBST && preload && preload_u != 4'd0 && preload_u != 4'd8;
+        end
+    end
+
+    // longest interval between successive unknowns
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            final_pulse <= 1'b0;
+            step_armed <= 1'b0;
+            step_count <= 8'd0;
+            solve_step <= 8'd0;
+        end else begin
+            final_pulse <= l3_valid & (l3_target == T_UNKNOWN);
+            if (final_pulse) begin
+                if (step_armed && step_count > solve_step)
+                    solve_step <= step_count;
+                step_count <= 8'd1;
+                step_armed <= 1'b1;
+            end else begin
+                if (step_count != 8'hff)
+                    step_count <= step_count + 8'd1;
+                if (state == S_FETCH)
+                    step_armed <= 1'b0;
+            end
+        end
+    end
+
+    // memory requests
+    assign covram_req = q_valid & q_read;
+    assign covram_addr = q_addr;
+
+    wire [63:0] state_word = {22'd0, entry_stamp, entry_tag, entry_hyp, entry_channel, 2'b11, 10'd0};
+    reg  [63:0] word_data;
+
+    always @(*) begin
+        case (word)
+            3'd0:    word_data = {unknown[1], unknown[0]};
+            3'd1:    word_data = {unknown[3], unknown[2]};
+            3'd2:    word_data = {unknown[5], unknown[4]};
+            3'd3:    word_data = {unknown[7], unknown[6]};
+            3'd5:    word_data = state_word;
+            3'd6:    word_data = {32'd0, base_q, base_i};
+            default: word_data = 64'd0;
+        endcase
+    end
+
+    assign factor_req = state == S_WRITE;
+    assign factor_we = factor_req;
+    assign factor_addr = factor_address;
+    assign factor_wdata = factor_req ? word_data : 64'd0;
+
+    // Second multiplier, three products per complex product:
+    // k1 = bI (aI + aQ), k2 = aI (bQ - bI), k3 = aQ (bI + bQ),
+    // real = k1 - k3, imag = k1 + k2. With conj(a), aQ is negated, which
+    // gives real = k1 + k3. a conj(b) is formed as conj(conj(a) b),
+    // because -bQ - bI reaches 2**16 and would overflow the pre-adder.
+    wire [31:0] a_word = lower[p0_a];
+    wire [31:0] b_word = p0_b_unknown ? unknown[p0_b] : a_word;
+    wire [15:0] a_i = a_word[15:0];
+    wire [15:0] a_q = a_word[31:16];
+    wire [15:0] b_i = b_word[15:0];
+    wire [15:0] b_q = b_word[31:16];
+    wire [16:0] a_i_ext = {a_i[15], a_i};
+    wire [16:0] a_q_ext = {a_q[15], a_q};
+    wire [16:0] b_i_ext = {b_i[15], b_i};
+    wire [16:0] b_q_ext = {b_q[15], b_q};
+    wire [16:0] a_sum = (p0_conj_a | p0_conj_b) ? a_i_ext - a_q_ext : a_i_ext + a_q_ext;
+    wire [16:0] b_diff = b_q_ext - b_i_ext;
+    wire [16:0] b_sum = b_i_ext + b_q_ext;
+
+    wire signed [15:0] k_b_i = op_b_i;
+    wire signed [15:0] k_a_i = op_a_i;
+    wire signed [15:0] k_a_q = op_a_q;
+    wire signed [16:0] k_a_sum = op_a_sum;
+    wire signed [16:0] k_b_diff = op_b_diff;
+    wire signed [16:0] k_b_sum = op_b_sum;
+    wire signed [32:0] k1 = k_b_i * k_a_sum;
+    wire signed [32:0] k2 = k_a_i * k_b_diff;
+    wire signed [32:0] k3 = k_a_q * k_b_sum;
+    wire signed [32:0] shadow_real_next = (p1_conj_a | p1_conj_b) ? k1 + k3 : k1 - k3;
+    wire signed [32:0] shadow_imag_next = k1 + k2;
+
+    // normalizing shifters on the covariance read data
+    wire        scaling = state == S_SCALE;
+    wire [4:0]  shift_code = (!scaling && p1_kind == K_RHS) ? fscale : escale;
+    wire [15:0] scaled_i = scale_part(scaling ? merged_i : covram_rdata[31:0], shift_code);
+    wire [15:0] scaled_q = scale_part(covram_rdata[63:32], shift_code);
+    wire [15:0] diag_add = p1_diag ? delta : 16'd0;
+
+    // partial sums
+    wire signed [35:0] base_i_ext = {{20{base_i[15]}}, base_i};
+    wire signed [35:0] base_q_ext = {{20{base_q[15]}}, base_q};
+    wire signed [35:0] start_i = p2_init ? (p2_scale13 ? base_i_ext <<< 13 : base_i_ext <<< 14)
+                               : (p2_acc_sel ? acc1_i : acc0_i);
+    wire signed [35:0] start_q = p2_init ? (p2_scale13 ? base_q_ext <<< 13 : base_q_ext <<< 14)
+                               : (p2_acc_sel ? acc1_q : acc0_q);
+    wire signed [35:0] minus_i = p2_start_only ? 36'sd0 : {{3{shadow_real[32]}}, shadow_real};
+    wire signed [35:0] minus_q = p2_start_only ? 36'sd0 : {{3{shadow_imag[32]}}, shadow_imag};
+    wire signed [35:0] acc_next_i = start_i - minus_i;
+    wire signed [35:0] acc_next_q = p2_conj_b ? start_q + minus_q : start_q - minus_q;
+
+    // merge with the loop product, clamped to 32 bits
+    wire signed [35:0] y_scaled_i = {{7{newest_i[15]}}, newest_i, 13'd0};
+    wire signed [35:0] y_scaled_q = {{7{newest_q[15]}}, newest_q, 13'd0};
+    wire signed [35:0] merge_base_i = m_from_y ? y_scaled_i : (m_acc_sel ? acc1_i : acc0_i);
+    wire signed [35:0] merge_base_q = m_from_y ? y_scaled_q : (m_acc_sel ? acc1_q : acc0_q);
+    wire signed [36:0] loop_i = m_loop ? {{4{prod_i[32]}}, prod_i[32:0]} : 37'sd0;
+    wire signed [36:0] loop_q = m_loop ? {{4{prod_q[32]}}, prod_q[32:0]} : 37'sd0;
+    wire signed [36:0] merge_i = {merge_base_i[35], merge_base_i} - loop_i;
+    wire signed [36:0] merge_q = {merge_base_q[35], merge_base_q} - loop_q;
+
+    // loop multiplier: L times the newest unknown, then the sum times v
+    wire signed [16:0] ma0 = l2_valid ? {merged_i[31], merged_i[31:16]} : {step_lower[15], step_lower[15:0]};
+    wire signed [16:0] ma1 = l2_valid ? {1'b0, merged_i[15:0]} : {step_lower[31], step_lower[31:16]};
+    wire signed [16:0] ma2 = l2_valid ? {merged_q[31], merged_q[31:16]} : {step_lower[15], step_lower[15:0]};
+    wire signed [16:0] ma3 = l2_valid ? {1'b0, merged_q[15:0]} : {step_lower[31], step_lower[31:16]};
+    wire signed [16:0] mb0 = l2_valid ? {1'b0, step_recip} : {newest_i[15], newest_i};
+    wire signed [16:0] mb1 = l2_valid ? {1'b0, step_recip} : {newest_q[15], newest_q};
+    wire signed [16:0] mb2 = l2_valid ? {1'b0, step_recip} : {newest_q[15], newest_q};
+    wire signed [16:0] mb3 = l2_valid ? {1'b0, step_recip} : {newest_i[15], newest_i};
+    wire signed [32:0] mul0 = ma0 * mb0;
+    wire signed [32:0] mul1 = ma1 * mb1;
+    wire signed [32:0] mul2 = ma2 * mb2;
+    wire signed [32:0] mul3 = ma3 * mb3;
+    wire signed [32:0] loop_real = step_conj ? mul0 + mul1 : mul0 - mul1;
+    wire signed [32:0] loop_imag = step_conj ? mul2 - mul3 : mul2 + mul3;
+
+    // output of the reciprocal product
+    wire [15:0] out_i = scale_out(prod_i[47:16], prod_i[15:0], step_shift);
+    wire [15:0] out_q = scale_out(prod_q[47:16], prod_q[15:0], step_shift);
+
+    // square root and reciprocal iterations
+    wire [18:0] root_rem = {remainder, merged_i[29:28]};
+    wire [18:0] root_trial = {2'd0, root, 2'b01};
+    wire        root_fits = root_rem >= root_trial;
+    wire [16:0] root_left = root_rem[16:0] - root_trial[16:0];
+    wire [3:0]  root_shift = root_top(root);
+    wire [14:0] root_norm = root << (4'd14 - root_shift);
+    wire [16:0] recip_rem = {remainder[15:0], 1'b0};
+    wire        recip_fits = recip_rem >= {2'd0, root};
+    wire [16:0] recip_left = recip_rem - {2'd0, root};
+    wire [15:0] recip_value = quotient[16] ? 16'hffff : quotient[15:0];
+
+    // exponents
+    wire [4:0]  dmax_code = top_bit(merged_i);
+    wire [4:0]  pmax_code = top_bit(merged_q);
+
+    always @(posedge gated_clk) begin
+        // request stage
+        if (issue) begin
+            q_kind <= n_kind;
+            q_a <= n_a;
+            q_b_unknown <= n_b_unknown;
+            q_b <= n_b;
+            q_conj_a <= n_conj_a;
+            q_conj_b <= n_conj_b;
+            q_init <= n_init;
+            q_start_only <= n_start_only;
+            q_acc_sel <= n_acc_sel;
+            q_last <= n_last;
+            q_base <= n_base;
+            q_diag <= n_diag;
+            q_row <= n_row;
+            q_lower <= n_lower;
+            q_dest <= n_dest;
+        end
+
+        // operand select
+        p0_kind <= q_kind;
+        p0_a <= q_a;
+        p0_b_unknown <= q_b_unknown;
+        p0_b <= q_b;
+        p0_conj_a <= q_conj_a;
+        p0_conj_b <= q_conj_b;
+        p0_init <= q_init;
+        p0_start_only <= q_start_only;
+        p0_acc_sel <= q_acc_sel;
+        p0_last <= q_last;
+        p0_base <= q_base;
+        p0_diag <= q_diag;
+        p0_row <= q_row;
+        p0_lower <= q_lower;
+        p0_dest <= q_dest;
+
+        op_a_i <= a_i;
+        op_a_q <= a_q;
+        op_b_i <= b_i;
+        op_a_sum <= a_sum;
+        op_b_diff <= b_diff;
+        op_b_sum <= b_sum;
+
+        p1_kind <= p0_kind;
+        p1_conj_a <= p0_conj_a;
+        p1_conj_b <= p0_conj_b;
+        p1_init <= p0_init;
+        p1_start_only <= p0_start_only;
+        p1_acc_sel <= p0_acc_sel;
+        p1_last <= p0_last;
+        p1_base <= p0_base;
+        p1_diag <= p0_diag;
+        p1_row <= p0_row;
+        p1_lower <= p0_lower;
+        p1_dest <= p0_dest;
+
+        // products and start values, read data in this stage
+        shadow_real <= shadow_real_next;
+        shadow_imag <= shadow_imag_next;
+
+        p2_init <= p1_init;
+        p2_start_only <= p1_start_only;
+        p2_acc_sel <= p1_acc_sel;
+        p2_last <= p1_last;
+        p2_scale13 <= p1_base == B_Y;
+        p2_conj_b <= p1_conj_b;
+        p2_lower <= p1_lower;
+        p2_dest <= p1_dest;
+
+        if (p1_valid) begin
+            case (p1_kind)
+                K_MAC: begin
+                    if (p1_init) begin
+                        if (p1_base == B_COV) begin
+                            base_i <= scaled_i + diag_add;
+                            base_q <= scaled_q;
+                        end else begin
+                            base_i <= unknown[p1_row][15:0];
+                            base_q <= unknown[p1_row][31:16];
+                        end
+                    end
+                end
+                K_DIAG: begin
+                    if (covram_rdata[30:0] > merged_i[30:0])
+                        merged_i <= {1'b0, covram_rdata[30:0]};
+                end
+                K_PEAK: begin
+                    merged_q <= merged_q | magnitude(covram_rdata[31:0]) | magnitude(covram_rdata[63:32]);
+                end
+                K_RHS: begin
+                    unknown[p1_row] <= {scaled_q, scaled_i};
+                end
+                K_ROT: begin
+                    base_i <= covram_rdata[15:0];
+                    base_q <= covram_rdata[31:16];
+                end
+                K_COPY: begin
+                    unknown[p1_row] <= {op_a_q, op_a_i};
+                end
+                default: begin
+                end
+            endcase
+        end
+
+        // accumulate
+        if (p2_valid) begin
+            if (p2_acc_sel) begin
+                acc1_i <= acc_next_i;
+                acc1_q <= acc_next_q;
+            end else begin
+                acc0_i <= acc_next_i;
+                acc0_q <= acc_next_q;
+            end
+        end
+
+        // merge
+        if (m_valid) begin
+            merged_i <= clamp32(merge_i);
+            merged_q <= clamp32(merge_q);
+        end
+        if (state == S_SUBST) begin
+            m_from_y <= merge_u == 4'd8;
+            m_acc_sel <= merge_u[0];
+            m_loop <= merge_u != 4'd0 && merge_u != 4'd8;
+            m_dest <= {2'd0, merge_u[3] ? 3'd7 - merge_u[2:0] : merge_u[2:0]};
+        end else begin
+            m_from_y <= 1'b0;
+            m_acc_sel <= p2_acc_sel;
+            m_loop <= 1'b0;
+            m_dest <= p2_dest;
+        end
+
+        // loop products, then reciprocal products
+        if (l0_go) begin
+            prod_i <= {{15{loop_real[32]}}, loop_real};
+            prod_q <= {{15{loop_imag[32]}}, loop_imag};
+        end
+        if (l2_valid) begin
+            prod_i <= {mul0[31:0], mul1[31:16]};
+            prod_q <= {mul2[31:0], mul3[31:16]};
+        end
+        l2_dest <= m_dest;
+        l3_dest <= l2_dest;
+
+        // unknowns and factor entries
+        if (l3_valid) begin
+            newest_i <= out_i;
+            newest_q <= out_q;
+            if (l3_target == T_LOWER)
+                lower[l3_dest] <= {out_q, out_i};
+            else
+                unknown[l3_dest[2:0]] <= {out_q, out_i};
+        end
+
+        // operands of the next recurrence step
+        if (state == S_SUBST && preload) begin
+            step_lower <= lower[loop_index(preload_u)];
+            step_recip <= reciprocal[preload_index];
+            step_shift <= post_shift[preload_index];
+            step_conj <= preload_u[3];
+        end
+
+        // maxima and exponents
+        if (state == S_CLAIM) begin
+            merged_i <= 32'd0;
+            merged_q <= 32'd0;
+        end
+        if (state == S_SCALE) begin
+            case (count)
+                5'd0: begin
+                    escale <= (merged_i == 32'd0) ? 5'd13 : dmax_code;
+                    fscale <= (merged_q == 32'd0) ? 5'd13 : pmax_code;
+                end
+                5'd1: begin
+                    delta <= scaled_i;
+                end
+                default: begin
+                    delta <= (delta >> load_shift) + 16'd1;
+                end
+            endcase
+        end
+
+        // square root of D, one result bit a cycle
+        if (state == S_FACTOR && step == C_DWAIT && !pipe_busy) begin
+            if (merged_i[31] || merged_i == 32'd0)
+                merged_i <= 32'd1;
+            remainder <= 17'd0;
+            root <= 15'd0;
+        end
+        if (state == S_FACTOR && step == C_ROOT) begin
+            merged_i <= {merged_i[29:0], 2'b00};
+            if (root_fits) begin
+                remainder <= root_left;
+                root <= {root[13:0], 1'b1};
+            end else begin
+                remainder <= root_rem[16:0];
+                root <= {root[13:0], 1'b0};
+            end
+        end
+
+        // reciprocal floor(2**30 / normalized root), one bit a cycle
+        if (state == S_FACTOR && step == C_NORM) begin
+            post_shift[col] <= root_shift;
+            step_shift <= root_shift;
+            root <= root_norm;
+            remainder <= 17'd8192;
+            quotient <= 17'd0;
+        end
+        if (state == S_FACTOR && step == C_RECIP) begin
+            if (count == 5'd17) begin
+                reciprocal[col] <= recip_value;
+                step_recip <= recip_value;
+            end else if (recip_fits) begin
+                remainder <= recip_left;
+                quotient <= {quotient[15:0], 1'b1};
+            end else begin
+                remainder <= recip_rem;
+                quotient <= {quotient[15:0], 1'b0};
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,440 @@
+// Solver unit testbench
+
+`timescale 1ns / 1ps
+
+module solver_tb;
+
+    localparam int CASE_WORDS = 53;
+    localparam int VECTOR_WORDS = 1 + 1000 * CASE_WORDS;
+
+    localparam int NORMAL = 0;
+    localparam int LATE = 1;
+    localparam int SLOT_WAIT = 2;
+    localparam int LATE_WHILE_WAITING = 3;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #5 clk = ~clk;
+
+    // unit ports
+    logic [3:0]  load_shift = 4'd0;
+    logic [15:0] written_stamp0 = 16'd0;
+    logic [15:0] written_stamp1 = 16'd0;
+    logic        entry_valid = 1'b0;
+    logic [3:0]  entry = 4'd0;
+    logic        entry_channel = 1'b0;
+    logic [15:0] entry_stamp = 16'd0;
+    logic [4:0]  entry_hyp = 5'd0;
+    logic [7:0]  entry_tag = 8'd0;
+    wire         entry_release;
+    wire         covram_req;
+    wire [8:0]   covram_addr;
+    logic        covram_gnt;
+    logic [63:0] covram_rdata = 64'd0;
+    wire         factor_req;
+    wire         factor_we;
+    wire [8:0]   factor_addr;
+    wire [63:0]  factor_wdata;
+    logic        factor_gnt;
+    logic [63:0] factor_rdata = 64'd0;
+    logic        free_slot_valid;
+    logic [5:0]  free_slot;
+    wire         slot_claim;
+    wire         slot_start;
+    wire [5:0]   slot_start_id;
+    wire         busy;
+    wire [15:0]  drops_late;
+    wire [7:0]   solve_step;
+
+    solver dut (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(1'b0),
+        .load_shift(load_shift),
+        .written_stamp0(written_stamp0),
+        .written_stamp1(written_stamp1),
+        .entry_valid(entry_valid),
+        .entry(entry),
+        .entry_channel(entry_channel),
+        .entry_stamp(entry_stamp),
+        .entry_hyp(entry_hyp),
+        .entry_tag(entry_tag),
+        .entry_release(entry_release),
+        .covram_req(covram_req),
+        .covram_addr(covram_addr),
+        .covram_gnt(covram_gnt),
+        .covram_rdata(covram_rdata),
+        .factor_req(factor_req),
+        .factor_we(factor_we),
+        .factor_addr(factor_addr),
+        .factor_wdata(factor_wdata),
+        .factor_gnt(factor_gnt),
+        .factor_rdata(factor_rdata),
+        .free_slot_valid(free_slot_valid),
+        .free_slot(free_slot),
+        .slot_claim(slot_claim),
+        .slot_start(slot_start),
+        .slot_start_id(slot_start_id),
+        .busy(busy),
+        .drops_late(drops_late),
+        .solve_step(solve_step)
+    );
+
+    logic [63:0] vectors [0:VECTOR_WORDS-1];
+    logic [63:0] expected [0:6];
+    int errors = 0;
+    longint cycle = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 20)
+            $display("ERROR cycle %0d: %s", cycle, message);
+    endtask
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // case settings shared with the models
+    int         scenario = NORMAL;
+    bit         covram_stress = 0;
+    bit         factor_stress = 0;
+    int         hold_cycles = 0;
+    logic [8:0] entry_base = 9'd0;
+    bit         case_active = 0;
+
+    // covariance macro: the solver first, then a stand-in for the covariance unit
+    logic [63:0] covmem [0:511];
+    logic        deny = 1'b0;
+    logic        other_req = 1'b0;
+    logic [8:0]  other_addr = 9'd0;
+    logic        cov_read = 1'b0;
+    logic [8:0]  cov_read_addr = 9'd0;
+
+    always_comb covram_gnt = covram_req && !deny;
+
+    always @(posedge clk) begin
+        cov_read <= covram_gnt || other_req;
+        cov_read_addr <= covram_gnt ? covram_addr : other_addr;
+        if (cov_read)
+            covram_rdata <= covmem[cov_read_addr];
+        deny <= covram_stress && ($urandom_range(0, 2) == 0);
+        other_req <= $urandom_range(0, 2) == 0;
+        other_addr <= 9'($urandom_range(0, 511));
+        if (covram_gnt && (covram_addr < entry_base || covram_addr > entry_base + 9'd44))
+            fail($sformatf("covariance read at %0d outside entry words %0d..%0d", covram_addr,
+                           entry_base, entry_base + 9'd44));
+        if (covram_req && !case_active)
+            fail("covariance request outside a solve");
+    end
+
+    // beam slots and beam traffic on the factor macro
+    logic [47:0] slot_busy = 48'd0;
+    int          claimed = -1;
+    bit          claim_seen = 0;
+    bit          hold_off = 0;
+    logic [63:0] facmem [0:511];
+    logic        beam_req = 1'b0;
+    logic        beam_we = 1'b0;
+    logic [8:0]  beam_addr = 9'd0;
+    logic [63:0] beam_wdata = 64'd0;
+    int          solver_writes = 0;
+
+    always_comb begin
+        free_slot_valid = 1'b0;
+        free_slot = 6'd0;
+        for (int s = 47; s >= 0; s--) begin
+            if (!slot_busy[s]) begin
+                free_slot_valid = !hold_off;
+                free_slot = 6'(s);
+            end
+        end
+    end
+
+    always_comb factor_gnt = factor_req && !beam_req;
+
+    always @(posedge clk) begin
+        if (beam_req && beam_we)
+            facmem[beam_addr] <= beam_wdata;
+        if (factor_gnt) begin
+            if (!factor_we)
+                fail("solver reads the factor macro");
+            if (claimed < 0 || factor_addr < 9'(7 * claimed) || factor_addr > 9'(7 * claimed + 6))
+                fail($sformatf("factor write at %0d outside slot %0d", factor_addr, claimed));
+            facmem[factor_addr] <= factor_wdata;
+            solver_writes <= solver_writes + 1;
+        end
+        if (factor_req && !case_active)
+            fail("factor request outside a solve");
+
+        // active beams write their history and state words
+        beam_req <= $urandom_range(0, factor_stress ? 1 : 15) == 0;
+        beam_we <= 1'b0;
+        beam_addr <= 9'($urandom_range(0, 511));
+        beam_wdata <= {$urandom, $urandom};
+        begin
+            int s;
+            s = $urandom_range(0, 47);
+            if (slot_busy[s] && s != claimed) begin
+                beam_we <= 1'b1;
+                beam_addr <= 9'(7 * s + 4 + $urandom_range(0, 1));
+            end
+        end
+
+        // claims, and beams that end
+        if (slot_claim) begin
+            if (!free_slot_valid)
+                fail("slot_claim without free_slot_valid");
+            if (claim_seen)
+                fail("second slot_claim for one entry");
+            claimed <= free_slot;
+            claim_seen <= 1;
+        end
+        if ($urandom_range(0, 31) == 0) begin
+            int s;
+            s = $urandom_range(0, 47);
+            if (s != claimed && !(slot_claim && s == free_slot))
+                slot_busy[s] <= 1'b0;
+        end
+        if (slot_claim)
+            slot_busy[free_slot] <= 1'b1;
+    end
+
+    // no control output is unknown once out of reset
+    always @(posedge clk) begin
+        if (rst_n && (^{busy, entry_release, slot_claim, slot_start, slot_start_id, covram_req, covram_addr,
+                        factor_req, factor_we, factor_addr, drops_late, solve_step}) === 1'bx)
+            fail("unknown control output");
+        if (rst_n && factor_req && (^factor_wdata) === 1'bx)
+            fail("unknown factor write data");
+    end
+
+    // protocol monitor
+    bit     released = 0;
+    bit     started = 0;
+    longint take_cycle = 0;
+    longint claim_cycle = 0;
+    longint release_cycle = 0;
+    bit     was_busy = 0;
+    int     idle_waiting = 0;
+    int     late_seen = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            was_busy <= busy;
+            if (busy && !was_busy)
+                take_cycle <= cycle;
+            if (slot_claim)
+                claim_cycle <= cycle;
+            if (entry_release) begin
+                if (!busy)
+                    fail("entry_release while not busy");
+                if (!entry_valid)
+                    fail("entry_release without an entry");
+                released <= 1;
+                release_cycle <= cycle;
+            end
+            if (slot_start) begin
+                if (!entry_release)
+                    fail("slot_start without entry_release");
+                started <= 1;
+            end
+            if (entry_valid && !busy && case_active && !released)
+                idle_waiting <= idle_waiting + 1;
+            else
+                idle_waiting <= 0;
+            if (idle_waiting > 1)
+                fail("entry not taken");
+        end
+    end
+
+    // written stamps and the slot hold-off of the waiting scenarios
+    logic [15:0] stamp_now;
+
+    always @(posedge clk) begin
+        if (case_active && hold_off && busy) begin
+            if (hold_cycles > 0)
+                hold_cycles <= hold_cycles - 1;
+            else
+                hold_off <= 0;
+            if (scenario == LATE_WHILE_WAITING && cycle % 4 == 0) begin
+                if (entry_channel)
+                    written_stamp1 <= written_stamp1 + 16'd1;
+                else
+                    written_stamp0 <= written_stamp0 + 16'd1;
+            end
+        end
+    end
+
+    assign stamp_now = entry_channel ? written_stamp1 : written_stamp0;
+
+    // a late drop must happen exactly when the age reaches 500
+    always @(posedge clk) begin
+        if (case_active && busy && !entry_release && !claim_seen && !slot_claim
+            && (stamp_now - entry_stamp) >= 16'd500)
+            late_seen <= late_seen + 1;
+        else
+            late_seen <= 0;
+        if (late_seen > 2)
+            fail("late entry kept waiting");
+    end
+
+    // unknowns as they leave the output stage of the recurrence
+    int     unknowns = 0;
+    longint last_unknown = 0;
+    int     longest_step = 0;
+
+    always @(posedge clk) begin
+        if (dut.l3_valid && dut.l3_target == 2'd2) begin
+            if (unknowns > 0 && int'(cycle - last_unknown) > longest_step)
+                longest_step <= int'(cycle - last_unknown);
+            unknowns <= unknowns + 1;
+            last_unknown <= cycle;
+        end
+    end
+
+    int     cases;
+    int     completed = 0;
+    int     drops = 0;
+    longint solve_min = 1 << 30;
+    longint solve_max = 0;
+    longint solve_sum = 0;
+
+    initial begin
+        string path;
+        if (!$value$plusargs("vectors=%s", path))
+            path = "vectors.hex";
+        $readmemh(path, vectors);
+        cases = int'(vectors[0]);
+        $display("solver_tb: %0d cases from %s", cases, path);
+        for (int a = 0; a < 512; a++) begin
+            covmem[a] = {$urandom, $urandom};
+            facmem[a] = 64'd0;
+        end
+        for (int s = 0; s < 48; s++)
+            slot_busy[s] = $urandom_range(0, 1);
+
+        repeat (5) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+
+        if (busy || entry_release || slot_claim || slot_start || covram_req || factor_req
+            || drops_late != 0 || solve_step != 0)
+            fail("outputs not idle after reset");
+
+        for (int c = 0; c < cases; c++) begin
+            logic [63:0] head;
+            int base;
+            int age;
+            int expect_drop;
+            base = 1 + c * CASE_WORDS;
+            head = vectors[base];
+
+            // entry and memory contents
+            @(negedge clk);
+            load_shift = head[3:0];
+            entry_channel = head[4];
+            entry_stamp = head[20:5];
+            entry_hyp = head[25:21];
+            entry_tag = head[33:26];
+            entry = head[37:34];
+            scenario = int'(head[39:38]);
+            age = int'(head[49:40]);
+            hold_cycles = int'(head[57:50]);
+            covram_stress = head[58];
+            factor_stress = head[59];
+            entry_base = 9'(48 * entry);
+            for (int k = 0; k < 45; k++)
+                covmem[48 * entry + k] = vectors[base + 1 + k];
+            for (int k = 0; k < 7; k++)
+                expected[k] = vectors[base + 46 + k];
+            if (entry_channel) begin
+                written_stamp1 = entry_stamp + 16'(age);
+                written_stamp0 = 16'($urandom);
+            end else begin
+                written_stamp0 = entry_stamp + 16'(age);
+                written_stamp1 = 16'($urandom);
+            end
+            if (slot_busy == {48{1'b1}})
+                slot_busy[$urandom_range(0, 47)] = 1'b0;
+            hold_off = scenario == SLOT_WAIT || scenario == LATE_WHILE_WAITING;
+            expect_drop = scenario == LATE || scenario == LATE_WHILE_WAITING;
+            claimed = -1;
+            claim_seen = 0;
+            unknowns = 0;
+            released = 0;
+            started = 0;
+            solver_writes = 0;
+            take_cycle = 0;
+            case_active = 1;
+            entry_valid = 1'b1;
+
+            // run to the release
+            fork
+                begin
+                    wait (released);
+                end
+                begin
+                    repeat (5000) @(posedge clk);
+                    fail($sformatf("case %0d: no release", c));
+                end
+            join_any
+            disable fork;
+
+            @(negedge clk);
+            entry_valid = 1'b0;
+            case_active = 0;
+            if (expect_drop) begin
+                drops++;
+                if (started || claim_seen)
+                    fail($sformatf("case %0d: late entry was not dropped", c));
+                if (drops_late != 16'(drops))
+                    fail($sformatf("case %0d: drops_late %0d, expected %0d", c, drops_late, drops));
+            end else begin
+                if (!started)
+                    fail($sformatf("case %0d: entry dropped, age %0d", c, age));
+                if (slot_start_id != 6'(claimed))
+                    fail($sformatf("case %0d: slot_start_id %0d, claimed %0d", c, slot_start_id, claimed));
+                if (unknowns != 16)
+                    fail($sformatf("case %0d: %0d unknowns", c, unknowns));
+                if (solver_writes != 7)
+                    fail($sformatf("case %0d: %0d factor writes", c, solver_writes));
+                for (int k = 0; k < 7; k++) begin
+                    if (facmem[7 * claimed + k] !== expected[k])
+                        fail($sformatf("case %0d word %0d: got %016x expected %016x", c, k,
+                                       facmem[7 * claimed + k], expected[k]));
+                end
+                completed++;
+                solve_sum += release_cycle - claim_cycle;
+                if (release_cycle - claim_cycle < solve_min)
+                    solve_min = release_cycle - claim_cycle;
+                if (release_cycle - claim_cycle > solve_max)
+                    solve_max = release_cycle - claim_cycle;
+            end
+            if (c % 50 == 49)
+                $display("solver_tb: %0d cases done, %0d errors", c + 1, errors);
+
+            // back to back or a short gap before the next entry
+            repeat ($urandom_range(0, 3)) @(negedge clk);
+        end
+
+        repeat (10) @(posedge clk);
+        if (busy)
+            fail("busy after the last case");
+        if (solve_step > 8'd4 || int'(solve_step) != longest_step)
+            fail($sformatf("solve_step %0d, measured %0d", solve_step, longest_step));
+
+        $display("solver_tb: %0d solved, %0d dropped, drops_late %0d", completed, drops, drops_late);
+        if (completed > 0)
+            $display("solver_tb: cycles from claim to release min %0d mean %0d max %0d",
+                     solve_min, solve_sum / completed, solve_max);
+        $display("solver_tb: solve_step %0d", solve_step);
+        if (errors == 0)
+            $display("PASS solver");
+        else
+            $display("FAIL solver: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
