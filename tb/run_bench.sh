@@ -1,0 +1,80 @@
+#!/bin/bash
+# Testbench runner
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/bench
+period_ns=9.708
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# one line a run, as in the sign-off configuration
+runs=(
+    "+test=workload +seed=1"
+    "+test=nominal +stamps=544 +seed=2"
+    "+test=simultaneous +case=burst +seed=3"
+    "+test=stalls +seed=4"
+    "+test=overrun +seed=5"
+    "+test=registers +stamps=544 +seed=6"
+    "+test=core_reset +stamps=544 +seed=7"
+    "+test=reg_reset +stamps=544 +seed=8"
+    "+test=burst +seed=9"
+    "+test=reset_min +seed=10 +verilator+rand+reset+2"
+    "+test=reset_min +seed=23 +verilator+rand+reset+2"
+)
+
+# the RTL, or other design files such as a netlist
+design=${BENCH_DESIGN:-"$root/rtl/*.v $root/rtl/ihp/*.v"}
+models="$root/tb/models/sg13g2_slgcp_1.v
+        $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+        $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+        $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+        $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+
+# build
+mkdir -p "$build/logs"
+echo "building the testbench in $build"
+start=$(date +%s.%N)
+# shellcheck disable=SC2086
+if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-UNOPTFLAT -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+        --top-module beamformer_tb -o bench --Mdir "$build/obj" \
+        $design $models "$root/tb/beamformer_tb.sv" > "$build/logs/build.log" 2>&1; then
+    grep -m 5 "%Error" "$build/logs/build.log"
+    echo "BUILD FAILED, see $build/logs/build.log"
+    exit 1
+fi
+printf 'built in %.0f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+
+# runs from the project root, all of them or those of the tests named
+cd "$root" || exit 1
+failed=0
+total=0
+for args in "${runs[@]}"; do
+    name=$(echo "$args" | sed -e 's/+verilator[^ ]*//g' -e 's/^+//' -e 's/ *$//' -e 's/ +/,/g')
+    test=$(echo "$args" | sed -e 's/.*+test=\([^ ]*\).*/\1/')
+    if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$test"; then
+        continue
+    fi
+    log="$build/logs/$name.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    timeout 300 "$build/obj/bench" +verilator+seed+1 $args +period_ns=$period_ns > "$log" 2>&1
+    code=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
+    verdict=$(sed -n '/^- .*Verilog \$finish/q;p' "$log" | grep -v -e '^FIGURE ' -e '^$' | tail -n 1)
+    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "%Fatal" "$log"; then
+        result=PASS
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    printf '%-40s %s %6.1f s  %s\n' "$name" "$result" "$seconds" "$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')"
+    if [ $result = FAIL ]; then
+        grep -m 3 -e "^ERROR" -e "BENCH FAIL" -e "%Error" "$log" | sed 's/^/    /'
+    fi
+done
+printf 'total run time %.1f s, %d failed\n' "$total" "$failed"
+[ $failed -eq 0 ]
