@@ -171,10 +171,12 @@ order, from ``beam_first`` to ``beam_last``. Samples of different beams
 interleave in an order that is free.
 
 A beam has 512 samples unless it is overrun. A beam whose next sample is
-more than 500 snapshots behind the writer of its channel ends at once: its
-last sample carries ``beam_last`` and ``beam_error`` together, and
-``OVERRUNS`` counts it. No sample of the next slot ever leaves under the old
-tag.
+more than 500 snapshots behind the writer of its channel ends at once with
+one more sample that carries ``beam_last`` and ``beam_error`` together. That
+sample has the next sample's stamp and ``beam_first`` if it is sample 0,
+and its ``beam_i``, ``beam_q`` and ``beam_soft`` are 0, because its ring
+word may already be overwritten and is never read. ``OVERRUNS`` counts the
+beam. No sample of the next slot ever leaves under the old tag.
 
 With ``beam_ready`` high, a sample reaches the port register exactly 11
 cycles after its ring read. The block measures this itself and reports it in

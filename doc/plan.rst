@@ -364,7 +364,13 @@ cycle.
      -
 
 ``corr_cycles`` counts from the cycle in which a search starts to the cycle
-in which its last metric reaches the detector. A search starts when the
+after its last metric reaches the detector (``search_done``). The RTL takes
+2,143 cycles at 6 lanes: 3 cycles to the first operation, the 2,134-cycle
+stream, then the last accumulation, square, sum and metric. With search
+enabled the writer takes at most two ring cycles during a search, because
+it holds at most two requests. Above the nominal rate, while a channel is
+still filling or the search is disabled, the writer can take more ring
+cycles and a search that is still running takes longer. A search starts when the
 previous one has ended and a request is waiting. The writer holds at most
 two requests, so two snapshots that arrive together are searched one after
 the other, and two snapshots per 5,364 cycles are sustained in any spacing.
@@ -372,14 +378,23 @@ the other, and two snapshots per 5,364 cycles are sustained in any spacing.
 Covariance and solver
 ~~~~~~~~~~~~~~~~~~~~~
 
-``u_cov`` forms ``R`` in passes over the 80 snapshots with three complex
-12 x 12 multipliers, and ``P`` with the same multipliers. The solver's
-substitution recurrence has two dependent multiplies per unknown, the update
-by the newest unknown and the product with the stored reciprocal, each in
-two cycles, so one unknown follows the next in 4 cycles. The other updates
-run on a second multiplier in the shadow of the recurrence. The reciprocals
-come from an iterative unit during the factorization. The budget for
-covariance and solve together is 2,600 cycles per candidate.
+``u_cov`` forms ``R`` in four passes of nine pairs over the 80 snapshots
+with three complex 12 x 12 multipliers, and ``P`` on a separate 12 x 4
+multiplier during the same passes, two antennas a pass. That saves a fifth
+pass over the ring (320 reads a candidate instead of 400) and about 280
+cycles. A candidate takes 1,116 cycles with no lost grant and about 1,220
+beside a running search.
+
+The solver's substitution recurrence has two dependent multiplies per
+unknown, the update by the newest unknown and the product with the stored
+reciprocal, each in two cycles, so one unknown follows the next in 4
+cycles. The other 21 updates of each pass run on a second multiplier in the
+shadow of the recurrence, on a fixed earliest-deadline-first schedule. The
+reciprocals come from an iterative unit during the factorization. ``L`` and
+the reciprocals stay in solver registers, because the beam unit has
+priority on the factor port and a prefetch into a buffer would need the
+same registers. A solve takes 587 cycles, so covariance and solve take
+about 1,800 of the 2,600-cycle budget per candidate.
 
 Beam pipeline
 ~~~~~~~~~~~~~
@@ -496,7 +511,7 @@ Ring
 Address ``{channel, stamp mod 512}``. Arbitration per cycle, highest first:
 writer, correlator, covariance, beam. A unit whose request loses simply
 asks again. Per snapshot interval the correlator takes 320 reads and a
-candidate's covariance (400 reads) and catch-up (492 reads) fit in the rest.
+candidate's covariance (320 reads) and catch-up (492 reads) fit in the rest.
 
 Covariance macro
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the plan and the
+requirements alone. Each finding below was shown with a failing case and
+was fixed in the specification before the RTL was written. The last column
+names the testbench run (``tb/README.rst``), model test or layout run that
+covers it. A run name such as ``workload`` is the bench run started with
+``+test=workload``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Queue entries held from detection to the end of the beam (about
+       115,000 cycles). Eleven candidates in 20 snapshots overflow 10
+       entries, and only about 35 of a slot's 48 candidates are beamed.
+     - serious
+     - Storage split by phase: 10 queue entries until the weights are
+       written, then 48 beam slots in the factor macro. Covariance and
+       solve at most 2,600 cycles per candidate.
+     - ``workload`` (``slot_candidates`` at least 48, no drop), ``burst``
+       (drop counters)
+   * - R2
+     - One best metric per snapshot: two packets at the same or adjacent
+       snapshot at other Dopplers lose the weaker one.
+     - serious
+     - Peaks over time and Doppler, several candidates per snapshot.
+     - ``workload`` and ``small`` cases hold same-snapshot and
+       adjacent-snapshot pairs, each beamed and compared with the model
+   * - R3
+     - A combiner of one sample per cycle needs eight complex multipliers,
+       most of the cell budget, for throughput that nothing needs.
+     - serious
+     - Four complex multipliers, one sample every two cycles.
+     - First synthesis, cells per unit in ``runs/``; ``beam_latency_cycles``
+       at 11 in every run
+   * - R4
+     - With one skid register, two beam reads in flight when
+       ``beam_ready`` falls and a correlator read behind them lose a
+       sample or change the latency.
+     - serious
+     - Skid buffer of 8 entries; the unit drains before it issues again.
+     - ``stall`` (a stall in each cycle position of a catch-up, random
+       stalls); the bench fails if the latency varies
+   * - R5
+     - Toggle handshake with a reset on each side: ``reg_rst_n`` alone
+       after an odd number of writes makes the core see a write that
+       nobody made; ``rst_n`` alone replays only the last write.
+     - serious
+     - Each reset clears both ends of every handshake through a
+       synchronized copy in the other domain; the whole configuration is
+       sent again after a core reset.
+     - ``reset_core``, ``reset_reg``, ``reset_min`` (each reset alone
+       after odd and even numbers of writes, in each cycle of a transfer,
+       first access after each reset)
+   * - R6
+     - After a reset the search reads ring words never written, or written
+       before the reset, giving unknown or duplicate candidates.
+     - serious
+     - Each channel's search waits until 492 snapshots are written;
+       ``STATUS`` shows the wait.
+     - Four-state reset simulation (``make reset-x``); ``reset_core`` (no
+       duplicate candidate after a reset in mid-traffic)
+   * - R7
+     - Substitution needs two entries of ``L`` a cycle, one macro access
+       gives one, so a step takes more than 4 cycles.
+     - moderate
+     - ``L`` and the reciprocals held packed or in solver registers and
+       prefetched.
+     - ``solve_step_cycles`` at most 4 in every run; model recurrence
+       schedule (``runs/model_cycles.rst``)
+   * - R8
+     - The beam history (two samples and the last bit, 65 bits) was given
+       one 64-bit word.
+     - moderate
+     - Beam slot of 7 words: weights (4), rotated history (1), state with
+       both decisions (1), rotation (1).
+     - Soft bits compared with the model across changes of beam in
+       ``workload``
+   * - R9
+     - A table load while the search is disabled can still change the
+       reference under queued candidates or a running search.
+     - moderate
+     - A load is accepted only with the core idle; a refused write sets an
+       error bit and answers 1.
+     - ``registers`` (loads refused while searching and with candidates
+       queued, accepted when idle and used by the next search)
+   * - R10
+     - A long ``beam_ready`` stall lets the writer overwrite a beam's
+       samples, and the next slot's data leaves under the old tag.
+     - moderate
+     - Read index compared with the writer's; an overrun beam ends with
+       ``beam_last`` and ``beam_error`` and is counted.
+     - ``overrun``
+   * - R11
+     - Two snapshots sampled at the same instant: measured from acceptance,
+       the second search ends about 4,300 cycles later and
+       ``corr_cycles`` fails although throughput holds.
+     - moderate
+     - ``corr_cycles`` counts from the start of the search; two requests
+       are held.
+     - ``stagger`` and ``simultaneous``
+   * - R12
+     - Four equal passes do not exist at 5 or 7 lanes, and 4 lanes need 8
+       accumulators per lane.
+     - moderate
+     - Unequal passes, accumulators from ``LANES``, every setting within
+       2,682 cycles.
+     - Model cycle counts for ``LANES`` 4 to 8 (``runs/model_cycles.rst``);
+       correlator unit test at 4, 6 and 8 lanes
+   * - R13
+     - Three macros on the north edge take 2,353 um, which leaves little
+       for the register gap in a 2.6 mm core.
+     - moderate
+     - Register gap of at least 120 um; the factor macro moves if the
+       outline is narrower.
+     - Floorplan check in CI (``make check-floorplan``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A packet at +2.4 kHz turns 90 degrees per symbol, so the
+       one-symbol differential product lies near the real axis and the
+       soft bits carry no information. Tests near zero Doppler pass.
+     - serious
+     - The table carries a one-symbol rotation ``u_h`` per hypothesis. The
+       beam unit rotates each sample by it for the product two samples
+       later, outside the 11-cycle path.
+     - Model test at -4.8, -2.4, 0, +2.4 and +4.8 kHz
+       (``model/test_model.py``); ``small`` case packet at +2.4 kHz
+       compared bit for bit
+   * - S2
+     - A packet midway between two hypotheses turns about one full turn
+       over the 80 known samples, so a coherent ``p`` cancels and the
+       solver gets noise while detection still works.
+     - serious
+     - ``p`` accumulated per 20-sample segment; the phase step between
+       segments is estimated over all antennas to a sixteenth of a turn,
+       and the segments are turned back into phase before they are added.
+     - Model test midway between hypotheses (``model/test_model.py``);
+       ``small`` case packet between hypotheses compared bit for bit
+   * - S3
+     - The cap of 48 candidates per 512-snapshot window has no fixed phase
+       against the AIS slots, so two slots of 48 that straddle a window
+       boundary lose 32 candidates.
+     - serious
+     - No cap. The queue, the beam slots and the ramp deadline bound the
+       storage, and every drop is counted.
+     - ``workload`` (no drop); ``burst`` (drops counted, every beam that
+       leaves matches the model)
+
+Open findings
+-------------
+
+These were found by the reference model and the first synthesis, after the
+specification was fixed. Each is listed with its evidence and stays open
+until a run closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - #
+     - Finding and case
+     - Severity
+     - Status
+   * - O1
+     - With 48 full-length packets on one channel in 140 snapshots, about
+       17 preambles overlap at any time. Each overlapping signal adds about
+       1/20 of a packet's peak to the metric, and the training sequence
+       gives a sidelobe at 0.57 of the peak 8 samples away. The peak test
+       against ``t - 1`` and ``t + 1`` then queues sidelobes, and a threshold
+       low enough to find every packet gives over 1,000 candidates.
+     - serious
+     - Open. The ``workload`` case measures capacity with bare 80-sample
+       preambles (``model/README.rst``): 100 candidates, 48 on the sparser
+       channel, of which 56 lie at no packet. A peak test over about 16
+       ramps would remove the sidelobes but needs that much metric history
+       per channel; it is not in the specification.
+   * - O2
+     - The first synthesis has about 98,000 cells (94,000 without buffers
+       and ties) against the 32,000 of the estimate. The correlator,
+       covariance, solver and beam units hold 93% of them, mostly
+       multipliers and their operand registers.
+     - moderate
+     - Open. Within the sign-off size bar of 96,000 logic cells, with 2%
+       to spare (``runs/first_synthesis.rst``). The die is sized from the
+       placed cell area.
