@@ -284,6 +284,18 @@ except for ``TABLE_HI``.
      - R
      - 0
      - Beams that ended with sample 511, saturating
+   * - 0x0D
+     - PEAK
+     - R
+     - 0
+     - Bits 30 to 0: the largest metric ``M[h]`` (uncompressed) of the most
+       recent search since the core reset, the lowest ``h`` on a tie
+   * - 0x0E
+     - PEAK_WHERE
+     - R
+     - 0
+     - Bits 4 to 0: its hypothesis ``h``; bit 8: the search's channel; bits
+       31 to 16: the search's stamp (its ramp is the stamp minus 491)
    * - 0x10
      - TABLE_ADDR
      - RW
@@ -300,7 +312,11 @@ except for ``TABLE_HI``.
      -
      - Writes ``{wdata, TABLE_LO}`` to reference word ``TABLE_ADDR``
 
-The status registers 0x05 to 0x0C live in the core. Their reset values
+The status registers 0x05 to 0x0E live in the core. ``PEAK`` and
+``PEAK_WHERE`` change together when a search ends, so you can set the
+threshold from the metrics that the block sees. To read a consistent pair,
+read ``PEAK_WHERE``, ``PEAK`` and ``PEAK_WHERE`` again, and keep the pair if
+both stamps agree. Their reset values
 apply after a core reset. ``STATUS`` bits 0 to 2 come from the core, bit 3
 from the register side, and bit 4 lives on the register side.
 

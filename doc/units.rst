@@ -153,6 +153,17 @@ the channel, the ramp stamp, the hypothesis and the tag.
      - detector
      - Saturating 16-bit counts since the core reset.
 
+Search peak
+-----------
+
+``peak_metric`` (31 bits), ``peak_hyp``, ``peak_channel`` and
+``peak_stamp`` come from the detector and describe the most recent search
+that has ended: its largest ``M[h]``, uncompressed, the lowest ``h`` that
+has it, and the search's channel and stamp (the request's stamp, as on
+``search_stamp``). All four change together in the second cycle after
+``search_done``, also while ``search_enable`` is low, and they are 0 after
+the core reset. ``u_regs`` returns them in ``PEAK`` and ``PEAK_WHERE``.
+
 Beam slots
 ----------
 

@@ -39,6 +39,11 @@ def beam_lines(case):
     return lines
 
 
+def peak_lines(case):
+    return [f"{channel:01x}{stamp:04x}{hyp:02x}{value:08x}"
+            for channel, stamp, hyp, value in case.block.peaks]
+
+
 def counts(case):
     queue = case.block.queue
     low, high = case.window
@@ -71,6 +76,7 @@ def generate(name, words, lanes, out_dir):
           [f"{channel:x}{word:048x}" for channel, word in case.arrivals])
     write(os.path.join(folder, "beams.hex"), beam_lines(case))
     write(os.path.join(folder, "counts.hex"), [f"{v:08x}" for v in counts(case)])
+    write(os.path.join(folder, "peaks.hex"), peak_lines(case))
     write(os.path.join(folder, "packets.txt"), packet_lines(case, hypotheses))
     return case
 

@@ -82,6 +82,10 @@ module beamformer #(
     wire [7:0]  latency_min;
     wire [7:0]  latency_max;
     wire [15:0] beams_done;
+    wire [30:0] peak_metric;
+    wire [4:0]  peak_hyp;
+    wire        peak_channel;
+    wire [15:0] peak_stamp;
 
     // ring port
     wire         writer_ring_we;
@@ -177,8 +181,18 @@ module beamformer #(
     wire         slot_start;
     wire [5:0]   slot_start_id;
 
-    assign core_idle = !search_enable && !search_req_valid && !corr_busy
-                       && queue_empty && !cov_busy && !solver_busy;
+    // register the idle flag, because it also crosses to the register clock
+    reg core_idle_q;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            core_idle_q <= 1'b1;
+        else
+            core_idle_q <= !search_enable && !search_req_valid && !corr_busy
+                           && queue_empty && !cov_busy && !solver_busy;
+    end
+
+    assign core_idle = core_idle_q;
 
     snapshot_writer u_writer (
         .clk(clk),
@@ -262,7 +276,11 @@ module beamformer #(
         .solve_entry_release(solve_entry_release),
         .queue_empty(queue_empty),
         .candidates(candidates),
-        .drops_full(drops_full)
+        .drops_full(drops_full),
+        .peak_metric(peak_metric),
+        .peak_hyp(peak_hyp),
+        .peak_channel(peak_channel),
+        .peak_stamp(peak_stamp)
     );
 
     covariance u_cov (
@@ -399,7 +417,11 @@ module beamformer #(
         .solve_step(solve_step),
         .latency_min(latency_min),
         .latency_max(latency_max),
-        .beams_done(beams_done)
+        .beams_done(beams_done),
+        .peak_metric(peak_metric),
+        .peak_hyp(peak_hyp),
+        .peak_channel(peak_channel),
+        .peak_stamp(peak_stamp)
     );
 
     // ring: writer, correlator, covariance, beam

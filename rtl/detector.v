@@ -36,7 +36,12 @@ module detector #(
 
     output reg         queue_empty,
     output reg  [15:0] candidates,
-    output reg  [15:0] drops_full
+    output reg  [15:0] drops_full,
+
+    output reg  [30:0] peak_metric,
+    output reg  [4:0]  peak_hyp,
+    output reg         peak_channel,
+    output reg  [15:0] peak_stamp
 );
 
     localparam WIDTH = 16 * HYPOTHESES;
@@ -235,9 +240,13 @@ module detector #(
         end
     end
 
+    reg [15:0] done_stamp;
+
     always @(posedge clk) begin
-        if (search_done)
+        if (search_done) begin
             sweep_stamp <= search_stamp - 16'd492;
+            done_stamp <= search_stamp;
+        end
     end
 
     // peaks of the search and the previous metric
@@ -258,6 +267,57 @@ module detector #(
     end
 
     wire candidate_now = sweep_active & sweep_judge & peaks[0];
+
+    // largest metric of the search
+    // Metric h = 0 comes first in every search and always replaces the
+    // running value, so nothing is cleared between searches.
+    wire largest_clk;
+
+    clock_gate u_largest_gate (
+        .clk(clk),
+        .enable(metric_captured),
+        .test_enable(scan_en),
+        .gated_clk(largest_clk)
+    );
+
+    reg [30:0] largest_value;
+    reg [4:0]  largest_hyp;
+
+    wire largest_replace = (metric_captured_hyp == 5'd0) | (metric_hold > largest_value);
+
+    always @(posedge largest_clk) begin
+        if (largest_replace) begin
+            largest_value <= metric_hold;
+            largest_hyp <= metric_captured_hyp;
+        end
+    end
+
+    // peak of the finished search
+    // The last metric is in the running value one cycle after search_done,
+    // and the search's stamp is held from search_done because the next
+    // search may already have replaced search_stamp.
+    wire peak_clk;
+
+    clock_gate u_peak_gate (
+        .clk(clk),
+        .enable(done_delayed),
+        .test_enable(scan_en),
+        .gated_clk(peak_clk)
+    );
+
+    always @(posedge peak_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            peak_metric <= 31'd0;
+            peak_hyp <= 5'd0;
+            peak_channel <= 1'b0;
+            peak_stamp <= 16'd0;
+        end else begin
+            peak_metric <= largest_value;
+            peak_hyp <= largest_hyp;
+            peak_channel <= sweep_channel;
+            peak_stamp <= done_stamp;
+        end
+    end
 
     // queue state
     reg [3:0]         queue_count;

@@ -34,7 +34,11 @@ module register_block (
     input  wire [7:0]  solve_step,
     input  wire [7:0]  latency_min,
     input  wire [7:0]  latency_max,
-    input  wire [15:0] beams_done
+    input  wire [15:0] beams_done,
+    input  wire [30:0] peak_metric,
+    input  wire [4:0]  peak_hyp,
+    input  wire        peak_channel,
+    input  wire [15:0] peak_stamp
 );
 
     // each reset seen in the other domain
@@ -157,7 +161,11 @@ module register_block (
         .solve_step(solve_step),
         .latency_min(latency_min),
         .latency_max(latency_max),
-        .beams_done(beams_done)
+        .beams_done(beams_done),
+        .peak_metric(peak_metric),
+        .peak_hyp(peak_hyp),
+        .peak_channel(peak_channel),
+        .peak_stamp(peak_stamp)
     );
 
 endmodule

@@ -30,7 +30,11 @@ module register_core (
     input  wire [7:0]  solve_step,
     input  wire [7:0]  latency_min,
     input  wire [7:0]  latency_max,
-    input  wire [15:0] beams_done
+    input  wire [15:0] beams_done,
+    input  wire [30:0] peak_metric,
+    input  wire [4:0]  peak_hyp,
+    input  wire        peak_channel,
+    input  wire [15:0] peak_stamp
 );
 
     localparam [1:0] KIND_CONFIG = 2'd1;
@@ -111,6 +115,8 @@ module register_core (
             8'h0A: status_value = {24'd0, solve_step};
             8'h0B: status_value = {16'd0, latency_max, latency_min};
             8'h0C: status_value = {16'd0, beams_done};
+            8'h0D: status_value = {1'b0, peak_metric};
+            8'h0E: status_value = {peak_stamp, 7'd0, peak_channel, 3'd0, peak_hyp};
             default: status_value = 32'd0;
         endcase
     end

@@ -64,7 +64,7 @@ module register_host (
     wire is_config = (access_addr == 8'h01) | (access_addr == 8'h02) | (access_addr == 8'h03);
     wire write_config = access_write & is_config;
     wire write_table = access_write & (access_addr == 8'h12);
-    wire read_core = !access_write & (access_addr >= 8'h05) & (access_addr <= 8'h0C);
+    wire read_core = !access_write & (access_addr >= 8'h05) & (access_addr <= 8'h0E);
     wire core_access = write_config | write_table | read_core;
 
     reg [31:0] local_value;

@@ -57,6 +57,7 @@ class Block:
         self.metric_history = [[None, None], [None, None]]
         self.searches = [0, 0]
         self.metrics = [{}, {}]
+        self.peaks = []
         self.queue = []
         self.arrivals = 0
 
@@ -87,6 +88,11 @@ class Block:
             values = [int(v) for v in search.metric_array(stream, self.reference_array, [ramp])[0]]
         compressed = [compress(v) for v in values]
         self.metrics[channel][ramp] = values
+
+        # record the largest metric, max() keeps the lowest h on a tie
+        hyp = max(range(self.hypotheses), key=lambda h: values[h])
+        stamp = (ramp + SEARCH_LAG) % STAMP_MODULUS
+        self.peaks.append((channel, stamp, hyp, values[hyp]))
 
         older, previous = self.metric_history[channel]
         if self.searches[channel] > 0:

@@ -37,6 +37,10 @@ module detector_tb;
     logic        queue_empty;
     logic [15:0] candidates;
     logic [15:0] drops_full;
+    logic [30:0] peak_metric;
+    logic [4:0]  peak_hyp;
+    logic        peak_channel;
+    logic [15:0] peak_stamp;
 
     always #4.854 clk = ~clk;
 
@@ -71,7 +75,11 @@ module detector_tb;
         .solve_entry_release(solve_entry_release),
         .queue_empty(queue_empty),
         .candidates(candidates),
-        .drops_full(drops_full)
+        .drops_full(drops_full),
+        .peak_metric(peak_metric),
+        .peak_hyp(peak_hyp),
+        .peak_channel(peak_channel),
+        .peak_stamp(peak_stamp)
     );
 
     // inputs for the next cycle
@@ -101,6 +109,14 @@ module detector_tb;
         logic [4:0]  hyp;
     } pending_t;
 
+    typedef struct {
+        longint      cycle;
+        int unsigned metric;
+        int          hyp;
+        logic        channel;
+        logic [15:0] stamp;
+    } peak_t;
+
     int unsigned metric_raw[H];
     int          recent[2][H];
     int          older[2][H];
@@ -116,6 +132,8 @@ module detector_tb;
     int          tag_count;
     int          candidates_model;
     int          drops_model;
+    peak_t       peak_expected;
+    peak_t       peak_pending[$];
     longint      cycle_count = 0;
     int          errors = 0;
 
@@ -136,6 +154,9 @@ module detector_tb;
     int release_with_insert = 0;
     int judged_searches = 0;
     int skipped_first = 0;
+    int peaks_checked = 0;
+    int peak_ties = 0;
+    int peaks_disabled = 0;
 
     task automatic fail(input string what);
         errors++;
@@ -172,6 +193,8 @@ module detector_tb;
             queue[e].ready = 1'b0;
         cov_busy = 1'b0;
         taken_log.delete();
+        peak_pending.delete();
+        peak_expected = '{0, 0, 0, 1'b0, 16'd0};
     endtask
 
     task automatic check_outputs();
@@ -200,6 +223,40 @@ module detector_tb;
         if (candidates !== candidates_model[15:0] || drops_full !== drops_model[15:0])
             fail($sformatf("counts %0d %0d, expected %0d %0d", candidates, drops_full,
                            candidates_model, drops_model));
+    endtask
+
+    // The peak registers take the search's largest metric two cycles after
+    // search_done, the lowest h on a tie.
+    task automatic record_peak(input logic channel, input logic [15:0] stamp, input logic enable);
+        peak_t next;
+        int    ties;
+        next = '{cycle_count + 2, metric_raw[0], 0, channel, stamp};
+        ties = 1;
+        for (int h = 1; h < H; h++) begin
+            if (metric_raw[h] > next.metric) begin
+                next.metric = metric_raw[h];
+                next.hyp = h;
+                ties = 1;
+            end else if (metric_raw[h] == next.metric)
+                ties++;
+        end
+        if (ties > 1)
+            peak_ties++;
+        if (!enable)
+            peaks_disabled++;
+        peak_pending.push_back(next);
+    endtask
+
+    task automatic check_peak();
+        while (peak_pending.size() > 0 && peak_pending[0].cycle <= cycle_count) begin
+            peak_expected = peak_pending.pop_front();
+            peaks_checked++;
+        end
+        if (peak_metric !== peak_expected.metric[30:0] || peak_hyp !== peak_expected.hyp[4:0]
+            || peak_channel !== peak_expected.channel || peak_stamp !== peak_expected.stamp)
+            fail($sformatf("peak %h h %0d ch %0d stamp %0d, expected %h h %0d ch %0d stamp %0d",
+                           peak_metric, peak_hyp, peak_channel, peak_stamp, peak_expected.metric,
+                           peak_expected.hyp, peak_expected.channel, peak_expected.stamp));
     endtask
 
     task automatic judge(input logic channel, input logic [15:0] stamp, input logic enable);
@@ -275,11 +332,13 @@ module detector_tb;
 
         if (!rst_n) begin
             if (cov_entry_valid !== 1'b0 || solve_entry_valid !== 1'b0 || queue_empty !== 1'b1
-                || candidates !== 16'd0 || drops_full !== 16'd0)
+                || candidates !== 16'd0 || drops_full !== 16'd0 || peak_metric !== 31'd0
+                || peak_hyp !== 5'd0 || peak_channel !== 1'b0 || peak_stamp !== 16'd0)
                 fail("outputs not cleared in reset");
             return;
         end
         check_outputs();
+        check_peak();
 
         take = cov_entry_take && (untaken > 0);
         done = cov_entry_done;
@@ -324,8 +383,10 @@ module detector_tb;
                 candidates_model++;
         end
 
-        if (search_done)
+        if (search_done) begin
             judge(search_channel, search_stamp, search_enable);
+            record_peak(search_channel, search_stamp, search_enable);
+        end
         if (!search_enable) begin
             depth[0] = 0;
             depth[1] = 0;
@@ -388,6 +449,12 @@ module detector_tb;
     function automatic void every_other(output int unsigned metrics[H], input int unsigned value);
         for (int h = 0; h < H; h++)
             metrics[h] = (h % 2 == 0) ? value : 0;
+    endfunction
+
+    function automatic void ramp_metrics(output int unsigned metrics[H], input int unsigned top,
+                                         input int top_hyp);
+        for (int h = 0; h < H; h++)
+            metrics[h] = top - (h > top_hyp ? h - top_hyp : top_hyp - h);
     endfunction
 
     function automatic void random_metrics(output int unsigned metrics[H]);
@@ -512,6 +579,36 @@ module detector_tb;
         if (inserts_seen == inserts_before)
             fail("no candidate after the history filled");
 
+        $display("detector: peak ties, extremes and back-to-back searches while disabled");
+        next_enable = 1'b0;
+        idle(40);
+        inserts_before = inserts_seen;
+        for (int round = 0; round < 4; round++) begin
+            for (int h = 0; h < H; h++)
+                metrics[h] = 32'h7FFFFFFF;
+            search(round[0], stamp[round[0]]++, metrics, 0);
+            ramp_metrics(metrics, 32'h7FFFFFFF, H - 1);
+            search(round[0], stamp[round[0]]++, metrics, 0);
+            ramp_metrics(metrics, 32'h40000000, round * 3);
+            metrics[H - 1 - round] = 32'h40000001;
+            search(!round[0], stamp[!round[0]]++, metrics, 0);
+            zeros(metrics);
+            search(round[0], stamp[round[0]]++, metrics, 0);
+            every_other(metrics, 32'h12345);
+            metrics[H - 1] = 32'h12346;
+            metrics[H - 2] = 32'h12346;
+            search(round[0], stamp[round[0]]++, metrics, $urandom_range(3));
+            for (int h = 0; h < H; h++)
+                metrics[h] = 32'h55555555 + ((h == 5 + round || h == 9 + round) ? 1 : 0);
+            search(!round[0], 16'hFFFF - round[15:0], metrics, 0);
+        end
+        idle(H + 10);
+        if (inserts_seen != inserts_before)
+            fail("searches while disabled made candidates");
+        zeros(metrics);
+        next_enable = 1'b1;
+        idle(2);
+
         $display("detector: full queue, drops and tags");
         consumers_frozen = 1'b1;
         for (int round = 0; round < 4; round++) begin
@@ -576,7 +673,10 @@ module detector_tb;
                  judged_searches, skipped_first, inserts_seen, drops_seen);
         $display("detector: %0d bypassed entries, %0d releases beside an insert",
                  bypass_seen, release_with_insert);
-        if (bypass_seen == 0 || release_with_insert == 0 || skipped_first < 3)
+        $display("detector: %0d peak updates checked, %0d with a tie at the top, %0d while disabled",
+                 peaks_checked, peak_ties, peaks_disabled);
+        if (bypass_seen == 0 || release_with_insert == 0 || skipped_first < 3 || peak_ties < 8
+            || peaks_disabled < 24)
             fail("a planned case was not reached");
 
         if (errors == 0)

@@ -74,6 +74,10 @@ module registers_tb;
     logic [7:0]  latency_min = 8'hFF;
     logic [7:0]  latency_max = 8'd0;
     logic [15:0] beams_done = 16'd0;
+    logic [30:0] peak_metric = 31'd0;
+    logic [4:0]  peak_hyp = 5'd0;
+    logic        peak_channel = 1'b0;
+    logic [15:0] peak_stamp = 16'd0;
 
     register_block dut (
         .reg_clk(reg_clk),
@@ -106,7 +110,11 @@ module registers_tb;
         .solve_step(solve_step),
         .latency_min(latency_min),
         .latency_max(latency_max),
-        .beams_done(beams_done)
+        .beams_done(beams_done),
+        .peak_metric(peak_metric),
+        .peak_hyp(peak_hyp),
+        .peak_channel(peak_channel),
+        .peak_stamp(peak_stamp)
     );
 
     // register model
@@ -226,6 +234,10 @@ module registers_tb;
         latency_min = $urandom;
         latency_max = $urandom;
         beams_done = $urandom;
+        peak_metric = $urandom;
+        peak_hyp = $urandom;
+        peak_channel = $urandom;
+        peak_stamp = $urandom;
     endtask
 
     function automatic logic [31:0] status_value(input logic [7:0] addr);
@@ -238,6 +250,8 @@ module registers_tb;
             8'h0A: return {24'd0, solve_step};
             8'h0B: return {16'd0, latency_max, latency_min};
             8'h0C: return {16'd0, beams_done};
+            8'h0D: return {1'b0, peak_metric};
+            8'h0E: return {peak_stamp, 7'd0, peak_channel, 3'd0, peak_hyp};
             default: return 32'd0;
         endcase
     endfunction
@@ -245,7 +259,7 @@ module registers_tb;
     function automatic bit goes_to_core(input logic write, input logic [7:0] addr);
         if (write)
             return addr == 8'h01 || addr == 8'h02 || addr == 8'h03 || addr == 8'h12;
-        return addr >= 8'h05 && addr <= 8'h0C;
+        return addr >= 8'h05 && addr <= 8'h0E;
     endfunction
 
     // One access as the host makes it. With hold set, reg_req stays high
@@ -448,7 +462,7 @@ module registers_tb;
         case ($urandom_range(5))
             0: addr = $urandom_range(3, 1);
             1: addr = 8'h12;
-            2: addr = $urandom_range(8'h0C, 8'h05);
+            2: addr = $urandom_range(8'h0E, 8'h05);
             3: addr = $urandom_range(8'h11, 8'h10);
             4: addr = $urandom_range(8'h04);
             default: addr = $urandom;
@@ -510,6 +524,30 @@ module registers_tb;
             read_register(8'hC0 + round[7:0]);
         end
 
+        $display("registers: peak fields at their bit positions");
+        for (int bit_index = 0; bit_index < 31; bit_index++) begin
+            @(negedge clk);
+            peak_metric = 31'd1 << bit_index;
+            peak_hyp = 5'd1 << (bit_index % 5);
+            peak_channel = bit_index[0];
+            peak_stamp = 16'd1 << (bit_index % 16);
+            repeat (2) @(negedge reg_clk);
+            read_register(8'h0D);
+            read_register(8'h0E);
+        end
+        @(negedge clk);
+        peak_metric = '1;
+        peak_hyp = '1;
+        peak_channel = 1'b1;
+        peak_stamp = '1;
+        repeat (2) @(negedge reg_clk);
+        read_register(8'h0D);
+        read_register(8'h0E);
+        read_register(8'h0F);
+        write_register(8'h0D, 32'hFFFF_FFFF);
+        write_register(8'h0E, 32'hFFFF_FFFF);
+        read_register(8'h0D);
+
         $display("registers: table load accepted and refused");
         core_idle = 1'b1;
         write_register(8'h10, 32'hFC);
@@ -567,7 +605,7 @@ module registers_tb;
         check_settled();
 
         $display("registers: core access in each cycle after a core reset");
-        for (int delay = 0; delay < 8; delay++) begin
+        for (int delay = 0; delay < 10; delay++) begin
             write_register(8'h02, $urandom);
             write_register(8'h03, $urandom);
             randomize_status();
@@ -613,7 +651,7 @@ module registers_tb;
                 case (offset % 4)
                     0: begin write = 1'b1; addr = $urandom_range(3, 1); end
                     1: begin write = 1'b1; addr = 8'h12; end
-                    2: begin write = 1'b0; addr = $urandom_range(8'h0C, 8'h05); end
+                    2: begin write = 1'b0; addr = $urandom_range(8'h0E, 8'h05); end
                     default: begin write = 1'b0; addr = $urandom_range(8'h04); end
                 endcase
                 core_idle = ($urandom_range(3) != 0);
