@@ -1,0 +1,15 @@
+# Global placement
+
+source flow/common.tcl
+load_stage 3_grid
+
+# Buffer the ports that switch, so that every port has a cell of its own
+buffer_ports
+global_connect
+
+global_placement -density $place_density -timing_driven
+
+save_stage 4_global
+write_verilog $stage_dir/4_global.v
+set legal_placement 0
+source flow/checks.tcl

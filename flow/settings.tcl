@@ -1,0 +1,112 @@
+# Layout settings
+
+set design beamformer
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set netlist build/synth/beamformer.v
+set stage_dir build/flow
+set report_dir build/flow/reports
+set sdc_file constraints/beamformer_func.sdc
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+
+# Kit views
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set corners {slow fast}
+set cell_libs(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+
+# Cells that no repair may use
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Floorplan
+set site CoreSite
+set target_utilization 0.53
+set core_aspect 0.5
+set min_core_width 2700.0
+set min_core_height 1350.0
+set core_margin 10.0
+set west_column 80.0
+set east_column 60.0
+set channel_a 110.0
+set channel_b 80.0
+set register_gap 150.0
+set macro_halo 15.0
+set read_register_depth 40.0
+
+# Pins
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+
+# Routing
+set signal_layers Metal2-Metal5
+
+# Power grid
+set rail_width 0.44
+set rail_layer Metal1
+set strap_layer Metal5
+set strap_width 2.0
+set strap_pitch 30.0
+set strap_offset 8.0
+set top_layer TopMetal1
+set top_width 2.2
+set top_pitch 75.6
+set top_offset 13.6
+
+# Scan flops by plain flop
+array set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set planned_chains 8
+set clock_gate_cells {sg13g2_slgcp_1}
+
+# Placement
+set place_density 0.62
+
+# Back end: scan stitching, clock trees, routing and finishing
+set shift_sdc_file constraints/beamformer_shift.sdc
+
+# Scan stitching
+set scan_column_pitch 60.0
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+set scan_gate_cell sg13g2_and2_1
+set scan_port_buffer sg13g2_buf_2
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Clock trees
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_fanout 8
+set clock_max_skew 0.15
+set small_tree_buffer sg13g2_buf_4
+set setup_margin 0.1
+set hold_margin 0.1
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+
+# Finishing and extraction. The technology LEF gives no via resistance: these are the kit's.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Hand-off views, one session for each corner
+set view_dir build/views
+set cell_libs(typ) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_corner(typ) typ_1p20V_25C
+array set view_corner {
+    slow slow_1p08V_125C
+    typ  typ_1p20V_25C
+    fast fast_1p32V_m40C
+}
+# The kit's extraction rules are nominal; the slow and fast corners take 12% more and less capacitance
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
