@@ -1,0 +1,97 @@
+Runs
+====
+
+One row for each run of the flow that decided something; each has a record beside this file. Figures
+are from the slow corner (slow_1p08V_125C, 5% derates, 0.3 ns uncertainty) with ideal clocks, and hold
+from the fast corner before any hold repair. Area is the standard cells and the six macros. Stages
+that a run did not reach are marked with a dash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - Area (mm2)
+     - Utilization
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+   * - `first_synthesis <first_synthesis.rst>`_
+     - synthesis
+     - 99,402
+     - 2.583
+     - -
+     - +0.22 (estimate)
+     - 0
+     - -
+     - -
+     - -
+   * - `reset_bound <reset_bound.rst>`_
+     - synthesis
+     - 61,981
+     - 2.126
+     - -
+     - +0.31 (estimate)
+     - 0
+     - -
+     - -
+     - -
+   * - `first_placement <first_placement.rst>`_
+     - detailed placement
+     - 98,500
+     - 2.82
+     - 54.4%
+     - +0.564
+     - 0
+     - -0.258
+     - -
+     - -
+   * - `read_strips <read_strips.rst>`_
+     - detailed placement
+     - 98,500
+     - 2.82
+     - 54.4%
+     - +0.576
+     - 0
+     - -0.256
+     - -
+     - -
+   * - latest, no record (RTL of the repository after ``read_strips``)
+     - detailed placement
+     - 99,688
+     - 2.83
+     - 54.1%
+     - +0.448
+     - 0
+     - -0.258
+     - -
+     - -
+   * - `floorplan_check <floorplan_check.rst>`_
+     - check of a placed DEF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `equivalence <equivalence.rst>`_
+     - equivalence after global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Cells are those of the synthesized netlist. The ``reset_bound`` synthesis ran before the covariance
+and solver units existed. Global routing has not run yet, so no routing overflow or DRC count exists;
+global placement ended at a density overflow of 0.10 in both placements.
+
+The reference model's cycle counts are in ``model_cycles.rst``.

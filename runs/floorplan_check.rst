@@ -1,0 +1,30 @@
+Floorplan check on a wrong setting
+==================================
+
+``scripts/check_floorplan.tcl`` holds a placed DEF to the flow's settings and the plan's floorplan and
+scan targets. To see it fail, it was run on the placed design of the latest run with two settings
+changed by a file that ``CHECK_SETTINGS`` names: a macro halo of 40 um in place of 15, and channel A at
+140 um in place of 110. The file was made for the test and not kept.
+
+.. code-block:: text
+
+   CHECK_SETTINGS=wrong_settings.tcl FLOORPLAN_DEF=build/flow/5_place.def \
+       openroad -exit -no_init scripts/check_floorplan.tcl
+
+It exited with 1:
+
+.. code-block:: text
+
+   settings changed by /tmp/wrong_settings.tcl
+   FAIL  channel A 110.0 um (plan 140.0)
+         _3770_ lies in a macro keep-out
+   FAIL  macro keep-outs of 40.0 um clear of cells and rows (6270 intrusions)
+   floorplan check: 2 failed
+
+On the same DEF with the committed settings all 24 checks passed, and the scan line reads
+``NOTE  chains not stitched yet: 8 planned over 11834 flops, about 1479 each``. Once scan data pins are
+connected, the check requires every flop to be on a chain; it does not yet trace the chains.
+
+On a DEF from global placement, where cells are not on rows yet, the check holds only the rows to the
+keep-outs and says so in a note, so CI can run it on the flow's last DEF
+(``make check-floorplan CHECK_DEF=build/flow/4_global.def``).
