@@ -19,6 +19,7 @@ module beamformer_tb;
     localparam int MAX_SNAPSHOTS = 16384;
     localparam int MAX_LINES = 131072;
     localparam int MAX_BEAMS = 1024;
+    localparam int MAX_SEARCHES = 16384;
 
     // register map
     localparam logic [7:0] ADDR_ID = 8'h00;
@@ -34,6 +35,8 @@ module beamformer_tb;
     localparam logic [7:0] ADDR_SOLVE_STEP = 8'h0A;
     localparam logic [7:0] ADDR_LATENCY = 8'h0B;
     localparam logic [7:0] ADDR_BEAMS_DONE = 8'h0C;
+    localparam logic [7:0] ADDR_PEAK = 8'h0D;
+    localparam logic [7:0] ADDR_PEAK_WHERE = 8'h0E;
     localparam logic [7:0] ADDR_TABLE_ADDR = 8'h10;
     localparam logic [7:0] ADDR_TABLE_LO = 8'h11;
     localparam logic [7:0] ADDR_TABLE_HI = 8'h12;
@@ -42,6 +45,8 @@ module beamformer_tb;
     localparam logic [31:0] THRESHOLD_RESET = 32'h0000_FFFF;
     localparam logic [31:0] SCALE_RESET = 32'h0000_0C64;
     localparam logic [31:0] LATENCY_RESET = 32'h0000_00FF;
+    localparam logic [31:0] PEAK_MASK = 32'h7FFF_FFFF;
+    localparam logic [31:0] PEAK_WHERE_MASK = 32'hFFFF_011F;
 
     localparam int STATUS_IDLE = 2;
     localparam int STATUS_CORE_RESET = 3;
@@ -156,8 +161,8 @@ module beamformer_tb;
         $display("[%0.1f us] %s", $realtime / 1000.0, message);
     endfunction
 
-    // random streams: 0 snapshots, 1 beam_ready, 2 test sequence
-    int unsigned random_state [3];
+    // random streams: 0 snapshots, 1 beam_ready, 2 test sequence, 3 peak polling
+    int unsigned random_state [4];
 
     function automatic int unsigned next_random(int stream);
         int unsigned value;
@@ -211,6 +216,9 @@ module beamformer_tb;
     logic [63:0]  table_mem [256];
     logic [31:0]  setup_mem [4];
     logic [31:0]  count_mem [8];
+    logic [59:0]  peak_mem [MAX_SEARCHES];
+    int           peak_total;
+    int           peak_line_of [int];
     bit           case_loaded;
     int           snapshot_total;
     int           line_total;
@@ -255,6 +263,10 @@ module beamformer_tb;
         return (channel << 21) | ((ramp & 16'hFFFF) << 5) | (hyp & 5'h1F);
     endfunction
 
+    function automatic int search_key(int channel, int stamp);
+        return (channel << 16) | (stamp & 16'hFFFF);
+    endfunction
+
     function automatic int port_id(int channel, int hyp, int tag);
         return (channel << 13) | ((hyp & 5'h1F) << 8) | (tag & 8'hFF);
     endfunction
@@ -265,7 +277,7 @@ module beamformer_tb;
         dir = {"tests/cases/", name, "/"};
         if (!file_present({dir, "counts.hex"}) || !file_present({dir, "snapshots.hex"})
                 || !file_present({dir, "beams.hex"}) || !file_present({dir, "table.hex"})
-                || !file_present({dir, "setup.hex"})) begin
+                || !file_present({dir, "setup.hex"}) || !file_present({dir, "peaks.hex"})) begin
             fail({"case files missing in ", dir});
             return;
         end
@@ -284,6 +296,29 @@ module beamformer_tb;
         $readmemh({dir, "snapshots.hex"}, snapshot_mem, 0, snapshot_total - 1);
         if (line_total > 0)
             $readmemh({dir, "beams.hex"}, line_mem, 0, line_total - 1);
+
+        // index the model's peak of every search by channel and stamp
+        for (int i = 0; i < MAX_SEARCHES; i++)
+            peak_mem[i] = '1;
+        $readmemh({dir, "peaks.hex"}, peak_mem);
+        peak_total = 0;
+        peak_line_of.delete();
+        while (peak_total < MAX_SEARCHES && peak_mem[peak_total][59:56] != 4'hF) begin
+            logic [59:0] line;
+            int key;
+            line = peak_mem[peak_total];
+            key = search_key(int'(line[56]), int'(line[55:40]));
+            if (line[59:57] != 0 || line[39:37] != 0 || line[31] != 0 || peak_line_of.exists(key)) begin
+                fail($sformatf("case %s: peak line %0d is malformed or repeats its search", name, peak_total));
+                return;
+            end
+            peak_line_of[key] = peak_total;
+            peak_total++;
+        end
+        if (peak_total == 0) begin
+            fail($sformatf("case %s: peaks.hex lists no search", name));
+            return;
+        end
 
         // number the snapshots of each channel
         channel_total[0] = 0;
@@ -354,9 +389,9 @@ module beamformer_tb;
         candidates_expected = int'(count_mem[4]);
         candidates_optional = 0;
 
-        note($sformatf("case %s: %0d snapshots (%0d + %0d), %0d beams (%0d + %0d), %0d candidates",
+        note($sformatf("case %s: %0d snapshots (%0d + %0d), %0d beams (%0d + %0d), %0d candidates, %0d searches",
                        name, snapshot_total, channel_total[0], channel_total[1], expected_beams,
-                       expected_on_channel[0], expected_on_channel[1], count_mem[4]));
+                       expected_on_channel[0], expected_on_channel[1], count_mem[4], peak_total));
 
         // cut to a prefix of each channel: beams that end inside it are required, beams found in it may start
         if (stamp_limit > 0 && stamp_limit < channel_total[0] && stamp_limit < channel_total[1]) begin
@@ -642,10 +677,12 @@ module beamformer_tb;
 
     realtime core_reset_time;
     realtime reg_reset_time;
+    int core_resets;
 
     always @(negedge rst_n) begin
         core_reset_since_edge = 1'b1;
         core_reset_time = $realtime;
+        core_resets++;
     end
 
     always @(negedge reg_rst_n)
@@ -672,6 +709,8 @@ module beamformer_tb;
     bit core_reset_whole_access;
     longint reg_ack_count;
     logic [31:0] reg_ack_data;
+    bit reg_port_poller;
+    longint peak_poll_acks;
 
     function automatic bit is_local_access(bit write, logic [7:0] addr);
         if (write)
@@ -712,6 +751,8 @@ module beamformer_tb;
                     reg_open = 1'b0;
                     reg_ack_data = reg_rdata;
                     reg_ack_count = reg_ack_count + 1;
+                    if (reg_port_poller)
+                        peak_poll_acks = peak_poll_acks + 1;
                 end
                 if (reg_req && !reg_prev_req) begin
                     reg_open = 1'b1;
@@ -758,13 +799,28 @@ module beamformer_tb;
         end
     endtask
 
-    task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    // The test sequence and the peak poller share the port, one access at a time. The check and the claim
+    // happen in one time step, so two waiting processes cannot both take it.
+    bit reg_port_busy;
+
+    task automatic shared_access(bit poller, bit write, logic [7:0] addr, logic [31:0] wdata,
+                                 output logic [31:0] rdata);
         bit acked;
+        while (reg_port_busy)
+            reg_edges(1);
+        reg_port_busy = 1'b1;
+        reg_port_poller = poller;
         reg_start(write, addr, wdata);
         reg_wait(rdata, acked, 40);
         if (!acked)
             fail($sformatf("no reg_ack for the %s of 0x%02h", write ? "write" : "read", addr));
         reg_req = 1'b0;
+        reg_port_poller = 1'b0;
+        reg_port_busy = 1'b0;
+    endtask
+
+    task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+        shared_access(1'b0, write, addr, wdata, rdata);
     endtask
 
     task automatic reg_read(logic [7:0] addr, output logic [31:0] data);
@@ -783,6 +839,100 @@ module beamformer_tb;
         reg_read(addr, data);
         if ((data & mask) != (value & mask))
             fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, addr, data & mask, value & mask));
+    endtask
+
+    // peak registers against the model's peak of each search
+    bit peak_poll_on;
+    bit peak_poll_busy;
+    longint peak_pairs;
+    longint peak_discarded;
+    int peak_searches;
+    bit peak_search_seen [int];
+    int peak_zero_below [2];
+
+    function automatic void check_peak_pair(logic [31:0] where, logic [31:0] metric);
+        int channel;
+        int stamp;
+        int hyp;
+        int key;
+        logic [59:0] expected;
+        where = where & PEAK_WHERE_MASK;
+        metric = metric & PEAK_MASK;
+        if (where == 0 && metric == 0)
+            return;
+        channel = int'(where[8]);
+        stamp = int'(where[31:16]);
+        hyp = int'(where[4:0]);
+        key = search_key(channel, stamp);
+
+        // searches made with the all-zero table peak at hypothesis 0 with a metric of 0
+        if (stamp < peak_zero_below[channel]) begin
+            expected = {4'(channel), 16'(stamp), 8'd0, 32'd0};
+        end else if (peak_line_of.exists(key)) begin
+            expected = peak_mem[peak_line_of[key]];
+        end else begin
+            fail($sformatf("PEAK_WHERE 0x%08h names a search at ch %0d stamp %0d that the model does not make",
+                           where, channel, stamp));
+            return;
+        end
+        if (hyp != int'(expected[39:32]) || metric[30:0] != expected[30:0])
+            fail($sformatf("search ch %0d stamp %0d: PEAK %0d at hyp %0d, expected %0d at hyp %0d", channel, stamp,
+                           metric[30:0], hyp, expected[30:0], expected[39:32]));
+        peak_pairs++;
+        if (!peak_search_seen.exists(key)) begin
+            peak_search_seen[key] = 1'b1;
+            peak_searches++;
+        end
+    endfunction
+
+    // reads PEAK_WHERE, PEAK and PEAK_WHERE, and compares the pair if both stamps agree
+    task automatic poll_peak_pair();
+        logic [31:0] where_first;
+        logic [31:0] metric;
+        logic [31:0] where_second;
+        int resets_before;
+        peak_poll_busy = 1'b1;
+        resets_before = core_resets;
+        shared_access(1'b1, 1'b0, ADDR_PEAK_WHERE, '0, where_first);
+        shared_access(1'b1, 1'b0, ADDR_PEAK, '0, metric);
+        shared_access(1'b1, 1'b0, ADDR_PEAK_WHERE, '0, where_second);
+        peak_poll_busy = 1'b0;
+        where_first = where_first & PEAK_WHERE_MASK;
+        where_second = where_second & PEAK_WHERE_MASK;
+        // a different stamp or channel means that a search ended between the reads
+        if (core_resets != resets_before || !rst_n || where_first[31:16] != where_second[31:16]
+                || where_first[8] != where_second[8]) begin
+            peak_discarded++;
+            return;
+        end
+        if (where_first != where_second)
+            fail($sformatf("PEAK_WHERE reads 0x%08h, then 0x%08h for the same search", where_first, where_second));
+        check_peak_pair(where_first, metric);
+    endtask
+
+    // polls at random intervals of 96 to 159 reg_clk cycles, several times a search
+    task automatic peak_poller();
+        forever begin
+            reg_edges(96 + random_below(3, 64));
+            if (peak_poll_on && !run_over)
+                poll_peak_pair();
+        end
+    endtask
+
+    task automatic pause_peak_polling();
+        peak_poll_on = 1'b0;
+        while (peak_poll_busy)
+            reg_edges(1);
+    endtask
+
+    // reads the pair once more after the last search and reports
+    task automatic finish_peaks();
+        pause_peak_polling();
+        poll_peak_pair();
+        note($sformatf("peak pairs compared: %0d over %0d searches, %0d polls discarded", peak_pairs, peak_searches,
+                       peak_discarded));
+        if (peak_pairs == 0)
+            fail("no PEAK and PEAK_WHERE pair compared in a run that searched");
     endtask
 
     task automatic configure(logic [31:0] threshold, logic [31:0] scale, logic [31:0] control);
@@ -1036,6 +1186,7 @@ module beamformer_tb;
         logic [31:0] corr;
         logic [31:0] step;
         logic [31:0] latency;
+        finish_peaks();
         reg_read(ADDR_CANDIDATES, status_candidates);
         reg_read(ADDR_DROPS_FULL, status_drops_full);
         reg_read(ADDR_DROPS_LATE, status_drops_late);
@@ -1127,6 +1278,7 @@ module beamformer_tb;
             return;
         load_table(1'b0, 0);
         configure(case_threshold, case_scale, case_control);
+        peak_poll_on = 1'b1;
     endtask
 
     task automatic finish_case_run(bit workload);
@@ -1327,7 +1479,7 @@ module beamformer_tb;
         expect_register(ADDR_THRESHOLD, 32'hFFFF, THRESHOLD_RESET, "reset");
         expect_register(ADDR_SCALE, 32'h1FFF, SCALE_RESET, "reset");
         expect_register(ADDR_STATUS, 32'h1F, 32'h07, "reset");
-        for (logic [7:0] addr = ADDR_CANDIDATES; addr <= ADDR_BEAMS_DONE; addr++)
+        for (logic [7:0] addr = ADDR_CANDIDATES; addr <= ADDR_PEAK_WHERE; addr++)
             expect_register(addr, addr == ADDR_LATENCY ? 32'hFFFF : '1, addr == ADDR_LATENCY ? LATENCY_RESET : 32'h0,
                             "reset");
         expect_register(ADDR_TABLE_ADDR, 32'hFF, 32'h0, "reset");
@@ -1335,10 +1487,9 @@ module beamformer_tb;
         note("reset values checked");
 
         // check that unlisted addresses read 0 and ignore writes
-        reg_write_checked(8'h0D, 32'hFFFF_FFFF);
+        reg_write_checked(8'h0F, 32'hFFFF_FFFF);
         reg_write_checked(8'h13, 32'hFFFF_FFFF);
         reg_write_checked(8'hFF, 32'hFFFF_FFFF);
-        expect_register(8'h0D, '1, 0, "unlisted");
         expect_register(8'h0F, '1, 0, "unlisted");
         expect_register(8'h13, '1, 0, "unlisted");
         expect_register(8'h80, '1, 0, "unlisted");
@@ -1378,12 +1529,19 @@ module beamformer_tb;
             fail("core not idle with the search disabled and no traffic");
         load_table(1'b1, 128);
         note("all-zero table loaded from word 128 on, TABLE_ADDR wrapped to 128");
-        configure(case_threshold, case_scale, case_control);
         switch_stamp = earliest_ramp(0) < earliest_ramp(1) ? earliest_ramp(0) : earliest_ramp(1);
         switch_stamp = switch_stamp + FILL - 8;
         if (switch_stamp < FILL + 2)
             switch_stamp = FILL + 2;
         switch_index = snapshots_until(switch_stamp);
+        written[0] = 0;
+        written[1] = 0;
+        for (int i = 0; i < switch_index; i++)
+            written[int'(snapshot_mem[i][192])]++;
+        peak_zero_below[0] = written[0];
+        peak_zero_below[1] = written[1];
+        configure(case_threshold, case_scale, case_control);
+        peak_poll_on = 1'b1;
         push_snapshots(0, switch_index);
         drain_core();
         expect_register(ADDR_CANDIDATES, '1, 0, "searches with the all-zero table");
@@ -1391,10 +1549,6 @@ module beamformer_tb;
 
         // load the case table, which the next search must use
         load_table(1'b0, 0);
-        written[0] = 0;
-        written[1] = 0;
-        for (int i = 0; i < switch_index; i++)
-            written[int'(snapshot_mem[i][192])]++;
         for (int ch = 0; ch < 2; ch++) begin
             unexpected_lo[ch] = written[ch] - FILL - 1;
             unexpected_hi[ch] = written[ch] - FILL + 2;
@@ -1413,6 +1567,7 @@ module beamformer_tb;
                 break;
             reg_edges(8);
         end
+        pause_peak_polling();
         snap_pause = 1'b1;
         reg_write_checked(ADDR_CONTROL, 32'd0);
         reg_write_checked(ADDR_TABLE_ADDR, 32'd9);
@@ -1432,6 +1587,7 @@ module beamformer_tb;
         end
         reg_write_checked(ADDR_CONTROL, case_control);
         snap_pause = 1'b0;
+        peak_poll_on = 1'b1;
 
         wait_beams(1'b1, 0, 4000000);
         drain_core();
@@ -1458,6 +1614,7 @@ module beamformer_tb;
         while (beams_first_seen < 2 && cycle < cycle_limit)
             clk_edges(1);
         clk_edges(200 + random_below(2, 400));
+        pause_peak_polling();
         note($sformatf("core reset after %0d samples", samples_taken));
 
         // access the registers while the core is in reset
@@ -1466,6 +1623,7 @@ module beamformer_tb;
         abandon_beams();
         expect_register(ADDR_STATUS, 32'h08, 32'h08, "core in reset");
         expect_register(ADDR_CANDIDATES, '1, 0, "core in reset");
+        expect_register(ADDR_PEAK_WHERE, '1, 0, "core in reset");
         reg_write_checked(ADDR_THRESHOLD, THRESHOLD_RESET);
         reg_write_checked(ADDR_TABLE_ADDR, 32'd0);
         table_word(table_mem[0], refused);
@@ -1494,10 +1652,71 @@ module beamformer_tb;
         if (!acked)
             fail("no reg_ack for the first access after the core reset");
         expect_register(ADDR_STATUS, 32'h08, 32'h00, "after the core reset");
+        expect_register(ADDR_PEAK, '1, 0, "after the core reset");
+        expect_register(ADDR_PEAK_WHERE, '1, 0, "after the core reset");
+        peak_poll_on = 1'b1;
         wait_beams(1'b1, 0, 4000000);
         drain_core();
         read_figures(1'b0);
         check_complete_run();
+        table_write_after_reset();
+    endtask
+
+    // The register side must send the configuration again before it serves the next access to the core, so a
+    // table write in the first cycles after a core reset meets search_enable already set and is refused.
+    task automatic table_write_after_reset();
+        logic [31:0] data;
+        bit acked;
+        string what;
+        reg_write_checked(ADDR_CONTROL, 32'd1);
+        reg_write_checked(ADDR_TABLE_ADDR, 32'h5A);
+        reg_write_checked(ADDR_TABLE_LO, 32'h1357_9BDF);
+        reg_edges(4);
+        expect_register(ADDR_STATUS, 32'h1C, 32'h00, "search enabled before the core reset");
+        for (int delay = 0; delay < 8; delay++) begin
+            // pulse rst_n for the minimum time, released just after a reg_clk edge
+            @(posedge reg_clk);
+            #(reg_skew_ns / 2.0);
+            rst_n = 1'b0;
+            abandon_beams();
+            #(RESET_MIN_NS);
+            rst_n = 1'b1;
+            #(reg_skew_ns / 2.0);
+
+            // start the table write in reg_clk cycle number delay after the release
+            if (delay > 0)
+                reg_edges(delay);
+            reg_write = 1'b1;
+            reg_addr = ADDR_TABLE_HI;
+            reg_wdata = 32'h2468_0000 | delay;
+            reg_req = 1'b1;
+            reg_wait(data, acked, 40);
+            reg_req = 1'b0;
+            if (!acked) begin
+                fail($sformatf("no reg_ack for a table write %0d cycles after the core reset", delay));
+            end else if (data != 32'd1) begin
+                fail($sformatf("table write %0d cycles after the core reset answered 0x%08h, expected 1 (refused)",
+                               delay, data));
+            end
+            what = $sformatf("table write %0d cycles after the core reset", delay);
+            expect_register(ADDR_STATUS, 32'h18, 32'h10, what);
+            expect_register(ADDR_TABLE_ADDR, 32'hFF, 32'h5A, what);
+            reg_write_checked(ADDR_STATUS, 32'h10);
+
+            // check that the core holds search_enable once an access has been to the core
+            expect_register(ADDR_CANDIDATES, '1, 0, what);
+            reg_edges(4);
+            expect_register(ADDR_STATUS, 32'h1C, 32'h00, what);
+        end
+        note("table writes in the first 8 cycles after a core reset refused with the search enabled");
+
+        // accept one once the search is disabled
+        reg_write_checked(ADDR_CONTROL, 32'd0);
+        reg_edges(4);
+        reg_access(1'b1, ADDR_TABLE_HI, 32'h0000_0000, data);
+        if (data != 0)
+            fail($sformatf("table write answered 0x%08h with the core idle", data));
+        expect_register(ADDR_TABLE_ADDR, 32'hFF, 32'h5B, "table write with the core idle");
     endtask
 
     // register reset in mid-traffic, with the held request served in the first cycle after it
@@ -1518,6 +1737,7 @@ module beamformer_tb;
         join_none
         while (beams_first_seen < candidates_expected && cycle < cycle_limit)
             clk_edges(16);
+        pause_peak_polling();
         note($sformatf("register reset with %0d beams open", active_of_id.num()));
 
         // abandon an access to the core, then hold a request across the release
@@ -1556,6 +1776,7 @@ module beamformer_tb;
         end
         configure(case_threshold, case_scale, case_control);
         snap_pause = 1'b0;
+        peak_poll_on = 1'b1;
         acked_cycle = cycle;
         if (case_scale != SCALE_RESET)
             values_masked_until = acked_cycle + 40;
@@ -1585,6 +1806,8 @@ module beamformer_tb;
         expect_register(ADDR_TABLE_ADDR, 32'hFF, model_table_addr, what);
         expect_register(ADDR_CANDIDATES, '1, 0, what);
         expect_register(ADDR_LATENCY, 32'hFFFF, LATENCY_RESET, what);
+        expect_register(ADDR_PEAK, '1, 0, what);
+        expect_register(ADDR_PEAK_WHERE, '1, 0, what);
         reg_edges(4);
         reg_read(ADDR_STATUS, data);
         if (data[STATUS_CORE_RESET])
@@ -1757,11 +1980,12 @@ module beamformer_tb;
         quiet_since = 0;
         forever begin
             repeat (4096) @(posedge clk);
-            if (samples_taken != last_samples || snaps_accepted != last_snaps || reg_ack_count != last_acks)
+            if (samples_taken != last_samples || snaps_accepted != last_snaps
+                    || reg_ack_count - peak_poll_acks != last_acks)
                 quiet_since = cycle;
             last_samples = samples_taken;
             last_snaps = snaps_accepted;
-            last_acks = reg_ack_count;
+            last_acks = reg_ack_count - peak_poll_acks;
             if (cycle > cycle_limit)
                 finish_run($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
             if (cycle - quiet_since > 400000)
@@ -1807,6 +2031,7 @@ module beamformer_tb;
         random_state[0] = 32'h9E37_79B9 ^ seed;
         random_state[1] = 32'h85EB_CA6B ^ (seed << 8);
         random_state[2] = 32'hC2B2_AE35 ^ (seed << 16);
+        random_state[3] = 32'h27D4_EB2F ^ (seed << 24);
 
         // bench state
         errors = 0;
@@ -1860,6 +2085,18 @@ module beamformer_tb;
         core_reset_whole_access = 1'b0;
         reg_ack_count = 0;
         reg_ack_data = '0;
+        reg_port_busy = 1'b0;
+        reg_port_poller = 1'b0;
+        peak_poll_on = 1'b0;
+        peak_poll_busy = 1'b0;
+        peak_poll_acks = 0;
+        peak_pairs = 0;
+        peak_discarded = 0;
+        peak_searches = 0;
+        peak_zero_below[0] = 0;
+        peak_zero_below[1] = 0;
+        core_resets = 0;
+        peak_total = 0;
         snap_pace = PACE_FAST;
         snap_abort = 1'b0;
         snap_pause = 1'b0;
@@ -1886,6 +2123,7 @@ module beamformer_tb;
         run_clocks();
         fork
             watchdog();
+            peak_poller();
         join_none
 
         case (test_name)

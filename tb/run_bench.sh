@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 period_ns=9.708
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -71,7 +71,9 @@ for args in "${runs[@]}"; do
         result=FAIL
         failed=$((failed + 1))
     fi
-    printf '%-40s %s %6.1f s  %s\n' "$name" "$result" "$seconds" "$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')"
+    figures="$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')"
+    peaks=$(sed -n 's/.*peak pairs compared: \([0-9]*\).*/peak_pairs \1/p' "$log")
+    printf '%-40s %s %6.1f s  %s%s\n' "$name" "$result" "$seconds" "$figures" "$peaks"
     if [ $result = FAIL ]; then
         grep -m 3 -e "^ERROR" -e "BENCH FAIL" -e "%Error" "$log" | sed 's/^/    /'
     fi
