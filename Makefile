@@ -8,6 +8,7 @@ EQUIVALENCE_DIR = build/equivalence
 CONFIG = signoff/beamformer.toml
 
 include tools/tools.mk
+include tools/simulator.mk
 
 RTL = $(sort $(wildcard rtl/*.v))
 IHP_RTL = $(RTL) $(sort $(wildcard rtl/ihp/*.v))
@@ -16,7 +17,8 @@ SDC = $(wildcard constraints/*.sdc)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
-.PHONY: all synth synth-sky130 floorplan place early ci-flow ci-early check-floorplan equivalence clean
+.PHONY: all synth synth-sky130 floorplan place stitch cts route gds views scan-shift picture early ci-flow ci-early \
+	check-floorplan equivalence clean
 
 all: place
 
@@ -58,6 +60,53 @@ floorplan: $(FLOW_DIR)/3_grid.odb
 
 place: $(FLOW_DIR)/5_place.odb
 
+# Back end: scan chains, clock trees, routing, fill and GDS
+$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl flow/checks.tcl
+	$(call layout_stage,scan_stitch)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/modes.tcl flow/report_timing.tcl
+	$(call layout_stage,cts)
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/modes.tcl
+	$(call layout_stage,route)
+
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_route.odb flow/finish.tcl flow/modes.tcl
+	$(call layout_stage,finish)
+	@head -4 $(FLOW_DIR)/reports/final_timing.txt
+
+$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb flow/gds.py
+	python3 flow/gds.py $(FLOW_DIR)/9_final.def $@
+
+stitch: $(FLOW_DIR)/6_stitch.odb
+
+cts: $(FLOW_DIR)/7_cts.odb
+
+route: $(FLOW_DIR)/8_route.odb
+
+gds: $(FLOW_DIR)/9_final.gds
+
+# Hand-off views: abstract, netlist, GDS, constraints, and Liberty and SPEF for each corner
+VIEW_DIR = build/views
+
+views: $(FLOW_DIR)/9_final.gds flow/views.tcl
+	$(call layout_view,slow)
+	$(call layout_view,typ)
+	$(call layout_view,fast)
+	@ls $(VIEW_DIR)
+
+# Scan shift through every chain of the routed netlist
+scan-shift: $(FLOW_DIR)/9_final.odb
+	THREADS=$(THREADS) scripts/scan_shift.sh $(FLOW_DIR)/9_final.v $(FLOW_DIR)/reports/scan_chains.txt
+
+# Picture of the routed layout for the README
+picture: $(FLOW_DIR)/9_final.odb
+	python3 scripts/layout_picture.py $(FLOW_DIR)/9_final.def runs/layout.png
+
+# Every stage to GDS and the views, the whole sign-off run and the scan shift
+signoff: gds views
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full
+	$(MAKE) scan-shift
+
 # Early sign-off checks of the constraints on the placed design
 early: $(FLOW_DIR)/5_place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_place.def
@@ -81,3 +130,30 @@ equivalence: ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR)
+
+# Model, bench and unit tests
+.PHONY: test model-test cases bench unit signoff-function ci-check-floorplan signoff
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	tb/run_bench.sh
+
+unit:
+	for runner in tb/unit/run_*.sh; do $$runner || exit 1; done
+
+# Sign-off checks of the function: bench, coverage and mutants
+signoff-function:
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
+
+# Floorplan and scan targets on the CI flow's global placement
+ci-check-floorplan: ci-flow
+	FLOORPLAN_DEF=$(FLOW_DIR)/4_global.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The project's test command, as CI runs it
+test:
+	scripts/run_tests.sh
