@@ -9,6 +9,7 @@ CONFIG = signoff/beamformer.toml
 
 include tools/tools.mk
 include tools/simulator.mk
+include scripts/traces.mk
 
 RTL = $(sort $(wildcard rtl/*.v))
 IHP_RTL = $(RTL) $(sort $(wildcard rtl/ihp/*.v))

@@ -1,0 +1,261 @@
+Port from sky130 to IHP SG13G2
+==============================
+
+``beamformer`` was first synthesized on sky130 and is now built on IHP
+SG13G2. Everything outside the memory and clock-gate wrappers is the same
+RTL in both kits. The wrappers differ: ``rtl/sky130/`` holds the sky130
+versions and ``rtl/ihp/`` the IHP ones, with the same module names and
+ports. Every memory wrapper gives one access per cycle, and a read
+requested in cycle ``c`` is on its ``rdata`` from cycle ``c + 2``, so the
+logic sees the same cycle timing in both kits. You can check this with the
+trace comparison below, which runs both netlists through one testbench.
+
+Memories
+--------
+
+Each wrapper instance of the old kit maps to one IHP macro. On sky130 a
+64-bit word is split over two 32-bit macros, and a 1,024-word ring memory
+takes two banks of 512 words, selected by ``addr[9]``. The sky130 macros
+have a second, read-only port, which the wrappers leave unused
+(``csb1`` high).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Wrapper (instances)
+     - sky130 macros
+     - IHP macro
+     - Macros per kit
+   * - ``sram_1024x64`` (``u_ring0``, ``u_ring1``, ``u_ring2``)
+     - sky130_sram_2kbyte_1rw1r_32x512_8, 2 banks x 2 halves each
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 12 to 3
+   * - ``sram_512x64`` (``u_cov_ram``)
+     - sky130_sram_2kbyte_1rw1r_32x512_8, 2 halves
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 to 1
+   * - ``sram_512x64`` (``u_factor_ram``)
+     - sky130_sram_2kbyte_1rw1r_32x512_8, 2 halves
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 to 1
+   * - ``sram_256x64`` (``u_ref_ram``)
+     - sky130_sram_1kbyte_1rw1r_32x256_8, 2 halves
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2 to 1
+   * - Total
+     - 16 x 32x512 and 2 x 32x256
+     -
+     - 18 to 6
+
+Read timing
+~~~~~~~~~~~
+
+A read is requested in cycle ``c``. Both kits' macros take the address at
+the rising edge that ends cycle ``c``. The wrapper registers the data at
+the rising edge that ends cycle ``c + 1``, so the data leaves the wrapper's
+read register in cycle ``c + 2``. What differs is when the data reaches the
+macro pins within cycle ``c + 1``:
+
+* The sky130 macros drive ``dout0`` after the falling edge in the middle of
+  cycle ``c + 1``.
+* The IHP macros drive ``A_DOUT`` from their output register after the
+  rising edge that starts cycle ``c + 1``.
+
+The figures below are the clock-to-output delays of the kits' Liberty
+files, from the smallest to the largest slew and load of each table. The
+sky130 SRAM macros come with a typical view only (TT, 1.8 V, 25 C), so
+their figures are estimates and have no slow-corner counterpart.
+
+.. list-table:: Read data at the macro pins
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Macro
+     - Reference edge
+     - Slow corner
+     - Typical and fast
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - ``clk0`` falling
+     - none in the kit
+     - 0.383 to 0.529 ns (TT 1p8V 25C)
+   * - sky130_sram_1kbyte_1rw1r_32x256_8
+     - ``clk0`` falling
+     - none in the kit
+     - 0.339 to 0.484 ns (TT 1p8V 25C)
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - ``A_CLK`` rising
+     - 7.27 to 7.58 ns (slow_1p08V_125C)
+     - 4.34 ns typ, 2.67 ns fast
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``A_CLK`` rising
+     - 6.42 to 6.73 ns
+     - 3.83 ns typ, 2.35 ns fast
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``A_CLK`` rising
+     - 5.15 to 5.46 ns
+     - 3.07 ns typ, 1.88 ns fast
+
+At 9.708 ns the sky130 data settles about 5.4 ns into cycle ``c + 1``
+(typical), half a period plus the macro delay. The IHP ring macros use up
+to 7.58 ns of the same cycle at the slow corner, which leaves about 2.1 ns
+for the wire to the read register, its setup and the uncertainty. That is
+why the read register is placed at the macro pins and its clock must not
+arrive later than the macro's.
+
+Clock gates
+-----------
+
+Every ``clock_gate`` wrapper holds one integrated clock-gate cell. Both
+cells are of the Liberty type ``latch_posedge_precontrol``: the enable
+(``GATE``) and the test enable (``SCE``, driven by ``scan_en``) are latched
+while ``CLK`` is low, and ``GCLK`` is ``CLK`` and the latched enable. The
+gated clock therefore rises in the same cycle and with the same enable in
+both kits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * -
+     - sky130
+     - IHP SG13G2
+   * - Cell
+     - sky130_fd_sc_hd__sdlclkp_1
+     - sg13g2_slgcp_1
+   * - ``CLK`` to ``GCLK`` rise, smallest slew and load
+     - 0.176 ns (ss_100C_1v60)
+     - 0.114 ns (slow_1p08V_125C)
+   * - Instances in the netlist
+     - 42
+     - 42
+
+Both netlists hold the same 42 instances, one per ``clock_gate`` wrapper,
+each named ``<instance>.u_cell``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 77
+
+   * - Unit
+     - Gates
+     - Wrapper instances
+   * - ``u_writer``
+     - 2
+     - ``u_entry_gate0``, ``u_entry_gate1``
+   * - ``u_corr``
+     - 2
+     - ``u_acc_gate``, ``u_stream_gate``
+   * - ``u_detect``
+     - 15
+     - ``queue_entry[0..9].u_entry_gate``, ``u_history_gate0``,
+       ``u_history_gate1``, ``u_largest_gate``, ``u_peak_gate``,
+       ``u_peaks_gate``
+   * - ``u_cov``
+     - 16
+     - ``pair[0..8].*.u_acc.u_gate``, ``segment[0..1].u_acc.u_gate``,
+       ``u_hold0_gate``, ``u_hold1_gate``, ``u_main_gate``,
+       ``u_snap_gate``, ``u_tap_gate``
+   * - ``u_solver``
+     - 1
+     - ``u_gate``
+   * - ``u_beam``
+     - 1
+     - ``u_clock_gate``
+   * - ``u_regs``
+     - 5
+     - ``u_core.u_response_gate``, ``u_core.u_table_gate``,
+       ``u_host.u_bus_gate``, ``u_host.u_capture_gate``,
+       ``u_host.u_update_gate``
+
+Trace comparison
+----------------
+
+The trace testbench ``tb/trace_tb.sv`` drives one ``beamformer`` through
+its ports and prints a line for every ``clk`` cycle in which an output
+changes. You run it on the RTL and on both netlists with::
+
+    make traces
+
+which first brings ``make synth`` and ``make synth-sky130`` up to date and
+then calls ``scripts/compare_traces.sh``. The script builds the three
+simulations in Verilator, runs them with the same seed and start state,
+and ends with ``TRACES MATCH`` and exit 0 only when the IHP and sky130
+traces are identical line for line. Its work and the traces are in
+``build/traces/`` (``rtl.trace``, ``ihp.trace``, ``sky130.trace``).
+
+The testbench takes the ``small`` case. It holds both resets for 40
+``clk`` cycles, loads the reference table and the configuration over the
+register port, and then pushes the first 560 snapshots of each channel:
+the first 982 with a gap of 3 cycles, while the channels fill, and the
+rest every 2,682 cycles. ``beam_ready`` is low for 3 cycles in every 61
+and for 40 cycles in every 2,003. A status register is read every 2,048
+``reg_clk`` cycles, and every register once at the end. The run takes
+395,712 cycles and completes three beams (1,536 samples).
+
+Both clocks come from fixed delays: ``clk`` at 9.708 ns and ``reg_clk`` at
+40 ns, starting at 3.001 ns. Every ``clk`` edge falls on an even number of
+picoseconds and every ``reg_clk`` edge on an odd one, so no two edges of
+the two clocks coincide and each synchronizer sees the same order of
+events in every simulation. A trace line holds the cycle and then, in hex:
+``snap_ready``, ``beam_valid``, ``beam_i``, ``beam_q``, ``beam_soft``,
+``beam_tag``, ``beam_doppler``, ``beam_stamp``, ``beam_channel``,
+``beam_first``, ``beam_last``, ``beam_error``, ``reg_ack``, ``reg_rdata``
+and ``scan_out``. Lines start at cycle 20, after the resets have acted.
+
+.. list-table:: Settings of ``scripts/compare_traces.sh``
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``TRACE_INIT``
+     - 2
+     - ``+verilator+rand+reset`` value: 2 for a random start state from
+       the seed, 0 for all zero
+   * - ``TRACE_SEED``
+     - 1
+     - ``+verilator+seed``, the same in all three runs
+   * - ``TRACE_PER_CHANNEL``
+     - 560
+     - Snapshots of each channel taken from the case
+   * - ``TRACE_THREADS``
+     - 4
+     - Verilator and compiler jobs
+   * - ``IHP_NETLIST``, ``SKY130_NETLIST``
+     - ``build/synth*/``
+     - The netlists to compare
+
+Cell models
+~~~~~~~~~~~
+
+Both netlists run on cell models that ``scripts/liberty_models.py`` writes
+from the kits' Liberty files with Yosys ``read_liberty``, and it adds the
+clock-gate cells, whose state tables Yosys does not read. The kits' own
+Verilog models are not used, because neither kit's flip-flops work in
+Verilator 5.046. IHP's flops take clock and data through the delayed
+signals of their timing checks, which Verilator leaves undriven, so they
+never capture. The sky130 flop primitives change their output at once, so
+a chain of two flops passes data through both in one edge, and the sky130
+netlist then never answers on the register port. The SRAMs use the kits' models: IHP's
+with ``FUNCTIONAL`` defined, and sky130's with their access messages turned
+off in a copy. Note that the sky130 SRAM model drives its data 3 ns after
+the falling edge, a figure of its own rather than the Liberty's.
+
+Result
+~~~~~~
+
+The IHP and sky130 netlist traces are identical, 4,118 lines up to cycle
+395,695, from a random start state (seeds 1, 2 and 3) and from an all-zero
+one. The RTL trace is identical to them from an all-zero start. From a
+random start it differs only in the beam data fields (``beam_i`` to
+``beam_channel``) before the first beam sample in cycle 93,201, because the
+beam port's data registers have no reset, and the RTL names them
+differently from the netlists, so they start from other random values.
+The flags and the register port agree throughout. The run and its figures
+are recorded in ``runs/trace_comparison.rst``.
+
+The simulations are zero-delay and two-state. They show that both
+netlists implement the same cycle behavior from the same RTL, and the
+read timing above is then a matter of static timing.

@@ -1,0 +1,146 @@
+Trace comparison of the sky130 and IHP netlists
+===============================================
+
+The trace testbench (``tb/trace_tb.sv``) ran on the RTL and on the IHP and
+sky130 netlists synthesized from it, with ``make traces`` (the top
+Makefile with ``scripts/traces.mk`` included, ``THREADS=4``). The IHP
+netlist was up to date. The sky130 netlist was rebuilt first, because
+``rtl/beamformer.v`` had changed since its last synthesis.
+
+.. list-table:: Netlists of the run
+   :header-rows: 1
+
+   * - Kit
+     - Written
+     - md5 (first 12)
+     - Cells
+     - Registers
+     - Macros
+     - Clock gates
+   * - IHP SG13G2
+     - 2026-12-23 00:48:25
+     - f2c41c7c7518
+     - 98,860
+     - 11,835
+     - 6
+     - 42
+   * - sky130
+     - 2026-12-23 01:01:39
+     - e900a70e56e9
+     - 89,458
+     - 11,838
+     - 18
+     - 42
+
+Result
+------
+
+The IHP and sky130 traces are identical: 4,118 lines up to cycle 395,695,
+out of 395,712 simulated cycles, with three beams (1,536 samples) taken at
+the port. The script printed::
+
+    ihp and sky130: identical, 4118 lines up to cycle 395695
+    rtl and ihp: identical from the first beam sample in cycle 93201 on; before it only the beam data fields differ (1052 lines)
+    rtl and sky130: identical from the first beam sample in cycle 93201 on; before it only the beam data fields differ (1052 lines)
+    TRACES MATCH: IHP and sky130 netlists
+
+The run started from a random state (``+verilator+rand+reset+2``, seed 1).
+The beam port's data registers (``beam_i`` to ``beam_channel``) have no
+reset, and Verilator draws each register's start value from the seed and
+the register's name. Both netlists keep the RTL's register names, so they
+start alike, while the RTL's registers are named differently and start
+from other values. The same binaries were then run from an all-zero state
+and with seeds 2 and 3.
+
+.. list-table:: Runs (all 395,712 cycles)
+   :header-rows: 1
+
+   * - Start state
+     - IHP and sky130
+     - RTL and netlists
+   * - Random, seed 1
+     - identical
+     - identical from cycle 93,201 (first beam sample); beam data fields
+       differ before it
+   * - Random, seeds 2 and 3
+     - identical
+     - as for seed 1 (RTL against the IHP netlist)
+   * - All zero
+     - identical
+     - identical
+
+.. list-table:: Times on the shared machine (4 jobs)
+   :header-rows: 1
+
+   * - Step
+     - RTL
+     - IHP netlist
+     - sky130 netlist
+   * - Synthesis
+     - -
+     - up to date
+     - about 250 s
+   * - Verilator build
+     - 7 s
+     - 104 s
+     - 134 s
+   * - Simulation
+     - 2 s
+     - 19 s
+     - 26 s
+
+The whole ``make traces`` took 556 s.
+
+Cell models
+-----------
+
+The first sky130 run used the kit's cell models (``-DFUNCTIONAL
+-DUNIT_DELAY=`` with ``primitives.v``). Its trace had 2 lines, the register
+port never acknowledged, and ``snap_ready`` rose one cycle before the
+RTL's. A two-flop test showed the cause: in Verilator 5.046 the kit's flop
+primitives update at once, so data passes through a chain of two flops in
+one edge, and every reset synchronizer and pipeline is one stage short.
+Icarus Verilog runs the same test correctly. IHP's kit models fail in
+another way, since their flops take clock and data through the delayed
+signals of their timing checks, which Verilator leaves undriven.
+Both netlists now run on models written from the kits' Liberty files by
+``scripts/liberty_models.py``.
+
+.. list-table:: sky130 netlist, seed 1
+   :header-rows: 1
+
+   * - Cell models
+     - Trace lines
+     - ``snap_ready`` first high
+     - Register accesses
+     - Simulation time
+   * - Kit's Verilog (UDP flops)
+     - 2
+     - cycle 42
+     - none acknowledged
+     - 302 s
+   * - From the Liberty file
+     - 4,118
+     - cycle 43, as the RTL
+     - all acknowledged
+     - 26 s
+
+Check of the comparison
+-----------------------
+
+To see that a read-timing fault shows up in the traces, the sky130 SRAM
+models were given a read delay of 6 ns instead of their own 3 ns, so that
+the data arrives after the rising edge at which the wrapper registers it.
+That trace has 1,768 lines and departs from the good one in cycle 26,149,
+during the fill, where beams that were never detected leave the port with
+``beam_last`` and ``beam_error``.
+
+Not checked
+-----------
+
+* The simulations are two-state and zero-delay, so they say nothing about
+  X propagation or timing. The sky130 SRAM model's own 3 ns read delay
+  stands in for the Liberty's 0.38 to 0.53 ns (typical only).
+* One case (``small``, 560 snapshots a channel) with one ``beam_ready``
+  pattern and fixed clock phases. The ``reg_clk`` phase against ``clk``
+  was not varied.
