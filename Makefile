@@ -121,12 +121,14 @@ check-floorplan: $(CHECK_DEF)
 # CI: the flow through global placement under strict checks, the early sign-off checks on that
 # placement, and equivalence of its netlist with the RTL
 ci-flow:
+	$(MAKE) synth
 	$(MAKE) STRICT=1 -W $(SYNTH_DIR)/beamformer.v $(FLOW_DIR)/4_global.odb
 
-ci-early: ci-flow
+# These take the CI flow's global placement as it stands; run ci-flow first
+ci-early:
 	signoff run $(CONFIG) --early $(FLOW_DIR)/4_global.def
 
-equivalence: ci-flow
+equivalence:
 	$(call prove_equivalence,$(FLOW_DIR)/4_global.v,$(EQUIVALENCE_DIR))
 
 clean:
@@ -152,7 +154,7 @@ signoff-function:
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
 
 # Floorplan and scan targets on the CI flow's global placement
-ci-check-floorplan: ci-flow
+ci-check-floorplan:
 	FLOORPLAN_DEF=$(FLOW_DIR)/4_global.def openroad -exit -no_init scripts/check_floorplan.tcl
 
 # The project's test command, as CI runs it

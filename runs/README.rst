@@ -89,9 +89,33 @@ that a run did not reach are marked with a dash.
      - -
      - -
      - -
+   * - `backend_first_route <backend_first_route.rst>`_
+     - fill and GDS
+     - 112,448
+     - 2.88
+     - 55.6%
+     - +0.955
+     - 0
+     - +0.077
+     - 0
+     - 0
+   * - `scan_shift <scan_shift.rst>`_
+     - scan shift on the routed netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
-Cells are those of the synthesized netlist. The ``reset_bound`` synthesis ran before the covariance
-and solver units existed. Global routing has not run yet, so no routing overflow or DRC count exists;
-global placement ended at a density overflow of 0.10 in both placements.
+Cells are those of the synthesized netlist, and for the routed runs those of the final layout
+without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
+functional and shift modes, from the flow's own extraction; their DRC count is the router's.
+
+The ``reset_bound`` synthesis ran before the covariance and solver units existed. The placement runs
+stop before global routing, so they have no routing overflow or DRC count; global placement ended at
+a density overflow of 0.10 in both placements.
 
 The reference model's cycle counts are in ``model_cycles.rst``.
