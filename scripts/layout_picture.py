@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Layout picture: cells coloured by unit, macros and pins, drawn with KLayout.
+
+Usage: python3 scripts/layout_picture.py DEF PNG [WIDTH]
+"""
+
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+UNITS = {
+    "u_writer": 0x1f77b4, "u_corr": 0xff7f0e, "u_detect": 0x2ca02c, "u_cov": 0xd62728,
+    "u_solver": 0x9467bd, "u_beam": 0x8c564b, "u_regs": 0xe377c2,
+    "u_ring": 0x7f7f7f, "u_ref_ram": 0x7f7f7f, "u_cov_ram": 0x7f7f7f, "u_factor_ram": 0x7f7f7f,
+}
+OTHER_COLOUR = 0x17becf
+MACRO_COLOUR = 0xc0c0c0
+SKIPPED = ("sg13g2_fill", "sg13g2_decap")
+
+
+def cell_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    units = 1000
+    die = None
+    components = []
+    pins = []
+    section = None
+    text = ""
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                    die = numbers[:4]
+                elif line.startswith("COMPONENTS"):
+                    section = "components"
+                elif line.startswith("PINS"):
+                    section = "pins"
+                continue
+            if line.startswith("END COMPONENTS") or line.startswith("END PINS"):
+                section = None
+                continue
+            text += line
+            if not line.rstrip().endswith(";"):
+                continue
+            if section == "components":
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                                 text, re.S)
+                if match:
+                    components.append((match.group(1), match.group(2), int(match.group(3)), int(match.group(4)),
+                                       match.group(5)))
+            else:
+                place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+                if place:
+                    pins.append((int(place.group(1)), int(place.group(2))))
+            text = ""
+    return units, die, components, pins
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    def_file, png_file = sys.argv[1], sys.argv[2]
+    width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+
+    lef_dir = os.path.join(PLATFORM, "lef")
+    sizes = cell_sizes([os.path.join(lef_dir, name) for name in os.listdir(lef_dir) if name.endswith(".lef")])
+    print(f"reading {def_file}", flush=True)
+    units, die, components, pins = read_def(def_file)
+    print(f"{len(components)} components, {len(pins)} pins", flush=True)
+
+    # One layer for each unit, one for macros and one for pins
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("beamformer")
+    colours = {}
+    layers = {}
+    for name, colour in list(UNITS.items()) + [("other", OTHER_COLOUR), ("macro", MACRO_COLOUR), ("pin", 0xffff00)]:
+        layers[name] = layout.layer(len(layers) + 1, 0)
+        colours[name] = colour
+    layers["die"] = layout.layer(100, 0)
+
+    # Place a box for every cell, rotated sizes for the turned orientations
+    for name, master, x, y, orientation in components:
+        if master.startswith(SKIPPED) or master not in sizes:
+            continue
+        cell_width, cell_height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        box = db.Box(x, y, x + round(cell_width * units), y + round(cell_height * units))
+        if not master.startswith("sg13g2_"):
+            key = "macro"
+        else:
+            key = next((unit for unit in UNITS if name.startswith(unit)), "other")
+        top.shapes(layers[key]).insert(box)
+    half = round(8 * units)
+    for x, y in pins:
+        top.shapes(layers["pin"]).insert(db.Box(x - half, y - half, x + half, y + half))
+    top.shapes(layers["die"]).insert(db.Box(*die))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for key, index in layers.items():
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layout.get_info(index).layer}/0@1"
+        colour = 0x000000 if key == "die" else colours[key]
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 1 if key == "die" else 0
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_fit()
+
+    height = round(width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(png_file, width, height)
+    print(f"wrote {png_file}, {os.path.getsize(png_file) // 1024} KB")
+
+
+if __name__ == "__main__":
+    main()
