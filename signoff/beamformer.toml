@@ -38,6 +38,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into 8 chains after placement"
 
+# Idle scan ports in operation, with the budget that the plan gives them in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -69,6 +76,11 @@ from = ["u_regs.u_host.bus_kind", "u_regs.u_host.bus_addr", "u_regs.u_host.bus_d
 reason = "held request and response buses, taken only after the synchronized toggle has changed"
 
 # Core status into the register side
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_idle_q"]
+reason = "registered core idle flag shown in STATUS and read by the register side before a table load"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_writer.filling"]
