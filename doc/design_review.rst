@@ -51,7 +51,7 @@ First review
        sample or change the latency.
      - serious
      - Skid buffer of 8 entries; the unit drains before it issues again.
-     - ``stall`` (a stall in each cycle position of a catch-up, random
+     - ``stalls`` (a stall in each cycle position of a catch-up, random
        stalls); the bench fails if the latency varies
    * - R5
      - Toggle handshake with a reset on each side: ``reg_rst_n`` alone
@@ -61,7 +61,7 @@ First review
      - Each reset clears both ends of every handshake through a
        synchronized copy in the other domain; the whole configuration is
        sent again after a core reset.
-     - ``reset_core``, ``reset_reg``, ``reset_min`` (each reset alone
+     - ``core_reset``, ``reg_reset``, ``reset_min`` (each reset alone
        after odd and even numbers of writes, in each cycle of a transfer,
        first access after each reset)
    * - R6
@@ -70,7 +70,7 @@ First review
      - serious
      - Each channel's search waits until 492 snapshots are written;
        ``STATUS`` shows the wait.
-     - Four-state reset simulation (``make reset-x``); ``reset_core`` (no
+     - Four-state reset simulation (``make reset-x``); ``core_reset`` (no
        duplicate candidate after a reset in mid-traffic)
    * - R7
      - Substitution needs two entries of ``L`` a cycle, one macro access
@@ -110,7 +110,7 @@ First review
      - moderate
      - ``corr_cycles`` counts from the start of the search; two requests
        are held.
-     - ``stagger`` and ``simultaneous``
+     - ``nominal`` (staggered channels at the nominal rate) and ``simultaneous``
    * - R12
      - Four equal passes do not exist at 5 or 7 lanes, and 4 lanes need 8
        accumulators per lane.
@@ -148,7 +148,7 @@ Second review
        beam unit rotates each sample by it for the product two samples
        later, outside the 11-cycle path.
      - Model test at -4.8, -2.4, 0, +2.4 and +4.8 kHz
-       (``model/test_model.py``); ``small`` case packet at +2.4 kHz
+       (``model/test_model.py``); ``small`` case packet at +2.4 kHz in the ``stalls`` run,
        compared bit for bit
    * - S2
      - A packet midway between two hypotheses turns about one full turn
@@ -159,7 +159,8 @@ Second review
        segments is estimated over all antennas to a sixteenth of a turn,
        and the segments are turned back into phase before they are added.
      - Model test midway between hypotheses (``model/test_model.py``);
-       ``small`` case packet between hypotheses compared bit for bit
+       ``small`` case packets between hypotheses in the ``stalls`` run,
+       compared bit for bit
    * - S3
      - The cap of 48 candidates per 512-snapshot window has no fixed phase
        against the AIS slots, so two slots of 48 that straddle a window
@@ -199,11 +200,26 @@ until a run closes it.
        ramps would remove the sidelobes but needs that much metric history
        per channel; it is not in the specification.
    * - O2
-     - The first synthesis has about 98,000 cells (94,000 without buffers
+     - The synthesized netlist has 98,854 cells (94,344 without buffers
        and ties) against the 32,000 of the estimate. The correlator,
        covariance, solver and beam units hold 93% of them, mostly
        multipliers and their operand registers.
      - moderate
-     - Open. Within the sign-off size bar of 96,000 logic cells, with 2%
-       to spare (``runs/first_synthesis.rst``). The die is sized from the
-       placed cell area.
+     - Open. Within the sign-off size bar of 96,000 logic cells, with 1.7%
+       to spare (``runs/signoff_full.rst``). The die is sized from the
+       synthesized cell area.
+   * - O3
+     - The die is sized for 53% from the synthesized cell area, and the
+       tree, repair, scan stitching and hold buffers add cells, so the
+       routed layout is at 55.3%.
+     - minor
+     - Open. The die has to grow by about 4% in area, or be sized from the
+       placed area, at RTL freeze.
+   * - O4
+     - The crossing check follows ``rst_n`` into 1,320 flops and the core's
+       synchronized reset into 84 register-side flops, and takes them for
+       synchronizer stages with several loads.
+     - moderate
+     - Open, in ``signoff/pending``. The register side's copy of the core
+       reset is synchronized from the core's synchronized reset, not from
+       the pin; the cause for the core flops is not found yet.

@@ -618,8 +618,12 @@ Sizes
        ``beam_ready``: 8 entries
 
 ``LANES`` is a parameter of ``beamformer`` (4 to 8, 6 by default), and
-``HYPOTHESES = 2 x LANES + 8``. The first synthesis records the cells per
-unit in ``runs/``.
+``HYPOTHESES = 2 x LANES + 8``. The first synthesis gave 92,501, 98,353
+and 104,130 cells at 4, 6 and 8 lanes, about 2,800 cells a lane, with the
+cells per unit in ``runs/first_synthesis.rst``. Every setting is far above
+the 32,000-cell estimate, so the count cannot choose the setting. The block
+runs at 6 lanes, the fewest that meet 2,150 cycles a search (5 lanes take
+2,315 and 4 take 2,571).
 
 Clocks, resets and test
 -----------------------
@@ -696,9 +700,11 @@ The power grid has Metal1 rails, Metal5 straps, which also join the SRAMs'
 Metal4 supply pins, and TopMetal1 straps, which are the block's supply
 pins. TopMetal2 belongs to the chip and is left empty. The static IR drop is
 at most 3% per rail, and the strap pitch over the macros leaves Metal5
-tracks for the buses. The floorplan scripts derive the die from the placed
-cell area (see ``flow/``), and the figures of the current layout are in
-``README.rst``.
+tracks for the buses. The floorplan scripts derive the core from the
+synthesized cell area at 53% (``flow/floorplan.tcl``). At about 94,000
+cells the core is 3226.56 x 1614.06 um, larger than the 2.7 x 1.35 mm of
+the first estimate, and the ring stack keeps its channels against the
+north edge. The figures of the current layout are in ``README.rst``.
 
 Verification
 ------------

@@ -109,6 +109,36 @@ that a run did not reach are marked with a dash.
      - -
      - -
      - -
+   * - `signoff_full <signoff_full.rst>`_
+     - whole sign-off, FAIL (crossings, sdc, record)
+     - 112,448
+     - 2.88
+     - 55.3%
+     - +0.826
+     - 0
+     - +0.060
+     - 0
+     - 0
+   * - `mutants <mutants.rst>`_
+     - bench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `trace_comparison <trace_comparison.rst>`_
+     - sky130 and IHP netlists, traces identical
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -117,5 +147,7 @@ functional and shift modes, from the flow's own extraction; their DRC count is t
 The ``reset_bound`` synthesis ran before the covariance and solver units existed. The placement runs
 stop before global routing, so they have no routing overflow or DRC count; global placement ended at
 a density overflow of 0.10 in both placements.
+
+The ``signoff_full`` row gives sign-off's own figures, from its extraction.
 
 The reference model's cycle counts are in ``model_cycles.rst``.
