@@ -5,6 +5,9 @@ Whole sign-off run
 once on the routed layout of commit 44b47d6 (RTL of 5aa2b35), with the
 configuration of f1c8a8f. It took about an hour, most of it in DRC with the
 kit's extra rules. The verdict was SIGNOFF FAIL on three checks out of 34.
+An earlier whole run on the first routed layout was stopped after 48
+minutes, because the RTL had changed under it; its main DRC deck, two of
+the extra decks and LVS had passed by then.
 
 .. code-block:: text
 
