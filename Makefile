@@ -103,10 +103,13 @@ scan-shift: $(FLOW_DIR)/9_final.odb
 picture: $(FLOW_DIR)/9_final.odb
 	python3 scripts/layout_picture.py $(FLOW_DIR)/9_final.def runs/layout.png
 
-# Every stage to GDS and the views, the whole sign-off run and the scan shift
+# Every stage to GDS and the views, the whole sign-off run and the project's own checks
 signoff: gds views
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full
 	$(MAKE) scan-shift
+	$(MAKE) reset-x
+	$(MAKE) traces
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/9_final.def
 
 # Early sign-off checks of the constraints on the placed design
 early: $(FLOW_DIR)/5_place.odb
