@@ -79,7 +79,7 @@ Scan
 ----
 
 The block has 8 scan chains from ``scan_in[k]`` to ``scan_out[k]``, of
-1,464 or 1,465 flops each. The register-clock flops lead chain 5, which
+1,479 or 1,480 flops each in the current layout. The register-clock flops lead chain 5, which
 passes through one lockup latch into the core-clock flops. In shift mode,
 ``scan_mode`` and ``scan_en`` are 1 and both clocks run in phase.
 ``scripts/scan_shift.sh`` shifts a pattern through every chain of the

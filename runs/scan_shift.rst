@@ -38,3 +38,6 @@ flop of chain 3 low in a copy of the netlist. It exited with 1:
 
 Not covered: the clock trees run with no delay, so the test shows the connections of each chain and
 its length, not its hold margins. Those are timed in the shift mode at both corners.
+
+The same test on the layout of commit 44b47d6 (11,835 flops, chains of
+1,479 or 1,480) printed ``SCAN SHIFT PASS`` for all 8 chains.
