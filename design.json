@@ -26,6 +26,7 @@
     "rtl/solver.v",
     "rtl/sync_bit.v",
     "rtl/ihp/clock_gate.v",
+    "rtl/ihp/reset_mux.v",
     "rtl/ihp/sram_1024x64.v",
     "rtl/ihp/sram_256x64.v",
     "rtl/ihp/sram_512x64.v"

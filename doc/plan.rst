@@ -8,8 +8,8 @@ weights for every packet it finds, and sends the weighted sum of the
 antennas, demodulated to soft bits, to the framer. It runs on one core clock
 of 103 MHz (9.708 ns) and a register clock of 25 MHz. The block is built
 flat as one level, ``beamformer``, on IHP SG13G2 with six SRAM macros. The
-same RTL synthesizes on sky130 behind that kit's memory and clock-gate
-wrappers, so that the two netlists can be compared cycle by cycle.
+same RTL synthesizes on sky130 behind that kit's memory, clock-gate and
+reset-mux wrappers, so that the two netlists can be compared cycle by cycle.
 
 The ports and registers are specified in :doc:`interface`. This document
 gives the function, the arithmetic that the reference model and the RTL
@@ -653,7 +653,11 @@ Each domain has its own reset (``rst_n``, ``reg_rst_n``), asserted
 asynchronously and released through a two-flop synchronizer. Each reset is
 also synchronized into the other domain, where it clears that domain's end
 of the handshake. In scan mode (``scan_mode`` high) the synchronizers are
-bypassed so that the resets are controlled from the pins.
+bypassed so that the resets are controlled from the pins. The bypass is one
+mux cell behind the ``reset_mux`` wrapper (sg13g2_mux2_1 on IHP,
+sky130_fd_sc_hd__mux2_1 on sky130). Synthesis must not merge it into other
+logic: a merged mux gave the raw reset pin a path to every flop beside the
+synchronizer, which the crossing check rejects.
 
 Configuration lives on the ``reg_clk`` side and reaches the core by a
 toggle handshake with one transfer in flight. The request carries a held

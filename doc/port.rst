@@ -2,8 +2,8 @@ Port from sky130 to IHP SG13G2
 ==============================
 
 ``beamformer`` was first synthesized on sky130 and is now built on IHP
-SG13G2. Everything outside the memory and clock-gate wrappers is the same
-RTL in both kits. The wrappers differ: ``rtl/sky130/`` holds the sky130
+SG13G2. Everything outside the memory, clock-gate and reset-mux wrappers is
+the same RTL in both kits. The wrappers differ: ``rtl/sky130/`` holds the sky130
 versions and ``rtl/ihp/`` the IHP ones, with the same module names and
 ports. Every memory wrapper gives one access per cycle, and a read
 requested in cycle ``c`` is on its ``rdata`` from cycle ``c + 2``, so the
@@ -167,6 +167,16 @@ each named ``<instance>.u_cell``:
      - ``u_core.u_response_gate``, ``u_core.u_table_gate``,
        ``u_host.u_bus_gate``, ``u_host.u_capture_gate``,
        ``u_host.u_update_gate``
+
+Reset bypass
+------------
+
+Each ``reset_sync`` holds one ``reset_mux`` wrapper, which selects the
+reset pin in scan mode and the synchronizer's second stage otherwise. The
+wrapper is one two-input mux cell in both kits (sky130_fd_sc_hd__mux2_1 and
+sg13g2_mux2_1), named ``<instance>.u_bypass.u_cell``. Both netlists hold
+four of them: ``u_core_reset``, ``u_reg_reset``,
+``u_regs.u_core_reset_seen`` and ``u_regs.u_reg_reset_seen``.
 
 Trace comparison
 ----------------

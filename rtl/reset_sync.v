@@ -20,7 +20,14 @@ module reset_sync (
         end
     end
 
-    // scan mode drives the reset from the pin
-    assign rst_n_out = scan_mode ? rst_n_in : stage2;
+    // Select the pin in scan mode through one mux cell. Synthesis merged a plain
+    // mux into the reset net with a term of stage2 and the pin, which gave the
+    // raw reset a path to every flop in functional mode.
+    reset_mux u_bypass (
+        .functional_rst_n(stage2),
+        .test_rst_n(rst_n_in),
+        .scan_mode(scan_mode),
+        .rst_n_out(rst_n_out)
+    );
 
 endmodule

@@ -26,6 +26,7 @@ runs=(
 # the RTL, or other design files such as a netlist
 design=${BENCH_DESIGN:-"$root/rtl/*.v $root/rtl/ihp/*.v"}
 models="$root/tb/models/sg13g2_slgcp_1.v
+        $root/tb/models/sg13g2_mux2_1.v
         $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
         $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
         $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v

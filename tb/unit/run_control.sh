@@ -46,7 +46,8 @@ for unit in $units; do
         registers)
             run_unit registers "$root/tb/unit/registers_tb.sv" "$root/rtl/register_block.v" \
                 "$root/rtl/register_host.v" "$root/rtl/register_core.v" "$root/rtl/reset_sync.v" \
-                "$root/rtl/sync_bit.v" "$root/tb/unit/clock_gate_model.v"
+                "$root/rtl/sync_bit.v" "$root/tb/unit/clock_gate_model.v" \
+                "$root/tb/unit/reset_mux_model.v"
             ;;
         *)
             echo "unknown unit $unit"
