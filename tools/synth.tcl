@@ -64,7 +64,7 @@ set_keep_hierarchy $units
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $root/constraints/beamformer_func.sdc
 
-# Keep every clock gate cell of the clock_gate wrappers, also one whose enable is constant
+# Keep every cell of the clock_gate and reset_mux wrappers, also a clock gate whose enable is constant
 set gates [get_cells -hierarchical *u_cell]
 puts "clock gates kept: [llength $gates]"
 if {[llength $gates]} {

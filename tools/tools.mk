@@ -16,17 +16,17 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(2) > $(2)/synth.log 
 	grep -h "FLOW-040" $(2)/synth.log
 
 # One layout stage: $(call layout_stage,SCRIPT)
-layout_stage = FLOW_THREADS=$(THREADS) $(LAYOUT) -exit -no_init -threads $(THREADS) \
+layout_stage = FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) \
 	-log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
 # One corner's hand-off views, each in a session of its own: $(call layout_view,CORNER)
-layout_view = VIEW_CORNER=$(1) FLOW_THREADS=$(THREADS) $(LAYOUT) -exit -no_init -threads $(THREADS) \
+layout_view = VIEW_CORNER=$(1) FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) \
 	-log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/views_$(1).log; exit 1; }
 
 # The same for CI: --no-guess stops at a constraint that matches nothing and at every other dropped or
 # guessed object. Its checks at the end of a run judge a finished layout, so CI takes it for the stages
 # before placement, which read the same constraints on the same names.
-layout_stage_strict = FLOW_THREADS=$(THREADS) $(LAYOUT) --no-guess -exit -no_init -threads $(THREADS) \
+layout_stage_strict = FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) --no-guess -exit -no_init -threads $(LAYOUT_THREADS) \
 	-log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
 # Equivalence of a layout netlist with the RTL: $(call prove_equivalence,NETLIST,FOLDER).
