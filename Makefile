@@ -1,6 +1,8 @@
 # Ticino-BF beamformer
 
 THREADS ?= 6
+# Layout results repeat exactly only at one thread count
+LAYOUT_THREADS = 8
 SYNTH_DIR = build/synth
 SKY130_DIR = build/synth_sky130
 FLOW_DIR = build/flow

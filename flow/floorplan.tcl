@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Size the core for the target utilization, at least as large as the macro arrangement needs
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+# Size the core for the target utilization of the final cells, at least as large as the macro arrangement needs
+set core_area [expr {($cell_area * $cell_area_growth + $macro_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set arrangement_width [expr {$west_column + $width(u_ring0) + 2 * $macro_halo + $width(u_ref_ram)
     + $register_gap + $width(u_factor_ram) + $east_column}]
@@ -59,8 +59,9 @@ set row_height [microns [$site_master getHeight]]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height $utilization]
+set final_utilization [expr {100.0 * ($cell_area * $cell_area_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.1f%% now, %.1f%% expected at the end" \
+    $cell_area $macro_area $core_width $core_height $utilization $final_utilization]
 
 # Place the core on the cell grid, so that tracks and rows share their origin
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]

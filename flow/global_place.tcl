@@ -7,7 +7,8 @@ load_stage 3_grid
 buffer_ports
 global_connect
 
-global_placement -density $place_density -timing_driven
+# Place for routability too: dense multiplier clusters in u_cov left one gcell edge over its share of tracks
+global_placement -density $place_density -timing_driven -routability_driven
 
 save_stage 4_global
 write_verilog $stage_dir/4_global.v

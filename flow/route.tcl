@@ -13,6 +13,8 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion_report [file join $report_dir congestion.rpt]
+# Remove the last run's report, since the router writes none when nothing overflows
+file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report -verbose
 
 # Stop here if global routing left overflow, which detailed routing would not close

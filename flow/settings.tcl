@@ -24,6 +24,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 # Floorplan
 set site CoreSite
 set target_utilization 0.53
+# Scan, clock trees, repair and hold buffers grew the cell area by 7.6% from the floorplan to the final layout
+set cell_area_growth 1.076
 set core_aspect 0.5
 set min_core_width 2700.0
 set min_core_height 1350.0
@@ -66,7 +68,8 @@ set planned_chains 8
 set clock_gate_cells {sg13g2_slgcp_1}
 
 # Placement
-set place_density 0.62
+# The core is sized for the final cells, so a lower target spreads the logic into the room it leaves
+set place_density 0.60
 
 # Back end: scan stitching, clock trees, routing and finishing
 set shift_sdc_file constraints/beamformer_shift.sdc
