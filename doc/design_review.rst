@@ -206,20 +206,21 @@ until a run closes it.
        multipliers and their operand registers.
      - moderate
      - Open. Within the sign-off size bar of 96,000 logic cells, with 1.7%
-       to spare (``runs/signoff_full.rst``). The die is sized from the
-       synthesized cell area.
+       to spare (``runs/signoff_full.rst``).
    * - O3
-     - The die is sized for 53% from the synthesized cell area, and the
+     - The die was sized for 53% from the synthesized cell area, and the
        tree, repair, scan stitching and hold buffers add cells, so the
-       routed layout is at 55.3%.
+       routed layout was at 55.3%.
      - minor
-     - Open. The die has to grow by about 4% in area, or be sized from the
-       placed area, at RTL freeze.
+     - Fixed. The floorplan sizes the core with the cell area grown by
+       7.6%, the growth measured from the floorplan to the routed layout
+       (``runs/final_outline.rst``).
    * - O4
-     - The crossing check follows ``rst_n`` into 1,320 flops and the core's
-       synchronized reset into 84 register-side flops, and takes them for
-       synchronizer stages with several loads.
+     - The crossing check followed ``rst_n`` into 1,320 flops and the
+       core's synchronized reset into 84 register-side flops, and took
+       them for synchronizer stages with several loads.
      - moderate
-     - Open, in ``signoff/pending``. The register side's copy of the core
-       reset is synchronized from the core's synchronized reset, not from
-       the pin; the cause for the core flops is not found yet.
+     - Fixed. Synthesis had merged each reset bypass mux with a redundant
+       term of the pin and the second stage. The bypass is now one kit mux
+       cell behind the ``reset_mux`` wrapper, and both items pass
+       (``runs/reset_crossings.rst``).
