@@ -704,11 +704,25 @@ The power grid has Metal1 rails, Metal5 straps, which also join the SRAMs'
 Metal4 supply pins, and TopMetal1 straps, which are the block's supply
 pins. TopMetal2 belongs to the chip and is left empty. The static IR drop is
 at most 3% per rail, and the strap pitch over the macros leaves Metal5
-tracks for the buses. The floorplan scripts derive the core from the
-synthesized cell area at 53% (``flow/floorplan.tcl``). At about 94,000
-cells the core is 3226.56 x 1614.06 um, larger than the 2.7 x 1.35 mm of
-the first estimate, and the ring stack keeps its channels against the
-north edge. The figures of the current layout are in ``README.rst``.
+tracks for the buses.
+
+The floorplan script (``flow/floorplan.tcl``) derives the core from the
+synthesized cell area, each flop counted as its scan twin, grown by 7.6%
+for scan stitching, the clock trees, timing repair and hold buffers. That
+growth was measured from the floorplan to the routed layout. At 53% the
+core is 3294.24 x 1648.08 um and the die 3314.40 x 1670.76 um, larger than
+the 2.7 x 1.35 mm of the first estimate, and the routed layout comes to
+52.8% with fill aside. The ring stack keeps its channels against the north
+edge. The figures of the current layout are in ``README.rst``.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit f045131. The proposed die outline is
+3314.40 x 1670.76 um (core 3294.24 x 1648.08 um, 10.08 um margins west
+and east and 11.34 um south and north), long side west to east. Every
+later RTL change needs a reason from a sign-off or flow report, a review
+finding or a failing test, named in its commit message.
 
 Verification
 ------------
