@@ -213,7 +213,7 @@ def make_case_test(name):
         fresh = {
             "beams.hex": gen_cases.beam_lines(case),
             "counts.hex": [f"{v:08x}" for v in gen_cases.counts(case)],
-            "setup.hex": [f"{v:08x}" for v in (case.threshold, cases.SCALE, cases.CONTROL, len(case.arrivals))],
+            "setup.hex": [f"{v:08x}" for v in (case.threshold, case.scale, cases.CONTROL, len(case.arrivals))],
             "snapshots.hex": [f"{channel:x}{word:048x}" for channel, word in case.arrivals],
             "table.hex": [f"{w:016x}" for w in words],
         }

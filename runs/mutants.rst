@@ -4,7 +4,8 @@ Mutants and coverage
 The sign-off function checks (``make signoff-function``: lock, design,
 bench, coverage and mutants) were run twice on the RTL. The first run
 failed the mutants check, and the second passed after the search peak
-registers and two bench checks were added.
+registers and two bench checks were added. Two more runs at the RTL freeze
+are recorded below, under `Survivors at the RTL freeze`_.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,215 @@ Survivors left, with the reason no test catches them:
 
 The second run took 494 s for the mutants at 4 threads. The whole
 function check takes about ten minutes.
+
+Survivors at the RTL freeze
+---------------------------
+
+The function checks were run twice on the RTL of f045131, which puts each
+reset bypass into one mux cell (``reset_mux``), with the bench of this
+record before and after its new tests::
+
+    signoff run signoff/beamformer.toml -j 4 --out build/signoff/mutants_before --only lock,design,bench,coverage,mutants
+    signoff run signoff/beamformer.toml -j 4 --out build/signoff/mutants_after --only lock,design,bench,coverage,mutants
+
+The first attempt of the "before" run stopped before any mutant was
+simulated, because one run failed with no mutant on:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=reset_min,seed=10,verilator+rand+reset+2 of beamformer_tb
+   does not pass on the RTL as Yosys reads it: BENCH FAIL: 2 errors in test reset_min, after:
+   ERROR at 1858.600 ns (clk 191): first reset: register 0x0d reads 0x399d7726, expected 0x00000000
+
+In that build's random start state the second stage of ``u_core_reset``
+was 0, so ``core_rst_n`` was low from the start and never fell. ``PEAK``
+and ``PEAK_WHERE`` sit behind a clock gate that was closed, so they saw
+neither a reset edge nor a clock edge and kept their random values. A
+probe in a copy of the bench showed ``core_rst_n`` and ``stage2`` at 0 at
+time 0. Silicon clears these registers, because an asynchronous reset acts
+on its level, so this is a fault of the two-state simulation, not of the
+RTL. The bench now starts every run in scan mode with both reset pins
+high and leaves scan mode a quarter period before the first reset, so that
+every internal reset falls whatever the start state. The "before" run was
+then made with this change alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - Coverage, lines and branches
+     - Mutants, all modules (at least 26 of 30)
+     - Mutants, control (at least 14 of 20)
+     - Mutants time
+   * - Before (11 runs)
+     - 15 of 15
+     - 99.05%, 98.35%
+     - 27 of 30 (90.0%)
+     - 16 of 20 (80.0%)
+     - 571 s
+   * - After (12 runs)
+     - 16 of 16
+     - 99.26%, 98.61%
+     - 29 of 30 (96.7%)
+     - 17 of 20 (85.0%)
+     - 520 s
+
+The "before" run left seven survivors. Survivor 25 is new with the mux
+cell, and the other six are those of the last whole sign-off run:
+
+.. code-block:: text
+
+   survivor 3 (all): rtl/solver.v:253: bit 0 of the value after 'scale_out = 16'h8000;' stuck at 1
+   survivor 6 (all): rtl/correlator.v:122: u_corr.issue_sample[5] stuck at 0 in 'issue_sample == 7'd79'
+   survivor 25 (all): rtl/ihp/reset_mux.v:10: u_regs.u_core_reset_seen.u_bypass.scan_mode stuck at 0
+                      at pin S of u_reg_reset.u_bypass.u_cell
+   survivor 96 (control): rtl/covariance.v:799: u_cov.op_wo stuck at 1
+   survivor 97 (control): rtl/beam_output.v:78: u_beam.u_output.count is never reset
+   survivor 101 (control): rtl/covariance.v:948: '...' stuck at 1 as the condition, in the logic of u_cov.hold_seg
+   survivor 103 (control): rtl/solver.v:929: u_solver.issue stuck at 1 as the condition of 'if (issue) begin',
+                           in the logic of u_solver.q_kind
+
+Tests added
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Survivor
+     - Test
+     - Result
+   * - 3
+     - New case ``saturate`` and run ``late_channel``. With ``load_shift``
+       15 the loading is 1, and the model clamps 8 weight parts, 3 forward
+       unknown parts and 3 factor entries below -32,768.
+     - Caught by ``late_channel``. The mutant's weights are one LSB high,
+       and the beam differs from the model from sample 3 on (177 of 512
+       samples differ in the model).
+   * - 25
+     - ``reset_min`` ends in scan mode: an ``ID`` read held across the
+       release of ``reg_rst_n`` must be answered at the third ``reg_clk``
+       edge, and a snapshot offered across the release of ``rst_n`` must be
+       taken at the second ``clk`` edge.
+     - Caught by both ``reset_min`` runs: the answer comes at the fifth
+       edge, behind the synchronizer.
+   * - 96
+     - ``late_channel`` fills channel 1 in bursts of 20 snapshots a cycle
+       apart while channel 0's candidate is in covariance. The writer takes
+       the ring first, so each burst stops ``u_cov`` in the middle of a
+       pass.
+     - Caught by ``late_channel``. With ``mul_wo`` always 1 the write-out
+       restarts after every slot and runs to its end in a gap of about 20
+       cycles, so a pass is counted twice. The beam is wrong from sample 0.
+   * - 97
+     - ``core_reset`` now holds ``beam_ready`` low for 16 cycles from a
+       sample inside a visit before the reset, and every run checks that
+       the first sample after a core reset carries ``beam_first``.
+     - Not caught, and no test can catch it (see below). The same test
+       catches a ``count`` that is left out of the reset branch and holds
+       its value through the reset.
+
+The mutants check names ``late_channel`` for 3 and 96 and ``reset_min``
+with seed 23 for 25 in ``mutants.csv``. Each test was also checked by hand
+on a copy of the RTL with the mutation applied (in ``build/mutant_copies/``,
+run with ``BENCH_DESIGN``). All twelve runs pass on the RTL.
+
+.. list-table:: Hand checks on mutated copies
+   :header-rows: 1
+
+   * - Copy
+     - Mutation
+     - Runs that fail
+   * - m3
+     - ``scale_out = 16'h8001`` on negative overflow
+     - ``late_channel`` only
+   * - m25
+     - ``.scan_mode(1'b0)`` on ``u_reg_reset``
+     - both ``reset_min`` runs
+   * - m96
+     - ``mul_wo <= 1'b1``
+     - ``late_channel`` only
+   * - m97
+     - ``count`` in its own register with no reset, as the tool has it
+     - none
+   * - m97_hold
+     - ``count`` left out of the reset branch, so that it holds
+     - ``core_reset`` (2 samples in the skid buffer at the reset)
+   * - m101
+     - ``hold_seg <= mul_seg - 2'd1`` in every cycle
+     - none
+   * - m103
+     - ``q_kind <= n_kind`` in every cycle of the gated clock
+     - none
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+Four survivors change nothing that any legal input sequence can reach.
+They stay listed as survivors. The arguments for 97, 101 and 103 are
+proofs by reading the RTL, not formal proofs, and the one for 6 was also
+proved formally.
+
+Survivor 6. ``issue_sample`` is cleared by the reset and by
+``search_take`` (``correlator.v`` lines 348 and 355), and otherwise only
+counts up by one and wraps to 0 at 79 (lines 365 to 372), so it never
+exceeds 79. The mutant compares ``{issue_sample[6], 0,
+issue_sample[4:0]}`` with 79 on line 122, which differs from the original
+only at 111. SymbiYosys proved both ``issue_sample <= 79`` and the equality
+of the mutated and the original ``final_sample`` by k-induction (depth 4,
+yices) on ``correlator.v`` with the outputs of its lane, slot, delay and
+metric instances left free and the clock gates passing the clock. A bounded
+check of ``issue_sample <= 2`` failed at step 25, so the assertions are
+live. The harness is not kept in the project.
+
+Survivor 97. The tool ties the reset of ``count`` off, so the register
+keeps its clock during a reset (``beam_output.v`` lines 78 to 93). While
+``rst_n`` is low, ``beam_valid`` is 0 (line 111), so ``port_free`` is 1
+and ``take_skid`` is 1 whenever ``count`` is not 0 (lines 64 to 67).
+Nothing is pushed, because ``arrive`` is ``pipe_valid[10]`` of the beam
+unit, which the reset clears. ``count`` therefore falls by one each cycle and is 0 after at
+most 8 of the 16 ``clk`` cycles that a reset lasts at least. The moves of
+the skid buffer during the reset touch only registers that are held in
+reset (``read_pointer``, ``beam_valid``, ``stamp``) or that sit on
+``gclk``, whose enable ``gate_enable`` is cleared by the reset
+(``beam_unit.v`` line 407). The probe in m97_hold counted 2 samples in the
+skid buffer when ``core_reset`` asserts ``rst_n``, and the m97 copy passed
+every run.
+
+Survivor 101. ``hold_seg`` and ``hold_pass`` are read only in the address
+of ``WRITE_HOLD`` (``covariance.v`` line 573). The mutant loads
+``mul_seg - 1`` in every cycle instead of at the capture on line 948. The
+two differ at a hold write only if ``mul_seg`` changed between the capture
+and the write. ``mul_seg`` follows ``cur_seg`` two cycles later (lines 844
+and 861), and ``cur_seg`` changes only when snapshot 20, 40, 60 or 0 is
+entered. ``hold_ok`` (line 504) keeps snapshots 20, 40 and 60 out while a
+hold is waiting. Snapshot 0 of the next pass waits for ``written_ok``
+(line 505), that is for the end of the pass's write-out, and a new
+candidate starts only after all four write-outs. ``WRITE_HOLD`` comes
+before ``WRITE_PASS`` in the port order (lines 546 and 548), so no
+write-out ends while a hold waits. The address is therefore the same in
+every hold write, whatever the grants of the ring, reference and
+covariance ports.
+
+Survivor 103. The solver is port 0 of ``u_covram_arbiter``, the highest
+priority (``beamformer.v`` lines 528 and 539), so ``covram_gnt`` equals
+``covram_req = q_valid & q_read`` (``solver.v`` line 808), and ``q_take``
+(line 411) equals ``q_valid``. ``q_valid`` is then 1 in a cycle exactly
+when ``issue`` was 1 in the cycle before (lines 757 to 761). The mutant
+loads ``q_kind`` in cycles without ``issue`` too, so its value differs only
+in cycles with ``q_valid`` at 0. It reaches ``p1_kind`` two cycles later
+with ``p1_valid`` at 0 (lines 764 and 765), and ``p1_kind`` is read only
+under ``p1_valid`` (lines 766 and 997) or in ``shift_code`` (line 864),
+whose result is used under ``p1_valid`` or in ``S_SCALE``, where
+``scaling`` selects ``escale`` regardless. The gated clock of these stages
+runs in every state that issues, and the solver leaves those states only
+with an empty pipeline (``pipe_busy``), so the kinds and the valid flags
+move together.
+
+The report does not say why a proof stays undecided. Two of the reasons
+are visible in the help of the check: its proof cuts instances out, so
+there the arbiter's grant is a free input and 103 does change the
+solver's work, and it knows no minimum reset length, so a reset of one
+cycle leaves ``count`` of 97 standing. 101 holds under any grants, but its
+argument spans a whole segment of about 60 cycles.

@@ -84,7 +84,7 @@ module beamformer_tb;
     logic [7:0]   reg_addr = '0;
     logic [31:0]  reg_wdata = '0;
     logic         scan_en = 1'b0;
-    logic         scan_mode = 1'b0;
+    logic         scan_mode = 1'b1;
     logic [7:0]   scan_in = '0;
 
     wire          snap_ready;
@@ -460,6 +460,8 @@ module beamformer_tb;
     int beams_done_unexpected;
     int beams_first_seen;
     longint beam_progress_cycle;
+    int last_sample_n;
+    bit first_after_reset;
 
     // core reset bookkeeping at the beam port
     task automatic abandon_beams();
@@ -477,6 +479,7 @@ module beamformer_tb;
         beams_unexpected = 0;
         beams_done_unexpected = 0;
         tag_offset = 0;
+        first_after_reset = 1'b1;
     endtask
 
     function automatic bit ramp_may_be_unexpected(int channel, int ramp);
@@ -512,6 +515,12 @@ module beamformer_tb;
         id = port_id(channel, hyp, tag);
         samples_taken++;
         beam_progress_cycle = cycle;
+
+        // the skid buffer and the port register clear in a core reset, so a beam's sample 0 comes first
+        if (first_after_reset && !beam_first)
+            fail($sformatf("first sample after the core reset (ch %0d hyp %0d tag %0d stamp %0d) is not sample 0 of a beam",
+                           channel, hyp, tag, stamp));
+        first_after_reset = 1'b0;
 
         // open a beam at its first sample
         if (beam_first) begin
@@ -620,6 +629,7 @@ module beamformer_tb;
             fail($sformatf("beam ch %0d ramp %0d hyp %0d: tag changes within the beam", channel, beam_ramp[b], hyp));
 
         beam_next[b] = n + 1;
+        last_sample_n = n;
         if (n == BEAM_SAMPLES - 1) begin
             if (beam_base[b] >= 0 && expected_beams <= 20)
                 note($sformatf("beam ch %0d ramp %0d hyp %0d tag %0d: 512 samples match", channel, beam_ramp[b],
@@ -708,6 +718,7 @@ module beamformer_tb;
     longint core_reset_reg_cycle;
     bit core_reset_whole_access;
     longint reg_ack_count;
+    longint reg_ack_cycle;
     logic [31:0] reg_ack_data;
     bit reg_port_poller;
     longint peak_poll_acks;
@@ -751,6 +762,7 @@ module beamformer_tb;
                     reg_open = 1'b0;
                     reg_ack_data = reg_rdata;
                     reg_ack_count = reg_ack_count + 1;
+                    reg_ack_cycle = reg_cycle;
                     if (reg_port_poller)
                         peak_poll_acks = peak_poll_acks + 1;
                 end
@@ -1129,10 +1141,15 @@ module beamformer_tb;
             reg_rst_n = 1'b1;
     endtask
 
-    // the outputs are judged from the second edge of each clock under the first reset, because a register
-    // that starts in a random state may only be cleared at an edge in simulation
+    // The outputs are judged from the second edge of each clock under the first reset, because a register
+    // that starts in a random state may only be cleared at an edge in simulation. The run also starts in scan
+    // mode with the reset pins high, so that every internal reset falls when the synchronizers take over. A
+    // synchronizer that starts at 0 in a two-state simulation gives no falling edge, and a register behind a
+    // closed clock gate would then keep its random start value.
     task automatic start_run(real reset_ns);
-        #(0.37 * period_ns);
+        #(0.25 * period_ns);
+        scan_mode = 1'b0;
+        #(0.12 * period_ns);
         fork
             pulse_resets(1'b1, 1'b1, reset_ns);
             begin
@@ -1455,6 +1472,64 @@ module beamformer_tb;
             fail($sformatf("%0d beams left open after the overrun", active_of_id.num()));
     endtask
 
+    // Channel 1 starts late: channel 0 runs up to the search that finds its packet, then channel 1 fills in
+    // bursts at one snapshot a cycle. The writer has the ring first, so every burst stops the covariance
+    // and the beam in the middle of their work.
+    task automatic test_late_channel();
+        int lead;
+        int late_end;
+        int last_stamp;
+        int bursts;
+        bit seen;
+        logic [31:0] where;
+        longint start;
+        ready_mode = READY_RANDOM;
+        ready_stall_permille = 5;
+        ready_stall_max = 3;
+        snap_pace = PACE_FAST;
+        start_case_run(case_name);
+        if (!case_loaded)
+            return;
+
+        // find the run of channel 1 snapshots after the lead of channel 0
+        lead = 0;
+        while (lead < snapshot_total && snapshot_mem[lead][192] == 1'b0)
+            lead++;
+        late_end = lead;
+        while (late_end < snapshot_total && snapshot_mem[late_end][192] == 1'b1)
+            late_end++;
+        if (lead == 0 || lead == snapshot_total || channel_index[lead - 1] < FILL - 1) begin
+            fail($sformatf("case %s has no lead of channel 0 past the fill", case_name));
+            return;
+        end
+        last_stamp = channel_index[lead - 1];
+
+        // push the lead and wait until PEAK_WHERE shows its last search
+        push_snapshots(0, lead);
+        note($sformatf("channel 0 at stamp %0d, waiting for its search", last_stamp));
+        start = cycle;
+        seen = 1'b0;
+        while (!seen && cycle - start < 4 * CORR_TARGET + 4000) begin
+            reg_read(ADDR_PEAK_WHERE, where);
+            seen = where[8] == 1'b0 && int'(where[31:16]) == last_stamp;
+        end
+        if (!seen) begin
+            fail($sformatf("the search at channel 0 stamp %0d does not end", last_stamp));
+            return;
+        end
+
+        // fill channel 1 in bursts of 20 snapshots, 40 cycles apart
+        bursts = 0;
+        for (int i = lead; i < late_end; i += 20) begin
+            push_snapshots(i, i + 20 < late_end ? i + 20 : late_end);
+            clk_edges(40);
+            bursts++;
+        end
+        note($sformatf("channel 1 filled to stamp %0d in %0d bursts", late_end - lead, bursts));
+        push_snapshots(late_end, snapshot_total);
+        finish_case_run(1'b0);
+    endtask
+
     // register map, refused and accepted table loads, and a table swap between searches
     task automatic test_registers();
         logic [31:0] data;
@@ -1615,12 +1690,18 @@ module beamformer_tb;
             clk_edges(1);
         clk_edges(200 + random_below(2, 400));
         pause_peak_polling();
-        note($sformatf("core reset after %0d samples", samples_taken));
+
+        // stall the beam port in the middle of a visit, so that the samples in flight fill the skid buffer
+        stall_mid_visit();
+        clk_edges(16);
+        note($sformatf("core reset after %0d samples, beam_ready low for 16 cycles", samples_taken));
 
         // access the registers while the core is in reset
         snap_abort = 1'b1;
         rst_n = 1'b0;
         abandon_beams();
+        clk_edges(2);
+        ready_mode = READY_RANDOM;
         expect_register(ADDR_STATUS, 32'h08, 32'h08, "core in reset");
         expect_register(ADDR_CANDIDATES, '1, 0, "core in reset");
         expect_register(ADDR_PEAK_WHERE, '1, 0, "core in reset");
@@ -1660,6 +1741,25 @@ module beamformer_tb;
         read_figures(1'b0);
         check_complete_run();
         table_write_after_reset();
+    endtask
+
+    // holds beam_ready low from a sample taken well inside a visit of at most 64 samples
+    task automatic stall_mid_visit();
+        longint taken;
+        longint start;
+        start = cycle;
+        forever begin
+            taken = samples_taken;
+            clk_edges(1);
+            if (samples_taken != taken && last_sample_n % 64 >= 8 && last_sample_n % 64 <= 40)
+                break;
+            if (cycle - start > 20000) begin
+                fail("no beam sample inside a visit to stall on");
+                break;
+            end
+        end
+        ready_mode = READY_HOLD;
+        beam_ready = 1'b0;
     endtask
 
     // The register side must send the configuration again before it serves the next access to the core, so a
@@ -1966,6 +2066,57 @@ module beamformer_tb;
             end
             note($sformatf("%s resets at %0.0f ns in each cycle of a transfer: done", kind_name, RESET_MIN_NS));
         end
+        scan_mode_resets();
+    endtask
+
+    // In scan mode the reset pins act without the synchronizers, so each side leaves reset at the release
+    task automatic scan_mode_resets();
+        logic [31:0] data;
+        bit acked;
+        longint edge_before;
+        longint snaps;
+        scan_mode = 1'b1;
+        reg_edges(4);
+
+        // hold an ID read across the release of reg_rst_n, which must start at the first edge after it
+        reg_write = 1'b0;
+        reg_addr = ADDR_ID;
+        reg_req = 1'b1;
+        reg_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        reg_rst_n = 1'b1;
+        edge_before = reg_cycle;
+        reg_wait(data, acked, 8);
+        reg_req = 1'b0;
+        if (!acked)
+            fail("scan mode: request held across the release of reg_rst_n is not served");
+        else if (data != ID_VALUE)
+            fail($sformatf("scan mode: ID reads 0x%08h after the register reset", data));
+        else if (reg_ack_cycle != edge_before + 3)
+            fail($sformatf("scan mode: reg_ack at reg_clk edge %0d after the release of reg_rst_n, expected 3",
+                           reg_ack_cycle - edge_before));
+
+        // offer a snapshot across the release of rst_n, which must be taken at the second clk edge after it
+        clk_edges(1);
+        snaps = snaps_accepted;
+        snap_channel = 1'b0;
+        snap_data = '0;
+        snap_valid = 1'b1;
+        rst_n = 1'b0;
+        abandon_beams();
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+        edge_before = cycle;
+        clk_edges(1);
+        if (snaps_accepted != snaps)
+            fail("scan mode: snapshot taken at the first clk edge after the release of rst_n");
+        clk_edges(1);
+        if (snaps_accepted == snaps)
+            fail($sformatf("scan mode: snapshot not taken at the second clk edge after the release of rst_n (edge %0d)",
+                           cycle - edge_before));
+        snap_valid = 1'b0;
+        scan_mode = 1'b0;
+        note("scan mode: both sides leave reset at the release of their pins");
     endtask
 
     // watchdogs
@@ -2024,7 +2175,8 @@ module beamformer_tb;
         void'($value$plusargs("stamps=%d", stamp_limit));
         void'($value$plusargs("period_ns=%f", period_ns));
         if (case_name == "")
-            case_name = test_name == "workload" || test_name == "burst" ? test_name : "small";
+            case_name = test_name == "workload" || test_name == "burst" ? test_name
+                        : test_name == "late_channel" ? "saturate" : "small";
         drive_skew_ns = period_ns / 4.0;
         reg_skew_ns = reg_period_ns / 8.0;
         reg_phase_ns = 0.5 + (seed * 7.31) - 40.0 * $floor((seed * 7.31) / 40.0);
@@ -2066,6 +2218,8 @@ module beamformer_tb;
         beams_done_unexpected = 0;
         beams_first_seen = 0;
         beam_progress_cycle = 0;
+        last_sample_n = -1;
+        first_after_reset = 1'b0;
         clk_checks_armed = 1'b0;
         core_reset_since_edge = 1'b0;
         snaps_accepted = 0;
@@ -2084,6 +2238,7 @@ module beamformer_tb;
         reg_reset_time = -1.0;
         core_reset_whole_access = 1'b0;
         reg_ack_count = 0;
+        reg_ack_cycle = 0;
         reg_ack_data = '0;
         reg_port_busy = 1'b0;
         reg_port_poller = 1'b0;
@@ -2137,6 +2292,7 @@ module beamformer_tb;
             "reg_reset": test_reg_reset();
             "reset_min": test_reset_min();
             "burst": test_burst();
+            "late_channel": test_late_channel();
             default: fail({"unknown test ", test_name});
         endcase
         finish_run("");

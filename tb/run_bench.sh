@@ -21,6 +21,7 @@ runs=(
     "+test=burst +seed=9"
     "+test=reset_min +seed=10 +verilator+rand+reset+2"
     "+test=reset_min +seed=23 +verilator+rand+reset+2"
+    "+test=late_channel +case=saturate +seed=11"
 )
 
 # the RTL, or other design files such as a netlist

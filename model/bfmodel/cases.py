@@ -22,6 +22,10 @@ class Case:
         self.block = None
         self.arrivals = None
         self.window = (min(p.ramp for p in packets), max(p.ramp for p in packets))
+        self.scale = SCALE
+        self.lengths = None
+        self.plan = None
+        self.saturates = False
 
 
 def fractional_hyp(doppler, hypotheses):
@@ -104,15 +108,34 @@ def workload(hypotheses, per_channel=48, span=140, first=4, seed=306):
     return case
 
 
+def saturate(hypotheses, ramp=20, late_snapshots=450):
+    """One strong packet on channel 0 with almost no diagonal loading, so that
+    weights and forward unknowns saturate at -32,768. Channel 1 starts late:
+    all of channel 0 up to the search that finds the packet arrives first, then
+    channel 1's first snapshots, which never reach its fill of 492."""
+    rng = np.random.default_rng(401)
+    packet = scenario.random_packet(rng, 0, ramp, on_hyp(7, hypotheses), 300.0, "ula")
+    case = Case("saturate", [packet], ramp + core.BEAM_SAMPLES, 4.0, 402, "separate")
+    case.scale = 0x0C6F
+    case.lengths = (ramp + core.BEAM_SAMPLES, late_snapshots)
+    case.plan = [(0, ramp + block.FILL + 1), (1, None), (0, None)]
+    case.saturates = True
+    return case
+
+
 # Build and threshold
 
 def streams(case):
-    return scenario.Scenario(case.seed, case.snapshots, case.packets, case.noise).streams()
+    pair = scenario.Scenario(case.seed, case.snapshots, case.packets, case.noise).streams()
+    if case.lengths:
+        pair = [stream[:length] for stream, length in zip(pair, case.lengths)]
+    return pair
 
 
-def arrivals(stream_pair):
+def arrivals(stream_pair, plan=None):
+    order = scenario.in_blocks(stream_pair, plan) if plan else scenario.interleave(stream_pair)
     return [(channel, core.pack_snapshot(scenario.snapshot(stream_pair[channel], t)))
-            for channel, t in scenario.interleave(stream_pair)]
+            for channel, t in order]
 
 
 def local_maxima(words, lanes, arrival_list):
@@ -152,7 +175,7 @@ def choose_threshold(case, probe, hypotheses):
 def expected(case, words, lanes):
     hypotheses = 2 * lanes + 8
     pair = streams(case)
-    case.arrivals = arrivals(pair)
+    case.arrivals = arrivals(pair, case.plan)
     case.clipped = scenario.Scenario(case.seed, case.snapshots, case.packets, case.noise).clipped(pair)
     probe = local_maxima(words, lanes, case.arrivals)
     case.threshold = choose_threshold(case, probe, hypotheses)
@@ -162,8 +185,8 @@ def expected(case, words, lanes):
     if last + core.BEAM_SAMPLES < case.snapshots:
         case.snapshots = last + core.BEAM_SAMPLES
         pair = [stream[: case.snapshots] for stream in pair]
-        case.arrivals = arrivals(pair)
-    config = block.Config(threshold=case.threshold, scale=SCALE, control=CONTROL)
+        case.arrivals = arrivals(pair, case.plan)
+    config = block.Config(threshold=case.threshold, scale=case.scale, control=CONTROL)
     case.block = block.run(words, case.arrivals, lanes, config)
     case.occupancy = block.occupancy(case.block, case.arrivals)
 

@@ -94,5 +94,16 @@ def interleave(streams):
     return order
 
 
+def in_blocks(streams, plan):
+    """Arrival order: runs of one channel, each (channel, count), count None for the rest."""
+    order = []
+    start = [0, 0]
+    for channel, count in plan:
+        stop = len(streams[channel]) if count is None else min(start[channel] + count, len(streams[channel]))
+        order.extend((channel, t) for t in range(start[channel], stop))
+        start[channel] = stop
+    return order
+
+
 def snapshot(stream, t):
     return [(int(stream[t, a, 0]), int(stream[t, a, 1])) for a in range(8)]
