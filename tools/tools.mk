@@ -12,7 +12,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 
 # Synthesis of one kit into a folder, with its estimate of cells, area and slack: $(call synthesize,KIT,FOLDER)
-synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }; \
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(SYNTH_THREADS) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }; \
 	grep -h "FLOW-040" $(2)/synth.log
 
 # One layout stage: $(call layout_stage,SCRIPT)
