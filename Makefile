@@ -1,7 +1,8 @@
 # Ticino-BF beamformer
 
 THREADS ?= 6
-# Layout results repeat exactly only at one thread count
+# Synthesis and layout results repeat exactly only at one thread count
+SYNTH_THREADS = 6
 LAYOUT_THREADS = 8
 SYNTH_DIR = build/synth
 SKY130_DIR = build/synth_sky130
