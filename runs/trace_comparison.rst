@@ -144,3 +144,19 @@ Not checked
 * One case (``small``, 560 snapshots a channel) with one ``beam_ready``
   pattern and fixed clock phases. The ``reg_clk`` phase against ``clk``
   was not varied.
+
+At the RTL freeze
+-----------------
+
+``make traces`` ran again on the frozen RTL (f045131), with the IHP
+netlist of the current layout (written 2026-12-23 04:03:17, md5
+fc5b7eec299e) and a new sky130 netlist (04:20:53, md5 0750f6a384e7,
+88,970 cells). The result is the same as above::
+
+    ihp and sky130: identical, 4118 lines up to cycle 395695
+    rtl and ihp: identical from the first beam sample in cycle 93201 on; before it only the beam data fields differ (1052 lines)
+    rtl and sky130: identical from the first beam sample in cycle 93201 on; before it only the beam data fields differ (1052 lines)
+    TRACES MATCH: IHP and sky130 netlists
+
+The builds took 9, 124 and 165 s and the simulations 2, 37 and 32 s (RTL,
+IHP, sky130) at 3 jobs, beside a sign-off run.
