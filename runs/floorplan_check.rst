@@ -28,3 +28,22 @@ connected, the check requires every flop to be on a chain; it does not yet trace
 On a DEF from global placement, where cells are not on rows yet, the check holds only the rows to the
 keep-outs and says so in a note, so CI can run it on the flow's last DEF
 (``make check-floorplan CHECK_DEF=build/flow/4_global.def``).
+
+Global placement of the larger core
+-----------------------------------
+
+On the globally placed DEF of commit 667f942 (the layout of ``final_outline``), CI's run of the check
+failed with one intrusion:
+
+.. code-block:: text
+
+         rebuffer13832 lies in a macro keep-out
+   FAIL  macro keep-outs of 15.0 um clear of cells and rows (1 intrusions)
+   NOTE  105682 cells are not on rows yet, so only the rows were held to the keep-outs
+
+The check had skipped only the cells that were off the rows, and judged the few that sat on a row
+boundary by chance, although their places are not yet legal. It now judges cells only where every
+standard cell stands on a row (a legal placement), and the rows always. On the same DEF it then
+passed, with the note that 105,682 cells are off the rows. On the routed DEF of that commit with a
+halo of 40 um (``set macro_halo 40.0`` in the ``CHECK_SETTINGS`` file) it still failed, with 21,249
+intrusions, and with the committed settings all 25 checks passed.

@@ -119,23 +119,31 @@ dict for {wrapper inst} $macros {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# A placement is legal only when every standard cell stands on a row. Before legalization a cell
+# that sits on a row boundary does so by chance, and its position is not yet the cell's own, so
+# cells are held to the keep-outs only in a legal placement, and the rows always.
+set placed_cells {}
 set off_rows 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
-    set box [$inst getBBox]
-    if {([$box yMin] - [$core yMin]) % $row_height} {
+    lappend placed_cells $inst
+    if {([[$inst getBBox] yMin] - [$core yMin]) % $row_height} {
         incr off_rows
-        continue
     }
-    foreach keepout $keepouts {
-        lassign $keepout x0 y0 x1 y1
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            if {$intruders < 5} {
-                puts "      [$inst getName] lies in a macro keep-out"
+}
+if {$off_rows == 0} {
+    foreach inst $placed_cells {
+        set box [$inst getBBox]
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                if {$intruders < 5} {
+                    puts "      [$inst getName] lies in a macro keep-out"
+                }
+                incr intruders
             }
-            incr intruders
         }
     }
 }
@@ -150,7 +158,7 @@ foreach row [$block getRows] {
 }
 report [expr {$intruders == 0}] "macro keep-outs of $macro_halo um clear of cells and rows ($intruders intrusions)"
 if {$off_rows} {
-    puts "NOTE  $off_rows cells are not on rows yet, so only the rows were held to the keep-outs"
+    puts "NOTE  $off_rows cells are not on rows yet, so the placement is not legal and only the rows were held to the keep-outs"
 }
 
 # Pin sides
