@@ -141,7 +141,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR)
 
 # Model, bench and unit tests
-.PHONY: test model-test cases bench unit signoff-function ci-check-floorplan signoff
+.PHONY: test model-test cases bench unit signoff-function ci-check-floorplan signoff survivor6-proof
 
 model-test:
 	python3 model/test_model.py
@@ -158,6 +158,10 @@ unit:
 # Sign-off checks of the function: bench, coverage and mutants
 signoff-function:
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
+
+# Proof that mutant survivor 6 changes nothing that the correlator can reach
+survivor6-proof:
+	scripts/prove_survivor6.sh
 
 # Floorplan and scan targets on the CI flow's global placement
 ci-check-floorplan:

@@ -219,7 +219,19 @@ of the mutated and the original ``final_sample`` by k-induction (depth 4,
 yices) on ``correlator.v`` with the outputs of its lane, slot, delay and
 metric instances left free and the clock gates passing the clock. A bounded
 check of ``issue_sample <= 2`` failed at step 25, so the assertions are
-live. The harness is not kept in the project.
+live. That harness was not kept.
+
+``scripts/prove_survivor6.sh`` (``make survivor6-proof``, run by the test
+command) now holds the proof. It adds the two assertions to a copy of
+``correlator.v``, cuts every instance inside the correlator out so that
+their outputs are free, starts in reset, and proves both by induction
+(SymbiYosys, yices, depth 4), then runs a bounded check of
+``issue_sample <= 2``, which must fail. On the RTL of f045131 the proof
+passed in under a second and the bounded check failed in step 25. With the
+copy's counter wrapping at 111 in place of 79 (``BAD_WRAP=111``) the proof
+ended undecided (the counterexample is over 80 cycles deep) and the script
+failed, as it must for anything but a proof. The mutants check itself still
+lists 6 as a survivor, since its own proof did not settle it.
 
 Survivor 97. The tool ties the reset of ``count`` off, so the register
 keeps its clock during a reset (``beam_output.v`` lines 78 to 93). While

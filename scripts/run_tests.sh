@@ -38,6 +38,7 @@ step unit-covariance tb/unit/run_covariance.sh
 step unit-beam tb/unit/run_beam.sh
 step unit-control tb/unit/run_control.sh
 step reset-x make reset-x
+step survivor6-proof scripts/prove_survivor6.sh
 step function make signoff-function
 
 echo "== waiting for the layout flow"
