@@ -200,13 +200,14 @@ until a run closes it.
        ramps would remove the sidelobes but needs that much metric history
        per channel; it is not in the specification.
    * - O2
-     - The synthesized netlist has 98,854 cells (94,344 without buffers
-       and ties) against the 32,000 of the estimate. The correlator,
-       covariance, solver and beam units hold 93% of them, mostly
-       multipliers and their operand registers.
+     - The synthesized netlist of the frozen RTL has 98,774 cells (94,473
+       without buffers and ties) against the 32,000 of the estimate. The
+       correlator, covariance, solver and beam units hold 93% of them,
+       mostly multipliers and their operand registers (shares from
+       ``runs/first_synthesis.rst``).
      - moderate
-     - Open. Within the sign-off size bar of 96,000 logic cells, with 1.7%
-       to spare (``runs/signoff_full.rst``).
+     - Open. Within the sign-off size bar of 96,000 logic cells, with 1.6%
+       to spare (``runs/signoff_whole.rst``).
    * - O3
      - The die was sized for 53% from the synthesized cell area, and the
        tree, repair, scan stitching and hold buffers add cells, so the

@@ -139,6 +139,36 @@ that a run did not reach are marked with a dash.
      - -
      - -
      - -
+   * - `reset_crossings <reset_crossings.rst>`_
+     - crossing and constraint checks on the reset fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `final_outline <final_outline.rst>`_
+     - fill and GDS on the proposed outline
+     - 111,058
+     - 2.87
+     - 52.8%
+     - +0.874
+     - 0
+     - +0.065
+     - 0
+     - 0
+   * - `signoff_whole <signoff_whole.rst>`_
+     - whole sign-off, PASS
+     - 111,058
+     - 2.87
+     - 52.8%
+     - +0.817
+     - 0
+     - +0.044
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -148,6 +178,7 @@ The ``reset_bound`` synthesis ran before the covariance and solver units existed
 stop before global routing, so they have no routing overflow or DRC count; global placement ended at
 a density overflow of 0.10 in both placements.
 
-The ``signoff_full`` row gives sign-off's own figures, from its extraction.
+The ``signoff_full`` and ``signoff_whole`` rows give sign-off's own figures, from its extraction;
+``signoff_whole`` is the layout of ``final_outline``, built again from an empty build folder.
 
 The reference model's cycle counts are in ``model_cycles.rst``.
