@@ -715,6 +715,12 @@ the 2.7 x 1.35 mm of the first estimate, and the routed layout comes to
 52.8% with fill aside. The ring stack keeps its channels against the north
 edge. The figures of the current layout are in ``README.rst``.
 
+Timing is repaired after the clock trees (``flow/cts.tcl``) and again on
+the global routes (``flow/route.tcl``). The routed layout of the freeze
+passed every sign-off check as routed, so the flow has no ECO stage. A miss
+found later at sign-off is to be repaired on the routed database by a
+scripted stage of its own between routing and fill.
+
 RTL freeze
 ----------
 
