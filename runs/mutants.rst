@@ -247,6 +247,19 @@ reset (``read_pointer``, ``beam_valid``, ``stamp``) or that sit on
 skid buffer when ``core_reset`` asserts ``rst_n``, and the m97 copy passed
 every run.
 
+A formal check of 97 was tried and did not settle. SymbiYosys compared
+``beam_output`` with a copy whose ``count`` has no reset, both fed the same
+inputs, with resets of at least 16 ``clk`` cycles, ``arrive`` and the
+gate enable held low in reset, and the gate open whenever a sample arrives
+or waits. With independent start states, the port's data was asserted
+equal only under ``beam_valid``. The first version, without the gate
+assumption, failed in step 34, where a sample reached the port with the
+gate closed. That cannot happen in the beam unit, whose gate enable
+includes every pipeline flag. With the assumption added, the IC3 engine
+(``abc pdr``) ran 15 minutes without a result, both from independent start
+states and from all-zero ones. The harness was not kept, and 97 rests on
+the reading above.
+
 Survivor 101. ``hold_seg`` and ``hold_pass`` are read only in the address
 of ``WRITE_HOLD`` (``covariance.v`` line 573). The mutant loads
 ``mul_seg - 1`` in every cycle instead of at the capture on line 948. The
