@@ -107,3 +107,10 @@ max = 0
 [[goal]]
 figure = "bench_slot_candidates"
 min = 48
+
+# Outline at the RTL freeze: 3314.40 x 1670.76 um, about 2:1 with the long side west to east,
+# sized for 53% utilization; the die stays within 1% of it
+[[goal]]
+figure = "die_area_um2"
+min = 5480000
+max = 5540000
