@@ -59,16 +59,6 @@ that a run did not reach are marked with a dash.
      - -0.256
      - -
      - -
-   * - latest, no record (RTL of the repository after ``read_strips``)
-     - detailed placement
-     - 99,688
-     - 2.83
-     - 54.1%
-     - +0.448
-     - 0
-     - -0.258
-     - -
-     - -
    * - `floorplan_check <floorplan_check.rst>`_
      - check of a placed DEF
      - -

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture: cells coloured by unit, macros and pins, drawn with KLayout.
+"""Layout picture: cells coloured by unit, macros and pins, with a legend, drawn with KLayout.
 
 Usage: python3 scripts/layout_picture.py DEF PNG [WIDTH]
 """
@@ -17,6 +17,12 @@ UNITS = {
     "u_solver": 0x9467bd, "u_beam": 0x8c564b, "u_regs": 0xe377c2,
     "u_ring": 0x7f7f7f, "u_ref_ram": 0x7f7f7f, "u_cov_ram": 0x7f7f7f, "u_factor_ram": 0x7f7f7f,
 }
+LEGEND = [
+    ("u_writer", "snapshot writer (u_writer)"), ("u_corr", "correlator (u_corr)"),
+    ("u_detect", "detector (u_detect)"), ("u_cov", "covariance (u_cov)"), ("u_solver", "solver (u_solver)"),
+    ("u_beam", "beam unit (u_beam)"), ("u_regs", "registers (u_regs)"), ("u_ring", "SRAM wrappers"),
+    ("other", "clock tree, scan, top"), ("macro", "SRAM macro"), ("pin", "pin"),
+]
 OTHER_COLOUR = 0x17becf
 MACRO_COLOUR = 0xc0c0c0
 SKIPPED = ("sg13g2_fill", "sg13g2_decap")
@@ -112,6 +118,40 @@ def main():
         else:
             key = next((unit for unit in UNITS if name.startswith(unit)), "other")
         top.shapes(layers[key]).insert(box)
+    # Label each macro with its instance, the wrapper's name
+    layers["text"] = layout.layer(101, 0)
+    colours["text"] = 0x000000
+    text_size = round(38 * units)
+    for name, master, x, y, orientation in components:
+        if master.startswith("sg13g2_") or master not in sizes:
+            continue
+        cell_width, cell_height = sizes[master]
+        label = db.Text(name.split(".")[0].split("/")[0], db.Trans(db.Point(x + round(20 * units),
+                                                                             y + round(cell_height * units / 2))))
+        label.size = text_size
+        label.valign = db.VAlign.VAlignCenter
+        top.shapes(layers["text"]).insert(label)
+
+    # Draw the legend in rows below the die, a swatch and a name for each colour
+    columns = 3
+    column_width = (die[2] - die[0]) // columns
+    row_height = round(90 * units)
+    swatch = round(50 * units)
+    for index, (key, title) in enumerate(LEGEND):
+        left = die[0] + (index % columns) * column_width
+        bottom = die[1] - (index // columns + 1) * row_height - round(40 * units)
+        top.shapes(layers[key]).insert(db.Box(left, bottom, left + swatch, bottom + swatch))
+        text = db.Text(title,
+                       db.Trans(db.Point(left + swatch + round(25 * units), bottom + swatch // 2)))
+        text.size = text_size
+        text.valign = db.VAlign.VAlignCenter
+        top.shapes(layers["text"]).insert(text)
+    scale = db.Text(f"die {(die[2] - die[0]) / units:.2f} x {(die[3] - die[1]) / units:.2f} um",
+                    db.Trans(db.Point(die[0], die[3] + round(50 * units))))
+    scale.size = text_size
+    scale.valign = db.VAlign.VAlignCenter
+    top.shapes(layers["text"]).insert(scale)
+
     half = round(8 * units)
     for x, y in pins:
         top.shapes(layers["pin"]).insert(db.Box(x - half, y - half, x + half, y + half))
@@ -120,7 +160,9 @@ def main():
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
+    view.set_config("text-visible", "true")
+    view.set_config("text-font", "1")
+    view.set_config("text-lazy-rendering", "false")
     view.show_layout(layout, False)
     view.clear_layers()
     for key, index in layers.items():
@@ -135,7 +177,8 @@ def main():
     view.max_hier()
     view.zoom_fit()
 
-    height = round(width * (die[3] - die[1]) / (die[2] - die[0]))
+    extent = top.bbox()
+    height = round(width * extent.height() / extent.width())
     view.save_image(png_file, width, height)
     print(f"wrote {png_file}, {os.path.getsize(png_file) // 1024} KB")
 
