@@ -47,7 +47,12 @@ for unit in $units; do
             run_unit registers "$root/tb/unit/registers_tb.sv" "$root/rtl/register_block.v" \
                 "$root/rtl/register_host.v" "$root/rtl/register_core.v" "$root/rtl/reset_sync.v" \
                 "$root/rtl/sync_bit.v" "$root/tb/unit/clock_gate_model.v" \
-                "$root/tb/unit/reset_mux_model.v"
+                "$root/tb/unit/reset_mux_model.v" "$root/tb/crossing_checks.sv"
+            if ! grep -q "^crossing checks: [1-9][0-9]* request, [1-9][0-9]* request hold and [1-9][0-9]* response" \
+                    "$build/registers/run.log"; then
+                echo "FAIL registers: the crossing checks did not run or opened no window"
+                status=1
+            fi
             ;;
         *)
             echo "unknown unit $unit"
