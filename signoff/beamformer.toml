@@ -85,3 +85,24 @@ reason = "registered core idle flag shown in STATUS and read by the register sid
 scheme = "synchroniser"
 from = ["u_writer.filling"]
 reason = "channel fill flags shown in STATUS, each one bit that changes once after a core reset"
+
+# Faults for the crossing checks of the testbench
+# The sign-off bench reaches the design through its ports only, so these checks are bound
+# into register_block by tb/run_bench.sh, and each fault is judged by that runner.
+[[fault]]
+name = "request_bus_late"
+patch = "tests/faults/request_bus_late.patch"
+command = "tb/run_bench.sh registers"
+says = "request bus changed before the response came back"
+
+[[fault]]
+name = "request_bus_early_change"
+patch = "tests/faults/request_bus_early_change.patch"
+command = "tb/run_bench.sh registers"
+says = "request bus changed before the core took it"
+
+[[fault]]
+name = "response_early"
+patch = "tests/faults/response_early.patch"
+command = "tb/run_bench.sh registers"
+says = "before the register side took it"
