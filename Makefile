@@ -141,7 +141,8 @@ clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR)
 
 # Model, bench and unit tests
-.PHONY: test model-test cases bench unit signoff-function ci-check-floorplan signoff survivor6-proof
+.PHONY: test model-test cases bench unit signoff-function ci-check-floorplan signoff survivor6-proof \
+	survivor97-proof survivor101-proof survivor103-proof
 
 model-test:
 	python3 model/test_model.py
@@ -162,6 +163,16 @@ signoff-function:
 # Proof that mutant survivor 6 changes nothing that the correlator can reach
 survivor6-proof:
 	scripts/prove_survivor6.sh
+
+# Proofs for mutant survivors 97, 101 and 103, each on its unit alone
+survivor97-proof:
+	scripts/prove_survivor97.sh
+
+survivor101-proof:
+	scripts/prove_survivor101.sh
+
+survivor103-proof:
+	scripts/prove_survivor103.sh
 
 # Floorplan and scan targets on the CI flow's global placement
 ci-check-floorplan:
