@@ -128,6 +128,12 @@ first patch changes the bus after the core has taken it, at most about
 hold check catches it. The second changes the bus inside the core's
 window, 20 ns after the toggle.
 
+The runners' own test that the checks ran was seen to fail too. The
+register unit test built without ``tb/crossing_checks.sv`` passed its own
+checks and then failed with ``FAIL registers: the crossing checks did not
+run or opened no window``. In each fault run above, the bench runner also
+reported the count of windows missing, because the run had stopped.
+
 Not checked
 -----------
 
