@@ -205,9 +205,10 @@ Survivors that remain
 ~~~~~~~~~~~~~~~~~~~~~
 
 Four survivors change nothing that any legal input sequence can reach.
-They stay listed as survivors. The arguments for 97, 101 and 103 are
-proofs by reading the RTL, not formal proofs, and the one for 6 was also
-proved formally.
+They stay listed as survivors, because the mutants check's own proof does
+not settle them. The arguments below were first made by reading the RTL.
+Each now also has a formal proof on its unit alone, described under
+`Proofs of the survivors`_.
 
 Survivor 6. ``issue_sample`` is cleared by the reset and by
 ``search_take`` (``correlator.v`` lines 348 and 355), and otherwise only
@@ -289,6 +290,96 @@ whose result is used under ``p1_valid`` or in ``S_SCALE``, where
 runs in every state that issues, and the solver leaves those states only
 with an empty pipeline (``pipe_busy``), so the kinds and the valid flags
 move together.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor has a script that proves the core of its argument by
+induction on its unit alone (SymbiYosys, smtbmc with yices), with the
+inputs of the unit free except for the assumptions in the table. Each
+script starts in reset, changes a copy of the RTL in the build folder and
+finds the registers it needs by name. Each was also seen to fail once on a
+changed copy or a wrong assumption. All four run in the test command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 26 22 22
+
+   * - Survivor
+     - Script and target
+     - What is proved
+     - Assumptions
+     - Seen to fail
+   * - 6
+     - ``prove_survivor6.sh``, ``survivor6-proof``
+     - ``issue_sample <= 79``, and the mutant's ``final_sample`` equals
+       the original's
+     - None beyond the free instances
+     - Bounded check of ``issue_sample <= 2``, step 25
+   * - 97
+     - ``prove_survivor97.sh``, ``survivor97-proof``
+     - In the mutant, ``count`` is 0 in the first cycle after every
+       reset of at least 16 ``clk`` cycles, from any start value
+     - While ``rst_n`` is low, ``arrive`` is 0 and the gated clock does
+       not run
+     - Resets of 14 cycles admitted: counterexample in step 14, with
+       ``count`` at 1 after the release
+   * - 101
+     - ``prove_survivor101.sh``, ``survivor101-proof``
+     - At every ``WRITE_HOLD`` the mutant's ``hold_seg`` and
+       ``hold_pass`` equal the unit's
+     - ``scan_en`` is 0. The ring, reference and covariance grants are
+       free.
+     - ``hold_ok`` always 1 (``LIVE=1``, 8 minutes): counterexample in
+       step 125, where snapshot 40 is entered while the hold of segment 0
+       still waits
+   * - 103
+     - ``prove_survivor103.sh``, ``survivor103-proof``
+     - The mutant's ``q_kind``, ``p0_kind`` and ``p1_kind`` equal the
+       solver's in every cycle in which that stage is valid, and its
+       ``shift_code`` equals the solver's under ``p1_valid`` and in
+       ``S_SCALE``
+     - ``covram_gnt`` equals ``covram_req`` (port 0 of the fixed-priority
+       arbiter), ``scan_en`` is 0
+     - Grant left free: counterexample in step 13, where a request waits
+       and the mutant's ``q_kind`` changes under it
+
+On the RTL of f045131 the scripts passed in 1.5 s (97), 1.1 s (101) and
+6.2 s (103), bounded checks included.
+They close the step of each argument that the reading found hardest, and
+the rest still rests on the reading above:
+
+* 97: the mutant's ``count`` is the only register that differs during a
+  reset. Every other register of ``beam_output`` is reset or sits on
+  ``gclk``, so with ``count`` at 0 after the release both designs are in
+  the same state. During the reset the mutant's ``skid_empty`` can be 0,
+  and the beam unit reads it only in ``visit_start``, ``hold`` and
+  ``gate_enable``, which are qualified by ``state`` or are registers held
+  in the same reset. The two assumptions are facts of ``beam_unit.v``
+  (``pipe_valid`` and ``gate_enable`` are cleared by ``rst_n``).
+* 101: ``hold_seg`` and ``hold_pass`` are read only in the hold address,
+  so equal addresses mean equal outputs. The script stops if either name
+  appears in ``covariance.v`` more often than its four known places
+  (declaration, reset, capture, address).
+* 103: the kinds are read only in ``p2_valid``, the operation case and
+  ``shift_code``, and the script stops if ``q_kind``, ``p0_kind`` or
+  ``p1_kind`` gains a place in ``solver.v``. The grant assumption holds
+  while the solver stays port 0 of ``u_covram_arbiter``, which
+  ``beamformer.v`` sets.
+
+The induction of 101 needed helper assertions about the pass sequence,
+which the script lists. A first set that also asserted the next snapshot
+to be ``cur_n + 1`` while a hold waits, and no write-out while a hold
+waits, failed in the induction step. Both are wrong: a hold of segment 2
+can still wait when snapshot 79 is entered and the write-out is set going,
+when the covariance port is not granted. The bounded check with
+``hold_ok`` always 1 breaks a helper assertion, not the equality of the
+addresses: entering snapshot 40 also captures the hold again, so the
+addresses still agree there, and the hold of segment 0 is lost in both
+designs alike. It shows that the proof depends on ``hold_ok``. The
+protection that keeps the addresses equal across a pass is
+``written_ok`` together with the port order, and a bounded check of that
+would need about 250 cycles from reset, which was not run.
 
 The report does not say why a proof stays undecided. Two of the reasons
 are visible in the help of the check: its proof cuts instances out, so

@@ -16,7 +16,7 @@
 #     passes_written equals cur_pass, or cur_pass + 1 once that pass's write-out is over;
 #   a write-out runs only at cur_n = 79;
 #   while a hold waits, cur, op and mul all carry the held segment (hold_seg + 1) and pass.
-# With LIVE=1 a bounded run (160 steps, several minutes) of a copy whose hold_ok lets a
+# With LIVE=1 a bounded run (160 steps, about 8 minutes) of a copy whose hold_ok lets a
 # segment start while a hold waits must find a counterexample.
 
 set -euo pipefail
