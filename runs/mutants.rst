@@ -374,12 +374,13 @@ waits, failed in the induction step. Both are wrong: a hold of segment 2
 can still wait when snapshot 79 is entered and the write-out is set going,
 when the covariance port is not granted. The bounded check with
 ``hold_ok`` always 1 breaks a helper assertion, not the equality of the
-addresses: entering snapshot 40 also captures the hold again, so the
-addresses still agree there, and the hold of segment 0 is lost in both
-designs alike. It shows that the proof depends on ``hold_ok``. The
-protection that keeps the addresses equal across a pass is
-``written_ok`` together with the port order, and a bounded check of that
-would need about 250 cycles from reset, which was not run.
+addresses. It shows that the proof depends on ``hold_ok``, not that the
+mutant would be caught without it. By reading, entering snapshot 40
+captures the hold again in the same cycle in which ``mul_seg`` changes, so
+the addresses may still agree there. A difference needs a hold that waits
+across snapshot 0 of the next pass, which ``written_ok`` and the port
+order prevent. A bounded check of a copy without ``written_ok`` would
+need about 250 cycles from reset, and it was not run.
 
 The report does not say why a proof stays undecided. Two of the reasons
 are visible in the help of the check: its proof cuts instances out, so
