@@ -367,13 +367,13 @@ the rest still rests on the reading above:
   while the solver stays port 0 of ``u_covram_arbiter``, which
   ``beamformer.v`` sets.
 
-The induction of 101 needed helper assertions about the pass sequence,
+The induction of 101 needed supporting assertions about the pass sequence,
 which the script lists. A first set that also asserted the next snapshot
 to be ``cur_n + 1`` while a hold waits, and no write-out while a hold
 waits, failed in the induction step. Both are wrong: a hold of segment 2
 can still wait when snapshot 79 is entered and the write-out is set going,
 when the covariance port is not granted. The bounded check with
-``hold_ok`` always 1 breaks a helper assertion, not the equality of the
+``hold_ok`` always 1 breaks a supporting assertion, not the equality of the
 addresses. It shows that the proof depends on ``hold_ok``, not that the
 mutant would be caught without it. By reading, entering snapshot 40
 captures the hold again in the same cycle in which ``mul_seg`` changes, so

@@ -8,7 +8,7 @@
 # induction (depth 6) that they agree in every cycle with ram_op = WRITE_HOLD. The
 # accumulators and multipliers are cut out, so their outputs are free, and every input of the
 # unit is free (the grants of the ring, reference and covariance ports among them), except
-# that scan_en is 0. The gated clocks become enables of clk. The helper assertions are:
+# that scan_en is 0. The gated clocks become enables of clk. The supporting assertions are:
 #   cur_n and nxt_n never pass 79;
 #   outside PHASE_PASS, and in it before the first snapshot, no slot is issued, nothing is in
 #     the op and mul stages and no hold waits;

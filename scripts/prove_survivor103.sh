@@ -11,7 +11,7 @@
 #     has fixed priority with port 0 highest;
 #   scan_en is 0, as in functional operation.
 # The gated clock becomes an enable (gate_on) of clk, which is what the latch-based gate
-# gives. The helper assertions are that each valid stage holds equal kinds in both
+# gives. The supporting assertions are that each valid stage holds equal kinds in both
 # pipelines, and that gate_on is high in every cycle that issues or has a stage valid.
 # A bounded run without the grant assumption must find a counterexample, so that the proof
 # is seen to depend on the priority of the arbiter.
