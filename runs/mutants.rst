@@ -330,7 +330,7 @@ changed copy or a wrong assumption. All four run in the test command.
        ``hold_pass`` equal the unit's
      - ``scan_en`` is 0. The ring, reference and covariance grants are
        free.
-     - ``hold_ok`` always 1 (``LIVE=1``, 8 minutes): counterexample in
+     - ``hold_ok`` always 1: counterexample in
        step 125, where snapshot 40 is entered while the hold of segment 0
        still waits
    * - 103
@@ -344,8 +344,10 @@ changed copy or a wrong assumption. All four run in the test command.
      - Grant left free: counterexample in step 13, where a request waits
        and the mutant's ``q_kind`` changes under it
 
-On the RTL of f045131 the scripts passed in 1.5 s (97), 1.1 s (101) and
-6.2 s (103), bounded checks included.
+On the RTL of f045131 the scripts passed in 1.5 s (97), 19 s (101) and
+6.2 s (103), bounded checks included. The bounded check of 101 runs on the
+``abc bmc3`` engine, which found its counterexample in 17 s, where yices
+took 7 minutes 46 seconds.
 They close the step of each argument that the reading found hardest, and
 the rest still rests on the reading above:
 

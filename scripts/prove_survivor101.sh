@@ -16,8 +16,8 @@
 #     passes_written equals cur_pass, or cur_pass + 1 once that pass's write-out is over;
 #   a write-out runs only at cur_n = 79;
 #   while a hold waits, cur, op and mul all carry the held segment (hold_seg + 1) and pass.
-# With LIVE=1 a bounded run (160 steps, about 8 minutes) of a copy whose hold_ok lets a
-# segment start while a hold waits must find a counterexample.
+# A bounded run (abc bmc3, 160 steps) of a copy whose hold_ok lets a segment start while a
+# hold waits must find a counterexample.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -116,14 +116,14 @@ done
 cp rtl/ihp/clock_gate.v rtl/covariance_accumulator.v rtl/covariance_cmul.v $out/
 echo "copies built: the mutant's hold_seg and hold_pass added"
 
-write_sby() {  # name mode depth file
+write_sby() {  # name mode depth file engine
     cat > $out/$1.sby <<SBY
 [options]
 mode $2
 depth $3
 
 [engines]
-smtbmc yices
+$5
 
 [script]
 read_verilog -lib clock_gate.v covariance_accumulator.v covariance_cmul.v
@@ -139,8 +139,8 @@ covariance_accumulator.v
 covariance_cmul.v
 SBY
 }
-write_sby prove prove "$depth" covariance_prove.v
-write_sby open_hold bmc 160 covariance_open_hold.v
+write_sby prove prove "$depth" covariance_prove.v "smtbmc yices"
+write_sby open_hold bmc 160 covariance_open_hold.v "abc bmc3"
 
 cd $out
 status=0
@@ -152,18 +152,16 @@ else
     echo "proof: FAIL or undecided (build/formal/survivor101/prove.out)"
     status=1
 fi
-if [ -n "${LIVE:-}" ]; then
-    if timeout 900 sby -f open_hold.sby > open_hold.out 2>&1; then
-        tail -5 open_hold.out
-        echo "bounded check with hold_ok always 1: no counterexample, so the proof is not seen to be live"
-        status=1
-    elif grep -q "DONE (FAIL" open_hold.out; then
-        echo "bounded check with hold_ok always 1: fails in step $(grep -o 'failed assertion .* step [0-9]*' open_hold.out | head -1 | grep -o '[0-9]*$' || echo '?'), as it must"
-    else
-        tail -5 open_hold.out
-        echo "bounded check did not finish (build/formal/survivor101/open_hold.out)"
-        status=1
-    fi
+if timeout 900 sby -f open_hold.sby > open_hold.out 2>&1; then
+    tail -5 open_hold.out
+    echo "bounded check with hold_ok always 1: no counterexample, so the proof is not seen to be live"
+    status=1
+elif grep -q "DONE (FAIL" open_hold.out; then
+    echo "bounded check with hold_ok always 1: fails in step $(grep -o 'failed assertion .* step [0-9]*' open_hold.out | head -1 | grep -o '[0-9]*$' || echo '?'), as it must"
+else
+    tail -5 open_hold.out
+    echo "bounded check did not finish (build/formal/survivor101/open_hold.out)"
+    status=1
 fi
 if [ $status -eq 0 ]; then
     echo "SURVIVOR 101 PROOF PASS"
