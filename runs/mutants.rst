@@ -332,7 +332,8 @@ changed copy or a wrong assumption. All four run in the test command.
        free.
      - ``hold_ok`` always 1: counterexample in
        step 125, where snapshot 40 is entered while the hold of segment 0
-       still waits
+       still waits. With ``LONG=1``, ``written_ok`` always 1:
+       the hold address differs in step 248
    * - 103
      - ``prove_survivor103.sh``, ``survivor103-proof``
      - The mutant's ``q_kind``, ``p0_kind`` and ``p1_kind`` equal the
@@ -344,7 +345,7 @@ changed copy or a wrong assumption. All four run in the test command.
      - Grant left free: counterexample in step 13, where a request waits
        and the mutant's ``q_kind`` changes under it
 
-On the RTL of f045131 the scripts passed in 1.5 s (97), 19 s (101) and
+On the RTL of f045131 the scripts passed in 1.5 s (97), 14 s (101) and
 6.2 s (103), bounded checks included. The bounded check of 101 runs on the
 ``abc bmc3`` engine, which found its counterexample in 17 s, where yices
 took 7 minutes 46 seconds.
@@ -381,8 +382,13 @@ mutant would be caught without it. By reading, entering snapshot 40
 captures the hold again in the same cycle in which ``mul_seg`` changes, so
 the addresses may still agree there. A difference needs a hold that waits
 across snapshot 0 of the next pass, which ``written_ok`` and the port
-order prevent. A bounded check of a copy without ``written_ok`` would
-need about 250 cycles from reset, and it was not run.
+order prevent. ``LONG=1`` adds a bounded check of a copy without
+``written_ok`` and with the address assertion alone (260 steps on
+``abc bmc3``, 8 minutes 41 seconds by hand and 8 minutes in the script). It found the mutant's hold address different
+in step 248: the hold of segment 2 waited, with the covariance port not
+granted, while snapshot 0 of pass 1 was entered, and at the next hold
+write the mutant's address held segment 3 of pass 1 where the unit's held
+segment 2 of pass 0.
 
 The report does not say why a proof stays undecided. Two of the reasons
 are visible in the help of the check: its proof cuts instances out, so

@@ -17,7 +17,9 @@
 #   a write-out runs only at cur_n = 79;
 #   while a hold waits, cur, op and mul all carry the held segment (hold_seg + 1) and pass.
 # A bounded run (abc bmc3, 160 steps) of a copy whose hold_ok lets a segment start while a
-# hold waits must find a counterexample.
+# hold waits must find a counterexample. With LONG=1 a second one (260 steps, about 9
+# minutes) of a copy without written_ok, with the address assertion alone, must find the
+# mutant's hold address different from the unit's.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -34,7 +36,7 @@ for word in hold_seg hold_pass; do
     fi
 done
 
-for variant in prove open_hold; do
+for variant in prove open_hold no_written; do
 python3 - rtl/covariance.v $out/covariance_$variant.v $variant <<'PY'
 import re, sys
 source, target, variant = sys.argv[1:]
@@ -56,6 +58,9 @@ for clock, enable in (("main_clk", "busy"), ("hold0_clk", "hold_enable[0]"), ("h
 
 if variant == "open_hold":
     once(r"wire hold_ok = [^;]*;", "wire hold_ok = 1'b1;")
+if variant == "no_written":
+    once(r"wire written_ok = [^;]*;", "wire written_ok = 1'b1;")
+    text = "`define ADDRESS_ONLY\n" + text
 
 checks = """
 `ifdef FORMAL
@@ -82,6 +87,8 @@ checks = """
     always @(*) begin
         assume (!scan_en);
         if (rst_n) begin
+            assert (ram_op != WRITE_HOLD || (hold_seg == mutant_hold_seg && hold_pass == mutant_hold_pass));
+`ifndef ADDRESS_ONLY
             assert (cur_n <= 7'd79 && nxt_n <= 7'd79);
             if (phase != PHASE_PASS)
                 assert (slot == SLOT_WAIT && !op_r && !mul_r && !waiting);
@@ -97,7 +104,6 @@ checks = """
                 assert (passes_written == pass_count
                         || (passes_written == pass_count + 3'd1 && cur_n == 7'd79 && !wo_active));
             end
-            assert (ram_op != WRITE_HOLD || (hold_seg == mutant_hold_seg && hold_pass == mutant_hold_pass));
             if (waiting) begin
                 assert (mul_seg == held_seg && mul_pass == hold_pass);
                 assert (op_seg == held_seg && op_pass == hold_pass);
@@ -105,6 +111,7 @@ checks = """
                 assert (phase == PHASE_PASS && started);
                 assert (passes_written == {1'b0, cur_pass});
             end
+`endif
         end
     end
 `endif
@@ -141,6 +148,7 @@ SBY
 }
 write_sby prove prove "$depth" covariance_prove.v "smtbmc yices"
 write_sby open_hold bmc 160 covariance_open_hold.v "abc bmc3"
+write_sby no_written bmc 260 covariance_no_written.v "abc bmc3"
 
 cd $out
 status=0
@@ -162,6 +170,19 @@ else
     tail -5 open_hold.out
     echo "bounded check did not finish (build/formal/survivor101/open_hold.out)"
     status=1
+fi
+if [ -n "${LONG:-}" ]; then
+    if timeout 1800 sby -f no_written.sby > no_written.out 2>&1; then
+        tail -5 no_written.out
+        echo "bounded check with written_ok always 1: no difference found in the hold address"
+        status=1
+    elif grep -q "DONE (FAIL" no_written.out; then
+        echo "bounded check with written_ok always 1: the hold address differs in step $(grep -o 'failed assertion .* step [0-9]*' no_written.out | head -1 | grep -o '[0-9]*$' || echo '?'), as it must"
+    else
+        tail -5 no_written.out
+        echo "bounded check did not finish (build/formal/survivor101/no_written.out)"
+        status=1
+    fi
 fi
 if [ $status -eq 0 ]; then
     echo "SURVIVOR 101 PROOF PASS"
