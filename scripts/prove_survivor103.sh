@@ -30,6 +30,15 @@ for pair in q_kind:3 p0_kind:3 p1_kind:5; do
     fi
 done
 
+# The grant assumption holds while the solver is port 0 of the fixed-priority arbiter
+if ! grep -q "\.req({cov_covram_req, solver_covram_req})" rtl/beamformer.v \
+        || ! grep -q "assign solver_covram_gnt = covram_gnt\[0\];" rtl/beamformer.v \
+        || ! grep -q "fixed priority, port 0 highest" rtl/ram_arbiter.v; then
+    echo "beamformer.v or ram_arbiter.v: the solver is no longer port 0 of a fixed-priority arbiter"
+    echo "SURVIVOR 103 PROOF FAIL"
+    exit 1
+fi
+
 for variant in prove free_grant; do
 python3 - rtl/solver.v $out/solver_$variant.v $variant <<'PY'
 import re, sys

@@ -19,6 +19,14 @@ cd "$(dirname "$0")/.."
 out=build/formal/survivor97
 rm -rf $out && mkdir -p $out
 
+# The assumptions hold while the beam unit clears pipe_valid and gate_enable in reset
+if ! grep -q "pipe_valid <= 10'd0;" rtl/beam_unit.v || ! grep -q "gate_enable <= 1'b0;" rtl/beam_unit.v \
+        || ! grep -q "\.arrive(pipe_valid\[10\])" rtl/beam_unit.v; then
+    echo "beam_unit.v: arrive or the gate enable is no longer cleared by the reset as assumed"
+    echo "SURVIVOR 97 PROOF FAIL"
+    exit 1
+fi
+
 # build the mutant: count in a register of its own with no reset
 python3 - rtl/beam_output.v $out/beam_output_mutant.v <<'PY'
 import re, sys
