@@ -359,7 +359,8 @@ the rest still rests on the reading above:
   and the beam unit reads it only in ``visit_start``, ``hold`` and
   ``gate_enable``, which are qualified by ``state`` or are registers held
   in the same reset. The two assumptions are facts of ``beam_unit.v``
-  (``pipe_valid`` and ``gate_enable`` are cleared by ``rst_n``).
+  (``pipe_valid`` and ``gate_enable`` are cleared by ``rst_n``), and the
+  script stops if those lines change.
 * 101: ``hold_seg`` and ``hold_pass`` are read only in the hold address,
   so equal addresses mean equal outputs. The script stops if either name
   appears in ``covariance.v`` more often than its four known places
@@ -368,7 +369,8 @@ the rest still rests on the reading above:
   ``shift_code``, and the script stops if ``q_kind``, ``p0_kind`` or
   ``p1_kind`` gains a place in ``solver.v``. The grant assumption holds
   while the solver stays port 0 of ``u_covram_arbiter``, which
-  ``beamformer.v`` sets.
+  ``beamformer.v`` sets, and the script stops if that connection or the
+  arbiter's fixed priority changes.
 
 The induction of 101 needed supporting assertions about the pass sequence,
 which the script lists. A first set that also asserted the next snapshot
