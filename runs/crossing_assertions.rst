@@ -31,7 +31,7 @@ step, so that the checks run on every landing.
 
 With the new file in place, the function checks that CI runs still pass::
 
-    signoff run signoff/beamformer.toml --only lock,design,bench -j 4 --out build/signoff/verif-bench
+    signoff run signoff/beamformer.toml --only lock,design,bench -j 4
 
 .. code-block:: text
 
