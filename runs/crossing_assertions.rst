@@ -121,13 +121,13 @@ the message that the check prints. They were applied by hand to copies in
      - FAIL at 1,315 ns, response check: ``response data 0x00000001
        changed from 0x00000000 before the register side took it``
 
-Each patch was caught by the check it was written for, in the first
-transfer to the core's status registers, and the run stopped there. The
+Each patch was caught by the check it was written for, about 1.3 us into
+the run, and the run stopped there. The
 first patch changes the bus after the core has taken it, which happens at
 most four ``clk`` periods (38.8 ns) after the toggle, before the next
 ``reg_clk`` edge. No port of the block can show it, and only the hold check
-catches it. The second changes the bus inside the core's
-window, 20 ns after the toggle.
+catches it. The second changes the bus inside the core's window, 20 ns
+after the toggle.
 
 The runners' own test that the checks ran was seen to fail too. The
 register unit test built without ``tb/crossing_checks.sv`` passed its own
