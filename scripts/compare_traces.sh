@@ -1,5 +1,5 @@
 #!/bin/bash
-# Port traces of the RTL and both netlists
+# Port traces of the RTL, the routed IHP netlist and the sky130 netlist
 
 set -u -o pipefail
 
@@ -10,7 +10,7 @@ seed=${TRACE_SEED:-1}
 init=${TRACE_INIT:-2}
 per_channel=${TRACE_PER_CHANNEL:-560}
 pdk=${PDK_ROOT:-/opt/pdk}
-ihp_netlist=${IHP_NETLIST:-$root/build/synth/beamformer.v}
+ihp_netlist=${IHP_NETLIST:-$root/build/flow/9_final.v}
 sky130_netlist=${SKY130_NETLIST:-$root/build/synth_sky130/beamformer.v}
 
 ihp_liberty=$pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -30,7 +30,7 @@ for kit in ihp sky130; do
     netlist=$ihp_netlist
     [ $kit = sky130 ] && netlist=$sky130_netlist
     if [ ! -s "$netlist" ]; then
-        echo "missing netlist $netlist (make synth synth-sky130)"
+        echo "missing netlist $netlist (make gds for IHP, make synth-sky130 for sky130)"
         exit 1
     fi
     cp "$netlist" "$build/$kit/beamformer.v"
@@ -109,8 +109,10 @@ run_one sky130
 # Compare the netlists line by line
 echo "fields: cycle snap_ready beam_valid beam_i beam_q beam_soft beam_tag beam_doppler beam_stamp"
 echo "        beam_channel beam_first beam_last beam_error reg_ack reg_rdata scan_out"
+simulated=$(sed -n 's/^\[clk \([0-9]*\)\] done:.*/\1/p' "$build/ihp.log")
 if cmp -s "$build/ihp.trace" "$build/sky130.trace"; then
-    echo "ihp and sky130: identical, $(wc -l < "$build/ihp.trace") lines up to cycle $(tail -n 1 "$build/ihp.trace" | cut -d' ' -f1)"
+    echo "ihp and sky130: identical, $(wc -l < "$build/ihp.trace") lines up to cycle $(tail -n 1 "$build/ihp.trace" | cut -d' ' -f1)," \
+         "$simulated cycles simulated"
     result=0
 else
     echo "ihp and sky130: DIFFER, first differences:"
