@@ -85,3 +85,27 @@ reason = "registered core idle flag shown in STATUS and read by the register sid
 scheme = "synchroniser"
 from = ["u_writer.filling"]
 reason = "channel fill flags shown in STATUS, each one bit that changes once after a core reset"
+
+# Planted faults for the project's own checks. The floorplan and scan commands mark the routed
+# database as up to date with -o, because the copy may hold only the built files under needs, and
+# make would otherwise rebuild the layout from synthesis.
+[[fault]]
+name = "ring_macro_turned"
+build = "tests/faults/turn_macro.sh"
+command = "make -o build/flow/9_final.odb check-floorplan CHECK_DEF=build/flow/9_final.def"
+says = "FAIL  u_ring1 orientation R0 (plan MX)"
+needs = ["build/flow/9_final.def"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py"
+command = "make -o build/flow/9_final.odb scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/9_final.v"]
+
+[[fault]]
+name = "beam_gate_swapped"
+build = "python3 tests/faults/swap_gate.py"
+command = "make traces"
+says = "TRACES DIFFER"
+needs = ["build/flow/9_final.v", "build/synth_sky130/beamformer.v"]
