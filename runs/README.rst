@@ -130,7 +130,7 @@ that a run did not reach are marked with a dash.
      - -
      - -
    * - `trace_comparison <trace_comparison.rst>`_
-     - sky130 and IHP netlists, traces identical
+     - routed IHP and sky130 netlists, traces identical
      - -
      - -
      - -
@@ -169,6 +169,16 @@ that a run did not reach are marked with a dash.
      - +0.044
      - 0
      - 0
+   * - `faults <faults.rst>`_
+     - planted faults, 3 of 3 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the

@@ -3,7 +3,8 @@ Trace comparison of the sky130 and IHP netlists
 
 The trace testbench (``tb/trace_tb.sv``) ran on the RTL and on the IHP and
 sky130 netlists synthesized from it, with ``make traces`` (the top
-Makefile with ``scripts/traces.mk`` included, ``THREADS=4``). The IHP
+Makefile with ``scripts/traces.mk`` included, ``THREADS=4``). The target
+now takes the routed IHP netlist instead, as the last section describes. The IHP
 netlist was up to date. The sky130 netlist was rebuilt first, because
 ``rtl/beamformer.v`` had changed since its last synthesis.
 
@@ -160,3 +161,95 @@ fc5b7eec299e) and a new sky130 netlist (04:20:53, md5 0750f6a384e7,
 
 The builds took 9, 124 and 165 s and the simulations 2, 37 and 32 s (RTL,
 IHP, sky130) at 3 jobs, beside a sign-off run.
+
+Routed IHP netlist
+------------------
+
+``make traces`` now simulates the routed IHP netlist
+(``build/flow/9_final.v``) in place of the synthesized one, beside the RTL
+and the sky130 netlist. The target never rebuilds the layout and never
+falls back to the synthesized netlist. When the routed netlist is missing
+it stops with exit status 2 and prints::
+
+    missing routed netlist build/flow/9_final.v; run make gds first
+
+You must therefore build the layout first, as ``make signoff`` does with
+``make gds views``. The sky130 netlist is still synthesized again when its
+inputs have changed.
+
+The routed netlist holds 111,058 cells and no fill, tap or decap cells.
+Beside the synthesized logic it contains 11,835 scan flops, the lockup
+latch ``scan_lockup_5``, 671 hold buffers, 23 antenna diodes and the clock
+trees. The testbench holds ``scan_en`` and ``scan_mode`` at 0, so the
+scan inputs of the flops are idle. The cell models are written from the
+slow Liberty as before. The antenna diode becomes a module with one input,
+and the latch and delay cells take their Liberty functions.
+
+.. list-table:: Netlists of the run
+   :header-rows: 1
+
+   * - Netlist
+     - Built from
+     - Written
+     - md5 (first 12)
+     - Cells
+   * - IHP SG13G2, routed (``build/flow/9_final.v``)
+     - commit eed3b0c (RTL f045131, layout scripts of dfdfb24), the layout
+       of ``signoff_whole``
+     - 2026-12-23 07:10:52
+     - 03cee1c1c5f7
+     - 111,058
+   * - sky130 (``build/synth_sky130/beamformer.v``)
+     - RTL f045131, the netlist of the RTL freeze above
+     - 2026-12-23 08:28:11
+     - 0750f6a384e7
+     - 88,970
+
+The run printed::
+
+    ihp and sky130: identical, 4118 lines up to cycle 395695, 395712 cycles simulated
+    rtl and ihp: identical from the first beam sample in cycle 93201 on; before it only the beam data fields differ (1052 lines)
+    rtl and sky130: identical from the first beam sample in cycle 93201 on; before it only the beam data fields differ (1052 lines)
+    TRACES MATCH: IHP and sky130 netlists
+
+All 395,712 cycles were simulated on each netlist and compared from cycle
+20 on, in which three beams (1,536 samples) left the port. The same
+binaries were then run from an all-zero start and from random starts with
+seeds 2 and 3. The routed and sky130 traces were identical in every run,
+and from the all-zero start both equal the RTL's trace.
+
+.. list-table:: Times of ``make traces`` (4 jobs, beside other work on the machine)
+   :header-rows: 1
+
+   * - Step
+     - RTL
+     - Routed IHP netlist
+     - sky130 netlist
+   * - Verilator build
+     - 6 s
+     - 120 s
+     - 134 s
+   * - Simulation
+     - 1 s
+     - 23 s
+     - 27 s
+
+The whole target took 5 min 14 s, with the sky130 netlist up to date. The
+routed netlist built and ran about as fast as the synthesized one at the
+RTL freeze (124 s and 37 s).
+
+A planted fault checks the comparison itself. With the inverter ahead of
+the flop ``u_beam.u_output.beam_i[3]`` swapped for a buffer in the routed
+netlist, its trace has 7,125 lines, departs from the sky130 trace in the
+first traced cycle, and the target ends with ``TRACES DIFFER``
+(``runs/faults.rst``).
+
+Not checked on the routed netlist:
+
+* The target does not check that the routed netlist is newer than the RTL.
+  A stale layout is compared as it stands and shows up only where its
+  function differs.
+* The run is two-state and zero-delay, as before, so clock tree skew, hold
+  buffers and unknown states after reset are not covered here. A
+  four-state run of the routed netlist from X with the kit's cell models
+  was not made.
