@@ -183,12 +183,15 @@ Trace comparison
 
 The trace testbench ``tb/trace_tb.sv`` drives one ``beamformer`` through
 its ports and prints a line for every ``clk`` cycle in which an output
-changes. You run it on the RTL and on both netlists with::
+changes. You run it on the RTL, the routed IHP netlist
+(``build/flow/9_final.v``) and the sky130 netlist with::
 
     make traces
 
-which first brings ``make synth`` and ``make synth-sky130`` up to date and
-then calls ``scripts/compare_traces.sh``. The script builds the three
+which first brings ``make synth-sky130`` up to date and then calls
+``scripts/compare_traces.sh``. The routed netlist is taken as it stands.
+You must build it first with ``make gds``, and the target fails when it is
+missing. The script builds the three
 simulations in Verilator, runs them with the same seed and start state,
 and ends with ``TRACES MATCH`` and exit 0 only when the IHP and sky130
 traces are identical line for line. Its work and the traces are in
@@ -233,9 +236,12 @@ and ``scan_out``. Lines start at cycle 20, after the resets have acted.
    * - ``TRACE_THREADS``
      - 4
      - Verilator and compiler jobs
-   * - ``IHP_NETLIST``, ``SKY130_NETLIST``
-     - ``build/synth*/``
-     - The netlists to compare
+   * - ``IHP_NETLIST``
+     - ``build/flow/9_final.v``
+     - The IHP netlist to compare
+   * - ``SKY130_NETLIST``
+     - ``build/synth_sky130/``
+     - The sky130 netlist to compare
 
 Cell models
 ~~~~~~~~~~~
@@ -256,8 +262,8 @@ the falling edge, a figure of its own rather than the Liberty's.
 Result
 ~~~~~~
 
-The IHP and sky130 netlist traces are identical, 4,118 lines up to cycle
-395,695, from a random start state (seeds 1, 2 and 3) and from an all-zero
+The routed IHP and the sky130 netlist traces are identical, 4,118 lines
+up to cycle 395,695, from a random start state (seeds 1, 2 and 3) and from an all-zero
 one. The RTL trace is identical to them from an all-zero start. From a
 random start it differs only in the beam data fields (``beam_i`` to
 ``beam_channel``) before the first beam sample in cycle 93,201, because the
