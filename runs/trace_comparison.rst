@@ -244,12 +244,22 @@ netlist, its trace has 7,125 lines, departs from the sky130 trace in the
 first traced cycle, and the target ends with ``TRACES DIFFER``
 (``runs/faults.rst``).
 
+The routed netlist was also run once in the four-state simulator, from
+an unknown start, with the kit's own cell and SRAM models and their timing
+blocks turned off. The netlist, the testbench and the case were the same,
+and the run took 15 s. Its trace has 4,118 lines. ``snap_ready``,
+``beam_valid``, the ``beam_first`` to ``beam_error`` flags, the register
+port and ``scan_out`` are known from cycle 20 on and equal the sky130
+trace throughout. The beam data fields (``beam_i`` to ``beam_channel``)
+are unknown in the 1,052 lines before the first beam sample in cycle
+93,201, because their registers have no reset, and equal the sky130 trace
+from that sample on. This run is not part of ``make traces``.
+
 Not checked on the routed netlist:
 
 * The target does not check that the routed netlist is newer than the RTL.
   A stale layout is compared as it stands and shows up only where its
   function differs.
-* The run is two-state and zero-delay, as before, so clock tree skew, hold
-  buffers and unknown states after reset are not covered here. A
-  four-state run of the routed netlist from X with the kit's cell models
-  was not made.
+* ``make traces`` is two-state and zero-delay, as before, and the
+  four-state run above is zero-delay too, so clock tree skew and hold
+  buffers are not covered here. They are timed in sign-off.
