@@ -120,7 +120,7 @@ that a run did not reach are marked with a dash.
      - -
      - -
    * - `trace_comparison <trace_comparison.rst>`_
-     - sky130 and IHP netlists, traces identical
+     - routed IHP and sky130 netlists, traces identical
      - -
      - -
      - -
@@ -161,6 +161,8 @@ that a run did not reach are marked with a dash.
      - 0
    * - `crossing_assertions <crossing_assertions.rst>`_
      - bench with crossing checks, 12 of 12 runs pass, 3 faults caught
+   * - `faults <faults.rst>`_
+     - planted faults, 3 of 3 caught
      - -
      - -
      - -

@@ -106,3 +106,27 @@ name = "response_early"
 patch = "tests/faults/response_early.patch"
 command = "tb/run_bench.sh registers"
 says = "before the register side took it"
+
+# Planted faults for the project's own checks. The floorplan and scan commands mark the routed
+# database as up to date with -o, because the copy may hold only the built files under needs, and
+# make would otherwise rebuild the layout from synthesis.
+[[fault]]
+name = "ring_macro_turned"
+build = "tests/faults/turn_macro.sh"
+command = "make -o build/flow/9_final.odb check-floorplan CHECK_DEF=build/flow/9_final.def"
+says = "FAIL  u_ring1 orientation R0 (plan MX)"
+needs = ["build/flow/9_final.def"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py"
+command = "make -o build/flow/9_final.odb scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/9_final.v"]
+
+[[fault]]
+name = "beam_gate_swapped"
+build = "python3 tests/faults/swap_gate.py"
+command = "make traces"
+says = "TRACES DIFFER"
+needs = ["build/flow/9_final.v", "build/synth_sky130/beamformer.v"]
