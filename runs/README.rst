@@ -161,6 +161,14 @@ that a run did not reach are marked with a dash.
      - 0
    * - `crossing_assertions <crossing_assertions.rst>`_
      - bench with crossing checks, 12 of 12 runs pass, 3 faults caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `faults <faults.rst>`_
      - planted faults, 3 of 3 caught
      - -
