@@ -3,8 +3,8 @@
 set design beamformer
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set netlist build/synth/beamformer.v
-set stage_dir build/flow
-set report_dir build/flow/reports
+set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/flow"}]
+set report_dir $stage_dir/reports
 set sdc_file constraints/beamformer_func.sdc
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
@@ -96,6 +96,10 @@ set hold_margin 0.1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
+
+# ECO on the extracted layout. The hold margin covers the 0.021 ns by which sign-off's extraction
+# read hold worse than the flow's at the freeze.
+set eco_hold_margin 0.03
 
 # Finishing and extraction. The technology LEF gives no via resistance: these are the kit's.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
