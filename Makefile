@@ -21,7 +21,7 @@ SDC = $(wildcard constraints/*.sdc)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
-.PHONY: all synth synth-sky130 floorplan place stitch cts route gds views scan-shift picture early ci-flow ci-early \
+.PHONY: all synth synth-sky130 floorplan place stitch cts route eco eco-demo eco-demo-stages gds views scan-shift picture early ci-flow ci-early \
 	check-floorplan equivalence clean
 
 all: place
@@ -74,7 +74,11 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/modes.tcl flow
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/modes.tcl
 	$(call layout_stage,route)
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_route.odb flow/finish.tcl flow/modes.tcl
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/modes.tcl
+	$(call layout_stage,eco)
+	@head -9 $(FLOW_DIR)/reports/eco.txt
+
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/modes.tcl
 	$(call layout_stage,finish)
 	@head -4 $(FLOW_DIR)/reports/final_timing.txt
 
@@ -87,7 +91,21 @@ cts: $(FLOW_DIR)/7_cts.odb
 
 route: $(FLOW_DIR)/8_route.odb
 
+eco: $(FLOW_DIR)/8_eco.odb
+
 gds: $(FLOW_DIR)/9_final.gds
+
+# The ECO stage on a copy of the routed layout with planted setup misses, in a folder of its own
+ECO_DEMO_DIR = build/eco_demo
+
+eco-demo: $(FLOW_DIR)/8_route.odb flow/eco_plant.tcl flow/eco.tcl
+	rm -rf $(ECO_DEMO_DIR) && mkdir -p $(ECO_DEMO_DIR)/logs
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DEMO_DIR) eco-demo-stages
+
+eco-demo-stages:
+	STAGE_DIR=$(FLOW_DIR) $(call layout_stage,eco_plant)
+	STAGE_DIR=$(FLOW_DIR) $(call layout_stage,eco)
+	@head -30 $(FLOW_DIR)/reports/eco.txt
 
 # Hand-off views: abstract, netlist, GDS, constraints, and Liberty and SPEF for each corner
 VIEW_DIR = build/views

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 8_route
+load_stage 8_eco
 source flow/modes.tcl
 read_modes
 
