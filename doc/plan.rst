@@ -716,10 +716,16 @@ the 2.7 x 1.35 mm of the first estimate, and the routed layout comes to
 edge. The figures of the current layout are in ``README.rst``.
 
 Timing is repaired after the clock trees (``flow/cts.tcl``) and again on
-the global routes (``flow/route.tcl``). The routed layout of the freeze
-passed every sign-off check as routed, so the flow has no ECO stage. A miss
-found later at sign-off is to be repaired on the routed database by a
-scripted stage of its own between routing and fill.
+the global routes (``flow/route.tcl``). An ECO stage (``flow/eco.tcl``)
+then runs between routing and fill on the routed database. It times the
+extracted layout in both modes at both corners and repairs only what
+misses: slew, capacitance and fanout limits, setup below the flow's 0.1 ns
+margin and hold below 0.03 ns, by sizing and buffering. The hold margin
+covers the 0.021 ns by which sign-off read hold worse than the flow at the
+freeze. Only the changed cells are legalized and only their nets are routed
+again, and the stage stops on a router or antenna violation or on any other
+cell that moved. On the layout of the freeze it changes nothing, and you can
+see it act with ``make eco-demo`` (``runs/eco.rst``).
 
 RTL freeze
 ----------

@@ -169,6 +169,16 @@ that a run did not reach are marked with a dash.
      - +0.044
      - 0
      - 0
+   * - `eco <eco.rst>`_
+     - ECO stage on the routed layout, no change; planted misses repaired
+     - 111,058
+     - 2.87
+     - 52.8%
+     - +0.874 (planted -0.532, after ECO +0.111)
+     - 0 (planted -4.962)
+     - +0.065
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -180,5 +190,8 @@ a density overflow of 0.10 in both placements.
 
 The ``signoff_full`` and ``signoff_whole`` rows give sign-off's own figures, from its extraction;
 ``signoff_whole`` is the layout of ``final_outline``, built again from an empty build folder.
+
+The ``eco`` row gives the flow's own figures of the clean layout, with those
+of the planted copy in parentheses.
 
 The reference model's cycle counts are in ``model_cycles.rst``.
