@@ -74,7 +74,7 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/modes.tcl flow
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/modes.tcl
 	$(call layout_stage,route)
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_route.odb flow/finish.tcl flow/modes.tcl
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_route.odb flow/finish.tcl flow/clock_report.tcl flow/modes.tcl
 	$(call layout_stage,finish)
 	@head -4 $(FLOW_DIR)/reports/final_timing.txt
 

@@ -8,8 +8,40 @@ set block [ord::get_db_block]
 source flow/modes.tcl
 read_modes
 
-# Build both trees. IHP's fanout limit of 8 binds clock nets too, and a bound on skew keeps the
-# builder from spending it on data paths.
+# Place each clock gate at the centre of its registers, so that the gated branch starts where its
+# loads are and the builder balances short branches against the free registers
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr loads
+        }
+    }
+    if {$loads} {
+        set box [$inst getBBox]
+        $inst setLocation [expr {round($sum_x / $loads - [$box getDX] / 2.0)}] \
+            [expr {round($sum_y / $loads - [$box getDY] / 2.0)}]
+        incr moved_gates
+    }
+}
+detailed_placement
+puts "clock gates placed at the centre of their registers: $moved_gates"
+
+# Build both trees to the stated skew. The bound holds for the placed estimate, and routing adds
+# about 60 ps to it (the routed target is in the settings).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
 
@@ -42,43 +74,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates that drove registers directly: $added, now buffered"
 
-# Hang each SRAM's clock pin one level up its tree, on the first net with room below the fanout
-# limit, so that the macro is clocked ahead of the read register that takes its late data
-proc load_count {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    return $loads
-}
-dict for {wrapper macro} [find_macros] {
-    set pin [$macro findITerm A_CLK]
-    set net [$pin getNet]
-    set levels 0
-    set moved 0
-    while {$levels < 4} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        incr levels
-        if {[load_count $net] < $clock_fanout} {
-            $pin disconnect
-            $pin connect $net
-            set moved 1
-            break
-        }
-    }
-    if {$moved} {
-        puts "$wrapper: SRAM clock on [$net getName], $levels levels above its leaf"
-    } else {
-        puts "$wrapper: SRAM clock left on its leaf, no room above"
-    }
-}
-
 # Time the trees, with port budgets taken from the mean arrival at the registers
 reread_modes
 estimate_parasitics -placement
@@ -92,29 +87,84 @@ proc clock_arrival {pin corner} {
     return ""
 }
 
-# Report each SRAM's clock against the earliest of its wrapper's read registers
-proc report_macro_clocks {corner} {
-    dict for {wrapper macro} [find_macros] {
-        set earliest ""
-        foreach inst [[ord::get_db_block] getInsts] {
-            set name [$inst getName]
-            if {[string match $wrapper.* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-                set arrival [clock_arrival $name/CLK $corner]
-                if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
-                    set earliest $arrival
-                }
+# Earliest late arrival at a wrapper's registers, which take its SRAM's read data
+proc read_register_arrival {wrapper corner} {
+    set earliest ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match $wrapper.* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            set arrival [clock_arrival $name/CLK $corner]
+            if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+                set earliest $arrival
             }
         }
-        set macro_arrival [clock_arrival [$macro getName]/A_CLK $corner]
-        puts [format "%-14s %s: SRAM clock %s ns, earliest read register %s ns" $wrapper $corner $macro_arrival $earliest]
+    }
+    return $earliest
+}
+
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Hang each SRAM's clock pin up its branch, on the lowest net that leads the wrapper's read
+# registers by the planned lead at slow and has room below the fanout limit
+dict for {wrapper macro} [find_macros] {
+    set pin [$macro findITerm A_CLK]
+    set net [$pin getNet]
+    set registers [read_register_arrival $wrapper slow]
+    set levels 0
+    set chosen ""
+    while {$levels < $sram_clock_levels} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr levels
+        set above [$net getFirstOutput]
+        if {$above eq "NULL" || [load_count $net] >= $clock_fanout} {
+            continue
+        }
+        set lead [expr {$registers - [clock_arrival [[$above getInst] getName]/[[$above getMTerm] getName] slow]}]
+        set chosen $net
+        if {$lead >= $sram_clock_lead} {
+            break
+        }
+    }
+    if {$chosen ne ""} {
+        $pin disconnect
+        $pin connect $chosen
+        puts [format "%s: SRAM clock on %s, %d levels above its leaf, lead %.3f ns at slow" \
+            $wrapper [$chosen getName] $levels $lead]
+    } else {
+        puts "$wrapper: SRAM clock left on its leaf, no room above"
     }
 }
-report_macro_clocks slow
+estimate_parasitics -placement
+
+# Report each SRAM's clock against the earliest of its wrapper's read registers, at both corners
+proc report_macro_clocks {} {
+    foreach corner {slow fast} {
+        dict for {wrapper macro} [find_macros] {
+            set macro_arrival [clock_arrival [$macro getName]/A_CLK $corner]
+            set registers [read_register_arrival $wrapper $corner]
+            puts [format "%-14s %s: SRAM clock %s ns, earliest read register %s ns" $wrapper $corner $macro_arrival $registers]
+        }
+    }
+}
+report_macro_clocks
 report_clock_skew -setup -digits 3
 report_scenes "before repair"
 
 # Repair slew and load on the new clock loads, then setup and hold in both modes at both
-# corners. IHP's SRAMs need a hold margin of 0.1 ns.
+# corners. The hold margin covers the loss from the placed estimate to the global routes, which
+# took 0.28 ns of hold in the first routed layout.
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -126,7 +176,7 @@ save_stage 7_cts
 
 # Report the state after the tree
 estimate_parasitics -placement
-report_macro_clocks slow
+report_macro_clocks
 report_scenes "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 source flow/report_timing.tcl

@@ -33,3 +33,6 @@ report_clock_skew -digits 3 >> $timing_report
 set channel [open $timing_report]
 puts [read $channel]
 close $channel
+
+# Clock latency and skew by clock, gate and SRAM
+source flow/clock_report.tcl

@@ -87,8 +87,13 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8
+# The bound is on the placed estimate; routing added 57 ps to it at the freeze, so 0.15 ns here
+# stands for about 0.21 ns routed
 set clock_max_skew 0.15
 set small_tree_buffer sg13g2_buf_4
+# Lead of each SRAM clock over its read registers at slow, about two levels of the tree
+set sram_clock_lead 0.30
+set sram_clock_levels 3
 set setup_margin 0.1
 set hold_margin 0.1
 
