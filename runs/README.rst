@@ -169,6 +169,16 @@ that a run did not reach are marked with a dash.
      - +0.044
      - 0
      - 0
+   * - `clock_tree <clock_tree.rst>`_
+     - fill and GDS, sign-off ``clocks,slack,electrical``
+     - 111,444
+     - -
+     - -
+     - +0.937
+     - 0
+     - +0.043
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -180,5 +190,7 @@ a density overflow of 0.10 in both placements.
 
 The ``signoff_full`` and ``signoff_whole`` rows give sign-off's own figures, from its extraction;
 ``signoff_whole`` is the layout of ``final_outline``, built again from an empty build folder.
+The ``clock_tree`` row also gives sign-off's figures, from ``--only clocks,slack,electrical``;
+its area and utilization were not measured.
 
 The reference model's cycle counts are in ``model_cycles.rst``.
