@@ -721,6 +721,120 @@ passed every sign-off check as routed, so the flow has no ECO stage. A miss
 found later at sign-off is to be repaired on the routed database by a
 scripted stage of its own between routing and fill.
 
+Clock tree
+----------
+
+Both clocks enter on the north edge in the register gap, between
+``u_ref_ram`` and ``u_factor_ram``. The ``clk`` tree is rooted in an
+sg13g2_buf_16 at the pin and built by the tree builder from sg13g2_buf_2
+to sg13g2_buf_16 cells, with at most 8 loads on every net, because the
+library's fanout limit binds clock nets too. The builder lays the trunks
+itself. From the gap they run west over the lanes to the ring stack and
+the writer, and east and south to the solver, the covariance macro and
+the beam port. The ``reg_clk`` tree stays inside the register gap, where
+all its 244 registers are placed.
+
+.. list-table:: Trees of the routed layout (``runs/clock_tree.rst``)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Levels
+   * - ``clk``
+     - 11,598 (11,592 registers, 6 SRAMs)
+     - 2,235
+     - 10 to 12
+   * - ``reg_clk``
+     - 244
+     - 60
+     - 6 to 7
+
+Clock gates
+~~~~~~~~~~~
+
+Each of the 42 clock gates (sg13g2_slgcp_1 behind the ``clock_gate``
+wrapper) is moved to the centre of its registers before the tree is built,
+and legalized there. The gated branch then starts among its loads, and the
+builder balances it against the free registers from that point. A gate
+itself is reached up to 1.25 ns before the last register, since it stands
+several levels up its own branch. A gate that drives a register directly
+gets a buffer of its own, so that every gated branch is a built tree.
+``build/flow/reports/clock_tree.txt`` lists each gate with its arrival
+and the latency and skew of its registers.
+
+Targets
+~~~~~~~
+
+Skew and latency are the rising-edge arrival at register clock pins, with
+5% OCV and the flow's extraction. The builder's skew bound
+(``clock_max_skew``, 0.15 ns) applies to its estimate on the placed
+design, and routing adds about 60 ps to that estimate. The routed
+targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Latency, slow
+     - Latency, fast
+     - Skew, slow
+     - Skew, fast
+   * - ``clk``
+     - func and shift
+     - at most 2.1 ns
+     - at most 1.1 ns
+     - at most 0.21 ns
+     - at most 0.16 ns
+   * - ``reg_clk``
+     - func and shift
+     - at most 1.2 ns
+     - at most 0.6 ns
+     - at most 0.08 ns
+     - at most 0.06 ns
+
+The trees are the same in both modes. The shift mode only holds every
+clock gate open through ``scan_en``, and clocks ``reg_clk`` in phase with
+``clk``, so hold between the two trees is repaired in that mode. Sign-off
+allows each port register 0.5 ns from the mean arrival of its clock,
+because the block holds macros, and the skew targets keep well inside
+that. The routed layout of ``runs/clock_tree.rst`` misses the ``clk``
+skew target at slow (0.259 ns at sign-off) and meets the rest.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM's ``A_CLK`` is hung up its own branch after the tree is built,
+so that the macro is clocked ahead of its wrapper's read registers. The
+lead gives the late read data time, and it costs the same time on the
+paths into the macro pins.
+
+Setup of the read register at slow bounds the lead from below. The ring
+macros' clock-to-output is 7.16 to 7.41 ns in the slow view, 7.58 ns with
+the 5% derate and the load of the read strip. With 0.3 ns of uncertainty
+and about 0.3 ns of setup at the read register (sg13g2_sdfrbp_1), 1.5 ns
+of the 9.708 ns period are left for the wire and the wrapper's logic, plus
+the lead. The factor and covariance macros (6.31 to 6.56 ns) and the
+reference macro (5.04 to 5.29 ns) leave more.
+
+Hold of the read register at fast bounds the lead from above. The
+shortest clock-to-output in the fast views is 1.85 ns (256x64), 1.76 ns
+with the early derate. Less 0.09 ns of hold and 0.05 ns of uncertainty,
+a lead of up to 1.6 ns needs no hold buffer on the read data. Paths into
+the macro gain hold from the lead, which matters because the macro's
+inputs ask for up to 0.41 ns of hold at fast (``A_DIN``, ``A_BM``).
+
+Setup of the paths into the macro pins bounds the lead in practice, and
+the block's setup slack covers them. The flow aims at a lead of 0.30 ns
+at slow (``sram_clock_lead``), about two levels of the tree. It walks up
+from the macro's leaf, at most three levels, and takes the lowest net
+with room below the fanout limit whose driver leads the earliest read
+register by that much. The lead at the macro pin comes out different
+from the driver's, because the branch then carries the macro's wire, so
+``clock_tree.txt`` reports each macro against all 65 of its wrapper's
+registers, at both corners.
+
 RTL freeze
 ----------
 
