@@ -559,6 +559,9 @@ module covariance (
     wire       hold_select = !hold_valid[0];
     wire       wo_segment = (wo_index == 4'd0) || (wo_index == 4'd4);
     wire [3:0] wo_acc = (wo_index == 4'd0) ? 4'd0 : (wo_index < 4'd4) ? wo_index - 4'd1 : wo_index - 4'd2;
+
+    // Clamp the read index, because the unused counts above 10 would read past acc_re
+    wire [3:0] wo_acc_read = (wo_acc > 4'd8) ? 4'd8 : wo_acc;
     wire [5:0] wo_offset = pair_offset({wo_pass, wo_acc});
     wire [1:0] p_slot = modulo3(p_written[2:0]);
     wire [3:0] p_acc = (p_slot == 2'd0) ? 4'd0 : (p_slot == 2'd1) ? 4'd3 : 4'd6;
@@ -584,8 +587,8 @@ module covariance (
     reg  signed [30:0] write_im;
 
     always @(*) begin
-        write_re = acc_re[wo_acc];
-        write_im = acc_im[wo_acc];
+        write_re = acc_re[wo_acc_read];
+        write_im = acc_im[wo_acc_read];
         if (ram_op == WRITE_HOLD) begin
             write_re = hold_select ? {{9{hold1_re[21]}}, hold1_re} : {{9{hold0_re[21]}}, hold0_re};
             write_im = hold_select ? {{9{hold1_im[21]}}, hold1_im} : {{9{hold0_im[21]}}, hold0_im};

@@ -409,7 +409,12 @@ module detector #(
 
     // queue entries, each on its own clock gate
     wire [29:0] insert_fields = {tag_count, sweep_channel, sweep_stamp, insert_hyp};
-    wire [30*ENTRIES-1:0] entry_fields;
+
+    // The queue indices are four bits wide, so the entry table is padded to
+    // 16 rows of zeros to keep every read inside it.
+    wire [30*16-1:0] entry_fields;
+
+    assign entry_fields[30*16-1:30*ENTRIES] = {(30*(16-ENTRIES)){1'b0}};
 
     genvar entry_slot;
 
@@ -440,6 +445,8 @@ module detector #(
                                   ? insert_fields[21:0] : entry_fields[30*cov_point_next +: 22];
     wire [29:0] solve_fields_next = entry_fields[30*head_next +: 30];
 
+    wire [15:0] cov_ready_table = {{(16-ENTRIES){1'b0}}, cov_ready_next};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cov_entry_valid <= 1'b0;
@@ -448,7 +455,7 @@ module detector #(
         end else begin
             cov_entry_valid <= untaken_count_next != 4'd0;
             cov_entry <= cov_point_next;
-            solve_entry_valid <= (queue_count_next != 4'd0) & cov_ready_next[head_next];
+            solve_entry_valid <= (queue_count_next != 4'd0) & cov_ready_table[head_next];
         end
     end
 

@@ -427,6 +427,9 @@ module solver (
     wire       preload = tick[1:0] == 2'd3 && tick < 7'd64;
     wire [3:0] preload_u = tick[5:2];
     wire [2:0] preload_index = preload_u[3] ? 3'd7 - preload_u[2:0] : preload_u[2:0];
+    // Clamp the factor indices, because five bits reach past the 28 entries of lower
+    wire [4:0] preload_loop = loop_index(preload_u);
+    wire [4:0] preload_lower = (preload_loop > 5'd27) ? 5'd27 : preload_loop;
     wire       merge_go = tick[1:0] == 2'd0 && tick >= 7'd4 && tick <= 7'd64;
     wire [3:0] merge_u = tick[5:2] - 4'd1;
 
@@ -833,7 +836,8 @@ module solver (
     // real = k1 - k3, imag = k1 + k2. With conj(a), aQ is negated, which
     // gives real = k1 + k3. a conj(b) is formed as conj(conj(a) b),
     // because -bQ - bI reaches 2**16 and would overflow the pre-adder.
-    wire [31:0] a_word = lower[p0_a];
+    wire [4:0]  a_index = (p0_a > 5'd27) ? 5'd27 : p0_a;
+    wire [31:0] a_word = lower[a_index];
     wire [31:0] b_word = p0_b_unknown ? unknown[p0_b] : a_word;
     wire [15:0] a_i = a_word[15:0];
     wire [15:0] a_q = a_word[31:16];
@@ -1081,7 +1085,7 @@ module solver (
 
         // operands of the next recurrence step
         if (state == S_SUBST && preload) begin
-            step_lower <= lower[loop_index(preload_u)];
+            step_lower <= lower[preload_lower];
             step_recip <= reciprocal[preload_index];
             step_shift <= post_shift[preload_index];
             step_conj <= preload_u[3];
