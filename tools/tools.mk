@@ -33,8 +33,8 @@ layout_stage_strict = FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) --no-guess -exit 
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below. Scan is held off, and scan data pins that wait for stitching are
 # tied low in the copy; both clocks are listed and the pulse rule is off, since the design has two clocks.
-# The RTL reads past the end of some arrays, which the reference shows as x, so an x of the RTL may take
-# any value; registers without a reset may start as the proof needs once the reset has been seen.
+# An x of the RTL is compared as an x (golden_x free); registers without a reset may start as the
+# proof needs once the reset has been seen.
 prove_equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
 	$(SYNTHESIS) ref --top beamformer $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 		--findings $(2)/in/ref.findings -o $(2)/in/ref.v $(IHP_RTL) > $(2)/ref.log 2>&1 && \
@@ -46,7 +46,6 @@ prove_equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
 	  echo "verilog_design2_top: 'beamformer'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'reg_clk']"; \
 	  echo "reset: {rst_n: 0, reg_rst_n: 0}"; \
