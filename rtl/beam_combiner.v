@@ -8,7 +8,6 @@ module beam_combiner (
     input  wire         capture_load,
     input  wire [191:0] ring_rdata,
     input  wire         product_load,
-    input  wire         upper_half,
     input  wire         sum_load,
     input  wire         accumulate,
     input  wire         y_load,
@@ -47,9 +46,13 @@ module beam_combiner (
     end
 
     // Capture the snapshot at the channel mouth
+    // The upper four antennas move down after the first product cycle, so the
+    // multipliers read one half without a select in front of them.
     always @(posedge gclk) begin
         if (capture_load)
             capture <= ring_rdata;
+        else if (product_load)
+            capture[95:0] <= capture[191:96];
     end
 
     // Antenna products, conj(w) * x, four antennas a cycle
@@ -58,17 +61,26 @@ module beam_combiner (
         for (a = 0; a < 4; a = a + 1) begin : antenna
             wire signed [11:0] x_i;
             wire signed [11:0] x_q;
-            wire signed [15:0] w_i;
-            wire signed [15:0] w_q;
+            reg  signed [15:0] w_i;
+            reg  signed [15:0] w_q;
             wire signed [27:0] ii;
             wire signed [27:0] qq;
             wire signed [27:0] iq;
             wire signed [27:0] qi;
 
-            assign x_i = upper_half ? capture[24*(a+4) +: 12] : capture[24*a +: 12];
-            assign x_q = upper_half ? capture[24*(a+4)+12 +: 12] : capture[24*a+12 +: 12];
-            assign w_i = upper_half ? weight_i[a+4] : weight_i[a];
-            assign w_q = upper_half ? weight_q[a+4] : weight_q[a];
+            // Select each half's weight one cycle ahead of its product
+            always @(posedge gclk) begin
+                if (capture_load) begin
+                    w_i <= weight_i[a];
+                    w_q <= weight_q[a];
+                end else if (product_load) begin
+                    w_i <= weight_i[a+4];
+                    w_q <= weight_q[a+4];
+                end
+            end
+
+            assign x_i = capture[24*a +: 12];
+            assign x_q = capture[24*a+12 +: 12];
 
             assign ii = w_i * x_i;
             assign qq = w_q * x_q;

@@ -438,7 +438,6 @@ module beam_unit (
         .capture_load(pipe_valid[2]),
         .ring_rdata(ring_rdata),
         .product_load(pipe_valid[3] || pipe_valid[4]),
-        .upper_half(pipe_valid[4]),
         .sum_load(pipe_valid[4] || pipe_valid[5]),
         .accumulate(pipe_valid[5]),
         .y_load(pipe_valid[6]),
