@@ -64,6 +64,12 @@ set_keep_hierarchy $units
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $root/constraints/beamformer_func.sdc
 
+# Clock the reset pins at their own domain for the layout estimate, which leaves out a maximum delay from
+# a pin without a clock. reg_rst_n was otherwise timed from a reg_clk edge to the nearest clk edge after it
+# (0.36 ns at 40 and 9.708 ns); the maximum delays of the constraints still bound both resets.
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+set_input_delay 0 -clock clk [get_ports rst_n]
+
 # Keep every cell of the clock_gate and reset_mux wrappers, also a clock gate whose enable is constant
 set gates [get_cells -hierarchical *u_cell]
 puts "clock gates kept: [llength $gates]"

@@ -60,5 +60,10 @@ prove_equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
 	  echo "log_file: eqcheck.log"; } > $(2)/job.yaml && \
 	cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml
 
+# Worst setup slack of the sky130 netlist at ss_100C_1v60 by the synthesis estimate, with its latest
+# paths: $(call sky130_timing,FOLDER,PERIOD). It fails on a missing netlist, estimate or summary, on an
+# estimate made at another period, on a line it cannot read and on a negative slack.
+sky130_timing = python3 tools/sky130_timing.py $(1) $(2)
+
 comma := ,
 space := $(subst ,, )
