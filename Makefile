@@ -21,7 +21,7 @@ SDC = $(wildcard constraints/*.sdc)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
-.PHONY: all synth synth-sky130 floorplan place stitch cts route gds views scan-shift picture early ci-flow ci-early \
+.PHONY: all synth synth-sky130 sky130-timing floorplan place stitch cts route gds views scan-shift picture early ci-flow ci-early \
 	check-floorplan equivalence clean
 
 all: place
@@ -34,6 +34,12 @@ $(SYNTH_DIR)/beamformer.v: $(IHP_RTL) $(SDC) tools/synth.tcl
 	$(call synthesize,ihp,$(SYNTH_DIR))
 
 synth-sky130: $(SKY130_DIR)/beamformer.v
+
+# sky130 worst setup slack at ss_100C_1v60 of the netlist as it stands; run synth-sky130 first
+SKY130_PERIOD ?= 9.708
+
+sky130-timing:
+	$(call sky130_timing,$(SKY130_DIR),$(SKY130_PERIOD))
 
 $(SKY130_DIR)/beamformer.v: $(SKY130_RTL) $(SDC) tools/synth.tcl
 	rm -rf $(SKY130_DIR) && mkdir -p $(SKY130_DIR)
