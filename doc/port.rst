@@ -178,6 +178,30 @@ sg13g2_mux2_1), named ``<instance>.u_bypass.u_cell``. Both netlists hold
 four of them: ``u_core_reset``, ``u_reg_reset``,
 ``u_regs.u_core_reset_seen`` and ``u_regs.u_reg_reset_seen``.
 
+sky130 timing
+-------------
+
+The sky130 netlist is synthesized only, at ss_100C_1v60 and 9.708 ns.
+``make sky130-timing`` prints its worst setup slack and latest paths from
+the synthesis estimate, and fails on a negative slack. That estimate uses
+the synthesis tool's wire model and counts the buffers that it leaves to
+layout as built. It is not static timing of the netlist, which has no
+buffers on its high-fanout nets. At the current RTL the estimate meets the
+clock by 0.010 ns, on a path in the re-demodulator
+(``runs/sky130_synthesis.rst``).
+
+The reset network is treated as follows. ``rst_n`` and ``reg_rst_n`` have
+no clock in the constraints, which bound each by a maximum delay of one
+core period. The synthesis estimate leaves such a bound out for a pin
+without a clock, so the synthesis script gives both pins an input delay of
+0 on their own domain's clock (``clk`` and ``reg_clk``) after it reads the
+constraints. Their maximum delays still apply. Without this, the estimate
+timed ``reg_rst_n`` from a ``reg_clk`` edge to the nearest ``clk`` edge
+after it, 0.36 ns apart, into ``u_regs.u_reg_reset_seen``. The reset nets'
+buffer trees are counted as built by the estimate and are not in the
+netlist. The constraints used for the IHP layout and sign-off are
+unchanged.
+
 Trace comparison
 ----------------
 

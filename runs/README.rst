@@ -89,6 +89,16 @@ that a run did not reach are marked with a dash.
      - -
      - -
      - -
+   * - `equivalence <equivalence.rst>`_ (unknowns free)
+     - GDS; equivalence, rtl and slack checks pass
+     - 99,370
+     - -
+     - 51.9%
+     - +0.869
+     - 0
+     - +0.028
+     - 0
+     - 0
    * - `backend_first_route <backend_first_route.rst>`_
      - fill and GDS
      - 112,448

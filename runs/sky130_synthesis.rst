@@ -53,3 +53,87 @@ the beam combiner's products, as at medium effort above. Neither was
 timed further, since the sky130 netlist is a reference for the trace
 comparison and is not laid out. The estimate of 0.07 ns to spare above
 was on older RTL, before the search peak registers and the reset muxes.
+
+Timing at 9.708 ns after the combiner and reset fixes
+-----------------------------------------------------
+
+``make sky130-timing`` prints the worst setup slack of the sky130 netlist
+at ss_100C_1v60 and its latest paths, and fails on a negative slack. The
+figure is the synthesis estimate, with the synthesis tool's wire model and
+with the buffers that it leaves to layout counted as built. It is not a
+static timing run. Timed without wires and without those buffers, the same
+netlist misses by about 19.5 ns at nets of up to 57 loads with no buffer,
+which says nothing about a netlist that is laid out.
+
+The two paths of the freeze had separate causes:
+
+* The beam combiner selected the antenna half (``upper_half``, 224 select
+  loads) in front of its multipliers, in the same cycle as the products.
+  The capture register now moves the upper four antennas down after the
+  first product cycle, and each antenna's weight is registered one cycle
+  ahead of its product, so the multipliers read registers directly. The
+  products stay in cycles 3 and 4 of the beam pipeline, and the beam
+  latency stays at 11 cycles.
+* ``reg_rst_n`` has no clock in the constraints, which bound it by a
+  maximum delay of 9.708 ns. The estimate leaves that bound out and timed
+  the pin from a ``reg_clk`` edge to the nearest ``clk`` edge after it,
+  0.36 ns at 40 and 9.708 ns, through the scan leg of ``u_reg_reset``'s
+  bypass mux. Cutting that leg by case analysis, ``set_disable_timing`` or
+  a false path left the figure unchanged in trial runs at medium effort.
+  The synthesis script now clocks both reset pins at their own domain with
+  an input delay of 0, after the constraints are read. The constraints
+  themselves are unchanged, so the layout and sign-off time the resets as
+  before.
+
+.. list-table:: ss_100C_1v60, 9.708 ns, high effort
+   :header-rows: 1
+
+   * - Build
+     - Cells
+     - Registers
+     - Worst slack (estimate)
+     - Latest path
+   * - Freeze (f045131)
+     - 88,970
+     - 11,838
+     - -0.737 ns
+     - ``reg_rst_n`` to ``u_regs/u_reg_reset_seen.stage2`` (reset pin)
+   * - Freeze, register to register
+     -
+     -
+     - -0.441 ns
+     - ``u_beam/pipe_valid[4]`` to ``u_combiner.product_i[2][26]``
+   * - Combiner fixed
+     - 88,030
+     - 11,966
+     - -0.536 ns
+     - ``reg_rst_n`` to ``u_regs/u_reg_reset_seen.stage2`` (reset pin)
+   * - Combiner fixed, register to register
+     -
+     -
+     - -0.355 ns
+     - ``u_demod.operand_i[2]`` to ``u_demod.difference[31]``
+   * - Combiner fixed, reset pins clocked in synthesis
+     - 82,652
+     - 11,966
+     - +0.010 ns
+     - ``u_demod.operand_q[0]`` to ``u_demod.rotated_q[30]``
+
+With the reset path gone, synthesis spent its effort on the rest of the
+clock, and the re-demodulator's path, which the reset path had hidden,
+closed as well. The margin of 0.010 ns is thin, and the macros' typical
+view is still not derated here. The target ends with
+``sky130 timing: PASS, worst setup slack +0.010 ns``. Its paths, and the
+synthesis lines behind this table, are in ``tools/log_excerpts.rst``.
+
+Static timing of the same netlist under the functional constraints times
+only the functional leg of that reset, from ``u_reg_reset.stage2`` through
+the bypass mux to ``u_regs.u_reg_reset_seen.stage2``, and meets it by
+3.25 ns with the reset net unbuffered (117 loads, 5.4 ns slew).
+
+The target was seen to fail on bad inputs. On the netlist of the freeze it
+prints the paths of the freeze and ends with
+``sky130 timing: FAIL: worst setup slack -0.737 ns`` (exit 2 from make). With
+``SKY130_PERIOD=8`` it ends with ``the estimate is at 9.708 ns, not 8.0
+ns``, and with ``SKY130_DIR`` set to a folder without a netlist with
+``beamformer.v is missing or empty``, each time as a failure of make.
