@@ -21,8 +21,8 @@ SDC = $(wildcard constraints/*.sdc)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
-.PHONY: all synth synth-sky130 floorplan place stitch cts route gds views scan-shift picture early ci-flow ci-early \
-	check-floorplan equivalence clean
+.PHONY: all synth synth-sky130 floorplan place stitch cts route gds views check-lef check-liberty views-commit scan-shift \
+	picture early ci-flow ci-early check-floorplan equivalence clean
 
 all: place
 
@@ -89,14 +89,51 @@ route: $(FLOW_DIR)/8_route.odb
 
 gds: $(FLOW_DIR)/9_final.gds
 
-# Hand-off views: abstract, netlist, GDS, constraints, and Liberty and SPEF for each corner
+# Hand-off views: abstract, netlists, GDS, the sky130 reference netlist, and timing models, constraints
+# and parasitics for each corner. The functional session of a corner extracts, so it runs first.
 VIEW_DIR = build/views
+VIEW_WORK = build/views_work
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func scan
+COMMITTED_VIEWS = views
 
-views: $(FLOW_DIR)/9_final.gds flow/views.tcl
-	$(call layout_view,slow)
-	$(call layout_view,typ)
-	$(call layout_view,fast)
+views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl $(SDC)
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	$(call layout_view,slow,func)
+	$(call layout_view,slow,scan)
+	$(call layout_view,typ,func)
+	$(call layout_view,typ,scan)
+	$(call layout_view,fast,func)
+	$(call layout_view,fast,scan)
+	mkdir -p $(VIEW_DIR)/sky130
+	cp $(SKY130_DIR)/beamformer.v $(VIEW_DIR)/sky130/beamformer.v
+	cp doc/port.rst $(VIEW_DIR)/sky130/port.rst
 	@ls $(VIEW_DIR)
+
+# Abstract against the routed DEF: pins, directions, layers, shapes and antenna areas
+check-lef:
+	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(FLOW_DIR)/9_final.def $(VIEW_WORK)/antenna.txt
+
+# Timing models against the flat block, port by port. A model may read up to LIBERTY_PESSIMISM ns
+# less slack than the flat block and at most LIBERTY_OPTIMISM ns more.
+LIBERTY_OPTIMISM = 0.075
+LIBERTY_PESSIMISM = 0.25
+
+check-liberty:
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+		MODEL_LIBERTY=$(VIEW_DIR)/beamformer_$${mode}_$$corner.lib MODEL_SDC=$(VIEW_DIR)/beamformer_$${mode}_$$corner.sdc \
+		MODEL_FLAT=$(VIEW_WORK)/beamformer_$${mode}_$$corner.flat \
+		MODEL_CELLS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib \
+		MODEL_OPTIMISM=$(LIBERTY_OPTIMISM) MODEL_PESSIMISM=$(LIBERTY_PESSIMISM) \
+		sta -no_init -no_splash -exit scripts/check_liberty.tcl || status=1; \
+	done; done; exit $$status
+
+# Copy the small views into the repository; run it on the final layout and commit the result
+views-commit:
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEW_DIR)/beamformer.lef $(COMMITTED_VIEWS)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/beamformer_$(mode)_$(corner).lib \
+		$(VIEW_DIR)/beamformer_$(mode)_$(corner).sdc)) $(COMMITTED_VIEWS)/
 
 # Scan shift through every chain of the routed netlist
 scan-shift: $(FLOW_DIR)/9_final.odb

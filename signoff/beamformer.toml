@@ -85,3 +85,31 @@ reason = "registered core idle flag shown in STATUS and read by the register sid
 scheme = "synchroniser"
 from = ["u_writer.filling"]
 reason = "channel fill flags shown in STATUS, each one bit that changes once after a core reset"
+
+# Committed hand-off views, refreshed from the final layout by make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+# View checks, each on a damaged copy of one built view
+[[fault]]
+name = "moved_lef_pin"
+build = "tclsh tests/faults/move_pin.tcl build/views/beamformer.lef beam_valid"
+command = "make check-lef"
+says = "LEF CHECK FAIL"
+needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_work/antenna.txt"]
+
+[[fault]]
+name = "dropped_model_arc"
+build = "tclsh tests/faults/drop_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib snap_valid"
+command = "make check-liberty"
+says = "snap_valid hold: model untimed"
+needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
