@@ -169,6 +169,16 @@ that a run did not reach are marked with a dash.
      - +0.044
      - 0
      - 0
+   * - `views <views.rst>`_
+     - hand-off views and their checks on the ``signoff_whole`` layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
