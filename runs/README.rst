@@ -179,6 +179,16 @@ that a run did not reach are marked with a dash.
      - -
      - -
      - -
+   * - `views <views.rst>`_
+     - hand-off views and their checks on the ``signoff_whole`` layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `faults <faults.rst>`_
      - planted faults, 3 of 3 caught
      - -
