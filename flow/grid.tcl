@@ -12,8 +12,21 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails on Metal1, straps on TopMetal1, which are the block's supply pins
-define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
+# Split the core width into the fewest equal spans within the largest pitch, with the first and last
+# VDD straps on the west and east core edges, so that no rail end lies more than half a span from a
+# strap of its own net
+set core [[ord::get_db_block] getCoreArea]
+set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
+set spans [expr {int(ceil(($core_width - $top_width) / $top_max_pitch))}]
+set top_pitch [expr {floor(($core_width - $top_width) / $spans / 0.005) * 0.005}]
+set top_offset [expr {$top_width / 2}]
+puts [format "TopMetal1 straps: %d spans of %.3f um over a core %.2f um wide" $spans $top_pitch $core_width]
+
+# Core grid: Metal1 rails, joined by via stacks to the TopMetal1 straps, which are the block's supply
+# pins. Metal5 runs parallel to the rails in this kit and cannot take their current, so it has no
+# straps over the logic. Where a row segment between macros meets no strap of its net (the west
+# column, the register gap), pdngen adds a short TopMetal1 strap there.
+define_pdn_grid -name core -voltage_domains CORE -pins $top_layer -starts_with POWER
 add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_layer -width $top_width -pitch $top_pitch -offset $top_offset -extend_to_boundary
 add_pdn_connect -grid core -layers [list $rail_layer $top_layer]
@@ -27,5 +40,10 @@ add_pdn_connect -grid sram -layers [list Metal4 $strap_layer]
 add_pdn_connect -grid sram -layers [list $strap_layer $top_layer]
 
 pdngen
+
+# Check that each supply net is one piece
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 save_stage 3_grid

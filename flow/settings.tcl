@@ -46,16 +46,16 @@ set pin_layers_vertical {Metal2 Metal4}
 set signal_layers Metal2-Metal5
 
 # Power grid
-set rail_width 0.44
 set rail_layer Metal1
+set rail_width 0.44
+set top_layer TopMetal1
+set top_width 2.2
+# Widest TopMetal1 pitch that keeps the hot-spot drop within half of the block's share of the IR budget
+set top_max_pitch 380.0
 set strap_layer Metal5
 set strap_width 2.0
 set strap_pitch 30.0
 set strap_offset 8.0
-set top_layer TopMetal1
-set top_width 2.2
-set top_pitch 75.6
-set top_offset 13.6
 
 # Scan flops by plain flop
 array set scan_twin {
