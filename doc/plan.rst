@@ -700,11 +700,8 @@ block Metal1 to Metal4.
   The test pins are on the south edge.
 
 Signals route on Metal2 to Metal5, and only Metal5 is free over the macros.
-The power grid has Metal1 rails, Metal5 straps, which also join the SRAMs'
-Metal4 supply pins, and TopMetal1 straps, which are the block's supply
-pins. TopMetal2 belongs to the chip and is left empty. The static IR drop is
-at most 3% per rail, and the strap pitch over the macros leaves Metal5
-tracks for the buses.
+The power grid uses Metal1, Metal5 and TopMetal1 (see Power grid below).
+TopMetal2 belongs to the chip and is left empty.
 
 The floorplan script (``flow/floorplan.tcl``) derives the core from the
 synthesized cell area, each flop counted as its scan twin, grown by 7.6%
@@ -720,6 +717,209 @@ the global routes (``flow/route.tcl``). The routed layout of the freeze
 passed every sign-off check as routed, so the flow has no ECO stage. A miss
 found later at sign-off is to be repaired on the routed database by a
 scripted stage of its own between routing and fill.
+
+Power grid
+~~~~~~~~~~
+
+The grid has three layers. Metal1 rails run along the cell rows and are
+joined by via stacks to vertical TopMetal1 straps, which are the block's
+supply pins. Metal5 straps cross the macros and join their Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to the TopMetal1 straps.
+``flow/grid.tcl`` builds it, and ``flow/settings.tcl`` holds the values
+derived here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+     - Joined to
+   * - Metal1
+     - Rails on the row edges
+     - 0.44 um
+     - 3.78 um (one row)
+     - TopMetal1, by stacks of Via1 to TopVia1
+   * - TopMetal1
+     - Vertical straps from die edge to die edge, the supply pins
+     - 2.2 um
+     - 365.78 um for each net, VSS halfway between two VDD straps
+     - Metal1 rails, Metal5 straps over the macros
+   * - Metal5
+     - Horizontal straps over the six macros only
+     - 2.0 um
+     - 30 um for each net, offset 8 um
+     - Macro Metal4 pins, TopMetal1
+   * - TopMetal2
+     - None, the chip's layer
+     - -
+     - -
+     - -
+
+Metal5 runs horizontally in this kit, parallel to the rails, so a Metal5
+strap over the logic would lie on one rail and could not feed the others.
+Every rail must reach a vertical layer of the grid, and TopMetal1 is the
+only one. The grid generator also refuses a Metal5 layer between the rails
+and TopMetal1 for this reason. Metal5 straps are therefore placed only over
+the macros, where they cross the Metal4 pins, and the via stacks from the
+rails to TopMetal1 stay. What can be chosen is how many there are, through
+the TopMetal1 pitch.
+
+Current
+^^^^^^^
+
+The figures below are the power of the routed layout at the RTL freeze on
+the workload, computed at each corner with that corner's libraries and
+extracted parasitics and with the sign-off power check's switching
+activity. The typical corner gives 54.1 mW, against 54.28 mW from the
+sign-off power check (clock tree 11.79 mW). The densest 75.6 um square of
+the core holds 75.5 mW/mm2 at the typical corner, 6.6 times the mean of the
+occupied squares. The densest square at the slow and fast corners is this
+figure scaled by the corner's total power. A rail serves the two rows on either side of it, so a
+rail carries ``i = D x 7.56 um / V`` per micron of its length at a power
+density ``D``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Power
+     - Current
+     - Densest square
+     - Rail current
+   * - slow_1p08V_125C
+     - 1.08 V
+     - 44.6 mW
+     - 41.3 mA
+     - 62.2 mW/mm2
+     - 0.436 uA/um
+   * - typ_1p20V_25C
+     - 1.20 V
+     - 54.1 mW
+     - 45.1 mA
+     - 75.5 mW/mm2
+     - 0.476 uA/um
+   * - fast_1p32V_m40C
+     - 1.32 V
+     - 66.4 mW
+     - 50.3 mA
+     - 92.7 mW/mm2
+     - 0.531 uA/um
+
+Limits of the kit
+^^^^^^^^^^^^^^^^^
+
+The electromigration limits come from the SG13G2 Process Specification
+(Rev. 1.2), section 2.15, Maximum Current Densities, given for 11 years at
+105 C. The resistances are the maxima of sections 2.13 (sheet resistance)
+and 2.14 (contact and via resistances) of the same document, the values
+that the sign-off drop analysis uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Current limit
+     - Resistance (maximum)
+   * - Metal1 (wider than 0.36 um)
+     - 1 mA/um
+     - 0.135 ohm/sq
+   * - Metal2 to Metal5 (wider than 0.3 um)
+     - 2 mA/um
+     - 0.103 ohm/sq
+   * - TopMetal1
+     - 15 mA/um
+     - 0.021 ohm/sq
+   * - Via1 to Via4
+     - 0.4 mA per via
+     - 20 ohm per via
+   * - TopVia1
+     - 1.4 mA per via
+     - 4 ohm per via
+
+IR budget
+^^^^^^^^^
+
+The specification's 3% per rail covers the block and the chip together,
+since the chip's drop from its pads to the block's pins adds to the
+block's own. The block takes 1% of the supply (12 mV at 1.2 V) and leaves
+2% to the chip. The grid is sized so that the estimate below stays within
+half of the block's share at every corner. The other half is kept for
+what the estimate leaves out, which is the spread of the power within a
+75.6 um square and the macros' own pins. Sign-off's drop on each supply net
+must not exceed 1%.
+
+TopMetal1 pitch
+^^^^^^^^^^^^^^^
+
+A rail between two straps of its net that are ``P`` apart is fed from both
+ends. Its worst drop lies midway, the drop along the rail plus the drop in
+the via stack that carries the current of one span:
+
+.. code-block:: text
+
+   dV = i x (P x Rs + r x P**2 / 8)
+   Rs = 4 x 20 ohm / 5 + 4 ohm / 2 = 18 ohm     (5 cuts on each of Via1 to Via4, 2 on TopVia1)
+   r  = 0.135 ohm/sq / 0.44 um = 0.307 ohm/um
+
+At the freeze's pitch of 75.6 um this gives 0.063% at the typical corner,
+where sign-off measured 0.065% on that layout, so the via stacks, not the
+rails, set the drop. Half of the block's share (0.5%) allows ``P`` up to
+380 um at the slow corner, 381 um at the fast one and 385 um at the
+typical one (``top_max_pitch``). The script divides the core width less
+one strap width into the fewest equal spans within that limit, and puts the
+first and last VDD straps on the west and east core edges, so that no rail
+end lies more than half a span from a strap of its net. The core of
+3294.24 um gives 9 spans of 365.78 um and an estimated drop of 0.47% at the
+slow and fast corners and 0.46% at the typical one. That is a quarter of
+the freeze's via stacks (3,510 against 14,521). Where a row segment between
+macros meets no strap of one net (the west column beside the ring macros,
+the register gap and the east column), the grid generator adds a short
+TopMetal1 strap in that segment.
+
+The currents stay far below the kit's limits, which also covers the slow
+corner's 125 C above the 105 C of the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element, fast corner
+     - Current
+     - Limit
+   * - Rail beside a stack, ``i x P / 2``
+     - 97 uA
+     - 0.44 mA (0.44 um of Metal1)
+   * - Via1 to Via4 cut, ``i x P / 5``
+     - 39 uA
+     - 0.4 mA
+   * - TopVia1 cut, ``i x P / 2``
+     - 97 uA
+     - 1.4 mA
+   * - TopMetal1 strap fed from one end, with one span's share of the block
+     - 5.6 mA
+     - 33 mA (2.2 um)
+
+The TopMetal1 width is set by its vias, not by its current. 2.2 um is the
+narrowest strap that takes two columns of TopVia1 cuts (0.42 um cuts,
+0.42 um apart, 0.42 um of TopMetal1 around them) and one column of the
+chip's TopVia2 cuts (0.9 um with 0.5 um around them).
+
+Metal5 over the macros
+^^^^^^^^^^^^^^^^^^^^^^
+
+The macros draw 2.2 mW together at the typical corner, well under 1 mA
+each, against 4 mA for a 2 um Metal5 strap, so their straps are placed for
+the pins. The short ``VDD!`` pins reach only 38.8 um from the pin edge,
+and at a pitch of 30 um and an offset of 8 um a VDD strap crosses them in
+both orientations. Each pair of straps then takes
+12 to 13 of the 71 Metal5 tracks of a 30 um pitch, 142 of the 802 tracks
+over a ring macro, 51 of 283 over ``u_ref_ram`` and 84 of 456 over
+``u_factor_ram`` and ``u_cov_ram``. The channels between the ring macros
+carry no Metal5 strap, so the grid takes no Metal5 track there along its
+length. Only the via stacks under the TopMetal1 straps that cross a channel
+cut single tracks.
 
 RTL freeze
 ----------
