@@ -58,6 +58,13 @@ set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+
+# Keep the outline frozen with the RTL. Later RTL changes move the cell area by a fraction of a
+# percent, and the chip's floorplan holds the block's outline.
+if {[info exists frozen_core]} {
+    puts [format "core for the cells %.2f x %.2f um, frozen core %.2f x %.2f um" $core_width $core_height {*}$frozen_core]
+    lassign $frozen_core core_width core_height
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set final_utilization [expr {100.0 * ($cell_area * $cell_area_growth + $macro_area) / ($core_width * $core_height)}]
 puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.1f%% now, %.1f%% expected at the end" \

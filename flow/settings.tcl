@@ -27,6 +27,8 @@ set target_utilization 0.53
 # Scan, clock trees, repair and hold buffers grew the cell area by 7.6% from the floorplan to the final layout
 set cell_area_growth 1.076
 set core_aspect 0.5
+# Core of the outline frozen with the RTL at f045131, 3314.40 x 1670.76 um with its margins
+set frozen_core {3294.24 1648.08}
 set min_core_width 2700.0
 set min_core_height 1350.0
 set core_margin 10.0
