@@ -22,7 +22,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
 .PHONY: all synth synth-sky130 sky130-timing floorplan place stitch cts route eco eco-demo eco-demo-stages gds views \
-	check-lef check-liberty views-commit scan-shift picture early ci-flow ci-early check-floorplan equivalence clean
+	check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early ci-flow ci-early check-floorplan equivalence clean
 
 all: place
 
@@ -167,13 +167,32 @@ scan-shift: $(FLOW_DIR)/9_final.odb
 picture: $(FLOW_DIR)/9_final.odb
 	python3 scripts/layout_picture.py $(FLOW_DIR)/9_final.def runs/layout.png
 
-# Every stage to GDS and the views, the whole sign-off run and the project's own checks
+# Pin table of the integration notes, from the routed DEF
+pin-table: $(FLOW_DIR)/9_final.odb
+	python3 scripts/pin_table.py $(FLOW_DIR)/9_final.def doc/pins.rst
+
+# Every stage to GDS and the views, then the whole sign-off run with the project's own checks beside
+# it. Only SIGNOFF PASS and a pass of every check pass; SIGNOFF_FLAGS=--release adds the release bars.
+SIGNOFF_DIR = build/signoff/whole
+SIGNOFF_THREADS = 8
+SIGNOFF_FLAGS ?=
+CHECKS_DIR = build/checks
+
 signoff: gds views
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full
-	$(MAKE) scan-shift
-	$(MAKE) reset-x
-	$(MAKE) traces
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/9_final.def
+	mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory -k project-checks > $(CHECKS_DIR)/project.log 2>&1 & checks=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) \
+		> $(CHECKS_DIR)/signoff.log 2>&1; \
+	wait $$checks; checked=$$?; \
+	tail -40 $(CHECKS_DIR)/signoff.log; \
+	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|LIBERTY CHECK|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
+	tail -1 $(CHECKS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" && test $$checked -eq 0
+
+# The project's own checks of the final layout, its views and the sky130 netlist
+project-checks: scan-shift reset-x traces final-floorplan check-lef check-liberty sky130-timing
+
+final-floorplan: $(FLOW_DIR)/9_final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/9_final.def
 
 # Early sign-off checks of the constraints on the placed design
 early: $(FLOW_DIR)/5_place.odb
