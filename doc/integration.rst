@@ -1,86 +1,253 @@
 Integration notes
 =================
 
-The beamformer is delivered as a hard block for IHP SG13G2. This page is
-for you if you place it in the chip: what the views are, where the pins and
-supplies are, and what the block expects from its surroundings.
+The beamformer is delivered as a hard block for IHP SG13G2, 3314.40 x
+1670.76 um, with six SRAM macros inside. This page is for you if you place
+it in the chip: where the pins and supplies are, what the clocks, resets
+and test ports expect, and what each view leaves out. The figures are those
+of the layout that the README's table names.
+
+Pins
+----
+
+Every signal pin is a small rectangle on the die edge, on Metal2 or Metal4
+on the north and south edges and on Metal3 or Metal5 on the west and east
+edges. The table below is generated from the routed DEF by ``make
+pin-table``. The LEF abstract has the exact shapes, and ``make check-lef``
+holds them to the DEF.
+
+.. include:: pins.rst
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, which run from the
+south to the north die edge and are the supply pins of the abstract.
+Connect them from TopMetal2, which the block leaves empty, at as many
+straps as your grid crosses. The grid inside the block is derived in
+:doc:`plan` (Power grid).
+
+.. list-table:: Supply current on the workload
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Power
+     - Current
+   * - slow_1p08V_125C
+     - 1.08 V
+     - 44.6 mW
+     - 41.3 mA
+   * - typ_1p20V_25C
+     - 1.20 V
+     - 54.1 mW
+     - 45.1 mA
+   * - fast_1p32V_m40C
+     - 1.32 V
+     - 66.4 mW
+     - 50.3 mA
+
+The currents are those of the layout at the RTL freeze, computed with the
+sign-off power check's activity (:doc:`plan`, Power grid). The specification
+allows 3% of static drop per rail from the pads to the cells. The block
+takes 1% of that and leaves 2% to the chip. Sign-off measures the block's
+own drop from its TopMetal1 pins, with the figure given in the README's
+table, so your grid must keep the drop at the block's pins within 2% of
+the supply.
+
+Clocks
+------
+
+``clk`` (103 MHz) and ``reg_clk`` (25 MHz) are asynchronous in operation.
+In scan shift both run at 25 MHz in phase. Each clock port drives one tree
+inside the block (:doc:`plan`, Clock tree). The latency from the port to
+the registers is:
+
+.. list-table:: Clock latency from the port (ns), mean with early and late
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``reg_clk``
+   * - slow_1p08V_125C
+     - 1.850 (1.757 to 1.942)
+     - 0.979 (0.930 to 1.028)
+   * - typ_1p20V_25C
+     - 1.184 (1.125 to 1.243)
+     - 0.621 (0.589 to 0.651)
+   * - fast_1p32V_m40C
+     - 0.803 (0.763 to 0.843)
+     - 0.415 (0.393 to 0.435)
+
+The register skew inside the block is in
+``build/flow/reports/clock_tree.txt`` for each clock, corner and clock
+gate. The port budgets of the block's own constraints count from the mean
+arrival at its registers. The hand-off SDC turns them into delays from the
+clock port with the latencies above, so the chip's tree must reach the
+block's clock ports early by the mean latency of each corner, as for any
+hard macro, to keep the port registers in step with yours. The two clocks
+need no balancing against each other in operation. In scan shift they are
+in phase, and the block's own hold repair covers the skew between its two
+trees.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and released
+through two-flop synchronizers inside the block. Each must stay low for at
+least 160 ns (sixteen ``clk`` and four ``reg_clk`` cycles) with both clocks
+running. Either can be asserted alone, and their order is free. What each
+does alone is given in :doc:`interface` (Resets). The hand-off SDC bounds
+each reset pin's path to its synchronizer and flops by one core period less
+the synchronizer's clock latency, because the timing model's reset arc
+counts that latency.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode func
+     - Mode scan
+   * - ``snap_``
+     - ``clk``
+     - 3.9 ns in and out
+     - 10 ns
+   * - ``beam_``
+     - ``clk``
+     - 4.4 ns in and out
+     - 10 ns
+   * - ``reg_``
+     - ``reg_clk``
+     - 20 ns in and out
+     - 10 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 10 ns, idle
+     - 10 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - none in func, ``clk`` and ``reg_clk`` in scan
+     - one core period to every flop
+     - 10 ns
+
+A budget is the time that the chip may take outside the block: an input
+budget is the delay from the chip's launching register to the pin, and an
+output budget is the delay from the pin to the chip's capturing register,
+each counted from the clock edge at the block's registers. The constraints
+assume a driver as strong as sg13g2_buf_4 at every input and a load of
+20 fF at every output, with 0.3 ns of setup and 0.05 ns of hold
+uncertainty and 5% OCV.
+
+Keep-outs
+---------
+
+TopMetal2 is the chip's layer and the block has nothing on it. The
+abstract blocks Metal1 to TopMetal1 over the whole block, apart from the
+pins. Inside the block every macro has a halo of 15 um. Leave the die edge
+free of your own wires on Metal2 to Metal5 in front of the pins.
+
+Test
+----
+
+The block has full scan in 8 chains, from ``scan_in[k]`` to
+``scan_out[k]``, stitched by placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Flops
+     - 1,495
+     - 1,495
+     - 1,496
+     - 1,495
+     - 1,495
+     - 1,496
+     - 1,495
+     - 1,496
+
+``scan_mode`` high bypasses the reset synchronizers, so that the reset pins
+reach the flops directly. ``scan_en`` high shifts the chains and holds
+every clock gate open. In shift both clocks run at 25 MHz in phase. Chain 5
+starts with the ``reg_clk`` flops and passes through one lockup latch
+(sg13g2_dllrq_1) into the ``clk`` flops. Hold ``scan_mode`` and
+``scan_en`` at 0 in operation.
+
+Memory test is not provided. The SRAMs' BIST inputs (``A_BIST_EN`` and
+the rest) are tied inactive inside the SRAM wrappers, so neither the block
+nor the chip can run the macros' BIST, and the macro arrays are not on the
+scan chains. The arrays can be written and read only through the
+functional paths.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the current layout into
-``build/views/``. None of them is committed, because each is rebuilt from
-the committed sources by ``make``.
+``make views`` writes every view of the current layout into
+``build/views/``. The LEF, Liberty and SDC files are also committed in
+``views/``, as generated files, and sign-off checks that they equal a fresh
+build.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Leaves out
    * - ``beamformer.gds``
-     - Layout with the kit's cells and SRAMs merged
+     - Routed layout with the kit's cells and SRAMs merged
+     - Metal fill and density, which the chip adds. The SRAMs are the kit's
+       own layouts.
    * - ``beamformer.lef``
-     - Abstract: outline, pins, obstructions on Metal1 to Metal5, supply
-       pins on TopMetal1
-   * - ``beamformer_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
-       ``_fast_1p32V_m40C.lib``
-     - Timing models, one corner each, written in separate sessions
+     - Abstract: outline, pins with antenna gate and diffusion areas,
+       obstructions on Metal1 to TopMetal1, supply pins on TopMetal1
+     - Everything inside the obstructions
+   * - ``beamformer_func_<corner>.lib``
+     - Timing model of the functional mode, for slow_1p08V_125C,
+       typ_1p20V_25C and fast_1p32V_m40C
+     - Arcs on the scan ports, which are idle in this mode
+   * - ``beamformer_scan_<corner>.lib``
+     - Timing model of scan (shift and capture at 25 MHz), every data port
+       timed
+     - The functional 103 MHz paths
+   * - ``beamformer_func_<corner>.sdc``, ``beamformer_scan_<corner>.sdc``
+     - Stand-alone constraints: clocks on the ports, port delays as numbers
+       from the clock port, the block's exceptions, the latency table
+     - Nothing of the block's own helper scripts
    * - ``beamformer.v``
-     - Final netlist with scan chains
-   * - ``beamformer_*.spef``
+     - Routed netlist without fill cells
+     - Supply pins
+   * - ``beamformer_power.v``
+     - Routed netlist with supply pins, for the chip's LVS
+     - It has not been through LVS on its own
+   * - ``beamformer_<corner>.spef``
      - Parasitics per corner
-   * - ``beamformer_func.sdc``, ``beamformer_shift.sdc``,
-       ``beamformer_environment.sdc``
-     - Constraints of the two modes and the port environment
+     - The corners are one nominal extraction with the capacitance scaled
+       by 1.12 (slow) and 0.88 (fast)
+   * - ``sky130/beamformer.v``, ``sky130/port.rst``
+     - sky130 reference netlist and the kit mapping (:doc:`port`)
+     - Layout; it is synthesized only
 
-The sky130 reference netlist comes from ``make synth-sky130``
-(``build/synth_sky130/beamformer.v``). It is synthesized only. The mapping
-of macros and clock cells between the kits, and the trace comparison of the
-two netlists, are in :doc:`port`.
+The timing models read up to 0.25 ns less slack than the flat block on
+some ports and at most 0.075 ns more (``make check-liberty``), because the
+flat block credits the clock path that its output registers share with the
+port's reference register.
 
-Pins and supplies
------------------
+Open items
+----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-   * - West
-     - ``snap_``, at the mouths of the two ring channels
-   * - East
-     - ``beam_``
-   * - North
-     - ``reg_``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, in the gap
-       between the reference and factor macros
-   * - South
-     - ``scan_``
-
-Signal pins are on Metal2 to Metal5. The supply pins ``VDD`` and ``VSS``
-are the TopMetal1 straps of the block's grid. Connect them from TopMetal2,
-which the block leaves empty for the chip. The block's own static IR drop
-at the workload's power is reported by sign-off; the chip's grid adds its
-own share, and the two together must stay within 3% per rail.
-
-Clocks and resets
------------------
-
-``clk`` (103 MHz) and ``reg_clk`` (25 MHz) are asynchronous in operation.
-In scan shift both run at 25 MHz in phase. The port budgets are counted
-from the mean clock arrival at the block's registers, so the chip's clock
-tree must deliver the block's clock pins with the insertion that the
-timing models state.
-
-Both resets are asynchronous, active low, and must stay low for at least
-160 ns with both clocks running (:doc:`interface`). Hold ``scan_mode`` and
-``scan_en`` at 0 in operation.
-
-Scan
-----
-
-The block has 8 scan chains from ``scan_in[k]`` to ``scan_out[k]``, of
-1,479 or 1,480 flops each in the current layout. The register-clock flops lead chain 5, which
-passes through one lockup latch into the core-clock flops. In shift mode,
-``scan_mode`` and ``scan_en`` are 1 and both clocks run in phase.
-``scripts/scan_shift.sh`` shifts a pattern through every chain of the
-final netlist.
+* The functional models have no arcs on the scan ports.
+* The SPEF corners are scaled from one nominal extraction.
+* The SRAMs are black boxes in the block's DRC and LVS.
+* Memory test is not provided.
+* The open items of the design itself are listed in the README.
