@@ -169,6 +169,16 @@ that a run did not reach are marked with a dash.
      - +0.044
      - 0
      - 0
+   * - `power_grid <power_grid.rst>`_
+     - fill and GDS with the derived grid; grid, ir, power, routing, antenna and slack checks
+     - 111,058
+     - 2.87
+     - 52.8%
+     - +0.915
+     - 0
+     - +0.048
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
