@@ -871,7 +871,9 @@ rails, set the drop. Half of the block's share (0.5%) allows ``P`` up to
 typical one (``top_max_pitch``). The script divides the core width less
 one strap width into the fewest equal spans within that limit, and puts the
 first and last VDD straps on the west and east core edges, so that no rail
-end lies more than half a span from a strap of its net. The core of
+end at a core edge lies more than half a span from a strap of its net. A
+rail that ends at a macro halo can lie up to a whole span from its strap,
+which this estimate does not cover. The core of
 3294.24 um gives 9 spans of 365.78 um and an estimated drop of 0.47% at the
 slow and fast corners and 0.46% at the typical one. That is a quarter of
 the freeze's via stacks (3,510 against 14,521). Where a row segment between

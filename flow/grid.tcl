@@ -13,8 +13,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Split the core width into the fewest equal spans within the largest pitch, with the first and last
-# VDD straps on the west and east core edges, so that no rail end lies more than half a span from a
-# strap of its own net
+# VDD straps on the west and east core edges, so that no rail end at a core edge lies more than half
+# a span from a strap of its own net
 set core [[ord::get_db_block] getCoreArea]
 set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
 set spans [expr {int(ceil(($core_width - $top_width) / $top_max_pitch))}]

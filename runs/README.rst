@@ -171,9 +171,9 @@ that a run did not reach are marked with a dash.
      - 0
    * - `power_grid <power_grid.rst>`_
      - fill and GDS with the derived grid; grid, ir, power, routing, antenna and slack checks
-     - 111,058
-     - 2.87
-     - 52.8%
+     - not counted
+     - not counted
+     - not counted
      - +0.915
      - 0
      - +0.048
