@@ -219,6 +219,16 @@ that a run did not reach are marked with a dash.
      - +0.043
      - 0
      - 0
+   * - `power_grid <power_grid.rst>`_
+     - fill and GDS with the derived grid; grid, ir, power, routing, antenna and slack checks
+     - not counted
+     - not counted
+     - not counted
+     - +0.915
+     - 0
+     - +0.048
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
