@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 report_scenes "global route"
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 global_connect
 detailed_placement
 check_placement -verbose

@@ -101,6 +101,9 @@ set hold_margin 0.1
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The detailed routes and their extraction take about 0.07 ns of hold from the global-route
+# estimate at the SRAM data inputs, so hold is repaired to a wider margin on the global routes
+set route_hold_margin 0.17
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 
