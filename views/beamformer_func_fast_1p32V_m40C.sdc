@@ -7,8 +7,8 @@
 # (hold the other way round). Latency from the clock port at this corner, in ns:
 #
 #   clock     mean    early   late    register
-#   clk       0.803   0.763   0.843   u_solver.lower[6][16]$_DFFE_PP_/CLK
-#   reg_clk   0.415   0.393   0.435   u_regs.u_host.bus_data[63]$_DFF_P_/CLK
+#   clk       0.804   0.764   0.844   u_solver.lower[6][2]$_DFFE_PP_/CLK
+#   reg_clk   0.413   0.393   0.434   u_regs.u_host.bus_data[52]$_DFF_P_/CLK
 #
 # The chip's clock tree must deliver each clock port early by the mean latency to keep the
 # block's registers in step with its own.
@@ -51,44 +51,44 @@ if {[llength $sram_outputs]} {
 
 # Snapshot port on clk
 set snap_inputs [get_ports {snap_valid snap_channel snap_data[*]}]
-set_input_delay -clock clk -max 4.743 $snap_inputs
-set_input_delay -clock clk -min 0.763 $snap_inputs
-set_output_delay -clock clk -max 3.137 [get_ports snap_ready]
-set_output_delay -clock clk -min -0.843 [get_ports snap_ready]
+set_input_delay -clock clk -max 4.744 $snap_inputs
+set_input_delay -clock clk -min 0.764 $snap_inputs
+set_output_delay -clock clk -max 3.136 [get_ports snap_ready]
+set_output_delay -clock clk -min -0.844 [get_ports snap_ready]
 
 # Beam port on clk
 set beam_outputs [get_ports {beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*]
     beam_stamp[*] beam_channel beam_first beam_last beam_error}]
-set_input_delay -clock clk -max 5.243 [get_ports beam_ready]
-set_input_delay -clock clk -min 0.763 [get_ports beam_ready]
-set_output_delay -clock clk -max 3.637 $beam_outputs
-set_output_delay -clock clk -min -0.843 $beam_outputs
+set_input_delay -clock clk -max 5.244 [get_ports beam_ready]
+set_input_delay -clock clk -min 0.764 [get_ports beam_ready]
+set_output_delay -clock clk -max 3.636 $beam_outputs
+set_output_delay -clock clk -min -0.844 $beam_outputs
 
 # Scan ports on clk, idle in operation
-set_input_delay -clock clk -max 10.843 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 0.763 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 9.237 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -0.843 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 10.844 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.764 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 9.236 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -0.844 [get_ports {scan_out[*]}]
 
 # Register port on reg_clk
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 20.435 $reg_inputs
+set_input_delay -clock reg_clk -max 20.434 $reg_inputs
 set_input_delay -clock reg_clk -min 0.393 $reg_inputs
 set_output_delay -clock reg_clk -max 19.607 $reg_outputs
-set_output_delay -clock reg_clk -min -0.435 $reg_outputs
+set_output_delay -clock reg_clk -min -0.434 $reg_outputs
 
 # Asynchronous resets
 # rst_n is asserted without a clock and passes the synchronizer's clear to every core flop; one core period bounds that spread.
 # The model's arc from rst_n counts the early clock latency of u_core_reset.stage2$_DFF_PN0_/CLK,
-# 0.752 ns here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 8.956 -ignore_clock_latency -from [get_ports rst_n]
+# 0.753 ns here, which the block's own bound leaves out, so the bound is cut by as much.
+set_max_delay 8.955 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asserted without a clock and passes the synchronizer's clear to every register-side flop; the same bound applies.
 # The model's arc from reg_rst_n counts the early clock latency of u_reg_reset.stage1$_DFF_PN0_/CLK,
-# 0.381 ns here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 9.327 -ignore_clock_latency -from [get_ports reg_rst_n]
+# 0.379 ns here, which the block's own bound leaves out, so the bound is cut by as much.
+set_max_delay 9.329 -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports reg_rst_n]
 

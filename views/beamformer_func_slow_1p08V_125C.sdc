@@ -7,8 +7,8 @@
 # (hold the other way round). Latency from the clock port at this corner, in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.850   1.757   1.942   u_corr.u_metrics.energy_end_b$_DFF_P_/CLK
-#   reg_clk   0.979   0.930   1.028   u_regs.u_host.access_wdata[12]$_DFF_P_/CLK
+#   clk       1.853   1.761   1.946   u_corr.u_delay.line[1351]$_DFF_P_/CLK
+#   reg_clk   0.975   0.926   1.023   u_regs.u_host.access_wdata[3]$_DFF_P_/CLK
 #
 # The chip's clock tree must deliver each clock port early by the mean latency to keep the
 # block's registers in step with its own.
@@ -51,44 +51,44 @@ if {[llength $sram_outputs]} {
 
 # Snapshot port on clk
 set snap_inputs [get_ports {snap_valid snap_channel snap_data[*]}]
-set_input_delay -clock clk -max 5.842 $snap_inputs
-set_input_delay -clock clk -min 1.757 $snap_inputs
-set_output_delay -clock clk -max 2.143 [get_ports snap_ready]
-set_output_delay -clock clk -min -1.942 [get_ports snap_ready]
+set_input_delay -clock clk -max 5.846 $snap_inputs
+set_input_delay -clock clk -min 1.761 $snap_inputs
+set_output_delay -clock clk -max 2.139 [get_ports snap_ready]
+set_output_delay -clock clk -min -1.946 [get_ports snap_ready]
 
 # Beam port on clk
 set beam_outputs [get_ports {beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*]
     beam_stamp[*] beam_channel beam_first beam_last beam_error}]
-set_input_delay -clock clk -max 6.342 [get_ports beam_ready]
-set_input_delay -clock clk -min 1.757 [get_ports beam_ready]
-set_output_delay -clock clk -max 2.643 $beam_outputs
-set_output_delay -clock clk -min -1.942 $beam_outputs
+set_input_delay -clock clk -max 6.346 [get_ports beam_ready]
+set_input_delay -clock clk -min 1.761 [get_ports beam_ready]
+set_output_delay -clock clk -max 2.639 $beam_outputs
+set_output_delay -clock clk -min -1.946 $beam_outputs
 
 # Scan ports on clk, idle in operation
-set_input_delay -clock clk -max 11.942 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 1.757 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 8.243 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -1.942 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 11.946 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 1.761 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 8.239 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -1.946 [get_ports {scan_out[*]}]
 
 # Register port on reg_clk
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 21.028 $reg_inputs
-set_input_delay -clock reg_clk -min 0.930 $reg_inputs
-set_output_delay -clock reg_clk -max 19.070 $reg_outputs
-set_output_delay -clock reg_clk -min -1.028 $reg_outputs
+set_input_delay -clock reg_clk -max 21.023 $reg_inputs
+set_input_delay -clock reg_clk -min 0.926 $reg_inputs
+set_output_delay -clock reg_clk -max 19.074 $reg_outputs
+set_output_delay -clock reg_clk -min -1.023 $reg_outputs
 
 # Asynchronous resets
 # rst_n is asserted without a clock and passes the synchronizer's clear to every core flop; one core period bounds that spread.
 # The model's arc from rst_n counts the early clock latency of u_core_reset.stage2$_DFF_PN0_/CLK,
-# 1.727 ns here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 7.981 -ignore_clock_latency -from [get_ports rst_n]
+# 1.732 ns here, which the block's own bound leaves out, so the bound is cut by as much.
+set_max_delay 7.976 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asserted without a clock and passes the synchronizer's clear to every register-side flop; the same bound applies.
 # The model's arc from reg_rst_n counts the early clock latency of u_reg_reset.stage1$_DFF_PN0_/CLK,
-# 0.931 ns here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 8.777 -ignore_clock_latency -from [get_ports reg_rst_n]
+# 0.926 ns here, which the block's own bound leaves out, so the bound is cut by as much.
+set_max_delay 8.782 -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports reg_rst_n]
 

@@ -7,8 +7,8 @@
 # (hold the other way round). Latency from the clock port at this corner, in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.184   1.125   1.243   u_solver.shadow_imag[1]$_DFF_P_/CLK
-#   reg_clk   0.621   0.589   0.651   u_regs.u_host.access_addr[5]$_DFF_P_/CLK
+#   clk       1.186   1.126   1.245   u_corr.row_first_b$_DFF_P_/CLK
+#   reg_clk   0.618   0.587   0.649   u_regs.u_host.access_addr[5]$_DFF_P_/CLK
 #
 # The chip's clock tree must deliver each clock port early by the mean latency to keep the
 # block's registers in step with its own.
@@ -51,44 +51,44 @@ if {[llength $sram_outputs]} {
 
 # Snapshot port on clk
 set snap_inputs [get_ports {snap_valid snap_channel snap_data[*]}]
-set_input_delay -clock clk -max 5.143 $snap_inputs
-set_input_delay -clock clk -min 1.125 $snap_inputs
-set_output_delay -clock clk -max 2.775 [get_ports snap_ready]
-set_output_delay -clock clk -min -1.243 [get_ports snap_ready]
+set_input_delay -clock clk -max 5.145 $snap_inputs
+set_input_delay -clock clk -min 1.126 $snap_inputs
+set_output_delay -clock clk -max 2.774 [get_ports snap_ready]
+set_output_delay -clock clk -min -1.245 [get_ports snap_ready]
 
 # Beam port on clk
 set beam_outputs [get_ports {beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*]
     beam_stamp[*] beam_channel beam_first beam_last beam_error}]
-set_input_delay -clock clk -max 5.643 [get_ports beam_ready]
-set_input_delay -clock clk -min 1.125 [get_ports beam_ready]
-set_output_delay -clock clk -max 3.275 $beam_outputs
-set_output_delay -clock clk -min -1.243 $beam_outputs
+set_input_delay -clock clk -max 5.645 [get_ports beam_ready]
+set_input_delay -clock clk -min 1.126 [get_ports beam_ready]
+set_output_delay -clock clk -max 3.274 $beam_outputs
+set_output_delay -clock clk -min -1.245 $beam_outputs
 
 # Scan ports on clk, idle in operation
-set_input_delay -clock clk -max 11.243 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 1.125 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 8.875 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -1.243 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 11.245 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 1.126 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 8.874 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -1.245 [get_ports {scan_out[*]}]
 
 # Register port on reg_clk
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 20.651 $reg_inputs
-set_input_delay -clock reg_clk -min 0.589 $reg_inputs
-set_output_delay -clock reg_clk -max 19.411 $reg_outputs
-set_output_delay -clock reg_clk -min -0.651 $reg_outputs
+set_input_delay -clock reg_clk -max 20.649 $reg_inputs
+set_input_delay -clock reg_clk -min 0.587 $reg_inputs
+set_output_delay -clock reg_clk -max 19.413 $reg_outputs
+set_output_delay -clock reg_clk -min -0.649 $reg_outputs
 
 # Asynchronous resets
 # rst_n is asserted without a clock and passes the synchronizer's clear to every core flop; one core period bounds that spread.
 # The model's arc from rst_n counts the early clock latency of u_core_reset.stage2$_DFF_PN0_/CLK,
-# 1.103 ns here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 8.605 -ignore_clock_latency -from [get_ports rst_n]
+# 1.105 ns here, which the block's own bound leaves out, so the bound is cut by as much.
+set_max_delay 8.603 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asserted without a clock and passes the synchronizer's clear to every register-side flop; the same bound applies.
 # The model's arc from reg_rst_n counts the early clock latency of u_reg_reset.stage1$_DFF_PN0_/CLK,
-# 0.579 ns here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 9.129 -ignore_clock_latency -from [get_ports reg_rst_n]
+# 0.576 ns here, which the block's own bound leaves out, so the bound is cut by as much.
+set_max_delay 9.132 -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports reg_rst_n]
 

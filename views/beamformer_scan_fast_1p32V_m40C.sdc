@@ -7,8 +7,8 @@
 # (hold the other way round). Latency from the clock port at this corner, in ns:
 #
 #   clock     mean    early   late    register
-#   clk       0.803   0.763   0.843   u_solver.lower[6][16]$_DFFE_PP_/CLK
-#   reg_clk   0.415   0.393   0.435   u_regs.u_host.bus_data[63]$_DFF_P_/CLK
+#   clk       0.804   0.764   0.844   u_solver.lower[6][2]$_DFFE_PP_/CLK
+#   reg_clk   0.413   0.393   0.434   u_regs.u_host.bus_data[52]$_DFF_P_/CLK
 #
 # The chip's clock tree must deliver each clock port early by the mean latency to keep the
 # block's registers in step with its own.
@@ -49,20 +49,20 @@ if {[llength $sram_outputs]} {
 set core_inputs [get_ports {rst_n snap_valid snap_channel snap_data[*] beam_ready scan_in[*]}]
 set core_outputs [get_ports {snap_ready beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*]
     beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error scan_out[*]}]
-set_input_delay -clock clk -max 10.843 $core_inputs
-set_input_delay -clock clk -min 0.763 $core_inputs
-set_output_delay -clock clk -max 9.237 $core_outputs
-set_output_delay -clock clk -min -0.843 $core_outputs
+set_input_delay -clock clk -max 10.844 $core_inputs
+set_input_delay -clock clk -min 0.764 $core_inputs
+set_output_delay -clock clk -max 9.236 $core_outputs
+set_output_delay -clock clk -min -0.844 $core_outputs
 
 # Ports on reg_clk, including the register reset
 set reg_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 10.435 $reg_inputs
+set_input_delay -clock reg_clk -max 10.434 $reg_inputs
 set_input_delay -clock reg_clk -min 0.393 $reg_inputs
 set_output_delay -clock reg_clk -max 9.607 $reg_outputs
-set_output_delay -clock reg_clk -min -0.435 $reg_outputs
+set_output_delay -clock reg_clk -min -0.434 $reg_outputs
 
 # Test controls on clk
 set test_controls [get_ports {scan_en scan_mode}]
-set_input_delay -clock clk -max 10.843 $test_controls
-set_input_delay -clock clk -min 0.763 $test_controls
+set_input_delay -clock clk -max 10.844 $test_controls
+set_input_delay -clock clk -min 0.764 $test_controls

@@ -7,8 +7,8 @@
 # (hold the other way round). Latency from the clock port at this corner, in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.850   1.757   1.942   u_corr.u_metrics.energy_end_b$_DFF_P_/CLK
-#   reg_clk   0.979   0.930   1.028   u_regs.u_host.access_wdata[12]$_DFF_P_/CLK
+#   clk       1.853   1.761   1.946   u_corr.u_delay.line[1351]$_DFF_P_/CLK
+#   reg_clk   0.975   0.926   1.023   u_regs.u_host.access_wdata[3]$_DFF_P_/CLK
 #
 # The chip's clock tree must deliver each clock port early by the mean latency to keep the
 # block's registers in step with its own.
@@ -49,20 +49,20 @@ if {[llength $sram_outputs]} {
 set core_inputs [get_ports {rst_n snap_valid snap_channel snap_data[*] beam_ready scan_in[*]}]
 set core_outputs [get_ports {snap_ready beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*]
     beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error scan_out[*]}]
-set_input_delay -clock clk -max 11.942 $core_inputs
-set_input_delay -clock clk -min 1.757 $core_inputs
-set_output_delay -clock clk -max 8.243 $core_outputs
-set_output_delay -clock clk -min -1.942 $core_outputs
+set_input_delay -clock clk -max 11.946 $core_inputs
+set_input_delay -clock clk -min 1.761 $core_inputs
+set_output_delay -clock clk -max 8.239 $core_outputs
+set_output_delay -clock clk -min -1.946 $core_outputs
 
 # Ports on reg_clk, including the register reset
 set reg_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 11.028 $reg_inputs
-set_input_delay -clock reg_clk -min 0.930 $reg_inputs
-set_output_delay -clock reg_clk -max 9.070 $reg_outputs
-set_output_delay -clock reg_clk -min -1.028 $reg_outputs
+set_input_delay -clock reg_clk -max 11.023 $reg_inputs
+set_input_delay -clock reg_clk -min 0.926 $reg_inputs
+set_output_delay -clock reg_clk -max 9.074 $reg_outputs
+set_output_delay -clock reg_clk -min -1.023 $reg_outputs
 
 # Test controls on clk
 set test_controls [get_ports {scan_en scan_mode}]
-set_input_delay -clock clk -max 11.942 $test_controls
-set_input_delay -clock clk -min 1.757 $test_controls
+set_input_delay -clock clk -max 11.946 $test_controls
+set_input_delay -clock clk -min 1.761 $test_controls

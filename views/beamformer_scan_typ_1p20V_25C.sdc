@@ -7,8 +7,8 @@
 # (hold the other way round). Latency from the clock port at this corner, in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.184   1.125   1.243   u_solver.shadow_imag[1]$_DFF_P_/CLK
-#   reg_clk   0.621   0.589   0.651   u_regs.u_host.access_addr[5]$_DFF_P_/CLK
+#   clk       1.186   1.126   1.245   u_corr.row_first_b$_DFF_P_/CLK
+#   reg_clk   0.618   0.587   0.649   u_regs.u_host.access_addr[5]$_DFF_P_/CLK
 #
 # The chip's clock tree must deliver each clock port early by the mean latency to keep the
 # block's registers in step with its own.
@@ -49,20 +49,20 @@ if {[llength $sram_outputs]} {
 set core_inputs [get_ports {rst_n snap_valid snap_channel snap_data[*] beam_ready scan_in[*]}]
 set core_outputs [get_ports {snap_ready beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*]
     beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error scan_out[*]}]
-set_input_delay -clock clk -max 11.243 $core_inputs
-set_input_delay -clock clk -min 1.125 $core_inputs
-set_output_delay -clock clk -max 8.875 $core_outputs
-set_output_delay -clock clk -min -1.243 $core_outputs
+set_input_delay -clock clk -max 11.245 $core_inputs
+set_input_delay -clock clk -min 1.126 $core_inputs
+set_output_delay -clock clk -max 8.874 $core_outputs
+set_output_delay -clock clk -min -1.245 $core_outputs
 
 # Ports on reg_clk, including the register reset
 set reg_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 10.651 $reg_inputs
-set_input_delay -clock reg_clk -min 0.589 $reg_inputs
-set_output_delay -clock reg_clk -max 9.411 $reg_outputs
-set_output_delay -clock reg_clk -min -0.651 $reg_outputs
+set_input_delay -clock reg_clk -max 10.649 $reg_inputs
+set_input_delay -clock reg_clk -min 0.587 $reg_inputs
+set_output_delay -clock reg_clk -max 9.413 $reg_outputs
+set_output_delay -clock reg_clk -min -0.649 $reg_outputs
 
 # Test controls on clk
 set test_controls [get_ports {scan_en scan_mode}]
-set_input_delay -clock clk -max 11.243 $test_controls
-set_input_delay -clock clk -min 1.125 $test_controls
+set_input_delay -clock clk -max 11.245 $test_controls
+set_input_delay -clock clk -min 1.126 $test_controls
