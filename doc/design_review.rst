@@ -225,3 +225,117 @@ until a run closes it.
        term of the pin and the second stage. The bypass is now one kit mux
        cell behind the ``reset_mux`` wrapper, and both items pass
        (``runs/reset_crossings.rst``).
+
+Layout review at the freeze
+---------------------------
+
+The repository was read again after the whole sign-off run at the RTL
+freeze, as a block is read before it is accepted, without running a flow.
+Each finding below was then fixed at its cause and shown by the run that
+the last column names. ``signoff_release`` is the whole sign-off run of
+``make signoff`` from an empty build folder (``runs/signoff_release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The outline was derived from the cell area at every run, so an RTL
+       change after the freeze moved it. After the beam combiner change the
+       die came to 5,578,736 um2, above the die-area goal of 5.48 to 5.54
+       mm2 that holds the frozen outline.
+     - serious
+     - The floorplan keeps the frozen core of 3294.24 x 1648.08 um
+       (``frozen_core``), die 3314.40 x 1670.76 um.
+     - ``signoff_release`` (goal ``die_area_um2``); ``make
+       check-floorplan`` (utilization 53.2%)
+   * - L2
+     - The power grid joined the Metal1 rails straight to TopMetal1 straps
+       at stock width, pitch and offset, with 14,521 via stacks, and the
+       stacks caused the global-route overflow at a strap in ``u_cov``.
+     - serious
+     - The TopMetal1 pitch and width are derived in :doc:`plan` (Power
+       grid) from the current at each corner, the kit's electromigration
+       limits and a 1% block share of the 3% budget: 9 spans of about
+       366 um, 3,510 stacks. Metal5 straps stay over the macros only,
+       because Metal5 runs parallel to the rails in this kit and cannot
+       feed them, as the plan explains. The static drop rose from
+       0.065% to about 0.45%, within the block's 1% share.
+     - ``power_grid``; ``signoff_release`` (``grid``, ``ir``)
+   * - L3
+     - The clock trees were the builder's defaults with no plan. Sign-off
+       skew (0.184 ns) was above the script's own bound, the latency was
+       stated nowhere, and the SRAM clock lead was reported for three of
+       six macros.
+     - moderate
+     - :doc:`plan` (Clock tree) gives the root, the clock-gate placement,
+       latency and skew targets per clock, and the SRAM lead for setup and
+       hold. The clock gates are placed at the centre of their registers,
+       each SRAM clock is hung at a derived 0.30 ns lead, and the finish
+       stage reports every clock, corner, gate group and all six macros
+       (``clock_report.tcl``). The bound applies to the builder's estimate
+       before routing, which adds about 60 ps. The ``clk`` pin was not
+       moved; no run tried it.
+     - ``clock_tree``; ``signoff_release`` (``clocks``)
+   * - L4
+     - The flow had no ECO stage, so a miss found at sign-off had no
+       scripted repair on the routed database.
+     - moderate
+     - ``flow/eco.tcl`` between route and finish: all modes and corners on
+       extracted parasitics, sizing and buffering, legalization of the
+       changed cells only, incremental routing and antenna repair. It
+       changes nothing on a clean layout.
+     - ``eco`` (planted miss of -0.532 ns repaired to +0.111 ns, ``make
+       eco-demo``); ``signoff_release``
+   * - L5
+     - The sky130 netlist of the frozen RTL missed 9.708 ns at
+       ss_100C_1v60 on the reset path from ``reg_rst_n`` (-0.737 ns) and
+       in the beam combiner (-0.441 ns), and nothing said so.
+     - serious
+     - The combiner selects the antenna half before its product registers
+       (11-cycle latency kept). The reset pins get a clock for the
+       synthesis estimate, which otherwise timed the unclocked pin against
+       the nearest ``clk`` edge; the constraints are unchanged. Estimate
+       +0.010 ns. ``make sky130-timing`` fails on a miss.
+     - ``sky130_synthesis``; ``make signoff``
+   * - L6
+     - The equivalence job passed only with the RTL's unknowns taken as
+       don't-care, because the RTL read past array ends in the detector,
+       covariance and solver units.
+     - moderate
+     - The reads are kept inside their arrays. Equivalence is proved with
+       unknowns free. The ``rtl`` check settles all but 1,093 of 37,705
+       compare points by proof.
+     - ``equivalence``; CI (``make equivalence``)
+   * - L7
+     - The ``set_max_delay`` bounds between ``clk`` and ``reg_clk``
+       assume that each side holds its bus until the other side has seen
+       the toggle, and no test checked it.
+     - moderate
+     - Testbench checks on the request and response buses
+       (``tb/crossing_checks.sv``), bound into the register block by the
+       bench runners. The sign-off bench reaches the design through its
+       ports only, so it does not carry them.
+     - ``crossing_assertions`` (three planted faults, each caught);
+       ``signoff_release`` (``faults``)
+   * - L8
+     - Mutant survivors 97, 101 and 103 rested on arguments from reading
+       the RTL.
+     - minor
+     - Each is settled by an induction proof on its unit with its
+       invariant stated (``make survivor97-proof`` and the others), each
+       seen to fail on a wrong assumption. The mutants check still lists
+       them.
+     - ``mutants``; CI
+   * - L9
+     - Records: a runs row without a record, a sign-off paragraph without
+       the open items, a layout picture without a legend.
+     - minor
+     - The row was dropped, the README lists the open items beside the
+       verdict, and the picture has a legend of units and macros.
+     - ``README.rst``, ``runs/layout.png``

@@ -223,7 +223,7 @@ build.
    * - ``beamformer_func_<corner>.sdc``, ``beamformer_scan_<corner>.sdc``
      - Stand-alone constraints: clocks on the ports, port delays as numbers
        from the clock port, the block's exceptions, the latency table
-     - Nothing of the block's own helper scripts
+     - No sourced file; each file stands alone
    * - ``beamformer.v``
      - Routed netlist without fill cells
      - Supply pins
