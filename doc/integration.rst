@@ -70,14 +70,14 @@ the registers is:
      - ``clk``
      - ``reg_clk``
    * - slow_1p08V_125C
-     - 1.850 (1.757 to 1.942)
-     - 0.979 (0.930 to 1.028)
+     - 1.853 (1.761 to 1.946)
+     - 0.975 (0.926 to 1.023)
    * - typ_1p20V_25C
-     - 1.184 (1.125 to 1.243)
-     - 0.621 (0.589 to 0.651)
+     - 1.186 (1.126 to 1.245)
+     - 0.618 (0.587 to 0.649)
    * - fast_1p32V_m40C
-     - 0.803 (0.763 to 0.843)
-     - 0.415 (0.393 to 0.435)
+     - 0.804 (0.764 to 0.844)
+     - 0.413 (0.393 to 0.434)
 
 The register skew inside the block is in
 ``build/flow/reports/clock_tree.txt`` for each clock, corner and clock
