@@ -232,8 +232,8 @@ Layout review at the freeze
 The repository was read again after the whole sign-off run at the RTL
 freeze, as a block is read before it is accepted, without running a flow.
 Each finding below was then fixed at its cause and shown by the run that
-the last column names. ``signoff_release`` is the whole sign-off run of
-``make signoff`` from an empty build folder (``runs/signoff_release.rst``).
+the last column names. ``signoff_closure`` is the whole sign-off run of
+``make signoff`` from an empty build folder (``runs/signoff_closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ the last column names. ``signoff_release`` is the whole sign-off run of
      - serious
      - The floorplan keeps the frozen core of 3294.24 x 1648.08 um
        (``frozen_core``), die 3314.40 x 1670.76 um.
-     - ``signoff_release`` (goal ``die_area_um2``); ``make
+     - ``signoff_closure`` (goal ``die_area_um2``); ``make
        check-floorplan`` (utilization 53.2%)
    * - L2
      - The power grid joined the Metal1 rails straight to TopMetal1 straps
@@ -266,7 +266,7 @@ the last column names. ``signoff_release`` is the whole sign-off run of
        because Metal5 runs parallel to the rails in this kit and cannot
        feed them, as the plan explains. The static drop rose from
        0.065% to about 0.45%, within the block's 1% share.
-     - ``power_grid``; ``signoff_release`` (``grid``, ``ir``)
+     - ``power_grid``; ``signoff_closure`` (``grid``, ``ir``)
    * - L3
      - The clock trees were the builder's defaults with no plan. Sign-off
        skew (0.184 ns) was above the script's own bound, the latency was
@@ -281,7 +281,7 @@ the last column names. ``signoff_release`` is the whole sign-off run of
        (``clock_report.tcl``). The bound applies to the builder's estimate
        before routing, which adds about 60 ps. The ``clk`` pin was not
        moved; no run tried it.
-     - ``clock_tree``; ``signoff_release`` (``clocks``)
+     - ``clock_tree``; ``signoff_closure`` (``clocks``)
    * - L4
      - The flow had no ECO stage, so a miss found at sign-off had no
        scripted repair on the routed database.
@@ -291,7 +291,7 @@ the last column names. ``signoff_release`` is the whole sign-off run of
        changed cells only, incremental routing and antenna repair. It
        changes nothing on a clean layout.
      - ``eco`` (planted miss of -0.532 ns repaired to +0.111 ns, ``make
-       eco-demo``); ``signoff_release``
+       eco-demo``); ``signoff_closure``
    * - L5
      - The sky130 netlist of the frozen RTL missed 9.708 ns at
        ss_100C_1v60 on the reset path from ``reg_rst_n`` (-0.737 ns) and
@@ -322,7 +322,7 @@ the last column names. ``signoff_release`` is the whole sign-off run of
        bench runners. The sign-off bench reaches the design through its
        ports only, so it does not carry them.
      - ``crossing_assertions`` (three planted faults, each caught);
-       ``signoff_release`` (``faults``)
+       ``signoff_closure`` (``faults``)
    * - L8
      - Mutant survivors 97, 101 and 103 rested on arguments from reading
        the RTL.

@@ -802,8 +802,12 @@ clock gate open through ``scan_en``, and clocks ``reg_clk`` in phase with
 ``clk``, so hold between the two trees is repaired in that mode. Sign-off
 allows each port register 0.5 ns from the mean arrival of its clock,
 because the block holds macros, and the skew targets keep well inside
-that. The routed layout of ``runs/clock_tree.rst`` misses the ``clk``
-skew target at slow (0.259 ns at sign-off) and meets the rest.
+that. The routed layout of ``runs/clock_tree.rst`` missed the ``clk``
+skew target at slow (0.259 ns at sign-off). The layout of
+``runs/signoff_closure.rst``, on the later RTL and grid, meets every
+target: ``clk`` skew 0.199 ns at sign-off and 0.195 ns in the flow's
+report at slow, 0.140 ns at fast, latency 1.96 ns and 0.95 ns, and
+``reg_clk`` skew 0.034 ns with latency 1.02 ns at slow.
 
 SRAM clocks
 ~~~~~~~~~~~
