@@ -239,6 +239,16 @@ that a run did not reach are marked with a dash.
      - +0.102
      - 0
      - 0
+   * - `release <release.rst>`_
+     - release run on the closure layout, PASS
+     - 114,733
+     - 2.91
+     - 53.5%
+     - +0.894
+     - 0
+     - +0.102
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -250,7 +260,8 @@ a density overflow of 0.10 in both placements.
 
 The ``signoff_full`` and ``signoff_whole`` rows give sign-off's own figures, from its extraction;
 ``signoff_whole`` is the layout of ``final_outline``, built again from an empty build folder.
-``signoff_closure`` gives sign-off's figures of ``make signoff`` at c228db1, from an empty build folder.
+``signoff_closure`` gives sign-off's figures of ``make signoff`` at c228db1, from an empty build folder,
+and ``release`` those of the release run on the same build.
 The ``clock_tree`` row also gives sign-off's figures, from ``--only clocks,slack,electrical``;
 its area and utilization were not measured.
 
