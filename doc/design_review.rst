@@ -309,7 +309,7 @@ the last column names. ``signoff_closure`` is the whole sign-off run of
        covariance and solver units.
      - moderate
      - The reads are kept inside their arrays. Equivalence is proved with
-       unknowns free. The ``rtl`` check settles all but 1,093 of 37,705
+       unknowns free. The ``rtl`` check settles all but 1,096 of 37,705
        compare points by proof.
      - ``equivalence``; CI (``make equivalence``)
    * - L7

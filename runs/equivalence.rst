@@ -125,6 +125,9 @@ rest on random simulation alone fell a little.
    * - New RTL
      - 1,093 of 37,705
      - products of the beam combiner (``u_beam.u_combiner.product_i``)
+   * - New RTL, layout of the closure run (``signoff_closure``)
+     - 1,096 of 37,705
+     - products of the beam combiner and their neighbours
 
 Checks of the new layout
 ------------------------
