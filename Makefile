@@ -22,7 +22,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
 .PHONY: all synth synth-sky130 sky130-timing floorplan place stitch cts route eco eco-demo eco-demo-stages gds views \
-	check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early ci-flow ci-early check-floorplan equivalence clean
+	check-lef check-liberty views-commit worst-paths supply-current clock-gates scan-shift picture pin-table project-checks final-floorplan early ci-flow ci-early check-floorplan equivalence clean
 
 all: place
 
@@ -187,6 +187,41 @@ signoff: gds views
 	tail -40 $(CHECKS_DIR)/signoff.log; \
 	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|LIBERTY CHECK|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
 	tail -1 $(CHECKS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" && test $$checked -eq 0
+
+# Worst three paths of each group from the whole sign-off run's layout and parasitics, as a table for
+# the run records: functional and shift mode, setup at slow and hold at fast
+PATHS_SIGNOFF ?= $(SIGNOFF_DIR)
+PATHS_DIR = build/paths
+PATHS_TABLE ?= runs/worst_paths_table.rst
+PATH_SESSIONS = func_slow_1p08V_125C_setup func_fast_1p32V_m40C_hold shift_slow_1p08V_125C_setup \
+	shift_fast_1p32V_m40C_hold
+
+worst-paths:
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	@status=0; pids=; for session in $(PATH_SESSIONS); do \
+		set -- $$(echo $$session | tr _ ' '); \
+		PATHS_SIGNOFF=$(PATHS_SIGNOFF) PATHS_MODE=$$1 PATHS_CORNER=$$2_$$3_$$4 PATHS_CHECK=$$5 \
+		PATHS_OUTPUT=$(PATHS_DIR)/$$session.tsv openroad -no_splash -no_init -threads 2 -exit \
+		scripts/worst_paths.tcl > $(PATHS_DIR)/$$session.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "paths written\|FAIL" $(PATHS_DIR)/*.log; exit $$status
+	python3 scripts/worst_paths_table.py $(PATHS_TABLE) $(foreach session,$(PATH_SESSIONS),$(PATHS_DIR)/$(session).tsv)
+
+# Power and supply current at each corner, from the whole sign-off run's layout, parasitics and
+# workload activity
+CURRENT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+supply-current:
+	@status=0; for corner in $(CURRENT_CORNERS); do \
+		CURRENT_SIGNOFF=$(PATHS_SIGNOFF) CURRENT_CORNER=$$corner openroad -no_splash -no_init -threads 2 -exit \
+		scripts/supply_current.tcl > build/supply_current_$$corner.log 2>&1 || status=1; \
+		grep -h "SUPPLY CURRENT\|Error" build/supply_current_$$corner.log || status=1; \
+	done; exit $$status
+
+# Clock gates of the routed netlist by unit
+clock-gates: $(FLOW_DIR)/9_final.odb
+	@grep -o "sg13g2_s*lgcp_[0-9] [^ ]*" $(FLOW_DIR)/9_final.v | awk '{sub(/^\\/, "", $$2); sub(/\..*/, "", $$2); print $$2}' \
+		| sort | uniq -c | awk '{total += $$1; print} END {print total, "clock gates"; exit total == 0}'
 
 # The project's own checks of the final layout, its views and the sky130 netlist
 project-checks: scan-shift reset-x traces final-floorplan check-lef check-liberty sky130-timing
