@@ -21,7 +21,7 @@ SDC = $(wildcard constraints/*.sdc)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
-.PHONY: all synth synth-sky130 sky130-timing floorplan place stitch cts route eco eco-demo eco-demo-stages gds views \
+.PHONY: all synth synth-sky130 sky130-timing floorplan place stitch check-sram-clocks cts route eco eco-demo eco-demo-stages gds views \
 	check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early ci-flow ci-early check-floorplan equivalence clean
 
 all: place
@@ -74,7 +74,7 @@ place: $(FLOW_DIR)/5_place.odb
 $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl flow/checks.tcl
 	$(call layout_stage,scan_stitch)
 
-$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/modes.tcl flow/report_timing.tcl
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/sram_clocks.tcl flow/modes.tcl flow/report_timing.tcl
 	$(call layout_stage,cts)
 
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/modes.tcl
@@ -90,6 +90,13 @@ $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/clock_report
 
 $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb flow/gds.py
 	python3 flow/gds.py $(FLOW_DIR)/9_final.def $@
+
+# SRAM clock leads of the tree stage's layout, or of another DEF: a routed one is extracted first
+SRAM_CHECK_DEF ?= $(FLOW_DIR)/7_cts.def
+
+check-sram-clocks:
+	SRAM_CHECK_DEF=$(SRAM_CHECK_DEF) $(call layout_stage,check_sram_clocks)
+	@grep -h "^SRAM CLOCKS" $(FLOW_DIR)/logs/check_sram_clocks.log
 
 stitch: $(FLOW_DIR)/6_stitch.odb
 

@@ -6,6 +6,7 @@ load_stage 6_stitch
 set block [ord::get_db_block]
 
 source flow/modes.tcl
+source flow/sram_clocks.tcl
 read_modes
 
 # Place each clock gate at the centre of its registers, so that the gated branch starts where its
@@ -78,30 +79,6 @@ puts "clock gates that drove registers directly: $added, now buffered"
 reread_modes
 estimate_parasitics -placement
 
-# Late clock arrival at a pin, at one corner
-proc clock_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
-    if {[regexp {\((?:clk|reg_clk) \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        return $late
-    }
-    return ""
-}
-
-# Earliest late arrival at a wrapper's registers, which take its SRAM's read data
-proc read_register_arrival {wrapper corner} {
-    set earliest ""
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[string match $wrapper.* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-            set arrival [clock_arrival $name/CLK $corner]
-            if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
-                set earliest $arrival
-            }
-        }
-    }
-    return $earliest
-}
-
 proc load_count {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -148,17 +125,8 @@ dict for {wrapper macro} [find_macros] {
 }
 estimate_parasitics -placement
 
-# Report each SRAM's clock against the earliest of its wrapper's read registers, at both corners
-proc report_macro_clocks {} {
-    foreach corner {slow fast} {
-        dict for {wrapper macro} [find_macros] {
-            set macro_arrival [clock_arrival [$macro getName]/A_CLK $corner]
-            set registers [read_register_arrival $wrapper $corner]
-            puts [format "%-14s %s: SRAM clock %s ns, earliest read register %s ns" $wrapper $corner $macro_arrival $registers]
-        }
-    }
-}
-report_macro_clocks
+# Stop if a macro's lead left its window
+check_sram_clocks "after hanging"
 report_clock_skew -setup -digits 3
 report_scenes "before repair"
 
@@ -172,11 +140,13 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Check the leads again after repair
+estimate_parasitics -placement
+check_sram_clocks "after repair"
+
 save_stage 7_cts
 
 # Report the state after the tree
-estimate_parasitics -placement
-report_macro_clocks
 report_scenes "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 source flow/report_timing.tcl
