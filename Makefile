@@ -95,6 +95,7 @@ $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb flow/gds.py
 SRAM_CHECK_DEF ?= $(FLOW_DIR)/7_cts.def
 
 check-sram-clocks:
+	mkdir -p $(FLOW_DIR)/logs
 	SRAM_CHECK_DEF=$(SRAM_CHECK_DEF) $(call layout_stage,check_sram_clocks)
 	@grep -h "^SRAM CLOCKS" $(FLOW_DIR)/logs/check_sram_clocks.log
 

@@ -157,3 +157,11 @@ build = "tclsh tests/faults/drop_arc.tcl build/views/beamformer_func_slow_1p08V_
 command = "make check-liberty"
 says = "snap_valid hold: model untimed"
 needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+# The tree stage's SRAM clock check, on a copy of its layout with a ring macro's clock moved to a far leaf
+[[fault]]
+name = "sram_clock_moved"
+build = "python3 tests/faults/move_sram_clock.py"
+command = "make check-sram-clocks"
+says = "SRAM CLOCKS FAIL: u_ring0 (u_ring0.u_macro) at slow"
+needs = ["build/flow/7_cts.def"]
