@@ -817,13 +817,19 @@ so that the macro is clocked ahead of its wrapper's read registers. The
 lead gives the late read data time, and it costs the same time on the
 paths into the macro pins.
 
+The lead is measured at the macro's ``A_CLK`` against the earliest of its
+wrapper's registers. Setup and hold of the read register give it a window
+at each corner.
+
 Setup of the read register at slow bounds the lead from below. The ring
 macros' clock-to-output is 7.16 to 7.41 ns in the slow view, 7.58 ns with
 the 5% derate and the load of the read strip. With 0.3 ns of uncertainty
 and about 0.3 ns of setup at the read register (sg13g2_sdfrbp_1), 1.5 ns
-of the 9.708 ns period are left for the wire and the wrapper's logic, plus
-the lead. The factor and covariance macros (6.31 to 6.56 ns) and the
-reference macro (5.04 to 5.29 ns) leave more.
+of the 9.708 ns period are left for the wire and the wrapper's logic,
+plus the lead. Those 1.5 ns are the budget of the read wire and the
+wrapper's enable mux, so the lead at slow must not be negative. The factor
+and covariance macros (6.31 to 6.56 ns) and the reference macro (5.04 to
+5.29 ns) leave more.
 
 Hold of the read register at fast bounds the lead from above. The
 shortest clock-to-output in the fast views is 1.85 ns (256x64), 1.76 ns
@@ -831,6 +837,45 @@ with the early derate. Less 0.09 ns of hold and 0.05 ns of uncertainty,
 a lead of up to 1.6 ns needs no hold buffer on the read data. Paths into
 the macro gain hold from the lead, which matters because the macro's
 inputs ask for up to 0.41 ns of hold at fast (``A_DIN``, ``A_BM``).
+
+The same two checks give the other sides of the window, which lie far
+out. At slow the shortest clock-to-output is 5.04 ns (256x64), 4.79 ns
+with the early derate, and less 0.15 ns of hold and 0.05 ns of
+uncertainty it allows a lead of 4.5 ns. At fast the longest
+clock-to-output is 2.80 ns (1024x64), 2.94 ns with the late derate. With
+the same 1.5 ns for the wire and the mux, up to 0.37 ns of setup and
+0.3 ns of uncertainty, the macro may be clocked up to 4.5 ns after its
+registers there.
+
+.. list-table:: Window of the SRAM clock lead
+   :header-rows: 1
+
+   * - Corner
+     - Lowest lead
+     - Highest lead
+   * - slow_1p08V_125C
+     - 0.0 ns (setup of the read register)
+     - 4.5 ns (hold of the read register)
+   * - fast_1p32V_m40C
+     - -4.5 ns (setup of the read register)
+     - 1.6 ns (hold of the read register)
+
+The tree stage measures every macro's lead at both corners after the SRAM
+clocks are hung and again after repair, with the stage's placement
+estimate. It stops, naming the macro, corner, lead and window, when a lead
+leaves its window or when the macro is not clocked by ``clk``. ``make
+check-sram-clocks`` runs the same check on the stage's DEF, or on a routed
+one (``SRAM_CHECK_DEF=build/flow/9_final.def``), which it extracts first.
+
+The check mainly catches a macro clocked after its registers at slow, or
+far ahead of them at fast. A macro clocked late at fast costs hold on the
+paths into its pins, and hold repair and the block's timing judge those,
+not this window. By the placement estimate of the tree stage, ``u_ring0``
+and ``u_ring1`` are clocked 0.105 ns after their earliest register at
+fast, inside the window but against the rule of Memories above. Their
+branch drives all three ring macros along the stack, and the estimate
+leads that wire round the macros. Routed and extracted, their lead at fast
+is 0.054 ns (``runs/sram_clock_lead.rst``).
 
 Setup of the paths into the macro pins bounds the lead in practice, and
 the block's setup slack covers them. The flow aims at a lead of 0.30 ns
