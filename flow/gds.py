@@ -9,7 +9,6 @@ import sys
 
 import klayout.db as db
 
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 SRAMS = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
          "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 TOP = "beamformer"
@@ -20,12 +19,20 @@ def main():
         sys.exit(__doc__)
     def_file, gds_file = sys.argv[1], sys.argv[2]
 
+    # Take the kit's views from the flow's installation in FLOW_HOME
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        sys.exit("GDS merge: FLOW_HOME is not set; set it to the flow's installation, which holds platforms/ihp-sg13g2")
+    platform = os.path.join(flow_home, "platforms", "ihp-sg13g2")
+    if not os.path.isfile(os.path.join(platform, "sg13g2.map")):
+        sys.exit(f"GDS merge: FLOW_HOME={flow_home} has no platforms/ihp-sg13g2/sg13g2.map")
+
     # Read the DEF with the kit's layer map. Cells become empty placeholders that the kit's
     # GDS fills below; pins go to datatype 2 with their labels on datatype 25, as LVS reads them.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.map_file = os.path.join(PLATFORM, "sg13g2.map")
-    config.lef_files = [os.path.join(PLATFORM, "lef", name + ".lef")
+    config.map_file = os.path.join(platform, "sg13g2.map")
+    config.lef_files = [os.path.join(platform, "lef", name + ".lef")
                         for name in ["sg13g2_tech", "sg13g2_stdcell"] + SRAMS]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
@@ -46,8 +53,8 @@ def main():
     print(f"{len(used)} cells in use", flush=True)
 
     # Fill the placeholders from the kit's cell and SRAM layouts
-    for gds in [os.path.join(PLATFORM, "gds", "sg13g2_stdcell.gds")] + \
-            [os.path.join(PLATFORM, "gds", name + ".gds") for name in SRAMS]:
+    for gds in [os.path.join(platform, "gds", "sg13g2_stdcell.gds")] + \
+            [os.path.join(platform, "gds", name + ".gds") for name in SRAMS]:
         print(f"merging {gds}", flush=True)
         layout.read(gds)
 

@@ -9,9 +9,21 @@ threads=${TRACE_THREADS:-4}
 seed=${TRACE_SEED:-1}
 init=${TRACE_INIT:-2}
 per_channel=${TRACE_PER_CHANNEL:-560}
-pdk=${PDK_ROOT:-/opt/pdk}
 ihp_netlist=${IHP_NETLIST:-$root/build/flow/9_final.v}
 sky130_netlist=${SKY130_NETLIST:-$root/build/synth_sky130/beamformer.v}
+
+# Take both kits from PDK_ROOT
+if [ -z "${PDK_ROOT:-}" ]; then
+    echo "traces: PDK_ROOT is not set; set it to the folder that holds the ihp-sg13g2 and sky130A kits" >&2
+    exit 1
+fi
+pdk=$PDK_ROOT
+for kit in ihp-sg13g2 sky130A; do
+    if [ ! -d "$pdk/$kit/libs.ref" ]; then
+        echo "traces: PDK_ROOT=$pdk has no $kit/libs.ref" >&2
+        exit 1
+    fi
+done
 
 ihp_liberty=$pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sky130_liberty=$pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

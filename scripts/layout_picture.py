@@ -11,7 +11,6 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 UNITS = {
     "u_writer": 0x1f77b4, "u_corr": 0xff7f0e, "u_detect": 0x2ca02c, "u_cov": 0xd62728,
     "u_solver": 0x9467bd, "u_beam": 0x8c564b, "u_regs": 0xe377c2,
@@ -26,6 +25,17 @@ LEGEND = [
 OTHER_COLOUR = 0x17becf
 MACRO_COLOUR = 0xc0c0c0
 SKIPPED = ("sg13g2_fill", "sg13g2_decap")
+
+
+def platform_dir():
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        sys.exit("layout picture: FLOW_HOME is not set; set it to the flow's installation, "
+                 "which holds platforms/ihp-sg13g2")
+    platform = os.path.join(flow_home, "platforms", "ihp-sg13g2")
+    if not os.path.isdir(os.path.join(platform, "lef")):
+        sys.exit(f"layout picture: FLOW_HOME={flow_home} has no platforms/ihp-sg13g2/lef")
+    return platform
 
 
 def cell_sizes(lef_files):
@@ -88,7 +98,7 @@ def main():
     def_file, png_file = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
 
-    lef_dir = os.path.join(PLATFORM, "lef")
+    lef_dir = os.path.join(platform_dir(), "lef")
     sizes = cell_sizes([os.path.join(lef_dir, name) for name in os.listdir(lef_dir) if name.endswith(".lef")])
     print(f"reading {def_file}", flush=True)
     units, die, components, pins = read_def(def_file)

@@ -10,7 +10,17 @@ netlist=$(realpath "${1:-$root/build/flow/9_final.v}")
 chain_report=$(realpath "${2:-$root/build/flow/reports/scan_chains.txt}")
 work=$root/build/scan_shift${BREAK_CHAIN:+_broken}
 threads=${THREADS:-8}
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
+
+# Take the kit's views from the flow's installation in FLOW_HOME
+if [ -z "${FLOW_HOME:-}" ]; then
+    echo "scan shift: FLOW_HOME is not set; set it to the flow's installation, which holds platforms/ihp-sg13g2" >&2
+    exit 1
+fi
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+if [ ! -d "$platform/lib" ]; then
+    echo "scan shift: FLOW_HOME=$FLOW_HOME has no platforms/ihp-sg13g2/lib" >&2
+    exit 1
+fi
 mkdir -p "$work"
 cd "$root"
 

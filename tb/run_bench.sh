@@ -6,7 +6,17 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 period_ns=9.708
-sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# SRAM models from the IHP kit in PDK_ROOT
+if [ -z "${PDK_ROOT:-}" ]; then
+    echo "bench: PDK_ROOT is not set; set it to the folder that holds the ihp-sg13g2 kit" >&2
+    exit 1
+fi
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+if [ ! -d "$sram" ]; then
+    echo "bench: PDK_ROOT=$PDK_ROOT has no ihp-sg13g2/libs.ref/sg13g2_sram/verilog" >&2
+    exit 1
+fi
 
 # one line a run, as in the sign-off configuration
 runs=(
