@@ -11,11 +11,12 @@ changed by a file that ``CHECK_SETTINGS`` names: a macro halo of 40 um in place 
    CHECK_SETTINGS=wrong_settings.tcl FLOORPLAN_DEF=build/flow/5_place.def \
        openroad -exit -no_init scripts/check_floorplan.tcl
 
-It exited with 1:
+It exited with 1. The settings file lay in a temporary folder, whose path is left out of the first line
+below:
 
 .. code-block:: text
 
-   settings changed by /tmp/wrong_settings.tcl
+   settings changed by wrong_settings.tcl
    FAIL  channel A 110.0 um (plan 140.0)
          _3770_ lies in a macro keep-out
    FAIL  macro keep-outs of 40.0 um clear of cells and rows (6270 intrusions)
