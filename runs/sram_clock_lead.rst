@@ -112,7 +112,19 @@ check-sram-clocks`` on that copy exited with 2:
    u_ring0        fast       2.628      0.953   -1.675  -4.500 to 1.600
    SRAM CLOCKS FAIL: u_ring0 (u_ring0.u_macro) at slow: lead -2.313 ns outside the window 0.000 to 4.500 ns
 
-The ``sram_clock_moved`` fault of the sign-off configuration plants the same damage.
+The ``sram_clock_moved`` fault of the sign-off configuration plants the same damage. ``signoff run
+--only faults`` on this build passed all 9 faults in 1,304 s, with ``make check-sram-clocks`` passing on
+the clean copy:
+
+.. code-block:: text
+
+   pass sram_clock_moved: the command exited with 2 and printed 'SRAM CLOCKS FAIL: u_ring0 (u_ring0.u_macro) at slow'
+
+The same run passed the scripts that now take their folders from ``PDK_ROOT`` and ``FLOW_HOME`` on the
+clean copy: the bench (``registers``), ``make scan-shift`` (SCAN SHIFT PASS) and ``make traces``
+(TRACES MATCH, 4,118 lines over 395,712 cycles). Each of them, ``flow/gds.py`` and
+``scripts/layout_picture.py`` stopped with a message naming the variable when it was unset. The GDS and
+the picture that they wrote with the variables set equal the released ones.
 
 What the check leaves out
 -------------------------
