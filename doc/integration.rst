@@ -36,19 +36,22 @@ straps as your grid crosses. The grid inside the block is derived in
      - Current
    * - slow_1p08V_125C
      - 1.08 V
-     - 44.6 mW
-     - 41.3 mA
+     - 44.5 mW
+     - 41.2 mA
    * - typ_1p20V_25C
      - 1.20 V
-     - 54.1 mW
+     - 54.15 mW
      - 45.1 mA
    * - fast_1p32V_m40C
      - 1.32 V
-     - 66.4 mW
-     - 50.3 mA
+     - 66.2 mW
+     - 50.1 mA
 
-The currents are those of the layout at the RTL freeze, computed with the
-sign-off power check's activity (:doc:`plan`, Power grid). The specification
+The figures are those of the release layout, from the workload activity of
+the whole sign-off run in ``runs/signoff_closure.rst``, computed by ``make
+supply-current`` with each corner's libraries and parasitics
+(``runs/release_figures.rst``). The typical power is the sign-off power
+check's own figure. The specification
 allows 3% of static drop per rail from the pads to the cells. The block
 takes 1% of that and leaves 2% to the chip. Sign-off measures the block's
 own drop from its TopMetal1 pins, with the figure given in the README's
