@@ -44,34 +44,6 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set cells_before [cell_state $block]
-foreach net [$block getNets] {
-    set pins_before([$net getName]) [net_pins $net]
-}
-
-# Open an incremental route so that the router follows every edit below
-set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Repair limits, then setup and hold, by sizing and buffering alone. Cells stay where they are,
-# the clock tree stays as built, and no cone of logic is rebuilt. Each repair runs only on a miss,
-# because the repair commands also resize nets against crosstalk and pad hold endpoints that meet
-# the margin, which no limit asks for.
-if {[lsearch -exact -not [dict get $before limits] 0] >= 0} {
-    repair_design
-}
-set worst_setup [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {lindex [dict get $before $scene] 0}]]
-if {$worst_setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves \
-        -skip_placing_again -skip_last_gasp
-}
-set worst_hold [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
-if {$worst_hold < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
-}
 
 # Sort the cells by what the repair did to them
 proc compare_cells {before after} {
@@ -96,6 +68,58 @@ proc compare_cells {before after} {
     }
     return $result
 }
+set cells_before [cell_state $block]
+foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# Open an incremental route so that the router follows every edit below
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Repair limits, then setup and hold, by sizing and buffering alone. Cells stay where they are,
+# the clock tree stays as built, and no cone of logic is rebuilt. Each repair runs only on a miss,
+# because the repair commands also resize nets against crosstalk and pad hold endpoints that meet
+# the margin, which no limit asks for. ECO_REPAIRS can turn a repair off, so that the demonstration
+# can be seen to fail.
+set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : {limits setup hold}}]
+set repair_status {}
+set step_cells $cells_before
+proc repair_step {name needed script} {
+    global repairs repair_status step_cells block
+    if {!$needed} {
+        dict set repair_status $name [list "not needed" 0 0]
+        return
+    }
+    if {[lsearch -exact $repairs $name] < 0} {
+        puts "repair $name: turned off by ECO_REPAIRS"
+        dict set repair_status $name [list "turned off" 0 0]
+        return
+    }
+    uplevel #0 $script
+    set cells [cell_state $block]
+    set step [compare_cells $step_cells $cells]
+    set step_cells $cells
+    puts "repair $name: [llength [dict get $step added]] cells added, [llength [dict get $step resized]] resized"
+    dict set repair_status $name [list run [llength [dict get $step added]] [llength [dict get $step resized]]]
+}
+
+repair_step limits [expr {[lsearch -exact -not [dict get $before limits] 0] >= 0}] {
+    repair_design
+}
+set worst_setup [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {worst_slack -max -scene $scene}]]
+repair_step setup [expr {$worst_setup < $setup_margin}] {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves \
+        -skip_placing_again -skip_last_gasp
+}
+set worst_hold [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
+repair_step hold [expr {$worst_hold < $eco_hold_margin}] {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+}
+
 set repaired [compare_cells $cells_before [cell_state $block]]
 set changed [concat [dict get $repaired added] [dict get $repaired resized] [dict get $repaired moved]]
 puts "repair: [llength [dict get $repaired added]] cells added, [llength [dict get $repaired removed]] removed,\
@@ -196,6 +220,11 @@ puts $channel [format "%-32s %8d" "unchanged cells moved" $unchanged_moved]
 puts $channel [format "%-32s %8d" "nets rerouted" [llength $rerouted]]
 puts $channel [format "%-32s %8d" "router violations" $drc_count]
 puts $channel [format "%-32s %8d" "antenna violations" $antenna_count]
+puts $channel ""
+puts $channel [format "%-12s %-12s %8s %8s" repair status added resized]
+foreach name {limits setup hold} {
+    puts $channel [format "%-12s %-12s %8d %8d" $name {*}[dict get $repair_status $name]]
+}
 puts $channel ""
 puts $channel [format "%-12s %-7s %10s %10s %10s %10s" scene when "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 foreach scene {slow fast shift_slow shift_fast} {
