@@ -101,17 +101,21 @@ eco: $(FLOW_DIR)/8_eco.odb
 
 gds: $(FLOW_DIR)/9_final.gds
 
-# The ECO stage on a copy of the routed layout with planted setup misses, in a folder of its own
+# The ECO stage on a copy of the routed layout with planted setup, hold and load misses, in a folder of
+# its own. It fails unless the stage brings every planted miss back within the limits. A list without
+# one of the repairs, such as ECO_REPAIRS="limits setup", shows the check fail.
 ECO_DEMO_DIR = build/eco_demo
+ECO_REPAIRS ?= limits setup hold
 
-eco-demo: $(FLOW_DIR)/8_route.odb flow/eco_plant.tcl flow/eco.tcl
+eco-demo: $(FLOW_DIR)/8_route.odb flow/eco_plant.tcl flow/eco.tcl scripts/check_eco.tcl
 	rm -rf $(ECO_DEMO_DIR) && mkdir -p $(ECO_DEMO_DIR)/logs
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DEMO_DIR) eco-demo-stages
 
 eco-demo-stages:
 	STAGE_DIR=$(FLOW_DIR) $(call layout_stage,eco_plant)
-	STAGE_DIR=$(FLOW_DIR) $(call layout_stage,eco)
-	@head -30 $(FLOW_DIR)/reports/eco.txt
+	STAGE_DIR=$(FLOW_DIR) ECO_REPAIRS="$(ECO_REPAIRS)" $(call layout_stage,eco)
+	@head -35 $(FLOW_DIR)/reports/eco.txt
+	tclsh scripts/check_eco.tcl $(FLOW_DIR)/reports/eco.txt
 
 # Hand-off views: abstract, netlists, GDS, the sky130 reference netlist, and timing models, constraints
 # and parasitics for each corner. The functional session of a corner extracts, so it runs first.
