@@ -721,8 +721,10 @@ margin and hold below 0.03 ns, by sizing and buffering. The hold margin
 covers the 0.021 ns by which sign-off read hold worse than the flow at the
 freeze. Only the changed cells are legalized and only their nets are routed
 again, and the stage stops on a router or antenna violation or on any other
-cell that moved. On the layout of the freeze it changes nothing, and you can
-see it act with ``make eco-demo`` (``runs/eco.rst``).
+cell that moved. On the released layout it changes nothing. ``make
+eco-demo`` plants setup, hold, slew and capacitance misses in a copy of the
+routed layout, runs the stage there and fails unless the stage brings every
+miss back within the limits (``runs/eco.rst``).
 
 Clock tree
 ----------
