@@ -269,7 +269,7 @@ What was not checked
   started without a folder of its own, it stopped before loading anything,
   with "the planted layout must go to a folder of its own, not build/flow".
 * The demonstration ran at 4 layout threads only. Its figures repeated
-  exactly in all four runs, but were not compared with a run at 8.
+  exactly in all five runs, but were not compared with a run at 8.
 * No planted slew miss stands without a capacitance miss, because the
   kit's smallest cells reach their 0.3 pF limit before their 2.5 ns slew
   limit. The slew violations come at the loads of the same three nets.
