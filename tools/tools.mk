@@ -24,6 +24,14 @@ layout_view = VIEW_CORNER=$(1) VIEW_MODE=$(2) FLOW_THREADS=$(LAYOUT_THREADS) $(L
 	-log $(FLOW_DIR)/logs/views_$(2)_$(1).log flow/views.tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/views_$(2)_$(1).log; exit 1; }; \
 	grep -h "flat:\|latency:" $(FLOW_DIR)/logs/views_$(2)_$(1).log
 
+# A check script in the layout tool: $(call layout_check,SCRIPT,LOG,TAG). It shows the script's own lines,
+# which begin with TAG in either case, and fails where the script fails or the router reports a pin that
+# it found no way into (DRT-0073).
+layout_check = FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null; \
+	status=$$?; grep -hi "^$(3)" $(2); \
+	if grep -h "DRT-0073" $(2); then status=1; fi; \
+	test $$status -eq 0 || { grep -qi "^$(3).*fail" $(2) || tail -20 $(2); exit 1; }
+
 # The same for CI: --no-guess stops at a constraint that matches nothing and at every other dropped or
 # guessed object. Its checks at the end of a run judge a finished layout, so CI takes it for the stages
 # before placement, which read the same constraints on the same names.
