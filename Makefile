@@ -121,7 +121,7 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func scan
 COMMITTED_VIEWS = views
 
-views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl $(SDC)
+views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl flow/abstract.tcl $(SDC)
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	$(call layout_view,slow,func)
 	$(call layout_view,slow,scan)

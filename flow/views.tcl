@@ -114,6 +114,19 @@ proc write_generated {source target comment_start comment_end} {
 
 # Timing model
 write_timing_model -library_name $name -cell_name $design $view_work/$name.lib
+
+# Give the model the area of the abstract's outline, which the writer leaves at the cells' area
+set die [[ord::get_db_block] getDieArea]
+set outline_area [format %.3f [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+set channel [open $view_work/$name.lib]
+set model [read $channel]
+close $channel
+if {![regsub {(\n\s*area\s*:\s*)[-+.0-9eE]+\s*;} $model "\\1$outline_area;" model]} {
+    error "no cell area in $view_work/$name.lib"
+}
+set channel [open $view_work/$name.lib w]
+puts -nonewline $channel $model
+close $channel
 write_generated $view_work/$name.lib $view_dir/$name.lib "/*" " */"
 
 # Time the flat block as sign-off does, with the port buffers
@@ -210,7 +223,8 @@ close $handoff
 # Abstract, netlists and layout once, with the functional session at the typical corner
 if {$mode eq "func" && $corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $view_work/$design.lef
-    write_generated $view_work/$design.lef $view_dir/$design.lef "#" ""
+    source flow/abstract.tcl
+    write_generated $view_work/${design}_open.lef $view_dir/$design.lef "#" ""
     write_verilog -remove_cells $fill_cells $view_dir/$design.v
     write_verilog -include_pwr_gnd -remove_cells $fill_cells $view_dir/${design}_power.v
     file copy -force $stage_dir/9_final.gds $view_dir/$design.gds
