@@ -134,9 +134,11 @@ views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl flow/ab
 	cp doc/port.rst $(VIEW_DIR)/sky130/port.rst
 	@ls $(VIEW_DIR)
 
-# Abstract against the routed DEF: pins, directions, layers, shapes and antenna areas
+# Abstract against the routed DEF: pins, directions, layers, shapes and antenna areas, obstructions
+# clear of the pins, and the timing models' area against the abstract's size
 check-lef:
-	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(FLOW_DIR)/9_final.def $(VIEW_WORK)/antenna.txt
+	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(FLOW_DIR)/9_final.def $(VIEW_WORK)/antenna.txt \
+		$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/beamformer_$(mode)_$(corner).lib))
 
 # Timing models against the flat block, port by port. A model may read up to LIBERTY_PESSIMISM ns
 # less slack than the flat block and at most LIBERTY_OPTIMISM ns more.

@@ -1,8 +1,8 @@
 # Abstract against the routed DEF
 #
-# tclsh scripts/compare_lef_def.tcl LEF DEF ANTENNA_TABLE
+# tclsh scripts/compare_lef_def.tcl LEF DEF ANTENNA_TABLE LIBERTY...
 
-lassign $argv lef_file def_file antenna_file
+set liberty_files [lassign $argv lef_file def_file antenna_file]
 set failures 0
 
 proc fail {message} {
@@ -104,6 +104,7 @@ if {round($width * $dbu) != $die_x2 - $die_x1 || round($height * $dbu) != $die_y
 set lef_pins {}
 set name ""
 set obstructions {}
+set obstruction_rects {}
 set in_obstructions 0
 foreach line [split $lef \n] {
     set words [regexp -all -inline {[^\s;]+} $line]
@@ -127,6 +128,9 @@ foreach line [split $lef \n] {
             }
         }
         RECT {
+            if {$in_obstructions} {
+                dict lappend obstruction_rects $layer [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+            }
             if {$name ne "" && !$in_obstructions} {
                 dict with lef_pins $name {
                     lappend shapes [list $layer {*}[lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]]
@@ -215,6 +219,78 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 if {[regexp {LAYER TopMetal2 ;} $lef]} {
     fail "the LEF has shapes on TopMetal2"
 }
+
+# Obstructions clear of every pin, and of each signal pin's way to the die edge that it lies nearest
+proc overlap {a b} {
+    lassign $a a1 b1 a2 b2
+    lassign $b c1 d1 c2 d2
+    expr {max($a1, $c1) < min($a2, $c2) && max($b1, $d1) < min($b2, $d2)}
+}
+
+set die_width [expr {round($width * $dbu)}]
+set die_height [expr {round($height * $dbu)}]
+set pin_room {}
+set opened 0
+dict for {name pin} $lef_pins {
+    foreach shape [dict get $pin shapes] {
+        lassign $shape layer x1 y1 x2 y2
+        if {[dict get $pin use] ni {POWER GROUND}} {
+            set nearest [lindex [lsort -integer -index 1 [list [list west $x1] [list east [expr {$die_width - $x2}]] \
+                [list south $y1] [list north [expr {$die_height - $y2}]]]] 0 0]
+            switch $nearest {
+                west {set x1 0}
+                east {set x2 $die_width}
+                south {set y1 0}
+                north {set y2 $die_height}
+            }
+        }
+        set clear [list $x1 $y1 $x2 $y2]
+        if {[dict exists $obstruction_rects $layer]} {
+            foreach rect [dict get $obstruction_rects $layer] {
+                if {[overlap $rect $clear]} {
+                    fail "$name: $layer obstruction over the pin or its way to the die edge"
+                    break
+                }
+            }
+        }
+        dict incr pin_room $layer [expr {($x2 - $x1 + 4 * $dbu) * ($y2 - $y1 + 4 * $dbu)}]
+        incr opened
+    }
+}
+puts "obstructions checked against $opened pin shapes"
+
+# The obstructions must still cover the die, but for the pins with 2 um around each
+foreach layer [dict keys $obstruction_rects] {
+    set covered 0
+    foreach rect [dict get $obstruction_rects $layer] {
+        lassign $rect x1 y1 x2 y2
+        set covered [expr {$covered + ($x2 - $x1) * ($y2 - $y1)}]
+    }
+    set open [expr {$die_width * $die_height - $covered}]
+    set room [expr {[dict exists $pin_room $layer] ? [dict get $pin_room $layer] : 0}]
+    if {$open > $room} {
+        fail [format "%s: %.1f um2 left open, more than the %.1f um2 of its pins with 2 um around them" $layer \
+            [expr {double($open) / $dbu / $dbu}] [expr {double($room) / $dbu / $dbu}]]
+    }
+}
+
+# Area of each timing model against the abstract's size
+set size_area [expr {$width * $height}]
+if {![llength $liberty_files]} {
+    fail "no timing model given for the area check"
+}
+foreach liberty_file $liberty_files {
+    set liberty [read_file $liberty_file]
+    if {![regexp {cell\s*\(\s*"?([A-Za-z_0-9]+)"?\s*\)\s*\{[^\}]*?\marea\s*:\s*([-+.0-9eE]+)\s*;} $liberty -> cell area]} {
+        fail "[file tail $liberty_file]: no cell area"
+        continue
+    }
+    if {abs($area - $size_area) > 0.001} {
+        fail [format "%s: Liberty area %.3f um2 of %s differs from the LEF size %s x %s (%.3f um2)" \
+            [file tail $liberty_file] $area $cell $width $height $size_area]
+    }
+}
+puts [format "area of %d timing models checked against the LEF size (%.3f um2)" [llength $liberty_files] $size_area]
 
 if {$failures} {
     puts "LEF CHECK FAIL: $failures differences"
