@@ -22,7 +22,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
 .PHONY: all synth synth-sky130 sky130-timing floorplan place stitch cts route eco eco-demo eco-demo-stages gds views \
-	check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early ci-flow ci-early check-floorplan equivalence clean
+	check-lef check-abstract check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early ci-flow ci-early check-floorplan equivalence clean
 
 all: place
 
@@ -140,6 +140,19 @@ check-lef:
 	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(FLOW_DIR)/9_final.def $(VIEW_WORK)/antenna.txt \
 		$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/beamformer_$(mode)_$(corner).lib))
 
+# The abstract as a chip uses it: a top level that holds the block from its LEF and Liberty alone, with a
+# top pin in front of every signal pin and TopMetal2 straps with vias on the TopMetal1 supply pins, routed
+# by the router. It fails on a routing violation, a pin that no wire reaches and top metal on an obstruction.
+ABSTRACT_CHECK_DIR = build/abstract_check
+
+# The top level is small, so four threads serve
+check-abstract: LAYOUT_THREADS = 4
+check-abstract:
+	rm -rf $(ABSTRACT_CHECK_DIR) && mkdir -p $(ABSTRACT_CHECK_DIR)
+	ABSTRACT_LEF=$(VIEW_DIR)/beamformer.lef ABSTRACT_LIBERTY=$(VIEW_DIR)/beamformer_func_typ_1p20V_25C.lib \
+		CHIP_DIR=$(ABSTRACT_CHECK_DIR) \
+		$(call layout_check,scripts/abstract_in_chip.tcl,$(ABSTRACT_CHECK_DIR)/abstract_in_chip.log,abstract check)
+
 # Timing models against the flat block, port by port. A model may read up to LIBERTY_PESSIMISM ns
 # less slack than the flat block and at most LIBERTY_OPTIMISM ns more.
 LIBERTY_OPTIMISM = 0.075
@@ -187,11 +200,11 @@ signoff: gds views
 		> $(CHECKS_DIR)/signoff.log 2>&1; \
 	wait $$checks; checked=$$?; \
 	tail -40 $(CHECKS_DIR)/signoff.log; \
-	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|LIBERTY CHECK|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
+	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|ABSTRACT CHECK|LIBERTY CHECK|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
 	tail -1 $(CHECKS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" && test $$checked -eq 0
 
 # The project's own checks of the final layout, its views and the sky130 netlist
-project-checks: scan-shift reset-x traces final-floorplan check-lef check-liberty sky130-timing
+project-checks: scan-shift reset-x traces final-floorplan check-lef check-abstract check-liberty sky130-timing
 
 final-floorplan: $(FLOW_DIR)/9_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/9_final.def
