@@ -157,3 +157,32 @@ build = "tclsh tests/faults/drop_arc.tcl build/views/beamformer_func_slow_1p08V_
 command = "make check-liberty"
 says = "snap_valid hold: model untimed"
 needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+# Abstract checks, each on a damaged copy of the built abstract or of one built model
+[[fault]]
+name = "obstructed_abstract_pin"
+build = "tclsh tests/faults/obstruct_pin.tcl build/views/beamformer.lef beam_valid"
+command = "make check-abstract"
+says = "on an obstruction: {beam_valid on Metal5}"
+needs = ["build/views/beamformer.lef", "build/views/beamformer_func_typ_1p20V_25C.lib"]
+
+[[fault]]
+name = "lowered_supply_pin"
+build = "tclsh tests/faults/lower_supply_pin.tcl build/views/beamformer.lef VDD"
+command = "make check-abstract"
+says = "VDD has no TopMetal1 shape"
+needs = ["build/views/beamformer.lef", "build/views/beamformer_func_typ_1p20V_25C.lib"]
+
+[[fault]]
+name = "obstructed_lef_pin"
+build = "tclsh tests/faults/obstruct_pin.tcl build/views/beamformer.lef beam_valid"
+command = "make check-lef"
+says = "beam_valid: Metal5 obstruction over the pin or its way to the die edge"
+needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_work/antenna.txt", "build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "changed_model_area"
+build = "tclsh tests/faults/change_area.tcl build/views/beamformer_func_slow_1p08V_125C.lib"
+command = "make check-lef"
+says = "Liberty area 5275698.256 um2 of beamformer differs from the LEF size"
+needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_work/antenna.txt", "build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
