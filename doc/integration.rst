@@ -145,9 +145,18 @@ Keep-outs
 ---------
 
 TopMetal2 is the chip's layer and the block has nothing on it. The
-abstract blocks Metal1 to TopMetal1 over the whole block, apart from the
-pins. Inside the block every macro has a halo of 15 um. Leave the die edge
-free of your own wires on Metal2 to Metal5 in front of the pins.
+abstract blocks Metal1 to TopMetal1 over the whole block except at the pins.
+Each signal pin has an opening on its own layer from its inner end to the
+die edge, as wide as the pin plus 0.21 um on either side, so your router
+reaches it along that layer from outside the block. Each TopMetal1 supply
+strap is opened by 1.64 um all round, so that your TopVia2 vias land clear
+of the obstruction. The timing models give the outline's area, 5,537,567
+um2, as the LEF does. ``make check-abstract`` places the block from its LEF
+and Liberty alone in a small top level, with a top pin in front of every
+signal pin and TopMetal2 straps on the supply pins, and routes it
+(``runs/abstract.rst``). Inside the block every macro has a halo of 15 um.
+Leave the die edge free of your own wires on Metal2 to Metal5 in front of
+the pins.
 
 Test
 ----
@@ -210,7 +219,8 @@ build.
        own layouts.
    * - ``beamformer.lef``
      - Abstract: outline, pins with antenna gate and diffusion areas,
-       obstructions on Metal1 to TopMetal1, supply pins on TopMetal1
+       obstructions on Metal1 to TopMetal1 opened at the pins, supply pins
+       on TopMetal1
      - Everything inside the obstructions
    * - ``beamformer_func_<corner>.lib``
      - Timing model of the functional mode, for slow_1p08V_125C,
