@@ -100,7 +100,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Place the block and remove the rows under it
+# Place the block on the core, which it fills, and remove the rows that no cell needs
 set instance [$block findInst u_block]
 set origin_x [expr {round($margin_x * $dbu)}]
 set origin_y [expr {round($margin_y * $dbu)}]
