@@ -25,6 +25,7 @@ stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)
 	gds views check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early \
 	ci-flow ci-early check-floorplan equivalence clean
 .PHONY: worst-paths supply-current clock-gates
+.PHONY: check-abstract
 
 all: place
 
@@ -135,7 +136,7 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func scan
 COMMITTED_VIEWS = views
 
-views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl $(SDC)
+views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl flow/abstract.tcl $(SDC)
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	$(call layout_view,slow,func)
 	$(call layout_view,slow,scan)
@@ -148,9 +149,24 @@ views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl $(SDC)
 	cp doc/port.rst $(VIEW_DIR)/sky130/port.rst
 	@ls $(VIEW_DIR)
 
-# Abstract against the routed DEF: pins, directions, layers, shapes and antenna areas
+# Abstract against the routed DEF: pins, directions, layers, shapes and antenna areas, obstructions
+# clear of the pins, and the timing models' area against the abstract's size
 check-lef:
-	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(FLOW_DIR)/9_final.def $(VIEW_WORK)/antenna.txt
+	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(FLOW_DIR)/9_final.def $(VIEW_WORK)/antenna.txt \
+		$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/beamformer_$(mode)_$(corner).lib))
+
+# The abstract as a chip uses it: a top level that holds the block from its LEF and Liberty alone, with a
+# top pin in front of every signal pin and TopMetal2 straps with vias on the TopMetal1 supply pins, routed
+# by the router. It fails on a routing violation, a pin that no wire reaches and top metal on an obstruction.
+ABSTRACT_CHECK_DIR = build/abstract_check
+
+# The top level is small, so four threads serve
+check-abstract: LAYOUT_THREADS = 4
+check-abstract:
+	rm -rf $(ABSTRACT_CHECK_DIR) && mkdir -p $(ABSTRACT_CHECK_DIR)
+	ABSTRACT_LEF=$(VIEW_DIR)/beamformer.lef ABSTRACT_LIBERTY=$(VIEW_DIR)/beamformer_func_typ_1p20V_25C.lib \
+		CHIP_DIR=$(ABSTRACT_CHECK_DIR) \
+		$(call layout_check,scripts/abstract_in_chip.tcl,$(ABSTRACT_CHECK_DIR)/abstract_in_chip.log,abstract check)
 
 # Timing models against the flat block, port by port. A model may read up to LIBERTY_PESSIMISM ns
 # less slack than the flat block and at most LIBERTY_OPTIMISM ns more.
@@ -199,7 +215,7 @@ signoff: gds views
 		> $(CHECKS_DIR)/signoff.log 2>&1; \
 	wait $$checks; checked=$$?; \
 	tail -40 $(CHECKS_DIR)/signoff.log; \
-	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|LIBERTY CHECK|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
+	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|ABSTRACT CHECK|LIBERTY CHECK|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
 	tail -1 $(CHECKS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" && test $$checked -eq 0
 
 # Worst three paths of each group from the whole sign-off run's layout and parasitics, as a table for
@@ -238,7 +254,7 @@ clock-gates: $(FLOW_DIR)/9_final.odb
 		| sort | uniq -c | awk '{total += $$1; print} END {print total, "clock gates"; exit total == 0}'
 
 # The project's own checks of the final layout, its views and the sky130 netlist
-project-checks: scan-shift reset-x traces final-floorplan check-lef check-liberty sky130-timing
+project-checks: scan-shift reset-x traces final-floorplan check-lef check-abstract check-liberty sky130-timing
 
 final-floorplan: $(FLOW_DIR)/9_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/9_final.def
