@@ -290,8 +290,9 @@ the last column names. ``signoff_closure`` is the whole sign-off run of
        extracted parasitics, sizing and buffering, legalization of the
        changed cells only, incremental routing and antenna repair. It
        changes nothing on a clean layout.
-     - ``eco`` (planted miss of -0.532 ns repaired to +0.111 ns, ``make
-       eco-demo``); ``signoff_closure``
+     - ``eco`` (``make eco-demo``: planted setup miss of -1.194 ns
+       repaired to +0.098 ns, hold -0.113 ns (fast) to +0.090 ns, 218 slew and 3
+       capacitance violations to none); ``signoff_closure``
    * - L5
      - The sky130 netlist of the frozen RTL missed 9.708 ns at
        ss_100C_1v60 on the reset path from ``reg_rst_n`` (-0.737 ns) and
