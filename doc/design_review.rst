@@ -340,3 +340,111 @@ the last column names. ``signoff_closure`` is the whole sign-off run of
      - The row was dropped, the README lists the open items beside the
        verdict, and the picture has a legend of units and macros.
      - ``README.rst``, ``runs/layout.png``
+
+Hand-off reading of release 1.0
+-------------------------------
+
+Release 1.0 was built again from a clean checkout with an empty build
+folder, and its hand-off set was then read as a chip integrator reads it,
+without running a flow. The layout and its sign-off stood. Each finding
+below on the views, their checks and the records was fixed at its cause and
+shown by the run that the last column names. ``release_1_0_1`` is the
+record of the release 1.0.1 runs (``runs/release_1_0_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H2a
+     - The abstract had one obstruction over the whole die on Metal1 to
+       TopMetal1, over all 367 signal pins and the TopMetal1 supply straps.
+       In a chip top level 367 signal wires and 331 TopVia2 vias lay on it.
+     - serious
+     - Each layer's obstruction is opened at every pin, with a corridor
+       to the die edge at the layer's spacing, and the supply straps are
+       opened by 1.64 um. ``make check-abstract`` places the block from
+       its LEF and Liberty alone in a small top, ties every signal pin to
+       a top pin, drops a TopMetal2 strap and via onto every supply strap
+       and routes it.
+     - ``abstract`` (faults ``obstructed_abstract_pin``,
+       ``lowered_supply_pin``); ``release_1_0_1``
+   * - H2b
+     - The models' Liberty ``area`` (5,275,698 um2, the cells) differed
+       from the LEF size (5,537,567 um2).
+     - moderate
+     - The models take the die's area. ``make check-lef`` compares every
+       model's area with the LEF size, and fails on an obstruction over a
+       pin or its corridor.
+     - ``abstract`` (faults ``changed_model_area``,
+       ``obstructed_lef_pin``)
+   * - H2c
+     - The router routed a pin through its own block's obstruction with
+       no violation, so a clean route alone does not prove an abstract.
+     - moderate
+     - The chip-style check compares the routed top's shapes with the
+       block's obstructions itself.
+     - ``abstract`` (old abstract: 367 signal and 331 supply shapes on
+       obstructions, 0 router violations)
+   * - H4
+     - The records gave slacks but named no path, so nothing said what
+       limits the layout.
+     - moderate
+     - ``make worst-paths`` lists the worst three paths of every group
+       from the sign-off run's layout and parasitics, in both modes, with
+       start, end, slack, data delay and largest stage. The record says
+       what limits the layout and what would be tried next.
+     - ``worst_paths``
+   * - H5
+     - The tree stage hung each SRAM clock at a derived lead and only
+       printed it. A macro clocked after its read registers passed.
+     - moderate
+     - The stage measures every macro's lead at slow and fast after the
+       SRAM clocks are hung and after repair, and stops outside the window
+       that :doc:`plan` (Clock tree) derives. ``make check-sram-clocks``
+       runs the same check on a DEF.
+     - ``sram_clock_lead`` (fault ``sram_clock_moved``: -2.313 ns at slow)
+   * - H5a
+     - The window's outer sides are wide (up to 4.5 ns at slow, down to
+       -4.5 ns at fast), so a macro clocked 1.7 ns late at fast passes the
+       check.
+     - minor, open
+     - None. The paths into the macro pins are judged by repair and by
+       the block's timing, as the plan states.
+     - ``sram_clock_lead``
+   * - H6
+     - ``make eco-demo`` planted setup misses only, and reported figures
+       without judging them.
+     - moderate
+     - A hold miss and a slew and capacitance miss are planted beside the
+       setup misses. ``scripts/check_eco.tcl`` makes the demonstration
+       fail unless each kind is planted and repaired, and it was seen to
+       fail with each repair turned off.
+     - ``eco`` (setup -1.194 to +0.098 ns, hold -0.113 to +0.090 ns at
+       fast, 218 slew and 3 capacitance violations to none)
+   * - H7
+     - The supply currents, the views' figures and the clock-gate row came
+       from earlier layouts, and the README did not say plainly what DRC,
+       the crossing check and the extraction corners left out.
+     - moderate
+     - The figures were made again from the release layout (``make
+       supply-current``, ``make clock-gates``, ``make views``). The README
+       states the DRC rule counts, density, the SRAM black boxes, the
+       crossing check in the shift mode, the bench-only bus checks, the
+       scaled extraction, the grid's layers and the port budgets'
+       reference.
+     - ``release_figures``, ``views``, ``README.rst``
+   * - H8
+     - Five scripts fell back to installed folders of the build machine
+       when a variable was unset, and a record named a temporary file.
+     - minor
+     - Each takes ``FLOW_HOME`` or ``PDK_ROOT`` and stops with a message
+       when it is unset or wrong. ``.ci/run`` sets both. The constraints'
+       source of the sign-off command's SDC helper is that command's
+       documented use, as ``tools/README.rst`` says.
+     - ``sram_clock_lead`` (each script seen to stop with the variable
+       unset)
