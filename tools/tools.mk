@@ -22,7 +22,7 @@ layout_stage = FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -threads 
 # Hand-off views of one corner and mode, each in a session of its own: $(call layout_view,CORNER,MODE)
 layout_view = VIEW_CORNER=$(1) VIEW_MODE=$(2) FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) \
 	-log $(FLOW_DIR)/logs/views_$(2)_$(1).log flow/views.tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/views_$(2)_$(1).log; exit 1; }; \
-	grep -h "flat:\|latency:" $(FLOW_DIR)/logs/views_$(2)_$(1).log
+	grep -h "written to" $(FLOW_DIR)/logs/views_$(2)_$(1).log
 
 # The same for CI: --no-guess stops at a constraint that matches nothing and at every other dropped or
 # guessed object. Its checks at the end of a run judge a finished layout, so CI takes it for the stages
