@@ -121,7 +121,12 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func scan
 COMMITTED_VIEWS = views
 
-views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl $(SDC)
+# Flat port timing and the hand-off constraints of one corner and mode, in the timer that sign-off uses
+handoff_timing = VIEW_CORNER=$(1) VIEW_MODE=$(2) sta -no_init -no_splash -exit flow/handoff_timing.tcl \
+	> $(VIEW_WORK)/handoff_$(2)_$(1).log 2>&1; grep -q "^hand-off constraints of" $(VIEW_WORK)/handoff_$(2)_$(1).log \
+	|| { tail -20 $(VIEW_WORK)/handoff_$(2)_$(1).log; exit 1; }; grep -h "flat:\|latency:" $(VIEW_WORK)/handoff_$(2)_$(1).log
+
+views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl flow/handoff_timing.tcl $(SDC)
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	$(call layout_view,slow,func)
 	$(call layout_view,slow,scan)
@@ -129,6 +134,12 @@ views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl $(SDC)
 	$(call layout_view,typ,scan)
 	$(call layout_view,fast,func)
 	$(call layout_view,fast,scan)
+	$(call handoff_timing,slow,func)
+	$(call handoff_timing,slow,scan)
+	$(call handoff_timing,typ,func)
+	$(call handoff_timing,typ,scan)
+	$(call handoff_timing,fast,func)
+	$(call handoff_timing,fast,scan)
 	mkdir -p $(VIEW_DIR)/sky130
 	cp $(SKY130_DIR)/beamformer.v $(VIEW_DIR)/sky130/beamformer.v
 	cp doc/port.rst $(VIEW_DIR)/sky130/port.rst

@@ -14,58 +14,6 @@ foreach master $sram_masters {
     read_liberty [sram_view $master $sram_corner($corner)]
 }
 read_db $stage_dir/9_final.odb
-
-# Gather the mode's constraints as one text, with the port environment in place of its source line
-proc read_lines {path} {
-    set channel [open $path]
-    set lines [split [string trimright [read $channel] \n] \n]
-    close $channel
-    return $lines
-}
-
-set environment_lines [lrange [read_lines constraints/beamformer_environment.sdc] 2 end]
-set lines {}
-set mode_sdc [dict get {func constraints/beamformer_func.sdc scan constraints/beamformer_shift.sdc} $mode]
-foreach line [read_lines $mode_sdc] {
-    if {[string match {source \[file join*environment.sdc\]} $line]} {
-        lappend lines {*}$environment_lines
-    } else {
-        lappend lines $line
-    }
-}
-
-# The scan model starts from the shift constraints with both test controls free, so that it holds
-# arcs for them and for the capture paths that scan_en selects. They take the other core inputs' budget.
-if {$mode eq "scan"} {
-    set kept {}
-    foreach line $lines {
-        if {[regexp {^set_case_analysis .*(scan_en|scan_mode)} $line]} {
-            set kept [lrange $kept 0 end-1]
-        } else {
-            lappend kept $line
-        }
-    }
-    set lines [concat $kept {
-        ""
-        "# Test controls on clk"
-        "set test_controls \[get_ports {scan_en scan_mode}\]"
-        "set_input_delay {*}\$core_edge -max 10.0 \$test_controls"
-        "set_input_delay {*}\$core_edge -min 0.0 \$test_controls"
-    }]
-}
-
-# Model constraints without the driving cells, which name the slow library and would count the port
-# buffer's delay into every arc of the model
-set model_sdc $view_work/${mode}_model.sdc
-set channel [open $model_sdc w]
-foreach line $lines {
-    if {![string match *set_driving_cell* $line]} {
-        puts $channel $line
-    }
-}
-close $channel
-set ::clock_tree_built 1
-read_sdc $model_sdc
 source $platform/setRC.tcl
 
 # Extract the parasitics once for each corner and scale every capacitance of the nominal extraction
@@ -100,6 +48,76 @@ if {$mode eq "func"} {
 }
 read_spef $spef
 
+# Gather the mode's constraints as one text, with the port environment in place of its source line
+proc read_lines {path} {
+    set channel [open $path]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    return $lines
+}
+
+set environment_lines [lrange [read_lines constraints/beamformer_environment.sdc] 2 end]
+set lines {}
+set mode_sdc [dict get {func constraints/beamformer_func.sdc scan constraints/beamformer_shift.sdc} $mode]
+foreach line [read_lines $mode_sdc] {
+    if {[string match {source \[file join*environment.sdc\]} $line]} {
+        lappend lines {*}$environment_lines
+    } else {
+        lappend lines $line
+    }
+}
+
+# The scan model starts from the shift constraints with both test controls free, so that it holds
+# arcs for them and for the capture paths that scan_en selects. They take the other core inputs' budget.
+set test_control_lines {
+    ""
+    "# Test controls on clk"
+    "set test_controls \[get_ports {scan_en scan_mode}\]"
+    "set_input_delay {*}\$core_edge -max 10.0 \$test_controls"
+    "set_input_delay {*}\$core_edge -min 0.0 \$test_controls"
+}
+set model_lines $lines
+if {$mode eq "scan"} {
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^set_case_analysis .*(scan_en|scan_mode)} $line]} {
+            set kept [lrange $kept 0 end-1]
+        } else {
+            lappend kept $line
+        }
+    }
+    set model_lines [concat $kept $test_control_lines]
+}
+
+# Model constraints without the driving cells, which name the slow library and would count the port
+# buffer's delay into every arc of the model
+set model_sdc $view_work/${mode}_model.sdc
+set channel [open $model_sdc w]
+foreach line $model_lines {
+    if {![string match *set_driving_cell* $line]} {
+        puts $channel $line
+    }
+}
+close $channel
+
+# The flat block's constraints for the port timing that the model is held to, with the port buffers
+set channel [open $view_work/${mode}_flat.sdc w]
+puts $channel [join $model_lines \n]
+close $channel
+
+# The mode's constraints as written for the chip start from the shift constraints in the scan views,
+# with the test controls held and their budgets added for the capture cycle
+set handoff_lines $lines
+if {$mode eq "scan"} {
+    set handoff_lines [concat $lines $test_control_lines]
+}
+set channel [open $view_work/${mode}_handoff_source.sdc w]
+puts $channel [join $handoff_lines \n]
+close $channel
+
+set ::clock_tree_built 1
+read_sdc $model_sdc
+
 # Replace the writer's first line by the name of this script
 proc write_generated {source target comment_start comment_end} {
     set lines [read_lines $source]
@@ -115,97 +133,6 @@ proc write_generated {source target comment_start comment_end} {
 # Timing model
 write_timing_model -library_name $name -cell_name $design $view_work/$name.lib
 write_generated $view_work/$name.lib $view_dir/$name.lib "/*" " */"
-
-# Time the flat block as sign-off does, with the port buffers
-read_sdc constraints/beamformer_environment.sdc
-puts [format "%s flat: setup WNS %.3f ns, hold WNS %.3f ns" $name [worst_slack -max] [worst_slack -min]]
-
-# Record the worst setup and hold slack of every port for the model check
-set clock_ports {clk reg_clk}
-set channel [open $view_work/$name.flat w]
-set port_names [lmap port [get_ports *] {get_full_name $port}]
-foreach port_name [lsort -dictionary $port_names] {
-    set port [get_ports $port_name]
-    set direction [get_property $port direction]
-    if {$port_name in $clock_ports || $direction ni {input output}} {
-        continue
-    }
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set slacks {}
-    foreach delay {max min} {
-        set slack none
-        foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
-            set value [get_property $path slack]
-            if {[string is double -strict $value] && abs($value) < 1e6 && ($slack eq "none" || $value < $slack)} {
-                set slack $value
-            }
-        }
-        lappend slacks [expr {$slack eq "none" ? "none" : [format %.4f $slack]}]
-    }
-    puts $channel "$port_name [join $slacks]"
-}
-close $channel
-
-# Clock latency at this corner. Sign-off counts each port budget from the register nearest the mean
-# latency, launching at its late arrival and capturing at its early one, so both go into the numbers.
-set latency {}
-foreach clock {clk reg_clk} {
-    set reference [lindex [at_mean_arrival $clock] 3]
-    dict set latency $clock [dict create \
-        mean [format %.3f [mean_clock_arrival $clock]] \
-        early [format %.3f [get_property $reference arrival_min_rise]] \
-        late [format %.3f [get_property $reference arrival_max_rise]] \
-        register [get_full_name $reference]]
-    puts "$name $clock latency: [dict get $latency $clock]"
-}
-
-# Hand-off constraints: port budgets as numbers from the port clock, with no helper to source
-set handoff [open $view_dir/$name.sdc w]
-puts $handoff "# Beamformer hand-off constraints, $mode mode, $view_corner($corner)"
-puts $handoff "# Generated by flow/views.tcl (make views) from [file tail $mode_sdc] and the routed layout; do not edit"
-puts $handoff ""
-puts $handoff "# Port delays count from the clock's edge at the block's clock port, which the port buffer below"
-puts $handoff "# drives. Each is the budget of the block's own constraints, counted from the register nearest the"
-puts $handoff "# mean clock latency: inputs launch at its late arrival and outputs are captured at its early one"
-puts $handoff "# (hold the other way round). Latency from the clock port at this corner, in ns:"
-puts $handoff "#"
-puts $handoff "#   clock     mean    early   late    register"
-dict for {clock values} $latency {
-    puts $handoff [format "#   %-9s %-7s %-7s %-7s %s" $clock {*}[dict values $values]]
-}
-puts $handoff "#"
-puts $handoff "# The chip's clock tree must deliver each clock port early by the mean latency to keep the"
-puts $handoff "# block's registers in step with its own."
-set edge_clock {}
-foreach line [lrange $lines 1 end] {
-    if {[regexp {^source /opt/signoff/} $line]} {
-        continue
-    }
-    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]} $line -> variable clock]} {
-        dict set edge_clock $variable $clock
-        continue
-    }
-    if {[regexp {^(set_(input|output)_delay) \{\*\}\$(\w+) -(max|min) ([-0-9.]+) (.*)$} $line -> command direction variable side value rest]} {
-        set clock [dict get $edge_clock $variable]
-        set launch [expr {($direction eq "input") == ($side eq "max") ? "late" : "early"}]
-        set shift [dict get $latency $clock $launch]
-        set value [expr {$direction eq "input" ? $value + $shift : $value - $shift}]
-        set line [format "%s -clock %s -%s %.3f %s" $command $clock $side $value $rest]
-    }
-    if {[regexp {^set_max_delay ([0-9.]+) -ignore_clock_latency -from \[get_ports (\w+)\]$} $line -> bound port]} {
-        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
-        set clock_pin [get_property $path endpoint_clock_pin]
-        set cut [get_property $clock_pin arrival_min_rise]
-        puts $handoff [format "# The model's arc from %s counts the early clock latency of %s," $port [get_full_name $clock_pin]]
-        puts $handoff [format "# %.3f ns here, which the block's own bound leaves out, so the bound is cut by as much." $cut]
-        set line [format "set_max_delay %.3f -ignore_clock_latency -from \[get_ports %s\]" [expr {$bound - $cut}] $port]
-    }
-    puts $handoff $line
-    if {[regexp {^set_clock_uncertainty -hold} $line]} {
-        puts $handoff "set_propagated_clock \[all_clocks\]"
-    }
-}
-close $handoff
 
 # Abstract, netlists and layout once, with the functional session at the typical corner
 if {$mode eq "func" && $corner eq "typ"} {
