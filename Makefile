@@ -150,8 +150,9 @@ check-lef:
 	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(FLOW_DIR)/9_final.def $(VIEW_WORK)/antenna.txt
 
 # Timing models against the flat block, port by port. A model may read up to LIBERTY_PESSIMISM ns
-# less slack than the flat block and at most LIBERTY_OPTIMISM ns more.
-LIBERTY_OPTIMISM = 0.075
+# less slack than the flat block and at most LIBERTY_OPTIMISM ns more. The models read up to 14 ps
+# more at the ports with the longest port nets (runs/handoff_timing.rst), so the bound stands at 15 ps.
+LIBERTY_OPTIMISM = 0.015
 LIBERTY_PESSIMISM = 0.25
 
 check-liberty:

@@ -8,53 +8,30 @@ set optimism $::env(MODEL_OPTIMISM)
 set pessimism $::env(MODEL_PESSIMISM)
 set work [file rootname $flat]
 puts "model check: [file tail $liberty] against the flat block, from $pessimism ns less slack to $optimism ns more"
+source [file join [file dirname [info script]] model_top.tcl]
 
-# Read the block's ports from its Liberty cell
-set channel [open $liberty]
-set text [read $channel]
-close $channel
-set widths {}
-set directions {}
-set data_pins {}
-foreach {match pin direction clock} [regexp -all -inline {\n\s*pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)\s*;(\s*clock\s*:\s*true)?} $text] {
-    if {$clock eq ""} {
-        lappend data_pins $pin
-    }
-    if {[regexp {^(\w+)\[(\d+)\]$} $pin -> base index]} {
-        set width [expr {[dict exists $widths $base] ? max([dict get $widths $base], $index + 1) : $index + 1}]
-        dict set widths $base $width
-    } else {
-        set base $pin
-        dict set widths $base 0
-    }
-    dict set directions $base $direction
-}
-if {![dict size $widths]} {
+# Time a top level that holds only the model, with the hand-off constraints
+set data_pins [write_model_top $liberty $work.wrapper.v]
+if {![llength $data_pins]} {
     puts "LIBERTY CHECK FAIL: no pins found in $liberty"
     exit 1
 }
-
-# Write a top level that holds the block and nothing else
-set top $work.wrapper.v
-set channel [open $top w]
-puts $channel "module beamformer_top ([join [dict keys $widths] {, }]);"
-dict for {port width} $widths {
-    set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
-    puts $channel "  [dict get $directions $port] $range$port;"
-}
-set connections [lmap port [dict keys $widths] {string cat ".$port" "($port)"}]
-puts $channel "  beamformer u_block ([join $connections {, }]);"
-puts $channel "endmodule"
-close $channel
-
-# Time the top from the model and the hand-off constraints
 read_liberty $cell_liberty
 read_liberty $liberty
-read_verilog $top
+read_verilog $work.wrapper.v
 link_design beamformer_top
 read_sdc $sdc
 
-# Compare each port's worst setup and hold slack with the flat block's
+# Ports that the constraints hold by case analysis but the flat block timed free, as the scan views
+# do for the capture cycle, are freed in the model too
+set channel [open $sdc]
+set held {}
+foreach {match names} [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports \{?([^\]\}]+)\}?\]} [read $channel]] {
+    lappend held {*}$names
+}
+close $channel
+
+# Read the flat block's table
 set channel [open $flat]
 set rows [split [string trim [read $channel]] \n]
 close $channel
@@ -65,25 +42,23 @@ set high_port ""
 set low 0.0
 set low_port ""
 set listed [lmap row $rows {lindex $row 0}]
+foreach row $rows {
+    lassign $row port flat_setup flat_hold
+    if {$port in $held && "$flat_setup$flat_hold" ne "nonenone" && [llength [get_ports -quiet $port]]} {
+        puts "$port: case analysis removed, as in the flat block"
+        unset_case_analysis [get_ports $port]
+    }
+}
 foreach pin $data_pins {
     if {$pin ni $listed} {
         puts "$pin: in the model but not in the flat block's table"
         incr failures
     }
 }
-foreach row $rows {
-    if {[llength $row] != 3} {
-        puts "unreadable line in $flat: $row"
-        incr failures
-        continue
-    }
-    lassign $row port flat_setup flat_hold
-    set object [get_ports -quiet $port]
-    if {![llength $object]} {
-        puts "$port: not a port of the model"
-        incr failures
-        continue
-    }
+
+# Compare one port's worst setup and hold slack with the flat block's
+proc compare_port {object port flat_setup flat_hold} {
+    global optimism pessimism compared failures high high_port low low_port
     set side [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
     foreach delay {max min} flat_slack [list $flat_setup $flat_hold] check {setup hold} {
         set slack none
@@ -116,6 +91,22 @@ foreach row $rows {
             incr failures
         }
     }
+}
+
+foreach row $rows {
+    if {[llength $row] != 3} {
+        puts "unreadable line in $flat: $row"
+        incr failures
+        continue
+    }
+    lassign $row port flat_setup flat_hold
+    set object [get_ports -quiet $port]
+    if {![llength $object]} {
+        puts "$port: not a port of the model"
+        incr failures
+        continue
+    }
+    compare_port $object {*}$row
 }
 puts [format "%d slacks of %d ports compared, model from %+.3f ns (%s) to %+.3f ns (%s) against the flat block" \
     $compared [llength $rows] $low $low_port $high $high_port]

@@ -157,3 +157,10 @@ build = "tclsh tests/faults/drop_arc.tcl build/views/beamformer_func_slow_1p08V_
 command = "make check-liberty"
 says = "snap_valid hold: model untimed"
 needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "optimistic_model_arc"
+build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib snap_valid hold_rising -0.020"
+command = "make check-liberty"
+says = "LIBERTY CHECK FAIL: 1 differences"
+needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
