@@ -22,7 +22,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
 .PHONY: all synth synth-sky130 sky130-timing floorplan place stitch cts route eco eco-demo eco-demo-stages gds views \
-	check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early ci-flow ci-early check-floorplan equivalence clean
+	check-lef check-liberty check-handoff-sdc views-commit scan-shift picture pin-table project-checks final-floorplan early ci-flow ci-early check-floorplan equivalence clean
 
 all: place
 
@@ -164,6 +164,10 @@ check-liberty:
 		sta -no_init -no_splash -exit scripts/check_liberty.tcl || status=1; \
 	done; done; exit $$status
 
+# Hand-off constraints read against the timing model alone: plain SDC, every port covered, no warning
+check-handoff-sdc:
+	scripts/check_handoff_sdc.sh $(VIEW_DIR) $(PLATFORM_DIR)/lib $(VIEW_WORK)/handoff_sdc
+
 # Copy the small views into the repository; run it on the final layout and commit the result
 views-commit:
 	mkdir -p $(COMMITTED_VIEWS)
@@ -197,11 +201,11 @@ signoff: gds views
 		> $(CHECKS_DIR)/signoff.log 2>&1; \
 	wait $$checks; checked=$$?; \
 	tail -40 $(CHECKS_DIR)/signoff.log; \
-	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|LIBERTY CHECK|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
+	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|LIBERTY CHECK|HANDOFF SDC|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
 	tail -1 $(CHECKS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" && test $$checked -eq 0
 
 # The project's own checks of the final layout, its views and the sky130 netlist
-project-checks: scan-shift reset-x traces final-floorplan check-lef check-liberty sky130-timing
+project-checks: scan-shift reset-x traces final-floorplan check-lef check-liberty check-handoff-sdc sky130-timing
 
 final-floorplan: $(FLOW_DIR)/9_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/9_final.def

@@ -164,3 +164,10 @@ build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_
 command = "make check-liberty"
 says = "LIBERTY CHECK FAIL: 1 differences"
 needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "internal_handoff_sdc"
+build = "tclsh tests/faults/internal_sdc.tcl build/views/beamformer_func_slow_1p08V_125C.sdc"
+command = "make check-handoff-sdc"
+says = "'get_pins' is not a port or clock query"
+needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
