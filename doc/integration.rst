@@ -105,13 +105,21 @@ counts that latency.
 Port budgets
 ------------
 
+A budget is the time that the chip may take outside the block. An input
+budget is the delay from the chip's launching register to the pin, and an
+output budget is the delay from the pin to the chip's capturing register.
+Both count from the mean clock arrival at the block's registers, as
+sign-off measures them, with 0.3 ns of setup and 0.05 ns of hold
+uncertainty and 5% OCV. The constraints assume a driver as strong as
+sg13g2_buf_4 at every input and a load of 20 fF at every output.
+
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
      - Mode func
-     - Mode scan
+     - Mode shift
    * - ``snap_``
      - ``clk``
      - 3.9 ns in and out
@@ -128,18 +136,93 @@ Port budgets
      - ``clk``
      - 10 ns, idle
      - 10 ns
+   * - ``scan_en``, ``scan_mode``
+     - ``clk``
+     - held at 0
+     - held at 1, 10 ns in the capture cycle
    * - ``rst_n``, ``reg_rst_n``
-     - none in func, ``clk`` and ``reg_clk`` in scan
+     - none in func, ``clk`` and ``reg_clk`` in shift
      - one core period to every flop
      - 10 ns
 
-A budget is the time that the chip may take outside the block: an input
-budget is the delay from the chip's launching register to the pin, and an
-output budget is the delay from the pin to the chip's capturing register,
-each counted from the clock edge at the block's registers. The constraints
-assume a driver as strong as sg13g2_buf_4 at every input and a load of
-20 fF at every output, with 0.3 ns of setup and 0.05 ns of hold
-uncertainty and 5% OCV.
+Sign-off measures a budget from one reference register, the one whose
+clock arrival lies nearest the mean. Setup budgets count from its late
+arrival and hold budgets from its early one. The hand-off SDC files
+(``beamformer_func_<corner>.sdc`` and ``beamformer_scan_<corner>.sdc``,
+which holds the shift mode) write each budget as a delay from the clock
+edge at the block's clock pin. Each file names its reference registers and
+their latency in its header. The resulting budget at the pins is:
+
+.. list-table:: Port delays at the pins in mode func (ns), from the clock edge at the block's clock pin
+   :header-rows: 1
+
+   * - Ports
+     - Delay
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``snap_valid``, ``snap_channel``, ``snap_data``
+     - input, max and min
+     - 5.846, 1.761
+     - 5.145, 1.126
+     - 4.744, 0.764
+   * - ``snap_ready``
+     - output, max and min
+     - 1.954, -1.761
+     - 2.655, -1.126
+     - 3.056, -0.764
+   * - ``beam_ready``
+     - input, max and min
+     - 6.346, 1.761
+     - 5.645, 1.126
+     - 5.244, 0.764
+   * - ``beam_`` outputs
+     - output, max and min
+     - 2.454, -1.761
+     - 3.155, -1.126
+     - 3.556, -0.764
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - input, max and min
+     - 21.023, 0.925
+     - 20.648, 0.587
+     - 20.434, 0.393
+   * - ``reg_ack``, ``reg_rdata``
+     - output, max and min
+     - 18.977, -0.925
+     - 19.352, -0.587
+     - 19.566, -0.393
+   * - ``rst_n``
+     - bound to every flop
+     - 7.976
+     - 8.603
+     - 8.956
+   * - ``reg_rst_n``
+     - bound to every flop
+     - 8.783
+     - 9.132
+     - 9.329
+
+In mode shift every ``clk`` input takes the late ``clk`` latency plus
+10 ns as its maximum (11.946 ns at slow) and every ``clk`` output 10 ns
+less the late latency (8.054 ns at slow), with the same minimums as above.
+The ``reg_clk`` ports take 11.023 and 8.977 ns at slow.
+
+The timing model's reset arcs count the synchronizer's clock latency,
+which the block's own one-period bound leaves out, so the reset bounds
+above are one core period less that latency. The shift file holds
+``scan_en`` and ``scan_mode`` high by case analysis. The capture cycle
+runs at the same 25 MHz with ``scan_en`` low, and the scan model holds its
+paths and the arcs of both test controls: remove the case analysis on the
+two controls to time it. The model's delay arcs carry no derate and take
+the file's 5% derates, while its setup and hold arcs already hold the
+block's own.
+
+The models agree with the flat block to within 15 ps of optimism
+(``make check-liberty``, ``runs/handoff_timing.rst``). They read up to
+14 ps more hold slack at ``snap_valid``, and up to 8 ps more at the other
+``snap_`` inputs, the ``reg_`` ports and, in shift, ``scan_in`` and
+``scan_en``, because the model sees a long routed pin net as a lumped
+load. Keep that margin on your paths to and from these pins.
 
 Keep-outs
 ---------

@@ -249,6 +249,16 @@ that a run did not reach are marked with a dash.
      - +0.102
      - 0
      - 0
+   * - `handoff_timing <handoff_timing.rst>`_
+     - hand-off models and constraints of the release layout, flat port timing in OpenSTA
+     - -
+     - -
+     - -
+     - +0.796
+     - 0
+     - +0.105
+     - -
+     - -
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -264,6 +274,9 @@ The ``signoff_full`` and ``signoff_whole`` rows give sign-off's own figures, fro
 and ``release`` those of the release run on the same build.
 The ``clock_tree`` row also gives sign-off's figures, from ``--only clocks,slack,electrical``;
 its area and utilization were not measured.
+
+The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
+(setup at slow, hold at fast).
 
 The ``eco`` row gives the flow's own figures of the clean layout, with those
 of the planted copy in parentheses.

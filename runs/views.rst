@@ -15,6 +15,10 @@ constraints with ``scan_en`` and ``scan_mode`` free and timed as core inputs (10
 holds the capture paths that ``scan_en`` selects. Every one of the 365 data ports has arcs in the
 scan models; the functional models still have none on the test ports, which are idle there.
 
+``handoff_timing`` later found that the reference register of these budgets differed between the
+flat slacks and the hand-off files, and moved both to OpenSTA. Its record replaces the convention,
+figures and bound below for the hand-off models and constraints.
+
 The hand-off constraints (``beamformer_MODE_CORNER.sdc``) stand alone. Each port budget is written
 as a number from the port clock: the budget plus the latency of the register that sign-off counts
 from (the one nearest the mean), late for launch and early for capture. The model's reset arcs
@@ -51,7 +55,8 @@ Checks
 ``make check-liberty`` times each model in OpenSTA, in a top level that holds only the block, with
 its hand-off constraints, and compares every port's worst setup and hold slack with the flat block's
 (the block's own constraints, its extraction, port buffers). A model may read up to 0.25 ns less
-slack and at most 0.075 ns more. ``make check-lef`` compares the abstract's pins with the routed DEF
+slack and at most 0.075 ns more (0.015 ns since ``handoff_timing``). ``make check-handoff-sdc``, added
+by that run, reads each hand-off file against its model alone. ``make check-lef`` compares the abstract's pins with the routed DEF
 (names, directions, layers and every shape), its antenna areas with the sums over the cells that
 each pin's net reaches, and its obstructions (Metal1 to TopMetal1, nothing on TopMetal2).
 
