@@ -142,4 +142,10 @@ Not checked
 The hand-off files were read against the models in OpenSTA only. The scan models are compared with
 ``scan_en`` and ``scan_mode`` free, as the capture cycle has them, so the shift case analysis itself
 is checked only for being read cleanly. The flat slacks come from the views' own extraction (the
-nominal one scaled by 1.12 and 0.88), not from sign-off's.
+nominal one scaled by 1.12 and 0.88), not from sign-off's. On that extraction sign-off's reference
+registers of the release run lie within 4 ps of this run's at slow (``u_cov.hold0_re[20]`` early
+1.757 ns, late 1.942 ns, against 1.761 and 1.946 ns for ``clk``, and 0.3 ps apart for ``reg_clk``),
+so hold at the ``clk`` inputs reads up to 4 ps less in sign-off than in the hand-off files.
+
+The faults run (``signoff run --only faults``) caught all 10 planted faults in 860 s, the two new
+ones included, and ``signoff run --only rebuilt`` passed 13 of 13 items on the committed views.
