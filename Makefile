@@ -26,6 +26,7 @@ stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)
 	ci-flow ci-early check-floorplan equivalence clean
 .PHONY: worst-paths supply-current clock-gates
 .PHONY: check-abstract
+.PHONY: check-handoff-sdc
 
 all: place
 
@@ -136,7 +137,12 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func scan
 COMMITTED_VIEWS = views
 
-views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl flow/abstract.tcl $(SDC)
+# Flat port timing and the hand-off constraints of one corner and mode, in the timer that sign-off uses
+handoff_timing = VIEW_CORNER=$(1) VIEW_MODE=$(2) sta -no_init -no_splash -exit flow/handoff_timing.tcl \
+	> $(VIEW_WORK)/handoff_$(2)_$(1).log 2>&1; grep -q "^hand-off constraints of" $(VIEW_WORK)/handoff_$(2)_$(1).log \
+	|| { tail -20 $(VIEW_WORK)/handoff_$(2)_$(1).log; exit 1; }; grep -h "flat:\|latency:" $(VIEW_WORK)/handoff_$(2)_$(1).log
+
+views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl flow/handoff_timing.tcl flow/abstract.tcl $(SDC)
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	$(call layout_view,slow,func)
 	$(call layout_view,slow,scan)
@@ -144,6 +150,12 @@ views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl flow/ab
 	$(call layout_view,typ,scan)
 	$(call layout_view,fast,func)
 	$(call layout_view,fast,scan)
+	$(call handoff_timing,slow,func)
+	$(call handoff_timing,slow,scan)
+	$(call handoff_timing,typ,func)
+	$(call handoff_timing,typ,scan)
+	$(call handoff_timing,fast,func)
+	$(call handoff_timing,fast,scan)
 	mkdir -p $(VIEW_DIR)/sky130
 	cp $(SKY130_DIR)/beamformer.v $(VIEW_DIR)/sky130/beamformer.v
 	cp doc/port.rst $(VIEW_DIR)/sky130/port.rst
@@ -169,8 +181,9 @@ check-abstract:
 		$(call layout_check,scripts/abstract_in_chip.tcl,$(ABSTRACT_CHECK_DIR)/abstract_in_chip.log,abstract check)
 
 # Timing models against the flat block, port by port. A model may read up to LIBERTY_PESSIMISM ns
-# less slack than the flat block and at most LIBERTY_OPTIMISM ns more.
-LIBERTY_OPTIMISM = 0.075
+# less slack than the flat block and at most LIBERTY_OPTIMISM ns more. The models read up to 14 ps
+# more at the ports with the longest port nets (runs/handoff_timing.rst), so the bound stands at 15 ps.
+LIBERTY_OPTIMISM = 0.015
 LIBERTY_PESSIMISM = 0.25
 
 check-liberty:
@@ -181,6 +194,10 @@ check-liberty:
 		MODEL_OPTIMISM=$(LIBERTY_OPTIMISM) MODEL_PESSIMISM=$(LIBERTY_PESSIMISM) \
 		sta -no_init -no_splash -exit scripts/check_liberty.tcl || status=1; \
 	done; done; exit $$status
+
+# Hand-off constraints read against the timing model alone: plain SDC, every port covered, no warning
+check-handoff-sdc:
+	scripts/check_handoff_sdc.sh $(VIEW_DIR) $(PLATFORM_DIR)/lib $(VIEW_WORK)/handoff_sdc
 
 # Copy the small views into the repository; run it on the final layout and commit the result
 views-commit:
@@ -215,7 +232,7 @@ signoff: gds views
 		> $(CHECKS_DIR)/signoff.log 2>&1; \
 	wait $$checks; checked=$$?; \
 	tail -40 $(CHECKS_DIR)/signoff.log; \
-	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|ABSTRACT CHECK|LIBERTY CHECK|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
+	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|ABSTRACT CHECK|LIBERTY CHECK|HANDOFF SDC|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
 	tail -1 $(CHECKS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" && test $$checked -eq 0
 
 # Worst three paths of each group from the whole sign-off run's layout and parasitics, as a table for
@@ -254,7 +271,7 @@ clock-gates: $(FLOW_DIR)/9_final.odb
 		| sort | uniq -c | awk '{total += $$1; print} END {print total, "clock gates"; exit total == 0}'
 
 # The project's own checks of the final layout, its views and the sky130 netlist
-project-checks: scan-shift reset-x traces final-floorplan check-lef check-abstract check-liberty sky130-timing
+project-checks: scan-shift reset-x traces final-floorplan check-lef check-abstract check-liberty check-handoff-sdc sky130-timing
 
 final-floorplan: $(FLOW_DIR)/9_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/9_final.def

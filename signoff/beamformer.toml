@@ -194,3 +194,17 @@ build = "tclsh tests/faults/change_area.tcl build/views/beamformer_func_slow_1p0
 command = "make check-lef"
 says = "Liberty area 5275698.256 um2 of beamformer differs from the LEF size"
 needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_work/antenna.txt", "build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "optimistic_model_arc"
+build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib snap_valid hold_rising -0.020"
+command = "make check-liberty"
+says = "LIBERTY CHECK FAIL: 1 differences"
+needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "internal_handoff_sdc"
+build = "tclsh tests/faults/internal_sdc.tcl build/views/beamformer_func_slow_1p08V_125C.sdc"
+command = "make check-handoff-sdc"
+says = "'get_pins' is not a port or clock query"
+needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
