@@ -181,9 +181,8 @@ check-abstract:
 		$(call layout_check,scripts/abstract_in_chip.tcl,$(ABSTRACT_CHECK_DIR)/abstract_in_chip.log,abstract check)
 
 # Timing models against the flat block, port by port. A model may read up to LIBERTY_PESSIMISM ns
-# less slack than the flat block and at most LIBERTY_OPTIMISM ns more. The models read up to 14 ps
-# more at the ports with the longest port nets (runs/handoff_timing.rst), so the bound stands at 15 ps.
-LIBERTY_OPTIMISM = 0.015
+# less slack than the flat block and at most LIBERTY_OPTIMISM ns more.
+LIBERTY_OPTIMISM = 0.005
 LIBERTY_PESSIMISM = 0.25
 
 check-liberty:

@@ -142,6 +142,40 @@ close $channel
 if {![regsub {(\n\s*area\s*:\s*)[-+.0-9eE]+\s*;} $model "\\1$outline_area;" model]} {
     error "no cell area in $view_work/$name.lib"
 }
+
+# Give each input pin its receivers' capacitance alone as the low end of its range. The writer puts the
+# whole routed port net on the pin, which a chip's driver sees as a lumped load, so the model's early
+# arrivals at the pin, clocks included, came out later than the flat block's and hold read optimistic.
+# The net's resistance shields part of its wire from the driver, so the driver's load lies between the
+# two, and the timer takes the low end for early paths and the high end for late ones.
+set ranged 0
+foreach port [get_ports *] {
+    if {[get_property $port direction] ne "input"} {
+        continue
+    }
+    set port_name [get_full_name $port]
+    set receivers 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]]] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set library_pin [get_lib_pins */$master/[get_property $pin lib_pin_name]]
+        set receivers [expr {$receivers + [get_property $library_pin capacitance]}]
+    }
+    regsub -all {[][\\.*+?(){}^$|]} $port_name {\\&} quoted
+    set changed 0
+    foreach edge {rise fall} {
+        set pattern [string cat {(pin\("} $quoted {"\) \{[^\}]*?} $edge {_capacitance_range \()[-0-9.eE]+,}]
+        incr changed [regsub $pattern $model [string cat {\1} [format %.6f $receivers] ,] model]
+    }
+    if {$changed != 2} {
+        error "no capacitance range on pin $port_name in $view_work/$name.lib"
+    }
+    incr ranged
+}
+puts "$name: capacitance range from the receivers alone on $ranged input pins"
+
 set channel [open $view_work/$name.lib w]
 puts -nonewline $channel $model
 close $channel

@@ -37,9 +37,9 @@ set rows [split [string trim [read $channel]] \n]
 close $channel
 set compared 0
 set failures 0
-set high 0.0
+set high -1e9
 set high_port ""
-set low 0.0
+set low 1e9
 set low_port ""
 set listed [lmap row $rows {lindex $row 0}]
 foreach row $rows {

@@ -197,9 +197,9 @@ needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_wo
 
 [[fault]]
 name = "optimistic_model_arc"
-build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib snap_valid hold_rising -0.020"
+build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib 'snap_data[43]' hold_rising -0.020"
 command = "make check-liberty"
-says = "LIBERTY CHECK FAIL: 1 differences"
+says = "snap_data[43] hold: model"
 needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
 
 [[fault]]
