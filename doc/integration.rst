@@ -220,12 +220,15 @@ two controls to time it. The model's delay arcs carry no derate and take
 the file's 5% derates, while its setup and hold arcs already hold the
 block's own.
 
-The models agree with the flat block to within 15 ps of optimism
-(``make check-liberty``, ``runs/handoff_timing.rst``). They read up to
-14 ps more hold slack at ``snap_valid``, and up to 8 ps more at the other
-``snap_`` inputs, the ``reg_`` ports and, in shift, ``scan_in`` and
-``scan_en``, because the model sees a long routed pin net as a lumped
-load. Keep that margin on your paths to and from these pins.
+The models never read more slack than the flat block, and at most 5 ps
+more would fail ``make check-liberty`` (``runs/handoff_timing.rst``). Each
+input pin's capacitance is a range: the routed pin net as the high end and
+its receivers alone as the low end, so that your timer loads its driver
+with the low end on early paths and the high end on late ones. At slow the
+models read up to 0.138 ns less hold slack than the flat block at the
+inputs with the longest pin nets (``snap_valid``, ``snap_data[121]``), and
+546 of 692 slacks lie within 0.02 ns of the flat block. At fast the largest
+difference is 0.037 ns.
 
 Keep-outs
 ---------
@@ -334,10 +337,9 @@ build.
      - sky130 reference netlist and the kit mapping (:doc:`port`)
      - Layout; it is synthesized only
 
-The timing models read up to 0.25 ns less slack than the flat block on
-some ports and at most 0.075 ns more (``make check-liberty``), because the
-flat block credits the clock path that its output registers share with the
-port's reference register.
+The timing models read up to 0.25 ns less slack than the flat block at a
+port and at most 5 ps more before ``make check-liberty`` fails. On the
+release layout none reads more.
 
 Open items
 ----------

@@ -55,48 +55,81 @@ controls' 10 ns budget for the capture cycle, and say how to time that cycle. Th
 ``beamformer_scan_*`` because the scan model covers the capture paths as well as shift, and the
 committed views, the sign-off ``[[rebuilt]]`` entries and the integration notes name them so.
 
+Port nets
+---------
+
+Budgets from one session left up to 14 ps of optimism, and 49 to 80 comparisons in each model above
+5 ps. What was left came from the port nets. The model writer puts the whole routed port net on the
+input pin as one capacitance, and a chip's driver sees it as a lumped load. In the flat block the
+port buffer drives the routed net, whose resistance shields part of the wire, so the buffer switches
+faster. ``snap_valid`` runs 0.106 pF of wire to its input buffer, and the lumped load made the data
+33 ps later in the model, which read as 14 ps of hold at slow. The ``reg_clk`` pin carries 0.060 pF,
+which put the register-side clock 7 to 8 ps late in the model (``reg_ack`` and ``reg_rdata`` hold,
+``reg_addr``, ``reg_wdata`` and ``reg_write`` setup).
+
+The driver's real load lies between the receivers' pin capacitance alone and the whole net.
+``flow/views.tcl`` now writes the receivers' capacitance as the low end of each input pin's
+``rise_capacitance_range`` and ``fall_capacitance_range``, clock pins included, and keeps the whole
+net as the high end. The timer loads the driver with the low end on early paths and the high end on
+late ones, so each side of the model is bounded from the safe side. The layout is unchanged.
+
 Results
 -------
 
-.. list-table:: Model against the flat block, worst optimistic and pessimistic port (ns)
+``make check-liberty`` now bounds the optimism at 5 ps. No port of any model reads more slack than
+the flat block.
+
+.. list-table:: Model against the flat block, worst optimistic and worst pessimistic port (ns)
    :header-rows: 1
 
    * - Mode, corner
-     - Before, optimistic
-     - After, optimistic
-     - After, pessimistic
+     - Release 1.0
+     - Budgets from one session
+     - With capacitance ranges, highest
+     - With capacitance ranges, lowest
    * - func, slow_1p08V_125C
      - +0.020 (``snap_valid`` hold)
      - +0.014 (``snap_valid`` hold)
-     - -0.067 (``reg_rst_n`` setup)
+     - -0.004 (``beam_q[15]`` setup)
+     - -0.138 (``snap_valid`` hold)
    * - shift, slow_1p08V_125C
      - +0.020 (``snap_valid`` hold)
      - +0.014 (``snap_valid`` hold)
-     - -0.017 (``snap_valid`` setup)
+     - -0.000 (``scan_out[2]`` setup)
+     - -0.138 (``snap_valid`` hold)
    * - func, typ_1p20V_25C
      - +0.042 (``snap_data[43]`` setup)
      - +0.013 (``snap_valid`` hold)
-     - -0.039 (``reg_rst_n`` setup)
+     - -0.003 (``snap_ready`` setup)
+     - -0.070 (``snap_valid`` hold)
    * - shift, typ_1p20V_25C
      - +0.045 (``scan_in[5]`` setup)
      - +0.013 (``snap_valid`` hold)
-     - -0.016 (``snap_valid`` setup)
+     - -0.000 (``scan_out[4]`` setup)
+     - -0.070 (``snap_valid`` hold)
    * - func, fast_1p32V_m40C
      - +0.007 (``snap_data[100]`` setup)
      - +0.009 (``snap_valid`` hold)
-     - -0.022 (``reg_rst_n`` setup)
+     - -0.002 (``beam_ready`` setup)
+     - -0.037 (``snap_valid`` hold)
    * - shift, fast_1p32V_m40C
      - +0.011 (``scan_in[5]`` setup)
      - +0.009 (``snap_valid`` hold)
-     - -0.013 (``snap_valid`` setup)
+     - -0.000 (``scan_out[4]`` setup)
+     - -0.037 (``snap_valid`` hold)
 
-The pessimistic side narrowed too, from -0.096 ns (``scan_out[5]`` hold, shift, slow) to
--0.067 ns. The flat block's worst slack in this run is +0.796 ns setup and +0.320 ns hold at slow,
-and +0.105 ns hold at fast.
+The release 1.0 figures are those of the old models against the flat slacks of this run's session.
+The price is pessimism on the hold side of the longest port nets: ``snap_valid`` reads 0.138 ns
+less hold slack at slow and 0.037 ns less at fast than the flat block, and ``snap_data[121]`` 0.122
+and 0.035 ns. Of the 692 slacks of the slow functional model, 2 lie more than 0.1 ns below the flat
+block, 95 between 0.05 and 0.1 ns, 49 between 0.02 and 0.05 ns, and 546 within 0.02 ns. A chip pays
+for this in hold buffers only where its own path to such a pin is that short. The flat block's worst slack in this run is
++0.796 ns setup and +0.320 ns hold at slow, and +0.105 ns hold at fast.
 
 .. code-block:: text
 
-   692 slacks of 365 ports compared, model from -0.067 ns (reg_rst_n setup) to +0.014 ns (snap_valid hold) against the flat block
+   beamformer_func_slow_1p08V_125C: capacitance range from the receivers alone on 251 input pins
+   692 slacks of 365 ports compared, model from -0.138 ns (snap_valid hold) to -0.004 ns (beam_q[15] setup) against the flat block
    LIBERTY CHECK PASS
    ...
    HANDOFF SDC READ beamformer_scan_typ_1p20V_25C.sdc: 21 commands
@@ -111,26 +144,14 @@ The release hand-off files fail the new check, for example:
    beamformer_func_slow_1p08V_125C.sdc:47: 'get_pins' is not a port or clock query
    HANDOFF SDC FAIL: 2 of 2 files
 
-Target not met
---------------
-
-The models were to read at most 5 ps more slack than the flat block at every port. They read up to
-14 ps more, and 49 to 80 comparisons in each model lie above 5 ps. The check's bound therefore
-stands at 15 ps. What is left comes from the port nets, not from the budgets. The model is
-characterized with an ideal ramp at each pin, while the flat block drives the pin's routed net from
-the port buffer. On long port nets the two give different slews at the first cell.
-``snap_valid`` runs 0.106 pF of wire to its input buffer, and the ramp made that buffer 33 ps slower
-in the model, which reads as 14 ps of hold at slow. The ``reg_clk`` pin carries 0.060 pF, which
-puts the register-side clock 7 to 8 ps late in the model (``reg_ack`` and ``reg_rdata`` hold,
-``reg_addr``, ``reg_wdata`` and ``reg_write`` setup). An input buffer placed at each of these pins
-would remove the effect in the layout. A correction of the arcs for the port net is not in this run.
-
 Bad inputs
 ----------
 
-A copy of the slow functional model with the ``snap_valid`` hold arc made 20 ps optimistic in both
-tables (``tests/faults/optimistic_arc.tcl``) failed the model check with ``snap_valid hold: model
-0.897 ns, flat 0.863 ns, off by +0.034 ns``. A line on ``u_*.u_macro/A_DOUT[*]`` added to a hand-off
+A copy of the slow functional model with the ``snap_data[43]`` hold arc made 20 ps optimistic in
+both tables (``tests/faults/optimistic_arc.tcl``) failed the model check with ``snap_data[43] hold:
+model 0.894 ns, flat 0.880 ns, off by +0.014 ns``. An optimistic error at a port is caught only where
+it exceeds that port's pessimism by 5 ps, so the same 20 ps on ``snap_valid`` hold, which reads
+0.138 ns pessimistic at slow, would pass. A line on ``u_*.u_macro/A_DOUT[*]`` added to a hand-off
 file (``tests/faults/internal_sdc.tcl``) failed the SDC check with ``'get_pins' is not a port or
 clock query`` and the timer's own ``pin 'u_*.u_macro/A_DOUT[*]' not found``. Run with no files, the
 SDC check fails with ``no hand-off constraints``. Both damages are sign-off faults
@@ -147,5 +168,5 @@ registers of the release run lie within 4 ps of this run's at slow (``u_cov.hold
 1.757 ns, late 1.942 ns, against 1.761 and 1.946 ns for ``clk``, and 0.3 ps apart for ``reg_clk``),
 so hold at the ``clk`` inputs reads up to 4 ps less in sign-off than in the hand-off files.
 
-The faults run (``signoff run --only faults``) caught all 10 planted faults in 860 s, the two new
-ones included, and ``signoff run --only rebuilt`` passed 13 of 13 items on the committed views.
+The faults and rebuilt groups were run again on the views with the capacitance ranges; their result
+is in ``runs/release_1_0_1.rst``.

@@ -55,7 +55,7 @@ Checks
 ``make check-liberty`` times each model in OpenSTA, in a top level that holds only the block, with
 its hand-off constraints, and compares every port's worst setup and hold slack with the flat block's
 (the block's own constraints, its extraction, port buffers). A model may read up to 0.25 ns less
-slack and at most 0.075 ns more (0.015 ns since ``handoff_timing``). ``make check-handoff-sdc``, added
+slack and at most 0.075 ns more (0.005 ns since ``handoff_timing``). ``make check-handoff-sdc``, added
 by that run, reads each hand-off file against its model alone. ``make check-lef`` compares the abstract's pins with the routed DEF
 (names, directions, layers and every shape), its antenna areas with the sums over the cells that
 each pin's net reaches, and its obstructions (Metal1 to TopMetal1, nothing on TopMetal2).
