@@ -360,6 +360,48 @@ record of the release 1.0.1 runs (``runs/release_1_0_1.rst``).
      - Severity
      - Fix
      - Covered by
+   * - H1a
+     - The models read up to 58 ps more hold slack than the flat block
+       (``snap_valid``), more than the 50 ps hold uncertainty, so a chip
+       could pass a hold path at the pins that the block fails. The flat
+       slacks and the hand-off budgets counted from different reference
+       registers, chosen before and after extraction.
+     - serious
+     - The flat port slacks, the reference registers and the hand-off
+       file come from one timer session after extraction
+       (``flow/handoff_timing.tcl``), which left 14 ps.
+     - ``handoff_timing`` (fault ``optimistic_model_arc``)
+   * - H1b
+     - The remaining 14 ps came from the port nets: the model put the
+       whole routed pin net on the pin as a lumped load, which made its
+       early arrivals at long pins, ``reg_clk`` included, later than the
+       flat block's.
+     - serious
+     - Each input pin's capacitance range takes the receivers alone as
+       its low end and the whole net as its high end. ``make
+       check-liberty`` bounds the optimism at 5 ps, and no port reads more
+       slack than the flat block at any mode or corner.
+     - ``handoff_timing``; ``release_1_0_1``
+   * - H1c
+     - An optimistic error at a port is caught only where it exceeds that
+       port's own pessimism by 5 ps (0.138 ns at ``snap_valid`` hold at
+       slow).
+     - minor, open
+     - None. The record states it, and the planted fault sits on a port
+       whose model is within 6 ps of the flat block.
+     - ``handoff_timing``
+   * - H3
+     - The hand-off SDC files held Tcl control flow, variables, SRAM pins
+       and ``set_max_fanout``, which do not exist against the model, and
+       the scan files had an empty test-controls heading.
+     - moderate
+     - Plain SDC per mode and corner: clocks, uncertainty, case analysis,
+       drivers, loads, derates and port delays as numbers, with the
+       budget convention and the latency per clock in each header; the
+       shift files hold the test controls and state the capture cycle.
+       ``make check-handoff-sdc`` reads each file against the model alone
+       and fails on any warning or unknown object.
+     - ``handoff_timing`` (fault ``internal_handoff_sdc``)
    * - H2a
      - The abstract had one obstruction over the whole die on Metal1 to
        TopMetal1, over all 367 signal pins and the TopMetal1 supply straps.
