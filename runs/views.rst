@@ -25,7 +25,7 @@ from (the one nearest the mean), late for launch and early for capture. The mode
 count the synchronizer's clock latency, which the block's ``-ignore_clock_latency`` bounds leave
 out, so the hand-off bounds on ``rst_n`` and ``reg_rst_n`` are cut by that latency.
 
-.. list-table:: Clock latency from the port at each corner (ns)
+.. list-table:: Clock latency from the port at each corner (ns), release layout
    :header-rows: 1
 
    * - Corner
@@ -34,20 +34,25 @@ out, so the hand-off bounds on ``rst_n`` and ``reg_rst_n`` are cut by that laten
      - ``reg_clk`` mean
      - ``reg_clk`` early, late
    * - slow_1p08V_125C
-     - 1.883
-     - 1.789, 1.977
-     - 1.113
-     - 1.057, 1.168
+     - 1.853
+     - 1.761, 1.946
+     - 0.974
+     - 0.925, 1.023
    * - typ_1p20V_25C
-     - 1.202
-     - 1.142, 1.262
-     - 0.702
-     - 0.667, 0.737
+     - 1.186
+     - 1.126, 1.245
+     - 0.618
+     - 0.587, 0.648
    * - fast_1p32V_m40C
-     - 0.811
-     - 0.771, 0.852
-     - 0.468
-     - 0.444, 0.491
+     - 0.804
+     - 0.764, 0.844
+     - 0.413
+     - 0.393, 0.434
+
+The latencies above were made again from the release layout (commit c228db1) by ``make views``
+at the views of release 1.0.1; the first version of this record gave those of the
+``signoff_whole`` layout (1.883, 1.202 and 0.811 ns mean for ``clk``). They are the latency of
+the register nearest the mean, which the hand-off files' headers name.
 
 Checks
 ------
@@ -60,11 +65,14 @@ by that run, reads each hand-off file against its model alone. ``make check-lef`
 (names, directions, layers and every shape), its antenna areas with the sums over the cells that
 each pin's net reaches, and its obstructions (Metal1 to TopMetal1, nothing on TopMetal2).
 
+With the views of release 1.0.1 on the release layout (``runs/handoff_timing.rst`` gives the
+figures of release 1.0 and the cause of their optimism):
+
 .. code-block:: text
 
-   692 slacks of 365 ports compared, model from -0.191 ns (beam_error hold) to +0.058 ns (snap_valid hold) against the flat block
+   692 slacks of 365 ports compared, model from -0.138 ns (snap_valid hold) to -0.004 ns (beam_q[15] setup) against the flat block
    LIBERTY CHECK PASS
-   730 slacks of 365 ports compared, model from -0.191 ns (beam_error hold) to +0.058 ns (snap_valid hold) against the flat block
+   730 slacks of 365 ports compared, model from -0.138 ns (snap_valid hold) to -0.000 ns (scan_out[2] setup) against the flat block
    LIBERTY CHECK PASS
    ...
    LEF pins 369, DEF pins 369
