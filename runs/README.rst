@@ -200,13 +200,13 @@ that a run did not reach are marked with a dash.
      - -
      - -
    * - `eco <eco.rst>`_
-     - ECO stage on the routed layout, no change; planted misses repaired
-     - 111,058
-     - 2.87
-     - 52.8%
-     - +0.874 (planted -0.532, after ECO +0.111)
-     - 0 (planted -4.962)
-     - +0.065
+     - ECO stage on the routed release layout, no change; setup, hold and load misses planted and repaired
+     - 114,733
+     - 2.91
+     - 53.5%
+     - +0.986 (planted -1.194, after ECO +0.098)
+     - 0 (planted -36.355)
+     - +0.124 (planted -0.113, after ECO +0.090)
      - 0
      - 0
    * - `clock_tree <clock_tree.rst>`_
@@ -259,6 +259,46 @@ that a run did not reach are marked with a dash.
      - +0.105
      - -
      - -
+   * - `abstract <abstract.rst>`_
+     - abstract opened at the pins and routed in a chip-style top; release layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 (chip-style top)
+   * - `sram_clock_lead <sram_clock_lead.rst>`_
+     - SRAM clock lead checked in the tree stage; release layout rebuilt from the tree, unchanged
+     - 114,733
+     - 2.91
+     - 53.5%
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `worst_paths <worst_paths.rst>`_
+     - worst paths of every group of the release layout, from the sign-off run
+     - -
+     - -
+     - -
+     - +0.894
+     - 0
+     - +0.102
+     - -
+     - -
+   * - `release_figures <release_figures.rst>`_
+     - supply current per corner and clock gates of the release layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -278,7 +318,7 @@ its area and utilization were not measured.
 The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
 (setup at slow, hold at fast).
 
-The ``eco`` row gives the flow's own figures of the clean layout, with those
-of the planted copy in parentheses.
+The ``eco`` row gives the flow's own figures of the clean release layout, with those of the planted
+copy in parentheses. The ``worst_paths`` row gives sign-off's figures of the closure run.
 
 The reference model's cycle counts are in ``model_cycles.rst``.
