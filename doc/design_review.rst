@@ -490,3 +490,12 @@ record of the release 1.0.1 runs (``runs/release_1_0_1.rst``).
        documented use, as ``tools/README.rst`` says.
      - ``sram_clock_lead`` (each script seen to stop with the variable
        unset)
+   * - H9
+     - The hand-off set of release 1.0 could not be used by a chip as
+       delivered (H1a to H3), so a release of the same layout with the
+       new views and checks was needed.
+     - serious
+     - Release 1.0.1 at commit 22f95d1: ``make signoff`` from an empty
+       build folder and ``signoff run --release`` on the same build, with
+       every project check. Release 1.0 still builds from c228db1.
+     - ``release_1_0_1``
