@@ -108,9 +108,44 @@ max = 0
 figure = "bench_slot_candidates"
 min = 48
 
-# Outline at the RTL freeze: 3314.40 x 1670.76 um, about 2:1 with the long side west to east,
-# sized for 53% utilization; the die stays within 1% of it
+# Full-queue drops in the burst runs, as in the first release
 [[goal]]
-figure = "die_area_um2"
-min = 5480000
-max = 5540000
+figure = "bench_max_drops_full"
+max = 3
+
+# Power on the whole workload run in the functional mode at the typical corner
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload,seed=1"
+
+# Area and power recovery at unchanged function, from the first release's figures
+# (cell area 1,720,130 um2 without macros, 54.15 mW on the workload): the standard cells
+# shrink by about 16% and the power by about 26%
+[[goal]]
+figure = "cell_area_um2"
+max = 1450000
+
+[[goal]]
+figure = "power_mw"
+max = 40
+
+# Recorded beside the power, so that the run's length and energy are seen
+[[goal]]
+figure = "workload_energy_nj"
+
+[[goal]]
+figure = "workload_ns"
+
+# Outline about 2:1 with the long side west to east, at 53% utilization of the core by
+# cells, macros and taps; the die follows the cells
+[[goal]]
+figure = "utilisation_pct"
+min = 52
+max = 54
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
