@@ -672,6 +672,145 @@ length, stitched by placement. A chain that passes from ``reg_clk`` to
 ``clk`` registers does so through a lockup latch, and no chain ends on a
 synchronizer's first stage.
 
+Area and power recovery
+-----------------------
+
+Release 1.0.1 has 1,720,130 um2 of standard cells without the macros and
+takes 54.15 mW on the workload run at the typical corner. Release 1.1
+must reach at most 1,450,000 um2 and 40 mW with the function unchanged.
+The figures below are those of the 1.0.1 layout (commit 22f95d1) and its
+sign-off power check, whose cell table ``make area-power`` reads
+(``runs/area_power_1_0_1.rst`` has every sub-block). A flop belongs to
+the register group that its name gives. A logic cell is shared among the
+register groups that its fan-out reaches, in proportion to the register
+pins it reaches, and a clock buffer goes to the registers and gates below
+it. Internal and switching power are those of the data cells, flops
+included, and clock power is that of the tree's buffers and gates.
+
+.. list-table:: Release 1.0.1 by unit (layout, typical corner, workload)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Area (um2)
+     - Internal (mW)
+     - Switching (mW)
+     - Clock (mW)
+     - Total (mW)
+   * - ``u_corr``
+     - 3,236
+     - 400,216
+     - 20.16
+     - 6.66
+     - 5.60
+     - 32.42
+   * - ``u_beam``
+     - 2,066
+     - 396,537
+     - 4.13
+     - 1.17
+     - 1.72
+     - 7.03
+   * - ``u_solver``
+     - 2,202
+     - 357,920
+     - 1.17
+     - 0.12
+     - 0.63
+     - 1.92
+   * - ``u_cov``
+     - 1,809
+     - 290,744
+     - 2.43
+     - 0.83
+     - 0.99
+     - 4.26
+   * - ``u_detect``
+     - 1,393
+     - 117,111
+     - 1.01
+     - 0.01
+     - 0.77
+     - 1.78
+   * - ``u_writer``, ``u_regs``
+     - 862
+     - 84,237
+     - 0.70
+     - 0.00
+     - 0.51
+     - 1.20
+   * - SRAM wrappers
+     - 390
+     - 40,339
+     - 1.70
+     - 0.52
+     - 0.98
+     - 3.18
+   * - Macros
+     - 
+     - 1,185,224
+     - 2.12
+     - 0.04
+     - 
+     - 2.16
+
+Three facts decide the plan. The correlator takes 60% of the power, and
+its accumulator line alone 17.7 mW: 1,680 flops that move six entries
+along at every step of the 80% of all cycles in which a search runs. The
+flops are 44% of the cell area (11,963 scan flops at 63.5 um2), and most of
+them sit behind one clock gate per unit that is open whenever the unit
+works, with their enables built as multiplexers. Buffers and inverters
+that synthesis and repair add for nets over the fanout limit of 8, most of
+them on those enables, take 150,000 um2. The beam combiner's four complex
+multipliers (16 products of 16 x 12 bits) take 147,500 um2 with their
+product registers, although a sample is needed only every few cycles.
+
+.. list-table:: Planned changes, estimated at the layout
+   :header-rows: 1
+
+   * - Change
+     - Area (um2)
+     - Power (mW)
+     - Cycles and timing
+   * - Correlator accumulators in one ring of slots a lane, each slot
+       behind its own gate, so that a step clocks 252 flops, not 1,680
+     - +33,000 (read multiplexers, measured at synthesis)
+     - -7.5
+     - The stream is unchanged. The read multiplexer lies on the lanes'
+       accumulate path.
+   * - A gate for every register bank that holds its value in most
+       cycles, in every unit, in place of enable multiplexers
+     - -60,000 to -80,000 (multiplexers and their fanout trees)
+     - -8 to -10
+     - None. More gates, each with a short tree of its own.
+   * - SRAM wrappers clock their read registers only after a read
+     - -1,000
+     - -1.5
+     - None. The read registers stay in the strips at the macro pins.
+   * - Beam combiner with fewer multipliers over more product cycles, if
+       the fixed 11-cycle latency allows
+     - up to -70,000
+     - -0.5
+     - A beam sample every four cycles in place of two. Catch-up of a new
+       beam grows to about 2,100 cycles, far inside the ramp deadline.
+   * - Covariance with fewer multipliers over more cycles, if the
+       2,600-cycle budget of covariance and solve allows
+     - -30,000 to -50,000
+     - -0.3
+     - More covariance cycles per candidate.
+   * - Solver's factor store in the factor macro, if the 4-cycle solve
+       step allows
+     - up to -100,000
+     - -0.3
+     - More solve cycles, shared port with the beam unit.
+
+The changes are made one unit at a time, each judged by its own figures,
+and ``doc/design_review.rst`` (Area and power recovery) gives each one's
+measured saving beside its estimate. Scan stitching, the clock trees,
+repair and hold buffers grew the cell area by 8.4% from the floorplan to
+the routed layout of 1.0.1, so the floorplan's cell area must come to
+about 1,340,000 um2 for the goal.
+
 Floorplan
 ---------
 
