@@ -87,20 +87,12 @@ module correlator #(
     // clock gates
     reg  op_valid;
     wire stream_clk;
-    wire acc_clk;
 
     clock_gate u_stream_gate (
         .clk(clk),
         .enable(running),
         .test_enable(scan_en),
         .gated_clk(stream_clk)
-    );
-
-    clock_gate u_acc_gate (
-        .clk(clk),
-        .enable(op_valid),
-        .test_enable(scan_en),
-        .gated_clk(acc_clk)
     );
 
     // issue position: pass, sample, slot and antenna of lane 0
@@ -480,7 +472,10 @@ module correlator #(
         .LONG_DEPTH(8 * SLOTS),
         .SHORT_DEPTH(8 * SHORT_SLOTS)
     ) u_delay (
-        .acc_clk(acc_clk),
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .op_valid(op_valid),
         .long_pass(op_long),
         .results(results),
         .newest_scaled(newest_scaled),
