@@ -453,6 +453,7 @@ module beamformer #(
 
     sram_1024x64 u_ring0 (
         .clk(clk),
+        .scan_en(scan_en),
         .en(ring_en),
         .we(ring_we),
         .addr(ring_addr),
@@ -462,6 +463,7 @@ module beamformer #(
 
     sram_1024x64 u_ring1 (
         .clk(clk),
+        .scan_en(scan_en),
         .en(ring_en),
         .we(ring_we),
         .addr(ring_addr),
@@ -471,6 +473,7 @@ module beamformer #(
 
     sram_1024x64 u_ring2 (
         .clk(clk),
+        .scan_en(scan_en),
         .en(ring_en),
         .we(ring_we),
         .addr(ring_addr),
@@ -506,6 +509,7 @@ module beamformer #(
 
     sram_256x64 u_ref_ram (
         .clk(clk),
+        .scan_en(scan_en),
         .en(ref_en),
         .we(ref_we),
         .addr(ref_addr),
@@ -541,6 +545,7 @@ module beamformer #(
 
     sram_512x64 u_cov_ram (
         .clk(clk),
+        .scan_en(scan_en),
         .en(covram_en),
         .we(covram_we),
         .addr(covram_addr),
@@ -576,6 +581,7 @@ module beamformer #(
 
     sram_512x64 u_factor_ram (
         .clk(clk),
+        .scan_en(scan_en),
         .en(factor_en),
         .we(factor_we),
         .addr(factor_addr),

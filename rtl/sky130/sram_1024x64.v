@@ -2,6 +2,7 @@
 
 module sram_1024x64 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        en,
     input  wire        we,
     input  wire [9:0]  addr,
@@ -11,6 +12,7 @@ module sram_1024x64 (
 
     wire [63:0] bank_dout [0:1];
     reg         read_done;
+    wire        read_clk;
     reg         read_bank;
 
     genvar bank;
@@ -39,8 +41,18 @@ module sram_1024x64 (
     always @(posedge clk) begin
         read_done <= en & ~we;
         read_bank <= addr[9];
-        if (read_done)
-            rdata <= bank_dout[read_bank];
+    end
+
+    // Clock the read register only in the cycle after a read
+    clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_done),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        rdata <= bank_dout[read_bank];
     end
 
 endmodule

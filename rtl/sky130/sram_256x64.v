@@ -2,6 +2,7 @@
 
 module sram_256x64 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        en,
     input  wire        we,
     input  wire [7:0]  addr,
@@ -11,6 +12,7 @@ module sram_256x64 (
 
     wire [63:0] macro_dout;
     reg         read_done;
+    wire        read_clk;
 
     genvar half;
     generate
@@ -34,8 +36,18 @@ module sram_256x64 (
     // the macros answer after the falling edge; register on the next rising edge
     always @(posedge clk) begin
         read_done <= en & ~we;
-        if (read_done)
-            rdata <= macro_dout;
+    end
+
+    // Clock the read register only in the cycle after a read
+    clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_done),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        rdata <= macro_dout;
     end
 
 endmodule
