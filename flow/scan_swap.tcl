@@ -3,10 +3,12 @@
 source flow/common.tcl
 load_stage 1_floorplan
 
-# Replace an instance by one of another master under the same name, keeping its connections
+# Replace an instance by one of another master under the same name, keeping its connections and
+# its placement region
 proc replace_master {inst master} {
     set block [ord::get_db_block]
     set name [$inst getName]
+    set region [$inst getRegion]
     set connections {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -18,6 +20,9 @@ proc replace_master {inst master} {
     set inst [odb::dbInst_create $block $master $name]
     foreach {pin net} $connections {
         [$inst findITerm $pin] connect $net
+    }
+    if {$region ne "NULL"} {
+        $region addInst $inst
     }
     return $inst
 }
