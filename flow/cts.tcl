@@ -89,14 +89,19 @@ proc load_count {net} {
     return $loads
 }
 
-# Hang each SRAM's clock pin up its branch, on the lowest net that leads the wrapper's read
-# registers by the planned lead at slow and has room below the fanout limit
+# Hang each SRAM's clock pin up its branch, on the lowest net with room below the fanout limit
+# whose arrival at the macro pin leads the wrapper's read registers by the planned lead at slow.
+# The lead is measured at the macro pin, with the new wire, because the ring macros' pins lie
+# far from the nets above their leaves.
 dict for {wrapper macro} [find_macros] {
     set pin [$macro findITerm A_CLK]
-    set net [$pin getNet]
+    set leaf [$pin getNet]
+    set net $leaf
+    set pin_name [$macro getName]/A_CLK
     set registers [read_register_arrival $wrapper slow]
     set levels 0
     set chosen ""
+    set chosen_lead ""
     while {$levels < $sram_clock_levels} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -104,22 +109,31 @@ dict for {wrapper macro} [find_macros] {
         }
         set net [[[$driver getInst] findITerm A] getNet]
         incr levels
-        set above [$net getFirstOutput]
-        if {$above eq "NULL" || [load_count $net] >= $clock_fanout} {
+        if {[$net getFirstOutput] eq "NULL" || [load_count $net] >= $clock_fanout} {
             continue
         }
-        set lead [expr {$registers - [clock_arrival [[$above getInst] getName]/[[$above getMTerm] getName] slow]}]
-        set chosen $net
+
+        # Try the net and measure the lead at the pin
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        set lead [expr {$registers - [clock_arrival $pin_name slow]}]
+        if {$chosen_lead eq "" || ($chosen_lead < $sram_clock_lead && $lead > $chosen_lead)} {
+            set chosen $net
+            set chosen_lead $lead
+            set chosen_levels $levels
+        }
         if {$lead >= $sram_clock_lead} {
             break
         }
     }
+    $pin disconnect
     if {$chosen ne ""} {
-        $pin disconnect
         $pin connect $chosen
         puts [format "%s: SRAM clock on %s, %d levels above its leaf, lead %.3f ns at slow" \
-            $wrapper [$chosen getName] $levels $lead]
+            $wrapper [$chosen getName] $chosen_levels $chosen_lead]
     } else {
+        $pin connect $leaf
         puts "$wrapper: SRAM clock left on its leaf, no room above"
     }
 }

@@ -59,12 +59,6 @@ set row_height [microns [$site_master getHeight]]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
 
-# Keep the outline frozen with the RTL. Later RTL changes move the cell area by a fraction of a
-# percent, and the chip's floorplan holds the block's outline.
-if {[info exists frozen_core]} {
-    puts [format "core for the cells %.2f x %.2f um, frozen core %.2f x %.2f um" $core_width $core_height {*}$frozen_core]
-    lassign $frozen_core core_width core_height
-}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set final_utilization [expr {100.0 * ($cell_area * $cell_area_growth + $macro_area) / ($core_width * $core_height)}]
 puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.1f%% now, %.1f%% expected at the end" \
@@ -141,6 +135,49 @@ dict for {wrapper macro} $macros {
         }
     }
     puts "read registers of $wrapper: $members kept at the macro's pins"
+}
+
+# Keep the detector and the beam unit each in one piece along the data flow. The detector takes
+# the correlator's metrics under the reference macro, and the beam unit runs from there east to
+# the beam pins, north of the solver and clear of the register gap. Each area is as deep as the
+# unit's cells need at the area fill of the settings, so that the unit is not spread thin.
+proc unit_cell_area {owner} {
+    global scan_twin
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $owner.* [$inst getName]]} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {[info exists scan_twin([$master getName])]} {
+            set master [$db findMaster $scan_twin([$master getName])]
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+set detect_top [expr {$top - $height(u_ref_ram) - $macro_halo}]
+set detect_depth [expr {[unit_cell_area u_detect] * $cell_area_growth / $unit_area_fill / $width(u_ref_ram)}]
+set detect_box [list $ref_x [expr {$detect_top - $detect_depth}] [expr {$ref_x + $width(u_ref_ram)}] $detect_top]
+set beam_left [expr {$ref_x + $width(u_ref_ram) / 2}]
+set beam_top [expr {$top - $height(u_factor_ram) - $macro_halo}]
+set beam_depth [expr {[unit_cell_area u_beam] * $cell_area_growth / $unit_area_fill / ($right - $beam_left)}]
+set beam_box [list $beam_left [expr {$beam_top - $beam_depth}] $right $beam_top]
+foreach {owner box} [list u_detect $detect_box u_beam $beam_box] {
+    set region [odb::dbRegion_create $block ${owner}_area]
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] \
+        [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $owner.* [$inst getName]]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    puts [format "%s: %d cells kept in %.0f %.0f %.0f %.0f um" $owner $members {*}$box]
 }
 
 # Routing layers for signals and clocks

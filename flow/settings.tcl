@@ -27,18 +27,16 @@ set target_utilization 0.53
 # Scan, clock trees, repair and hold buffers grew the cell area by 7.6% from the floorplan to the final layout
 set cell_area_growth 1.076
 set core_aspect 0.5
-# Core of the outline frozen with the RTL at f045131, 3314.40 x 1670.76 um with its margins
-set frozen_core {3294.24 1648.08}
-set min_core_width 2700.0
-set min_core_height 1350.0
 set core_margin 10.0
 set west_column 80.0
 set east_column 60.0
-set channel_a 110.0
+set channel_a 120.0
 set channel_b 80.0
 set register_gap 150.0
 set macro_halo 15.0
 set read_register_depth 40.0
+# Share of the detector's and the beam unit's areas that their final cells fill
+set unit_area_fill 0.6
 
 # Pins
 set pin_layers_horizontal {Metal3 Metal5}
@@ -95,7 +93,7 @@ set clock_max_skew 0.15
 set small_tree_buffer sg13g2_buf_4
 # Lead of each SRAM clock over its read registers at slow, about two levels of the tree
 set sram_clock_lead 0.30
-set sram_clock_levels 3
+set sram_clock_levels 5
 set setup_margin 0.1
 set hold_margin 0.1
 

@@ -72,8 +72,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-report [expr {abs($utilization - $target_utilization) <= 0.05}] \
-    [format "utilization %.1f%% (target %.1f%%, within 5 points)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+report [expr {abs($utilization - $target_utilization) <= 0.01}] \
+    [format "utilization %.1f%% (target %.1f%%, within 1 point)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
 # Macro orientation and places
 set expected_orientation {u_ring0 R0 u_ring1 MX u_ring2 MX u_ref_ram R0 u_factor_ram R0 u_cov_ram MX}
