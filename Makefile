@@ -24,7 +24,7 @@ stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)
 .PHONY: all synth synth-sky130 sky130-timing floorplan place stitch check-sram-clocks cts route eco eco-demo eco-demo-stages \
 	gds views check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early \
 	ci-flow ci-early check-floorplan equivalence clean
-.PHONY: worst-paths supply-current clock-gates area-power
+.PHONY: worst-paths supply-current clock-gates area-power clock-plan
 .PHONY: check-abstract
 .PHONY: check-handoff-sdc
 
@@ -274,6 +274,14 @@ area-power:
 	python3 scripts/area_power_table.py $(PATHS_SIGNOFF)/layout/final.v $(PATHS_SIGNOFF)/power/instances.tsv \
 		$(AREA_POWER_OUT) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 		$(wildcard $(PATHS_SIGNOFF)/power/macro*.lib)
+
+# Clock sinks by unit and the share of cycles that their gates are open on the workload
+clock-plan:
+	@for path in $(PATHS_SIGNOFF)/layout/final.v $(PATHS_SIGNOFF)/activity/activity.tcl $(PATHS_SIGNOFF)/power/instances.tsv; do \
+		test -f $$path || { echo "CLOCK PLAN FAIL: $$path not found"; exit 1; }; \
+	done
+	python3 scripts/clock_power_plan.py $(PATHS_SIGNOFF)/layout/final.v $(PATHS_SIGNOFF)/activity/activity.tcl \
+		$(PATHS_SIGNOFF)/power/instances.tsv 9.708
 
 # Clock gates of the routed netlist by unit
 clock-gates: $(FLOW_DIR)/9_final.odb
