@@ -178,9 +178,13 @@ and its ``beam_i``, ``beam_q`` and ``beam_soft`` are 0, because its ring
 word may already be overwritten and is never read. ``OVERRUNS`` counts the
 beam. No sample of the next slot ever leaves under the old tag.
 
-With ``beam_ready`` high, a sample reaches the port register exactly 11
-cycles after its ring read. The block measures this itself and reports it in
-``LATENCY``.
+A sample whose ring read is granted in cycle ``c`` is in the port register
+in cycle ``c + 11`` when ``beam_ready`` is high in every cycle from ``c`` to
+``c + 10``. A sample that meets ``beam_ready`` low on its way can arrive
+later. The block measures the latency itself. The cycle count of each ring
+read moves with its sample through the pipeline registers, and ``LATENCY``
+keeps the shortest and longest count at the port register of the samples
+that went into it directly, without passing the skid buffer.
 
 Register port
 -------------

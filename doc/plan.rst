@@ -438,7 +438,11 @@ Samples in flight when ``beam_ready`` falls go to a skid buffer of 8
 entries, and after a stall the unit issues nothing until the buffer has
 drained, so that every sample sent with ``beam_ready`` high and no stall in
 its flight has the same latency. The unit measures that latency itself
-(``LATENCY`` register), since the ring read is not visible at the ports.
+(``LATENCY`` register), because the ring read is not visible at the ports.
+The cycle count of each ring read moves with its sample, in a register
+beside the data of every pipeline stage that loads when that stage's data
+loads, and the port register subtracts it from the count of the cycle in
+which it takes the sample.
 
 Beam scheduling
 ~~~~~~~~~~~~~~~

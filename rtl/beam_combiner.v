@@ -7,12 +7,14 @@ module beam_combiner (
     input  wire [63:0]  factor_rdata,
     input  wire         capture_load,
     input  wire [191:0] ring_rdata,
+    input  wire [7:0]   ring_time,
     input  wire         product_load,
     input  wire         sum_load,
     input  wire         accumulate,
     input  wire         y_load,
     output reg  [15:0]  y_i,
-    output reg  [15:0]  y_q
+    output reg  [15:0]  y_q,
+    output reg  [7:0]   y_time
 );
 
     reg  [15:0]  weight_i [0:7];
@@ -22,6 +24,9 @@ module beam_combiner (
     reg  signed [28:0] product_q [0:3];
     reg  signed [31:0] sum_i;
     reg  signed [31:0] sum_q;
+    reg  [7:0]   capture_time;
+    reg  [7:0]   product_time;
+    reg  [7:0]   sum_time;
 
     wire signed [31:0] product_total_i;
     wire signed [31:0] product_total_q;
@@ -53,6 +58,18 @@ module beam_combiner (
             capture <= ring_rdata;
         else if (product_load)
             capture[95:0] <= capture[191:96];
+    end
+
+    // Read cycle of the sample in each stage
+    always @(posedge gclk) begin
+        if (capture_load)
+            capture_time <= ring_time;
+        if (product_load)
+            product_time <= capture_time;
+        if (sum_load)
+            sum_time <= product_time;
+        if (y_load)
+            y_time <= sum_time;
     end
 
     // Antenna products, conj(w) * x, four antennas a cycle

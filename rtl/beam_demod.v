@@ -11,6 +11,7 @@ module beam_demod (
     input  wire [1:0]  hard_init,
     input  wire [15:0] y_i,
     input  wire [15:0] y_q,
+    input  wire [7:0]  y_time,
     input  wire        operand_load,
     input  wire        operand_parity,
     input  wire        product_load,
@@ -20,6 +21,7 @@ module beam_demod (
     output reg  [15:0] out_i,
     output reg  [15:0] out_q,
     output reg  [7:0]  nrzi_soft,
+    output reg  [7:0]  decide_time,
     output wire [63:0] history_word,
     output wire [1:0]  hard_word
 );
@@ -36,6 +38,8 @@ module beam_demod (
     reg  signed [32:0] rotated_i;
     reg  signed [32:0] rotated_q;
     reg  signed [7:0]  detected;
+    reg  [7:0]         difference_time;
+    reg  [7:0]         rotated_time;
 
     wire signed [15:0] ys_i;
     wire signed [15:0] ys_q;
@@ -133,6 +137,16 @@ module beam_demod (
             history_i[decide_parity] <= saturate16(rotated_shifted_i);
             history_q[decide_parity] <= saturate16(rotated_shifted_q);
         end
+    end
+
+    // Read cycle of the sample in each stage
+    always @(posedge gclk) begin
+        if (product_load)
+            difference_time <= y_time;
+        if (rotate_load)
+            rotated_time <= difference_time;
+        if (decide_load)
+            decide_time <= rotated_time;
     end
 
     // NRZI: keep the sign when hard[n-2] is 1, else invert

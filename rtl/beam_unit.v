@@ -98,8 +98,9 @@ module beam_unit (
     reg  [10:1] pipe_last;
     reg  [10:1] pipe_error;
     reg  [9:1]  pipe_parity;
-    reg  [7:0]  pipe_time [1:10];
     reg  [7:0]  now;
+    reg  [7:0]  read_time;
+    reg  [7:0]  ring_time;
     reg         wake_previous0;
     reg         wake_previous1;
     reg         gate_enable;
@@ -132,8 +133,8 @@ module beam_unit (
     wire [3:0]  weight_load;
     wire [63:0] state_word;
     wire [2:0]  next_load_word;
-
-    integer k;
+    wire [7:0]  y_time;
+    wire [7:0]  decide_time;
 
     // Gated clock for the datapath
     clock_gate u_clock_gate (
@@ -393,7 +394,7 @@ module beam_unit (
         end
     end
 
-    // Pipeline flags and the cycle of each read
+    // Pipeline flags and the cycle count
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid <= 10'd0;
@@ -418,10 +419,12 @@ module beam_unit (
         end
     end
 
+    // Cycle of each ring read, at the macro and at its read register
     always @(posedge gclk) begin
-        pipe_time[1] <= now;
-        for (k = 2; k <= 10; k = k + 1)
-            pipe_time[k] <= pipe_time[k-1];
+        if (issue_read)
+            read_time <= now;
+        if (pipe_valid[1])
+            ring_time <= read_time;
     end
 
     // Weights, combiner, demodulator and port
@@ -437,12 +440,14 @@ module beam_unit (
         .factor_rdata(factor_rdata),
         .capture_load(pipe_valid[2]),
         .ring_rdata(ring_rdata),
+        .ring_time(ring_time),
         .product_load(pipe_valid[3] || pipe_valid[4]),
         .sum_load(pipe_valid[4] || pipe_valid[5]),
         .accumulate(pipe_valid[5]),
         .y_load(pipe_valid[6]),
         .y_i(y_i),
-        .y_q(y_q)
+        .y_q(y_q),
+        .y_time(y_time)
     );
 
     beam_demod u_demod (
@@ -456,6 +461,7 @@ module beam_unit (
         .hard_init(factor_rdata[11:10]),
         .y_i(y_i),
         .y_q(y_q),
+        .y_time(y_time),
         .operand_load(pipe_valid[6]),
         .operand_parity(pipe_parity[6]),
         .product_load(pipe_valid[7]),
@@ -465,6 +471,7 @@ module beam_unit (
         .out_i(out_i),
         .out_q(out_q),
         .nrzi_soft(nrzi_soft),
+        .decide_time(decide_time),
         .history_word(history_word),
         .hard_word(hard_word)
     );
@@ -479,7 +486,7 @@ module beam_unit (
         .arrive_soft(nrzi_soft),
         .arrive_last(pipe_last[10]),
         .arrive_error(pipe_error[10]),
-        .arrive_time(pipe_time[10]),
+        .arrive_time(decide_time),
         .now(now),
         .visit_init(state_arrives),
         .visit_stamp(state_stamp),

@@ -107,6 +107,13 @@ patch = "tests/faults/response_early.patch"
 command = "tb/run_bench.sh registers"
 says = "before the register side took it"
 
+# Fault for the latency checks, which tb/run_bench.sh binds into beam_unit
+[[fault]]
+name = "beam_stage_added"
+patch = "tests/faults/beam_stage_added.patch"
+command = "tb/run_bench.sh nominal"
+says = "has no sample in the port register 11 cycles later"
+
 # Planted faults for the project's own checks. The floorplan and scan commands mark the routed
 # database as up to date with -o, because the copy may hold only the built files under needs, and
 # make would otherwise rebuild the layout from synthesis.
