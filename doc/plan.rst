@@ -401,9 +401,10 @@ Beam pipeline
 
 A ring read issued in cycle ``c`` gives its beam sample in the ``beam_``
 port register in cycle ``c + 11``, with ``beam_ready`` high. The combiner
-has four complex multipliers and takes one sample every two cycles. The
-rotation of ``y[n]`` for the next symbol runs beside the output path, so the
-differential product needs only one multiply on it.
+has two complex multipliers, each with its own accumulator, and takes one
+sample every four cycles. The rotation of ``y[n]`` for the next symbol runs
+beside the output path, so the differential product needs only one
+multiply on it.
 
 .. list-table::
    :header-rows: 1
@@ -418,23 +419,20 @@ differential product needs only one multiply on it.
      - Wrapper read register at the macro pins
    * - c+3
      - Beam capture register at the channel mouth
-   * - c+4, c+5
-     - Antenna products, four antennas a cycle
-   * - c+6
-     - Sum over antennas
-   * - c+7
-     - Shift and saturate to ``y[n]``
+   * - c+4 to c+7
+     - Antenna products, two antennas a cycle, summed in two accumulators
    * - c+8
-     - Differential product with the rotated history
+     - Sum of the accumulators, shift and saturate to ``y[n]``
    * - c+9
-     - Soft bit, saturation
+     - Differential product with the rotated history
    * - c+10
-     - NRZI decision, output selection (direct or skid buffer)
+     - Soft bit, saturation and NRZI decision, output selection (direct or
+       skid buffer)
    * - c+11
      - ``beam_`` port register, ``beam_valid`` high
 
 The beam unit issues a read only when the result can land without loss.
-Samples in flight when ``beam_ready`` falls go to a skid buffer of 8
+Samples in flight when ``beam_ready`` falls go to a skid buffer of 4
 entries, and after a stall the unit issues nothing until the buffer has
 drained, so that every sample sent with ``beam_ready`` high and no stall in
 its flight has the same latency. The unit measures that latency itself
@@ -449,7 +447,7 @@ Beam scheduling
 
 The unit visits the active beam slots in turn, from the slot after the
 last one visited. A visit loads the slot's seven words, issues reads for
-the beam's available samples, at most 64, one every two cycles, waits until
+the beam's available samples, at most 64, one every four cycles, waits until
 the last of them has passed the differential stage, and writes the history
 and state words back. A sample is available when its snapshot has been
 written. A beam whose next sample is more than 500 snapshots behind the
@@ -613,13 +611,14 @@ Sizes
    * - Beam slots
      - 48 x 7 words = 336 words of 512
    * - Catch-up of a new beam
-     - 492 samples x 2 cycles, plus a visit overhead of about 20 cycles per
-       64 samples: about 1,150 cycles
+     - 492 samples x 4 cycles, plus a visit overhead of about 20 cycles per
+       64 samples: about 2,140 cycles
    * - Beam latency
      - 11 cycles from ring read to the port register (table above)
    * - Skid buffer
-     - At most 6 reads in flight plus one cycle for the registered
-       ``beam_ready``: 8 entries
+     - Reads start at least 4 cycles apart, so at most 3 are in flight when
+       the port stalls, the read in the cycle of the stall included: 4
+       entries
 
 ``LANES`` is a parameter of ``beamformer`` (4 to 8, 6 by default), and
 ``HYPOTHESES = 2 x LANES + 8``. The first synthesis gave 92,501, 98,353

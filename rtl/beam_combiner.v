@@ -8,9 +8,7 @@ module beam_combiner (
     input  wire         capture_load,
     input  wire [191:0] ring_rdata,
     input  wire [7:0]   ring_time,
-    input  wire         product_load,
-    input  wire         sum_load,
-    input  wire         accumulate,
+    input  wire [3:0]   product_step,
     input  wire         y_load,
     output reg  [15:0]  y_i,
     output reg  [15:0]  y_q,
@@ -20,23 +18,24 @@ module beam_combiner (
     reg  [15:0]  weight_i [0:7];
     reg  [15:0]  weight_q [0:7];
     reg  [191:0] capture;
-    reg  signed [28:0] product_i [0:3];
-    reg  signed [28:0] product_q [0:3];
-    reg  signed [31:0] sum_i;
-    reg  signed [31:0] sum_q;
+    reg  signed [31:0] sum_i [0:1];
+    reg  signed [31:0] sum_q [0:1];
     reg  [7:0]   capture_time;
-    reg  [7:0]   product_time;
     reg  [7:0]   sum_time;
 
-    wire signed [31:0] product_total_i;
-    wire signed [31:0] product_total_q;
-    wire signed [31:0] sum_next_i;
-    wire signed [31:0] sum_next_q;
+    wire         product_load;
+    wire         accumulate;
+    wire signed [31:0] total_i;
+    wire signed [31:0] total_q;
     wire [4:0]         shift;
     wire signed [31:0] shifted_i;
     wire signed [31:0] shifted_q;
 
     integer k;
+
+    // Product steps 0 to 3 take antennas 2k and 2k+1
+    assign product_load = |product_step;
+    assign accumulate = |product_step[3:1];
 
     // Load weights, two per factor word
     always @(posedge gclk) begin
@@ -51,13 +50,13 @@ module beam_combiner (
     end
 
     // Capture the snapshot at the channel mouth
-    // The upper four antennas move down after the first product cycle, so the
-    // multipliers read one half without a select in front of them.
+    // The snapshot moves down by two antennas after each product step, so the
+    // multipliers read the lowest two without a select in front of them.
     always @(posedge gclk) begin
         if (capture_load)
             capture <= ring_rdata;
-        else if (product_load)
-            capture[95:0] <= capture[191:96];
+        else if (|product_step[2:0])
+            capture[143:0] <= capture[191:48];
     end
 
     // Read cycle of the sample in each stage
@@ -65,17 +64,15 @@ module beam_combiner (
         if (capture_load)
             capture_time <= ring_time;
         if (product_load)
-            product_time <= capture_time;
-        if (sum_load)
-            sum_time <= product_time;
+            sum_time <= capture_time;
         if (y_load)
             y_time <= sum_time;
     end
 
-    // Antenna products, conj(w) * x, four antennas a cycle
+    // Antenna products, conj(w) * x, accumulated over four steps in each lane
     genvar a;
     generate
-        for (a = 0; a < 4; a = a + 1) begin : antenna
+        for (a = 0; a < 2; a = a + 1) begin : lane
             wire signed [11:0] x_i;
             wire signed [11:0] x_q;
             reg  signed [15:0] w_i;
@@ -84,15 +81,23 @@ module beam_combiner (
             wire signed [27:0] qq;
             wire signed [27:0] iq;
             wire signed [27:0] qi;
+            wire signed [31:0] base_i;
+            wire signed [31:0] base_q;
 
-            // Select each half's weight one cycle ahead of its product
+            // Select each step's weight one cycle ahead of its product
             always @(posedge gclk) begin
                 if (capture_load) begin
                     w_i <= weight_i[a];
                     w_q <= weight_q[a];
-                end else if (product_load) begin
+                end else if (product_step[0]) begin
+                    w_i <= weight_i[a+2];
+                    w_q <= weight_q[a+2];
+                end else if (product_step[1]) begin
                     w_i <= weight_i[a+4];
                     w_q <= weight_q[a+4];
+                end else if (product_step[2]) begin
+                    w_i <= weight_i[a+6];
+                    w_q <= weight_q[a+6];
                 end
             end
 
@@ -104,41 +109,24 @@ module beam_combiner (
             assign iq = w_i * x_q;
             assign qi = w_q * x_i;
 
+            assign base_i = accumulate ? sum_i[a] : 32'sd0;
+            assign base_q = accumulate ? sum_q[a] : 32'sd0;
+
             always @(posedge gclk) begin
                 if (product_load) begin
-                    product_i[a] <= ii + qq;
-                    product_q[a] <= iq - qi;
+                    sum_i[a] <= base_i + ii + qq;
+                    sum_q[a] <= base_q + iq - qi;
                 end
             end
         end
     endgenerate
 
-    // Sum over antennas, in two halves
-    function signed [31:0] widen;
-        input signed [28:0] value;
-        begin
-            widen = {{3{value[28]}}, value};
-        end
-    endfunction
-
-    assign product_total_i = widen(product_i[0]) + widen(product_i[1])
-                             + widen(product_i[2]) + widen(product_i[3]);
-    assign product_total_q = widen(product_q[0]) + widen(product_q[1])
-                             + widen(product_q[2]) + widen(product_q[3]);
-    assign sum_next_i = accumulate ? sum_i + product_total_i : product_total_i;
-    assign sum_next_q = accumulate ? sum_q + product_total_q : product_total_q;
-
-    always @(posedge gclk) begin
-        if (sum_load) begin
-            sum_i <= sum_next_i;
-            sum_q <= sum_next_q;
-        end
-    end
-
-    // Shift and saturate to y[n]
+    // Sum of the lanes, shifted and saturated to y[n]
+    assign total_i = sum_i[0] + sum_i[1];
+    assign total_q = sum_q[0] + sum_q[1];
     assign shift = {1'b0, beam_shift} + 5'd4;
-    assign shifted_i = sum_i >>> shift;
-    assign shifted_q = sum_q >>> shift;
+    assign shifted_i = total_i >>> shift;
+    assign shifted_q = total_q >>> shift;
 
     function [15:0] saturate16;
         input signed [31:0] value;

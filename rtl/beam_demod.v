@@ -16,8 +16,8 @@ module beam_demod (
     input  wire        operand_parity,
     input  wire        product_load,
     input  wire        rotate_load,
-    input  wire        decide_load,
-    input  wire        decide_parity,
+    input  wire        store_load,
+    input  wire        store_parity,
     output reg  [15:0] out_i,
     output reg  [15:0] out_q,
     output reg  [7:0]  nrzi_soft,
@@ -37,9 +37,7 @@ module beam_demod (
     reg  signed [32:0] difference;
     reg  signed [32:0] rotated_i;
     reg  signed [32:0] rotated_q;
-    reg  signed [7:0]  detected;
     reg  [7:0]         difference_time;
-    reg  [7:0]         rotated_time;
 
     wire signed [15:0] ys_i;
     wire signed [15:0] ys_q;
@@ -50,6 +48,7 @@ module beam_demod (
     wire signed [32:0] difference_shifted;
     wire signed [32:0] rotated_shifted_i;
     wire signed [32:0] rotated_shifted_q;
+    wire signed [7:0]  detected;
     wire signed [8:0]  negated;
 
     assign ys_i = y_i;
@@ -87,13 +86,10 @@ module beam_demod (
         end
     end
 
-    // Imaginary part of y[n] u, soft value, y[n] for the port
-    assign difference_shifted = difference >>> soft_shift;
-
+    // Imaginary part of y[n] u, y[n] for the port
     always @(posedge gclk) begin
         if (rotate_load) begin
             rotated_q <= y_q_operand_i + y_i_operand_q;
-            detected <= saturate8(difference_shifted);
             out_i <= y_i;
             out_q <= y_q;
         end
@@ -133,9 +129,9 @@ module beam_demod (
             history_q[!history_parity] <= factor_rdata[31:16];
             history_i[history_parity] <= factor_rdata[47:32];
             history_q[history_parity] <= factor_rdata[63:48];
-        end else if (decide_load) begin
-            history_i[decide_parity] <= saturate16(rotated_shifted_i);
-            history_q[decide_parity] <= saturate16(rotated_shifted_q);
+        end else if (store_load) begin
+            history_i[store_parity] <= saturate16(rotated_shifted_i);
+            history_q[store_parity] <= saturate16(rotated_shifted_q);
         end
     end
 
@@ -144,16 +140,16 @@ module beam_demod (
         if (product_load)
             difference_time <= y_time;
         if (rotate_load)
-            rotated_time <= difference_time;
-        if (decide_load)
-            decide_time <= rotated_time;
+            decide_time <= difference_time;
     end
 
-    // NRZI: keep the sign when hard[n-2] is 1, else invert
+    // Soft value, then NRZI: keep the sign when hard[n-2] is 1, else invert
+    assign difference_shifted = difference >>> soft_shift;
+    assign detected = saturate8(difference_shifted);
     assign negated = -{detected[7], detected};
 
     always @(posedge gclk) begin
-        if (decide_load) begin
+        if (rotate_load) begin
             if (hard_older)
                 nrzi_soft <= detected;
             else if (negated == 9'sd128)
@@ -167,7 +163,7 @@ module beam_demod (
         if (hard_load) begin
             hard_previous <= hard_init[0];
             hard_older <= hard_init[1];
-        end else if (decide_load) begin
+        end else if (rotate_load) begin
             hard_previous <= ~detected[7];
             hard_older <= hard_previous;
         end

@@ -37,10 +37,10 @@ module beam_output (
 
     localparam ENTRY = 42;
 
-    reg  [ENTRY-1:0] skid [0:7];
-    reg  [2:0]       write_pointer;
-    reg  [2:0]       read_pointer;
-    reg  [3:0]       count;
+    reg  [ENTRY-1:0] skid [0:3];
+    reg  [1:0]       write_pointer;
+    reg  [1:0]       read_pointer;
+    reg  [2:0]       count;
     reg  [15:0]      stamp;
     reg              first_pending;
     reg              latency_valid;
@@ -61,7 +61,7 @@ module beam_output (
     assign head = skid[read_pointer];
 
     // Direct path only when nothing waits in the skid buffer
-    assign skid_empty = (count == 4'd0);
+    assign skid_empty = (count == 3'd0);
     assign port_free = !beam_valid || beam_ready;
     assign take_skid = port_free && !skid_empty;
     assign take_direct = port_free && skid_empty && arrive;
@@ -77,18 +77,18 @@ module beam_output (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
-            count <= 4'd0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            count <= 3'd0;
         end else begin
             if (push)
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= write_pointer + 2'd1;
             if (take_skid)
-                read_pointer <= read_pointer + 3'd1;
+                read_pointer <= read_pointer + 2'd1;
             if (push && !take_skid)
-                count <= count + 4'd1;
+                count <= count + 3'd1;
             else if (take_skid && !push)
-                count <= count - 4'd1;
+                count <= count - 3'd1;
         end
     end
 

@@ -97,7 +97,7 @@ module beam_unit (
     reg  [10:1] pipe_valid;
     reg  [10:1] pipe_last;
     reg  [10:1] pipe_error;
-    reg  [9:1]  pipe_parity;
+    reg  [10:1] pipe_parity;
     reg  [7:0]  now;
     reg  [7:0]  read_time;
     reg  [7:0]  ring_time;
@@ -146,7 +146,7 @@ module beam_unit (
 
     // Slots and visit order
     assign wake = (written_stamp0[0] != wake_previous0) || (written_stamp1[0] != wake_previous1);
-    assign end_beam = (state == S_DRAIN) && !(|pipe_valid[8:1]) && ending;
+    assign end_beam = (state == S_DRAIN) && !(|pipe_valid[9:1]) && ending;
     assign park = (state == S_DECIDE) && !lag_overrun && lag_empty;
 
     beam_slots u_slots (
@@ -175,8 +175,9 @@ module beam_unit (
     assign lag_empty = just_issued ? (lag == 16'd1) : (lag == 16'd0);
     assign lag_overrun = just_issued ? (lag > OVERRUN_LAG + 16'd1) : (lag > OVERRUN_LAG);
 
-    // Ring reads wait for the weights and for a drained skid buffer
-    assign hold = stalled || !skid_empty;
+    // Ring reads wait for the weights, for a drained skid buffer and for the
+    // four product steps of the sample before
+    assign hold = stalled || !skid_empty || (|pipe_valid[3:1]);
     assign ring_req = (state == S_ISSUE) && read_pending && !loading && !hold;
     assign ring_addr = {visit_channel, issue_stamp[8:0]};
     assign issue_read = ring_req && ring_gnt;
@@ -320,9 +321,9 @@ module beam_unit (
                     end
                 end
 
-                // history is final once the last sample is in stage 9
+                // history is final once the last sample is in stage 10
                 S_DRAIN: begin
-                    if (!(|pipe_valid[8:1])) begin
+                    if (!(|pipe_valid[9:1])) begin
                         if (ending) begin
                             if (overrun_end && overruns != 16'hFFFF)
                                 overruns <= overruns + 16'd1;
@@ -400,7 +401,7 @@ module beam_unit (
             pipe_valid <= 10'd0;
             pipe_last <= 10'd0;
             pipe_error <= 10'd0;
-            pipe_parity <= 9'd0;
+            pipe_parity <= 10'd0;
             now <= 8'd0;
             stalled <= 1'b0;
             wake_previous0 <= 1'b0;
@@ -410,7 +411,7 @@ module beam_unit (
             pipe_valid <= {pipe_valid[9:1], issued};
             pipe_last <= {pipe_last[9:1], issue_error || (issue_read && issue_n == 10'd511)};
             pipe_error <= {pipe_error[9:1], issue_error};
-            pipe_parity <= {pipe_parity[8:1], issue_n[0]};
+            pipe_parity <= {pipe_parity[9:1], issue_n[0]};
             now <= now + 8'd1;
             stalled <= beam_valid && !beam_ready;
             wake_previous0 <= written_stamp0[0];
@@ -441,10 +442,8 @@ module beam_unit (
         .capture_load(pipe_valid[2]),
         .ring_rdata(ring_rdata),
         .ring_time(ring_time),
-        .product_load(pipe_valid[3] || pipe_valid[4]),
-        .sum_load(pipe_valid[4] || pipe_valid[5]),
-        .accumulate(pipe_valid[5]),
-        .y_load(pipe_valid[6]),
+        .product_step(pipe_valid[6:3]),
+        .y_load(pipe_valid[7]),
         .y_i(y_i),
         .y_q(y_q),
         .y_time(y_time)
@@ -462,12 +461,12 @@ module beam_unit (
         .y_i(y_i),
         .y_q(y_q),
         .y_time(y_time),
-        .operand_load(pipe_valid[6]),
-        .operand_parity(pipe_parity[6]),
-        .product_load(pipe_valid[7]),
-        .rotate_load(pipe_valid[8]),
-        .decide_load(pipe_valid[9]),
-        .decide_parity(pipe_parity[9]),
+        .operand_load(pipe_valid[7]),
+        .operand_parity(pipe_parity[7]),
+        .product_load(pipe_valid[8]),
+        .rotate_load(pipe_valid[9]),
+        .store_load(pipe_valid[10]),
+        .store_parity(pipe_parity[10]),
         .out_i(out_i),
         .out_q(out_q),
         .nrzi_soft(nrzi_soft),

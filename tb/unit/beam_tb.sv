@@ -213,6 +213,7 @@ module beam_tb;
     bit  ended [0:MAX_BEAMS-1];
     int  delivered [0:MAX_BEAMS-1];
     longint start_cycle [0:MAX_BEAMS-1];
+    longint first_cycle [0:MAX_BEAMS-1];
     int  completed = 0;
     int  overrun_count = 0;
     int  killed = 0;
@@ -363,6 +364,11 @@ module beam_tb;
                 b = last_started;
                 if (b >= 0 && cycle >= start_cycle[b] + 20 + b && cycle < start_cycle[b] + 21 + b + (b % 15))
                     return 1'b0;
+                // the same stalls counted from the beam's first sample, which
+                // can wait for the visits of the beams woken with it
+                if (b >= 0 && first_cycle[b] >= 0 && cycle >= first_cycle[b] + 1 + (7 * b) % 80
+                        && cycle < first_cycle[b] + 2 + (7 * b) % 80 + (b % 15))
+                    return 1'b0;
                 return 1'b1;
             end
             3: return !(cycle >= params[P_STALL_START] && cycle < params[P_STALL_START] + params[P_STALL_LENGTH]);
@@ -394,6 +400,8 @@ module beam_tb;
             return;
         end
         n = delivered[b];
+        if (n == 0)
+            first_cycle[b] = cycle;
         stamp = 16'(words[7*b + 5][41:26] + n);
         if (beam_stamp != stamp)
             fail($sformatf("beam %0d sample %0d: stamp %04x, expected %04x", b, n, beam_stamp, stamp));
@@ -441,6 +449,20 @@ module beam_tb;
         if (rst_n && ring_req && stall_before)
             fail("ring read requested in the cycle after a stall");
         stall_before <= beam_valid && !beam_ready;
+    end
+
+    // Reads and overrun samples enter the pipeline at least four cycles apart,
+    // so that at most three are in flight when the port stalls
+    longint last_issue = -100;
+
+    always @(posedge clk) begin
+        if (rst_n && (ring_req && ring_gnt || dut.issue_error)) begin
+            if (cycle - last_issue < 4)
+                fail($sformatf("pipeline entry %0d cycles after the one before", cycle - last_issue));
+            last_issue <= cycle;
+        end
+        if (rst_n && dut.u_output.count > 3)
+            fail($sformatf("skid buffer holds %0d samples", dut.u_output.count));
     end
 
     // Every snapshot written wakes all parked slots
@@ -588,6 +610,7 @@ module beam_tb;
             started[b] = 1'b0;
             ended[b] = 1'b0;
             delivered[b] = 0;
+            first_cycle[b] = -1;
         end
         for (int w = 0; w < 512; w++)
             factor[w] = {$urandom, $urandom};

@@ -168,7 +168,7 @@ def run_positions(folder, rng):
     # catch-ups one after the other, each with a stall at its own offset
     count = 170
     p = defaults()
-    p.update(snapshots=CATCH_UP + 2 * count + 60, initial=CATCH_UP + 1, period0=700, period1=1400,
+    p.update(snapshots=CATCH_UP + 2 * count + 60, initial=CATCH_UP + 1, period0=1400, period1=2800,
              base0=7, base1=100, beam_shift=3, soft_shift=20, ready_mode=2)
     spec = []
     for b in range(count):
