@@ -1,7 +1,8 @@
 // Beam combiner
 
 module beam_combiner (
-    input  wire         gclk,
+    input  wire         clk,
+    input  wire         scan_en,
     input  wire [3:0]   beam_shift,
     input  wire [3:0]   weight_load,
     input  wire [63:0]  factor_rdata,
@@ -30,44 +31,88 @@ module beam_combiner (
     wire [4:0]         shift;
     wire signed [31:0] shifted_i;
     wire signed [31:0] shifted_q;
-
-    integer k;
+    wire         step_shift;
+    wire [3:0]   weight_clk;
+    wire         top_clk;
+    wire         step_clk;
+    wire         sum_clk;
+    wire         y_clk;
 
     // Product steps 0 to 3 take antennas 2k and 2k+1
     assign product_load = |product_step;
     assign accumulate = |product_step[3:1];
+    assign step_shift = capture_load || (|product_step[2:0]);
 
-    // Load weights, two per factor word
-    always @(posedge gclk) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            if (weight_load[k]) begin
-                weight_i[2*k] <= factor_rdata[15:0];
-                weight_q[2*k] <= factor_rdata[31:16];
-                weight_i[2*k+1] <= factor_rdata[47:32];
-                weight_q[2*k+1] <= factor_rdata[63:48];
+    // Load weights, two per factor word, each word behind its own gate
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : word
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(weight_load[g]),
+                .test_enable(scan_en),
+                .gated_clk(weight_clk[g])
+            );
+
+            always @(posedge weight_clk[g]) begin
+                weight_i[2*g] <= factor_rdata[15:0];
+                weight_q[2*g] <= factor_rdata[31:16];
+                weight_i[2*g+1] <= factor_rdata[47:32];
+                weight_q[2*g+1] <= factor_rdata[63:48];
             end
         end
-    end
+    endgenerate
+
+    // Gates of the capture, the product steps, the sums and y[n]
+    clock_gate u_top_gate (
+        .clk(clk),
+        .enable(capture_load),
+        .test_enable(scan_en),
+        .gated_clk(top_clk)
+    );
+
+    clock_gate u_step_gate (
+        .clk(clk),
+        .enable(step_shift),
+        .test_enable(scan_en),
+        .gated_clk(step_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk(clk),
+        .enable(product_load),
+        .test_enable(scan_en),
+        .gated_clk(sum_clk)
+    );
+
+    clock_gate u_y_gate (
+        .clk(clk),
+        .enable(y_load),
+        .test_enable(scan_en),
+        .gated_clk(y_clk)
+    );
 
     // Capture the snapshot at the channel mouth
     // The snapshot moves down by two antennas after each product step, so the
     // multipliers read the lowest two without a select in front of them.
-    always @(posedge gclk) begin
+    always @(posedge top_clk) begin
+        capture[191:144] <= ring_rdata[191:144];
+        capture_time <= ring_time;
+    end
+
+    always @(posedge step_clk) begin
         if (capture_load)
-            capture <= ring_rdata;
-        else if (|product_step[2:0])
+            capture[143:0] <= ring_rdata[143:0];
+        else
             capture[143:0] <= capture[191:48];
     end
 
-    // Read cycle of the sample in each stage
-    always @(posedge gclk) begin
-        if (capture_load)
-            capture_time <= ring_time;
-        if (product_load)
-            sum_time <= capture_time;
-        if (y_load)
-            y_time <= sum_time;
-    end
+    // Read cycle of the sample in the sums and in y[n]
+    always @(posedge sum_clk)
+        sum_time <= capture_time;
+
+    always @(posedge y_clk)
+        y_time <= sum_time;
 
     // Antenna products, conj(w) * x, accumulated over four steps in each lane
     genvar a;
@@ -85,7 +130,7 @@ module beam_combiner (
             wire signed [31:0] base_q;
 
             // Select each step's weight one cycle ahead of its product
-            always @(posedge gclk) begin
+            always @(posedge step_clk) begin
                 if (capture_load) begin
                     w_i <= weight_i[a];
                     w_q <= weight_q[a];
@@ -95,7 +140,7 @@ module beam_combiner (
                 end else if (product_step[1]) begin
                     w_i <= weight_i[a+4];
                     w_q <= weight_q[a+4];
-                end else if (product_step[2]) begin
+                end else begin
                     w_i <= weight_i[a+6];
                     w_q <= weight_q[a+6];
                 end
@@ -112,11 +157,9 @@ module beam_combiner (
             assign base_i = accumulate ? sum_i[a] : 32'sd0;
             assign base_q = accumulate ? sum_q[a] : 32'sd0;
 
-            always @(posedge gclk) begin
-                if (product_load) begin
-                    sum_i[a] <= base_i + ii + qq;
-                    sum_q[a] <= base_q + iq - qi;
-                end
+            always @(posedge sum_clk) begin
+                sum_i[a] <= base_i + ii + qq;
+                sum_q[a] <= base_q + iq - qi;
             end
         end
     endgenerate
@@ -140,11 +183,9 @@ module beam_combiner (
         end
     endfunction
 
-    always @(posedge gclk) begin
-        if (y_load) begin
-            y_i <= saturate16(shifted_i);
-            y_q <= saturate16(shifted_q);
-        end
+    always @(posedge y_clk) begin
+        y_i <= saturate16(shifted_i);
+        y_q <= saturate16(shifted_q);
     end
 
 endmodule

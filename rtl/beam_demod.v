@@ -1,7 +1,9 @@
 // Differential detection and NRZI decoding
 
 module beam_demod (
+    input  wire        clk,
     input  wire        gclk,
+    input  wire        scan_en,
     input  wire [4:0]  soft_shift,
     input  wire [63:0] factor_rdata,
     input  wire        rotation_load,
@@ -50,24 +52,56 @@ module beam_demod (
     wire signed [32:0] rotated_shifted_q;
     wire signed [7:0]  detected;
     wire signed [8:0]  negated;
+    wire               rotation_clk;
+    wire               operand_clk;
+    wire               product_clk;
+    wire               rotate_clk;
+    wire [1:0]         history_clk;
 
     assign ys_i = y_i;
     assign ys_q = y_q;
 
+    // Gates of the rotation, the operands and the two product stages
+    clock_gate u_rotation_gate (
+        .clk(clk),
+        .enable(rotation_load),
+        .test_enable(scan_en),
+        .gated_clk(rotation_clk)
+    );
+
+    clock_gate u_operand_gate (
+        .clk(clk),
+        .enable(operand_load || product_load),
+        .test_enable(scan_en),
+        .gated_clk(operand_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk(clk),
+        .enable(product_load),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    clock_gate u_rotate_gate (
+        .clk(clk),
+        .enable(rotate_load),
+        .test_enable(scan_en),
+        .gated_clk(rotate_clk)
+    );
+
     // Rotation of the visited beam
-    always @(posedge gclk) begin
-        if (rotation_load) begin
-            rotation_i <= factor_rdata[15:0];
-            rotation_q <= factor_rdata[31:16];
-        end
+    always @(posedge rotation_clk) begin
+        rotation_i <= factor_rdata[15:0];
+        rotation_q <= factor_rdata[31:16];
     end
 
     // Second multiplier pair takes v[n-2] in the first cycle, u in the second
-    always @(posedge gclk) begin
+    always @(posedge operand_clk) begin
         if (operand_load) begin
             operand_i <= history_i[operand_parity];
             operand_q <= history_q[operand_parity];
-        end else if (product_load) begin
+        end else begin
             operand_i <= rotation_i;
             operand_q <= rotation_q;
         end
@@ -79,20 +113,18 @@ module beam_demod (
     assign y_i_operand_q = ys_i * operand_q;
 
     // Differential product and the real part of y[n] u
-    always @(posedge gclk) begin
-        if (product_load) begin
-            difference <= y_q_operand_i - y_i_operand_q;
-            rotated_i <= y_i_u_i - y_q_u_q;
-        end
+    always @(posedge product_clk) begin
+        difference <= y_q_operand_i - y_i_operand_q;
+        rotated_i <= y_i_u_i - y_q_u_q;
+        difference_time <= y_time;
     end
 
     // Imaginary part of y[n] u, y[n] for the port
-    always @(posedge gclk) begin
-        if (rotate_load) begin
-            rotated_q <= y_q_operand_i + y_i_operand_q;
-            out_i <= y_i;
-            out_q <= y_q;
-        end
+    always @(posedge rotate_clk) begin
+        rotated_q <= y_q_operand_i + y_i_operand_q;
+        out_i <= y_i;
+        out_q <= y_q;
+        decide_time <= difference_time;
     end
 
     function [15:0] saturate16;
@@ -123,40 +155,44 @@ module beam_demod (
     assign rotated_shifted_i = rotated_i >>> 14;
     assign rotated_shifted_q = rotated_q >>> 14;
 
-    always @(posedge gclk) begin
-        if (history_load) begin
-            history_i[!history_parity] <= factor_rdata[15:0];
-            history_q[!history_parity] <= factor_rdata[31:16];
-            history_i[history_parity] <= factor_rdata[47:32];
-            history_q[history_parity] <= factor_rdata[63:48];
-        end else if (store_load) begin
-            history_i[store_parity] <= saturate16(rotated_shifted_i);
-            history_q[store_parity] <= saturate16(rotated_shifted_q);
-        end
-    end
+    // Each history entry has a gate of its own, since a sample writes one
+    genvar e;
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : entry
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(history_load || (store_load && store_parity == e)),
+                .test_enable(scan_en),
+                .gated_clk(history_clk[e])
+            );
 
-    // Read cycle of the sample in each stage
-    always @(posedge gclk) begin
-        if (product_load)
-            difference_time <= y_time;
-        if (rotate_load)
-            decide_time <= difference_time;
-    end
+            always @(posedge history_clk[e]) begin
+                if (history_load && history_parity == e) begin
+                    history_i[e] <= factor_rdata[47:32];
+                    history_q[e] <= factor_rdata[63:48];
+                end else if (history_load) begin
+                    history_i[e] <= factor_rdata[15:0];
+                    history_q[e] <= factor_rdata[31:16];
+                end else begin
+                    history_i[e] <= saturate16(rotated_shifted_i);
+                    history_q[e] <= saturate16(rotated_shifted_q);
+                end
+            end
+        end
+    endgenerate
 
     // Soft value, then NRZI: keep the sign when hard[n-2] is 1, else invert
     assign difference_shifted = difference >>> soft_shift;
     assign detected = saturate8(difference_shifted);
     assign negated = -{detected[7], detected};
 
-    always @(posedge gclk) begin
-        if (rotate_load) begin
-            if (hard_older)
-                nrzi_soft <= detected;
-            else if (negated == 9'sd128)
-                nrzi_soft <= 8'h7F;
-            else
-                nrzi_soft <= negated[7:0];
-        end
+    always @(posedge rotate_clk) begin
+        if (hard_older)
+            nrzi_soft <= detected;
+        else if (negated == 9'sd128)
+            nrzi_soft <= 8'h7F;
+        else
+            nrzi_soft <= negated[7:0];
     end
 
     always @(posedge gclk) begin

@@ -2,8 +2,8 @@
 
 module beam_output (
     input  wire        clk,
-    input  wire        gclk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        arrive,
     input  wire [15:0] arrive_i,
     input  wire [15:0] arrive_q,
@@ -54,6 +54,8 @@ module beam_output (
     wire [ENTRY-1:0] arrival;
     wire [ENTRY-1:0] head;
     wire [ENTRY-1:0] chosen;
+    wire [3:0]       skid_clk;
+    wire             port_clk;
 
     // An overrun sample leaves with zero data
     assign arrival = arrive_error ? {2'b11, 40'd0}
@@ -69,11 +71,24 @@ module beam_output (
     assign load = take_skid || take_direct;
     assign chosen = skid_empty ? arrival : head;
 
-    // Skid buffer entries
-    always @(posedge gclk) begin
-        if (push)
-            skid[write_pointer] <= arrival;
-    end
+    // Skid buffer entries, each behind its own gate
+    // Every arrival is written to the free entry at the write pointer, also
+    // one that goes straight to the port, so that the gate enables come from
+    // registers alone and not from beam_ready.
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : entry
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(arrive && write_pointer == e),
+                .test_enable(scan_en),
+                .gated_clk(skid_clk[e])
+            );
+
+            always @(posedge skid_clk[e])
+                skid[e] <= arrival;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -93,16 +108,21 @@ module beam_output (
     end
 
     // Port register data
-    always @(posedge gclk) begin
-        if (load) begin
-            beam_i <= chosen[15:0];
-            beam_q <= chosen[31:16];
-            beam_soft <= chosen[39:32];
-            beam_tag <= visit_tag;
-            beam_doppler <= visit_hyp;
-            beam_stamp <= stamp;
-            beam_channel <= visit_channel;
-        end
+    clock_gate u_port_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(port_clk)
+    );
+
+    always @(posedge port_clk) begin
+        beam_i <= chosen[15:0];
+        beam_q <= chosen[31:16];
+        beam_soft <= chosen[39:32];
+        beam_tag <= visit_tag;
+        beam_doppler <= visit_hyp;
+        beam_stamp <= stamp;
+        beam_channel <= visit_channel;
     end
 
     // Port register flags and the stamp of the next sample

@@ -3,6 +3,7 @@
 module beam_slots (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       scan_en,
     input  wire       slot_claim,
     input  wire       slot_start,
     input  wire [5:0] slot_start_id,
@@ -34,6 +35,9 @@ module beam_slots (
     reg  [6:0]       free_pick;
     reg  [6:0]       first_pick;
     reg  [6:0]       later_pick;
+    wire             claimed_clk;
+    wire             active_clk;
+    wire             parked_clk;
     integer          k;
 
     // Lowest set bit and a valid flag, found in groups of eight
@@ -95,19 +99,56 @@ module beam_slots (
         later_pick = lowest(ready_later);
     end
 
+    // Each mask is clocked only in the cycles of its own events
+    clock_gate u_claimed_gate (
+        .clk(clk),
+        .enable((slot_claim && free_slot_valid) || slot_start),
+        .test_enable(scan_en),
+        .gated_clk(claimed_clk)
+    );
+
+    clock_gate u_active_gate (
+        .clk(clk),
+        .enable(slot_start || visit_end_beam),
+        .test_enable(scan_en),
+        .gated_clk(active_clk)
+    );
+
+    clock_gate u_parked_gate (
+        .clk(clk),
+        .enable(slot_start || visit_end_beam || visit_park || wake),
+        .test_enable(scan_en),
+        .gated_clk(parked_clk)
+    );
+
+    always @(posedge claimed_clk or negedge rst_n) begin
+        if (!rst_n)
+            claimed <= {SLOTS{1'b0}};
+        else
+            claimed <= claimed_next;
+    end
+
+    always @(posedge active_clk or negedge rst_n) begin
+        if (!rst_n)
+            active <= {SLOTS{1'b0}};
+        else
+            active <= active_next;
+    end
+
+    always @(posedge parked_clk or negedge rst_n) begin
+        if (!rst_n)
+            parked <= {SLOTS{1'b0}};
+        else
+            parked <= parked_next;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            claimed <= {SLOTS{1'b0}};
-            active <= {SLOTS{1'b0}};
-            parked <= {SLOTS{1'b0}};
             free_slot_valid <= 1'b0;
             free_slot <= 6'd0;
             pick_valid <= 1'b0;
             pick_slot <= 6'd0;
         end else begin
-            claimed <= claimed_next;
-            active <= active_next;
-            parked <= parked_next;
             free_slot_valid <= free_pick[6];
             free_slot <= free_pick[5:0];
             pick_valid <= first_pick[6];

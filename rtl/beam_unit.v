@@ -106,6 +106,7 @@ module beam_unit (
     reg         gate_enable;
 
     wire        gclk;
+    wire        visit_clk;
     wire        pick_valid;
     wire [5:0]  pick_slot;
     wire        skid_empty;
@@ -152,6 +153,7 @@ module beam_unit (
     beam_slots u_slots (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .slot_claim(slot_claim),
         .slot_start(slot_start),
         .slot_start_id(slot_start_id),
@@ -387,12 +389,17 @@ module beam_unit (
     end
 
     // Visit fields for the port and the write-back
-    always @(posedge gclk) begin
-        if (state_arrives) begin
-            visit_hyp <= factor_rdata[17:13];
-            visit_tag <= factor_rdata[25:18];
-            visit_ramp <= factor_rdata[41:26];
-        end
+    clock_gate u_visit_gate (
+        .clk(clk),
+        .enable(state_arrives),
+        .test_enable(scan_en),
+        .gated_clk(visit_clk)
+    );
+
+    always @(posedge visit_clk) begin
+        visit_hyp <= factor_rdata[17:13];
+        visit_tag <= factor_rdata[25:18];
+        visit_ramp <= factor_rdata[41:26];
     end
 
     // Pipeline flags and the cycle count
@@ -435,7 +442,8 @@ module beam_unit (
     assign weight_load[3] = read_valid2 && (read_word2 == 3'd3);
 
     beam_combiner u_combiner (
-        .gclk(gclk),
+        .clk(clk),
+        .scan_en(scan_en),
         .beam_shift(beam_shift),
         .weight_load(weight_load),
         .factor_rdata(factor_rdata),
@@ -450,7 +458,9 @@ module beam_unit (
     );
 
     beam_demod u_demod (
+        .clk(clk),
         .gclk(gclk),
+        .scan_en(scan_en),
         .soft_shift(soft_shift),
         .factor_rdata(factor_rdata),
         .rotation_load(read_valid2 && (read_word2 == WORD_ROTATION)),
@@ -477,8 +487,8 @@ module beam_unit (
 
     beam_output u_output (
         .clk(clk),
-        .gclk(gclk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .arrive(pipe_valid[10]),
         .arrive_i(out_i),
         .arrive_q(out_q),
