@@ -509,7 +509,7 @@ module beam_tb;
 
     // Core reset in mid-traffic: running beams are gone, counters restart
     task automatic core_reset();
-        $display("cycle %0d: core reset", cycle);
+        $display("cycle %0d: core reset with %0d samples in the skid buffer", cycle, dut.u_output.count);
         rst_n = 1'b0;
         for (int b = 0; b < beams; b++) begin
             if (started[b] && !ended[b]) begin
@@ -539,6 +539,8 @@ module beam_tb;
             @(negedge clk);
             if (beam_valid || free_slot_valid || ring_req || factor_req)
                 fail("port active during reset");
+            if (dut.u_output.count != 0)
+                fail("skid buffer not emptied by the reset");
         end
         rst_n = 1'b1;
     endtask

@@ -236,6 +236,15 @@ def run_reset(folder, rng):
     build_run(folder, rng, p, spec)
 
 
+def run_reset_stall(folder, rng):
+    # a core reset while a stall holds samples in the skid buffer, then new beams
+    p = defaults()
+    p.update(snapshots=1100, initial=600, period0=900, period1=900, base0=4000, base1=200,
+             beam_shift=5, soft_shift=11, ready_mode=3, stall_start=300, stall_length=400,
+             reset_at=400)
+    build_run(folder, rng, p, [(0, 600 - CATCH_UP, 600), (1, 602 - 300, 602), (0, 604 - CATCH_UP, 604)])
+
+
 RUNS = {
     "single": run_single,
     "mixed": run_mixed,
@@ -244,6 +253,7 @@ RUNS = {
     "grants": run_grants,
     "full": run_full,
     "reset": run_reset,
+    "reset_stall": run_reset_stall,
 }
 
 

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="$root/build/unit/beam"
-runs="${*:-single mixed positions overrun grants full reset}"
+runs="${*:-single mixed positions overrun grants full reset reset_stall}"
 mkdir -p "$out"
 
 echo "beam: generating vectors"
