@@ -1,64 +1,123 @@
 // Beam combiner
 
 module beam_combiner (
-    input  wire         gclk,
+    input  wire         clk,
+    input  wire         scan_en,
     input  wire [3:0]   beam_shift,
     input  wire [3:0]   weight_load,
     input  wire [63:0]  factor_rdata,
     input  wire         capture_load,
     input  wire [191:0] ring_rdata,
-    input  wire         product_load,
-    input  wire         sum_load,
-    input  wire         accumulate,
+    input  wire [7:0]   ring_time,
+    input  wire [3:0]   product_step,
     input  wire         y_load,
     output reg  [15:0]  y_i,
-    output reg  [15:0]  y_q
+    output reg  [15:0]  y_q,
+    output reg  [7:0]   y_time
 );
 
     reg  [15:0]  weight_i [0:7];
     reg  [15:0]  weight_q [0:7];
     reg  [191:0] capture;
-    reg  signed [28:0] product_i [0:3];
-    reg  signed [28:0] product_q [0:3];
-    reg  signed [31:0] sum_i;
-    reg  signed [31:0] sum_q;
+    reg  signed [31:0] sum_i [0:1];
+    reg  signed [31:0] sum_q [0:1];
+    reg  [7:0]   capture_time;
+    reg  [7:0]   sum_time;
 
-    wire signed [31:0] product_total_i;
-    wire signed [31:0] product_total_q;
-    wire signed [31:0] sum_next_i;
-    wire signed [31:0] sum_next_q;
+    wire         product_load;
+    wire         accumulate;
+    wire signed [31:0] total_i;
+    wire signed [31:0] total_q;
     wire [4:0]         shift;
     wire signed [31:0] shifted_i;
     wire signed [31:0] shifted_q;
+    wire         step_shift;
+    wire [3:0]   weight_clk;
+    wire         top_clk;
+    wire         step_clk;
+    wire         sum_clk;
+    wire         y_clk;
 
-    integer k;
+    // Product steps 0 to 3 take antennas 2k and 2k+1
+    assign product_load = |product_step;
+    assign accumulate = |product_step[3:1];
+    assign step_shift = capture_load || (|product_step[2:0]);
 
-    // Load weights, two per factor word
-    always @(posedge gclk) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            if (weight_load[k]) begin
-                weight_i[2*k] <= factor_rdata[15:0];
-                weight_q[2*k] <= factor_rdata[31:16];
-                weight_i[2*k+1] <= factor_rdata[47:32];
-                weight_q[2*k+1] <= factor_rdata[63:48];
+    // Load weights, two per factor word, each word behind its own gate
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : word
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(weight_load[g]),
+                .test_enable(scan_en),
+                .gated_clk(weight_clk[g])
+            );
+
+            always @(posedge weight_clk[g]) begin
+                weight_i[2*g] <= factor_rdata[15:0];
+                weight_q[2*g] <= factor_rdata[31:16];
+                weight_i[2*g+1] <= factor_rdata[47:32];
+                weight_q[2*g+1] <= factor_rdata[63:48];
             end
         end
-    end
+    endgenerate
+
+    // Gates of the capture, the product steps, the sums and y[n]
+    clock_gate u_top_gate (
+        .clk(clk),
+        .enable(capture_load),
+        .test_enable(scan_en),
+        .gated_clk(top_clk)
+    );
+
+    clock_gate u_step_gate (
+        .clk(clk),
+        .enable(step_shift),
+        .test_enable(scan_en),
+        .gated_clk(step_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk(clk),
+        .enable(product_load),
+        .test_enable(scan_en),
+        .gated_clk(sum_clk)
+    );
+
+    clock_gate u_y_gate (
+        .clk(clk),
+        .enable(y_load),
+        .test_enable(scan_en),
+        .gated_clk(y_clk)
+    );
 
     // Capture the snapshot at the channel mouth
-    // The upper four antennas move down after the first product cycle, so the
-    // multipliers read one half without a select in front of them.
-    always @(posedge gclk) begin
-        if (capture_load)
-            capture <= ring_rdata;
-        else if (product_load)
-            capture[95:0] <= capture[191:96];
+    // The snapshot moves down by two antennas after each product step, so the
+    // multipliers read the lowest two without a select in front of them.
+    always @(posedge top_clk) begin
+        capture[191:144] <= ring_rdata[191:144];
+        capture_time <= ring_time;
     end
 
-    // Antenna products, conj(w) * x, four antennas a cycle
+    always @(posedge step_clk) begin
+        if (capture_load)
+            capture[143:0] <= ring_rdata[143:0];
+        else
+            capture[143:0] <= capture[191:48];
+    end
+
+    // Read cycle of the sample in the sums and in y[n]
+    always @(posedge sum_clk)
+        sum_time <= capture_time;
+
+    always @(posedge y_clk)
+        y_time <= sum_time;
+
+    // Antenna products, conj(w) * x, accumulated over four steps in each lane
     genvar a;
     generate
-        for (a = 0; a < 4; a = a + 1) begin : antenna
+        for (a = 0; a < 2; a = a + 1) begin : lane
             wire signed [11:0] x_i;
             wire signed [11:0] x_q;
             reg  signed [15:0] w_i;
@@ -67,15 +126,23 @@ module beam_combiner (
             wire signed [27:0] qq;
             wire signed [27:0] iq;
             wire signed [27:0] qi;
+            wire signed [31:0] base_i;
+            wire signed [31:0] base_q;
 
-            // Select each half's weight one cycle ahead of its product
-            always @(posedge gclk) begin
+            // Select each step's weight one cycle ahead of its product
+            always @(posedge step_clk) begin
                 if (capture_load) begin
                     w_i <= weight_i[a];
                     w_q <= weight_q[a];
-                end else if (product_load) begin
+                end else if (product_step[0]) begin
+                    w_i <= weight_i[a+2];
+                    w_q <= weight_q[a+2];
+                end else if (product_step[1]) begin
                     w_i <= weight_i[a+4];
                     w_q <= weight_q[a+4];
+                end else begin
+                    w_i <= weight_i[a+6];
+                    w_q <= weight_q[a+6];
                 end
             end
 
@@ -87,41 +154,22 @@ module beam_combiner (
             assign iq = w_i * x_q;
             assign qi = w_q * x_i;
 
-            always @(posedge gclk) begin
-                if (product_load) begin
-                    product_i[a] <= ii + qq;
-                    product_q[a] <= iq - qi;
-                end
+            assign base_i = accumulate ? sum_i[a] : 32'sd0;
+            assign base_q = accumulate ? sum_q[a] : 32'sd0;
+
+            always @(posedge sum_clk) begin
+                sum_i[a] <= base_i + ii + qq;
+                sum_q[a] <= base_q + iq - qi;
             end
         end
     endgenerate
 
-    // Sum over antennas, in two halves
-    function signed [31:0] widen;
-        input signed [28:0] value;
-        begin
-            widen = {{3{value[28]}}, value};
-        end
-    endfunction
-
-    assign product_total_i = widen(product_i[0]) + widen(product_i[1])
-                             + widen(product_i[2]) + widen(product_i[3]);
-    assign product_total_q = widen(product_q[0]) + widen(product_q[1])
-                             + widen(product_q[2]) + widen(product_q[3]);
-    assign sum_next_i = accumulate ? sum_i + product_total_i : product_total_i;
-    assign sum_next_q = accumulate ? sum_q + product_total_q : product_total_q;
-
-    always @(posedge gclk) begin
-        if (sum_load) begin
-            sum_i <= sum_next_i;
-            sum_q <= sum_next_q;
-        end
-    end
-
-    // Shift and saturate to y[n]
+    // Sum of the lanes, shifted and saturated to y[n]
+    assign total_i = sum_i[0] + sum_i[1];
+    assign total_q = sum_q[0] + sum_q[1];
     assign shift = {1'b0, beam_shift} + 5'd4;
-    assign shifted_i = sum_i >>> shift;
-    assign shifted_q = sum_q >>> shift;
+    assign shifted_i = total_i >>> shift;
+    assign shifted_q = total_q >>> shift;
 
     function [15:0] saturate16;
         input signed [31:0] value;
@@ -135,11 +183,9 @@ module beam_combiner (
         end
     endfunction
 
-    always @(posedge gclk) begin
-        if (y_load) begin
-            y_i <= saturate16(shifted_i);
-            y_q <= saturate16(shifted_q);
-        end
+    always @(posedge y_clk) begin
+        y_i <= saturate16(shifted_i);
+        y_q <= saturate16(shifted_q);
     end
 
 endmodule

@@ -97,14 +97,16 @@ module beam_unit (
     reg  [10:1] pipe_valid;
     reg  [10:1] pipe_last;
     reg  [10:1] pipe_error;
-    reg  [9:1]  pipe_parity;
-    reg  [7:0]  pipe_time [1:10];
+    reg  [10:1] pipe_parity;
     reg  [7:0]  now;
+    reg  [7:0]  read_time;
+    reg  [7:0]  ring_time;
     reg         wake_previous0;
     reg         wake_previous1;
     reg         gate_enable;
 
     wire        gclk;
+    wire        visit_clk;
     wire        pick_valid;
     wire [5:0]  pick_slot;
     wire        skid_empty;
@@ -132,8 +134,8 @@ module beam_unit (
     wire [3:0]  weight_load;
     wire [63:0] state_word;
     wire [2:0]  next_load_word;
-
-    integer k;
+    wire [7:0]  y_time;
+    wire [7:0]  decide_time;
 
     // Gated clock for the datapath
     clock_gate u_clock_gate (
@@ -145,12 +147,13 @@ module beam_unit (
 
     // Slots and visit order
     assign wake = (written_stamp0[0] != wake_previous0) || (written_stamp1[0] != wake_previous1);
-    assign end_beam = (state == S_DRAIN) && !(|pipe_valid[8:1]) && ending;
+    assign end_beam = (state == S_DRAIN) && !(|pipe_valid[9:1]) && ending;
     assign park = (state == S_DECIDE) && !lag_overrun && lag_empty;
 
     beam_slots u_slots (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .slot_claim(slot_claim),
         .slot_start(slot_start),
         .slot_start_id(slot_start_id),
@@ -174,8 +177,9 @@ module beam_unit (
     assign lag_empty = just_issued ? (lag == 16'd1) : (lag == 16'd0);
     assign lag_overrun = just_issued ? (lag > OVERRUN_LAG + 16'd1) : (lag > OVERRUN_LAG);
 
-    // Ring reads wait for the weights and for a drained skid buffer
-    assign hold = stalled || !skid_empty;
+    // Ring reads wait for the weights, for a drained skid buffer and for the
+    // four product steps of the sample before
+    assign hold = stalled || !skid_empty || (|pipe_valid[3:1]);
     assign ring_req = (state == S_ISSUE) && read_pending && !loading && !hold;
     assign ring_addr = {visit_channel, issue_stamp[8:0]};
     assign issue_read = ring_req && ring_gnt;
@@ -319,9 +323,9 @@ module beam_unit (
                     end
                 end
 
-                // history is final once the last sample is in stage 9
+                // history is final once the last sample is in stage 10
                 S_DRAIN: begin
-                    if (!(|pipe_valid[8:1])) begin
+                    if (!(|pipe_valid[9:1])) begin
                         if (ending) begin
                             if (overrun_end && overruns != 16'hFFFF)
                                 overruns <= overruns + 16'd1;
@@ -385,21 +389,26 @@ module beam_unit (
     end
 
     // Visit fields for the port and the write-back
-    always @(posedge gclk) begin
-        if (state_arrives) begin
-            visit_hyp <= factor_rdata[17:13];
-            visit_tag <= factor_rdata[25:18];
-            visit_ramp <= factor_rdata[41:26];
-        end
+    clock_gate u_visit_gate (
+        .clk(clk),
+        .enable(state_arrives),
+        .test_enable(scan_en),
+        .gated_clk(visit_clk)
+    );
+
+    always @(posedge visit_clk) begin
+        visit_hyp <= factor_rdata[17:13];
+        visit_tag <= factor_rdata[25:18];
+        visit_ramp <= factor_rdata[41:26];
     end
 
-    // Pipeline flags and the cycle of each read
+    // Pipeline flags and the cycle count
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid <= 10'd0;
             pipe_last <= 10'd0;
             pipe_error <= 10'd0;
-            pipe_parity <= 9'd0;
+            pipe_parity <= 10'd0;
             now <= 8'd0;
             stalled <= 1'b0;
             wake_previous0 <= 1'b0;
@@ -409,7 +418,7 @@ module beam_unit (
             pipe_valid <= {pipe_valid[9:1], issued};
             pipe_last <= {pipe_last[9:1], issue_error || (issue_read && issue_n == 10'd511)};
             pipe_error <= {pipe_error[9:1], issue_error};
-            pipe_parity <= {pipe_parity[8:1], issue_n[0]};
+            pipe_parity <= {pipe_parity[9:1], issue_n[0]};
             now <= now + 8'd1;
             stalled <= beam_valid && !beam_ready;
             wake_previous0 <= written_stamp0[0];
@@ -418,10 +427,12 @@ module beam_unit (
         end
     end
 
+    // Cycle of each ring read, at the macro and at its read register
     always @(posedge gclk) begin
-        pipe_time[1] <= now;
-        for (k = 2; k <= 10; k = k + 1)
-            pipe_time[k] <= pipe_time[k-1];
+        if (issue_read)
+            read_time <= now;
+        if (pipe_valid[1])
+            ring_time <= read_time;
     end
 
     // Weights, combiner, demodulator and port
@@ -431,22 +442,25 @@ module beam_unit (
     assign weight_load[3] = read_valid2 && (read_word2 == 3'd3);
 
     beam_combiner u_combiner (
-        .gclk(gclk),
+        .clk(clk),
+        .scan_en(scan_en),
         .beam_shift(beam_shift),
         .weight_load(weight_load),
         .factor_rdata(factor_rdata),
         .capture_load(pipe_valid[2]),
         .ring_rdata(ring_rdata),
-        .product_load(pipe_valid[3] || pipe_valid[4]),
-        .sum_load(pipe_valid[4] || pipe_valid[5]),
-        .accumulate(pipe_valid[5]),
-        .y_load(pipe_valid[6]),
+        .ring_time(ring_time),
+        .product_step(pipe_valid[6:3]),
+        .y_load(pipe_valid[7]),
         .y_i(y_i),
-        .y_q(y_q)
+        .y_q(y_q),
+        .y_time(y_time)
     );
 
     beam_demod u_demod (
+        .clk(clk),
         .gclk(gclk),
+        .scan_en(scan_en),
         .soft_shift(soft_shift),
         .factor_rdata(factor_rdata),
         .rotation_load(read_valid2 && (read_word2 == WORD_ROTATION)),
@@ -456,30 +470,32 @@ module beam_unit (
         .hard_init(factor_rdata[11:10]),
         .y_i(y_i),
         .y_q(y_q),
-        .operand_load(pipe_valid[6]),
-        .operand_parity(pipe_parity[6]),
-        .product_load(pipe_valid[7]),
-        .rotate_load(pipe_valid[8]),
-        .decide_load(pipe_valid[9]),
-        .decide_parity(pipe_parity[9]),
+        .y_time(y_time),
+        .operand_load(pipe_valid[7]),
+        .operand_parity(pipe_parity[7]),
+        .product_load(pipe_valid[8]),
+        .rotate_load(pipe_valid[9]),
+        .store_load(pipe_valid[10]),
+        .store_parity(pipe_parity[10]),
         .out_i(out_i),
         .out_q(out_q),
         .nrzi_soft(nrzi_soft),
+        .decide_time(decide_time),
         .history_word(history_word),
         .hard_word(hard_word)
     );
 
     beam_output u_output (
         .clk(clk),
-        .gclk(gclk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .arrive(pipe_valid[10]),
         .arrive_i(out_i),
         .arrive_q(out_q),
         .arrive_soft(nrzi_soft),
         .arrive_last(pipe_last[10]),
         .arrive_error(pipe_error[10]),
-        .arrive_time(pipe_time[10]),
+        .arrive_time(decide_time),
         .now(now),
         .visit_init(state_arrives),
         .visit_stamp(state_stamp),
