@@ -285,6 +285,9 @@ module solver (
     reg        l3_valid;
     reg [1:0]  l3_target;
     reg        l0_go;
+    reg        issue_p0;
+    reg        issue_p1;
+    reg        issue_p2;
 
     reg        final_pulse;
     reg        step_armed;
@@ -391,16 +394,6 @@ module solver (
     reg [16:0] remainder;
     reg [14:0] root;
     reg [16:0] quotient;
-
-    // clock gate for the datapath
-    wire gated_clk;
-
-    clock_gate u_gate (
-        .clk(clk),
-        .enable(gate_on),
-        .test_enable(scan_en),
-        .gated_clk(gated_clk)
-    );
 
     // ramp deadline
     wire [15:0] written = entry_channel ? written_stamp1 : written_stamp0;
@@ -634,6 +627,9 @@ module solver (
             l3_valid <= 1'b0;
             l3_target <= T_DIAG;
             l0_go <= 1'b0;
+            issue_p0 <= 1'b0;
+            issue_p1 <= 1'b0;
+            issue_p2 <= 1'b0;
         end else begin
             state <= next_state;
             busy <= next_state != S_IDLE;
@@ -765,6 +761,9 @@ module solver (
                 q_read <= 1'b0;
             end
             p0_valid <= q_take;
+            issue_p0 <= issue;
+            issue_p1 <= issue_p0;
+            issue_p2 <= issue_p1;
             p1_valid <= p0_valid;
             p2_valid <= p1_valid & (p1_kind == K_MAC);
 
@@ -928,27 +927,98 @@ module solver (
     wire [4:0]  dmax_code = top_bit(merged_i);
     wire [4:0]  pmax_code = top_bit(merged_q);
 
-    always @(posedge gated_clk) begin
-        // request stage
-        if (issue) begin
-            q_kind <= n_kind;
-            q_a <= n_a;
-            q_b_unknown <= n_b_unknown;
-            q_b <= n_b;
-            q_conj_a <= n_conj_a;
-            q_conj_b <= n_conj_b;
-            q_init <= n_init;
-            q_start_only <= n_start_only;
-            q_acc_sel <= n_acc_sel;
-            q_last <= n_last;
-            q_base <= n_base;
-            q_diag <= n_diag;
-            q_row <= n_row;
-            q_lower <= n_lower;
-            q_dest <= n_dest;
-        end
+    // gate enables
+    wire factor_step = state == S_FACTOR;
+    wire root_start = factor_step && step == C_DWAIT && !pipe_busy;
+    wire root_step = factor_step && step == C_ROOT;
+    wire norm_step = factor_step && step == C_NORM;
+    wire recip_step = factor_step && step == C_RECIP;
+    wire recip_done = recip_step && count == 5'd17;
+    wire recip_iterate = recip_step && count != 5'd17;
+    wire subst_preload = state == S_SUBST && preload;
+    wire scale_first = scaling && count == 5'd0;
+    wire p1_copy = p1_valid && (p1_kind == K_RHS || p1_kind == K_COPY);
+    wire p1_mac = p1_valid && p1_kind == K_MAC;
+    wire l3_lower = l3_valid && l3_target == T_LOWER;
+    wire l3_unknown = l3_valid && l3_target != T_LOWER;
 
-        // operand select
+    wire base_load = p1_valid && ((p1_kind == K_MAC && p1_init) || p1_kind == K_ROT);
+    wire acc0_load = p2_valid && !p2_acc_sel;
+    wire acc1_load = p2_valid && p2_acc_sel;
+    wire merged_i_load = (p1_valid && p1_kind == K_DIAG) || m_valid || state == S_CLAIM || root_start || root_step;
+    wire merged_q_load = (p1_valid && p1_kind == K_PEAK) || m_valid || state == S_CLAIM;
+    wire prod_load = l0_go || l2_valid;
+    wire recip_load = subst_preload || norm_step || recip_done;
+    wire root_load = root_start || root_step || norm_step;
+    wire remainder_load = root_load || recip_iterate;
+    wire quotient_load = norm_step || recip_iterate;
+
+    // stage controls of the merge and output
+    wire gated_clk;
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(gate_on),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+    );
+
+    always @(posedge gated_clk) begin
+        if (state == S_SUBST) begin
+            m_from_y <= merge_u == 4'd8;
+            m_acc_sel <= merge_u[0];
+            m_loop <= merge_u != 4'd0 && merge_u != 4'd8;
+            m_dest <= {2'd0, merge_u[3] ? 3'd7 - merge_u[2:0] : merge_u[2:0]};
+        end else begin
+            m_from_y <= 1'b0;
+            m_acc_sel <= p2_acc_sel;
+            m_loop <= 1'b0;
+            m_dest <= p2_dest;
+        end
+        l2_dest <= m_dest;
+        l3_dest <= l2_dest;
+    end
+
+    // request stage
+    wire issue_clk;
+
+    clock_gate u_issue_gate (
+        .clk(clk),
+        .enable(issue),
+        .test_enable(scan_en),
+        .gated_clk(issue_clk)
+    );
+
+    always @(posedge issue_clk) begin
+        q_kind <= n_kind;
+        q_a <= n_a;
+        q_b_unknown <= n_b_unknown;
+        q_b <= n_b;
+        q_conj_a <= n_conj_a;
+        q_conj_b <= n_conj_b;
+        q_init <= n_init;
+        q_start_only <= n_start_only;
+        q_acc_sel <= n_acc_sel;
+        q_last <= n_last;
+        q_base <= n_base;
+        q_diag <= n_diag;
+        q_row <= n_row;
+        q_lower <= n_lower;
+        q_dest <= n_dest;
+    end
+
+    // The stage controls follow the request stage one cycle apart, so each
+    // stage is clocked only in the cycle after the stage before it changed.
+    wire p0_clk;
+
+    clock_gate u_p0_gate (
+        .clk(clk),
+        .enable(issue_p0),
+        .test_enable(scan_en),
+        .gated_clk(p0_clk)
+    );
+
+    always @(posedge p0_clk) begin
         p0_kind <= q_kind;
         p0_a <= q_a;
         p0_b_unknown <= q_b_unknown;
@@ -964,14 +1034,18 @@ module solver (
         p0_row <= q_row;
         p0_lower <= q_lower;
         p0_dest <= q_dest;
+    end
 
-        op_a_i <= a_i;
-        op_a_q <= a_q;
-        op_b_i <= b_i;
-        op_a_sum <= a_sum;
-        op_b_diff <= b_diff;
-        op_b_sum <= b_sum;
+    wire p1_clk;
 
+    clock_gate u_p1_gate (
+        .clk(clk),
+        .enable(issue_p1),
+        .test_enable(scan_en),
+        .gated_clk(p1_clk)
+    );
+
+    always @(posedge p1_clk) begin
         p1_kind <= p0_kind;
         p1_conj_a <= p0_conj_a;
         p1_conj_b <= p0_conj_b;
@@ -984,11 +1058,18 @@ module solver (
         p1_row <= p0_row;
         p1_lower <= p0_lower;
         p1_dest <= p0_dest;
+    end
 
-        // products and start values, read data in this stage
-        shadow_real <= shadow_real_next;
-        shadow_imag <= shadow_imag_next;
+    wire p2_clk;
 
+    clock_gate u_p2_gate (
+        .clk(clk),
+        .enable(issue_p2),
+        .test_enable(scan_en),
+        .gated_clk(p2_clk)
+    );
+
+    always @(posedge p2_clk) begin
         p2_init <= p1_init;
         p2_start_only <= p1_start_only;
         p2_acc_sel <= p1_acc_sel;
@@ -997,158 +1078,349 @@ module solver (
         p2_conj_b <= p1_conj_b;
         p2_lower <= p1_lower;
         p2_dest <= p1_dest;
+    end
 
-        if (p1_valid) begin
-            case (p1_kind)
-                K_MAC: begin
-                    if (p1_init) begin
-                        if (p1_base == B_COV) begin
-                            base_i <= scaled_i + diag_add;
-                            base_q <= scaled_q;
-                        end else begin
-                            base_i <= unknown[p1_row][15:0];
-                            base_q <= unknown[p1_row][31:16];
-                        end
-                    end
-                end
-                K_DIAG: begin
-                    if (covram_rdata[30:0] > merged_i[30:0])
-                        merged_i <= {1'b0, covram_rdata[30:0]};
-                end
-                K_PEAK: begin
-                    merged_q <= merged_q | magnitude(covram_rdata[31:0]) | magnitude(covram_rdata[63:32]);
-                end
-                K_RHS: begin
-                    unknown[p1_row] <= {scaled_q, scaled_i};
-                end
-                K_ROT: begin
-                    base_i <= covram_rdata[15:0];
-                    base_q <= covram_rdata[31:16];
-                end
-                K_COPY: begin
-                    unknown[p1_row] <= {op_a_q, op_a_i};
-                end
-                default: begin
-                end
-            endcase
-        end
+    // operands, read in the operand select stage
+    wire operand_clk;
 
-        // accumulate
-        if (p2_valid) begin
-            if (p2_acc_sel) begin
-                acc1_i <= acc_next_i;
-                acc1_q <= acc_next_q;
-            end else begin
-                acc0_i <= acc_next_i;
-                acc0_q <= acc_next_q;
-            end
-        end
+    clock_gate u_operand_gate (
+        .clk(clk),
+        .enable(p0_valid),
+        .test_enable(scan_en),
+        .gated_clk(operand_clk)
+    );
 
-        // merge
-        if (m_valid) begin
-            merged_i <= clamp32(merge_i);
-            merged_q <= clamp32(merge_q);
-        end
-        if (state == S_SUBST) begin
-            m_from_y <= merge_u == 4'd8;
-            m_acc_sel <= merge_u[0];
-            m_loop <= merge_u != 4'd0 && merge_u != 4'd8;
-            m_dest <= {2'd0, merge_u[3] ? 3'd7 - merge_u[2:0] : merge_u[2:0]};
+    always @(posedge operand_clk) begin
+        op_a_i <= a_i;
+        op_a_q <= a_q;
+        op_b_i <= b_i;
+        op_a_sum <= a_sum;
+        op_b_diff <= b_diff;
+        op_b_sum <= b_sum;
+    end
+
+    // products of the second multiplier
+    wire shadow_clk;
+
+    clock_gate u_shadow_gate (
+        .clk(clk),
+        .enable(p1_mac),
+        .test_enable(scan_en),
+        .gated_clk(shadow_clk)
+    );
+
+    always @(posedge shadow_clk) begin
+        shadow_real <= shadow_real_next;
+        shadow_imag <= shadow_imag_next;
+    end
+
+    // start values of the partial sums
+    wire base_clk;
+
+    clock_gate u_base_gate (
+        .clk(clk),
+        .enable(base_load),
+        .test_enable(scan_en),
+        .gated_clk(base_clk)
+    );
+
+    always @(posedge base_clk) begin
+        if (p1_kind == K_ROT) begin
+            base_i <= covram_rdata[15:0];
+            base_q <= covram_rdata[31:16];
+        end else if (p1_base == B_COV) begin
+            base_i <= scaled_i + diag_add;
+            base_q <= scaled_q;
         end else begin
-            m_from_y <= 1'b0;
-            m_acc_sel <= p2_acc_sel;
-            m_loop <= 1'b0;
-            m_dest <= p2_dest;
+            base_i <= unknown[p1_row][15:0];
+            base_q <= unknown[p1_row][31:16];
         end
+    end
 
-        // loop products, then reciprocal products
-        if (l0_go) begin
-            prod_i <= {{15{loop_real[32]}}, loop_real};
-            prod_q <= {{15{loop_imag[32]}}, loop_imag};
-        end
+    // partial sums
+    wire acc0_clk;
+    wire acc1_clk;
+
+    clock_gate u_acc0_gate (
+        .clk(clk),
+        .enable(acc0_load),
+        .test_enable(scan_en),
+        .gated_clk(acc0_clk)
+    );
+
+    clock_gate u_acc1_gate (
+        .clk(clk),
+        .enable(acc1_load),
+        .test_enable(scan_en),
+        .gated_clk(acc1_clk)
+    );
+
+    always @(posedge acc0_clk) begin
+        acc0_i <= acc_next_i;
+        acc0_q <= acc_next_q;
+    end
+
+    always @(posedge acc1_clk) begin
+        acc1_i <= acc_next_i;
+        acc1_q <= acc_next_q;
+    end
+
+    // merged sums, maxima of the scan and D of the square root
+    wire merged_i_clk;
+    wire merged_q_clk;
+
+    clock_gate u_merged_i_gate (
+        .clk(clk),
+        .enable(merged_i_load),
+        .test_enable(scan_en),
+        .gated_clk(merged_i_clk)
+    );
+
+    clock_gate u_merged_q_gate (
+        .clk(clk),
+        .enable(merged_q_load),
+        .test_enable(scan_en),
+        .gated_clk(merged_q_clk)
+    );
+
+    always @(posedge merged_i_clk) begin
+        if (root_step)
+            merged_i <= {merged_i[29:0], 2'b00};
+        else if (root_start)
+            merged_i <= (merged_i[31] || merged_i == 32'd0) ? 32'd1 : merged_i;
+        else if (state == S_CLAIM)
+            merged_i <= 32'd0;
+        else if (m_valid)
+            merged_i <= clamp32(merge_i);
+        else if (covram_rdata[30:0] > merged_i[30:0])
+            merged_i <= {1'b0, covram_rdata[30:0]};
+    end
+
+    always @(posedge merged_q_clk) begin
+        if (state == S_CLAIM)
+            merged_q <= 32'd0;
+        else if (m_valid)
+            merged_q <= clamp32(merge_q);
+        else
+            merged_q <= merged_q | magnitude(covram_rdata[31:0]) | magnitude(covram_rdata[63:32]);
+    end
+
+    // loop products, then reciprocal products
+    wire prod_clk;
+
+    clock_gate u_prod_gate (
+        .clk(clk),
+        .enable(prod_load),
+        .test_enable(scan_en),
+        .gated_clk(prod_clk)
+    );
+
+    always @(posedge prod_clk) begin
         if (l2_valid) begin
             prod_i <= {mul0[31:0], mul1[31:16]};
             prod_q <= {mul2[31:0], mul3[31:16]};
+        end else begin
+            prod_i <= {{15{loop_real[32]}}, loop_real};
+            prod_q <= {{15{loop_imag[32]}}, loop_imag};
         end
-        l2_dest <= m_dest;
-        l3_dest <= l2_dest;
+    end
 
-        // unknowns and factor entries
-        if (l3_valid) begin
-            newest_i <= out_i;
-            newest_q <= out_q;
-            if (l3_target == T_LOWER)
-                lower[l3_dest] <= {out_q, out_i};
-            else
-                unknown[l3_dest[2:0]] <= {out_q, out_i};
+    // newest output of the recurrence
+    wire newest_clk;
+
+    clock_gate u_newest_gate (
+        .clk(clk),
+        .enable(l3_valid),
+        .test_enable(scan_en),
+        .gated_clk(newest_clk)
+    );
+
+    always @(posedge newest_clk) begin
+        newest_i <= out_i;
+        newest_q <= out_q;
+    end
+
+    // factor entries, each on its own clock gate
+    genvar entry_index;
+
+    generate
+        for (entry_index = 0; entry_index < 28; entry_index = entry_index + 1) begin : lower_entry
+            wire entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(l3_lower && l3_dest == entry_index),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                lower[entry_index] <= {out_q, out_i};
+            end
         end
+    endgenerate
 
-        // operands of the next recurrence step
-        if (state == S_SUBST && preload) begin
-            step_lower <= lower[preload_lower];
+    // Unknowns, each on its own clock gate. The loads from the covariance
+    // macro and the output stage never meet in one cycle, so they share one
+    // data select.
+    wire [31:0] unknown_data = l3_unknown ? {out_q, out_i}
+                             : (p1_kind == K_RHS) ? {scaled_q, scaled_i} : {op_a_q, op_a_i};
+
+    generate
+        for (entry_index = 0; entry_index < 8; entry_index = entry_index + 1) begin : unknown_entry
+            wire entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk(clk),
+                .enable((p1_copy && p1_row == entry_index) || (l3_unknown && l3_dest[2:0] == entry_index)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                unknown[entry_index] <= unknown_data;
+            end
+        end
+    endgenerate
+
+    // Reciprocal and shift of each column. The shift is taken from step_shift,
+    // which holds the shift of the column from C_NORM on.
+    generate
+        for (entry_index = 0; entry_index < 8; entry_index = entry_index + 1) begin : reciprocal_entry
+            wire entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(recip_done && col == entry_index),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                reciprocal[entry_index] <= recip_value;
+                post_shift[entry_index] <= step_shift;
+            end
+        end
+    endgenerate
+
+    // operands of the next recurrence step
+    wire step_lower_clk;
+    wire step_recip_clk;
+
+    clock_gate u_step_lower_gate (
+        .clk(clk),
+        .enable(subst_preload),
+        .test_enable(scan_en),
+        .gated_clk(step_lower_clk)
+    );
+
+    clock_gate u_step_recip_gate (
+        .clk(clk),
+        .enable(recip_load),
+        .test_enable(scan_en),
+        .gated_clk(step_recip_clk)
+    );
+
+    always @(posedge step_lower_clk) begin
+        step_lower <= lower[preload_lower];
+        step_conj <= preload_u[3];
+    end
+
+    // The reciprocal of C_NORM is not final, and is never read before C_RECIP
+    // replaces it.
+    always @(posedge step_recip_clk) begin
+        if (subst_preload) begin
             step_recip <= reciprocal[preload_index];
             step_shift <= post_shift[preload_index];
-            step_conj <= preload_u[3];
+        end else begin
+            step_recip <= recip_value;
+            if (norm_step)
+                step_shift <= root_shift;
         end
+    end
 
-        // maxima and exponents
-        if (state == S_CLAIM) begin
-            merged_i <= 32'd0;
-            merged_q <= 32'd0;
-        end
-        if (state == S_SCALE) begin
-            case (count)
-                5'd0: begin
-                    escale <= (merged_i == 32'd0) ? 5'd13 : dmax_code;
-                    fscale <= (merged_q == 32'd0) ? 5'd13 : pmax_code;
-                end
-                5'd1: begin
-                    delta <= scaled_i;
-                end
-                default: begin
-                    delta <= (delta >> load_shift) + 16'd1;
-                end
-            endcase
-        end
+    // exponents and the diagonal loading
+    wire exponent_clk;
+    wire delta_clk;
 
-        // square root of D, one result bit a cycle
-        if (state == S_FACTOR && step == C_DWAIT && !pipe_busy) begin
-            if (merged_i[31] || merged_i == 32'd0)
-                merged_i <= 32'd1;
-            remainder <= 17'd0;
+    clock_gate u_exponent_gate (
+        .clk(clk),
+        .enable(scale_first),
+        .test_enable(scan_en),
+        .gated_clk(exponent_clk)
+    );
+
+    clock_gate u_delta_gate (
+        .clk(clk),
+        .enable(scaling && !scale_first),
+        .test_enable(scan_en),
+        .gated_clk(delta_clk)
+    );
+
+    always @(posedge exponent_clk) begin
+        escale <= (merged_i == 32'd0) ? 5'd13 : dmax_code;
+        fscale <= (merged_q == 32'd0) ? 5'd13 : pmax_code;
+    end
+
+    always @(posedge delta_clk) begin
+        if (count == 5'd1)
+            delta <= scaled_i;
+        else
+            delta <= (delta >> load_shift) + 16'd1;
+    end
+
+    // square root of D, then the reciprocal floor(2**30 / normalized root),
+    // one result bit a cycle
+    wire root_clk;
+    wire remainder_clk;
+    wire quotient_clk;
+
+    clock_gate u_root_gate (
+        .clk(clk),
+        .enable(root_load),
+        .test_enable(scan_en),
+        .gated_clk(root_clk)
+    );
+
+    clock_gate u_remainder_gate (
+        .clk(clk),
+        .enable(remainder_load),
+        .test_enable(scan_en),
+        .gated_clk(remainder_clk)
+    );
+
+    clock_gate u_quotient_gate (
+        .clk(clk),
+        .enable(quotient_load),
+        .test_enable(scan_en),
+        .gated_clk(quotient_clk)
+    );
+
+    always @(posedge root_clk) begin
+        if (root_start)
             root <= 15'd0;
-        end
-        if (state == S_FACTOR && step == C_ROOT) begin
-            merged_i <= {merged_i[29:0], 2'b00};
-            if (root_fits) begin
-                remainder <= root_left;
-                root <= {root[13:0], 1'b1};
-            end else begin
-                remainder <= root_rem[16:0];
-                root <= {root[13:0], 1'b0};
-            end
-        end
-
-        // reciprocal floor(2**30 / normalized root), one bit a cycle
-        if (state == S_FACTOR && step == C_NORM) begin
-            post_shift[col] <= root_shift;
-            step_shift <= root_shift;
+        else if (root_step)
+            root <= {root[13:0], root_fits};
+        else
             root <= root_norm;
+    end
+
+    always @(posedge remainder_clk) begin
+        if (root_start)
+            remainder <= 17'd0;
+        else if (root_step)
+            remainder <= root_fits ? root_left : root_rem[16:0];
+        else if (norm_step)
             remainder <= 17'd8192;
+        else
+            remainder <= recip_fits ? recip_left : recip_rem;
+    end
+
+    always @(posedge quotient_clk) begin
+        if (norm_step)
             quotient <= 17'd0;
-        end
-        if (state == S_FACTOR && step == C_RECIP) begin
-            if (count == 5'd17) begin
-                reciprocal[col] <= recip_value;
-                step_recip <= recip_value;
-            end else if (recip_fits) begin
-                remainder <= recip_left;
-                quotient <= {quotient[15:0], 1'b1};
-            end else begin
-                remainder <= recip_rem;
-                quotient <= {quotient[15:0], 1'b0};
-            end
-        end
+        else
+            quotient <= {quotient[15:0], recip_fits};
     end
 
 endmodule
