@@ -594,8 +594,30 @@ module solver (
         endcase
     end
 
-    // control
+    // Stop the control clock while the unit is idle and no entry waits,
+    // because no control register changes then. control_open equals
+    // state != S_IDLE but is set by the reset, so that the gate is open
+    // during reset and a simulation that starts in reset clears these
+    // registers too.
+    reg  control_open;
+    wire control_clk;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            control_open <= 1'b1;
+        else
+            control_open <= next_state != S_IDLE;
+    end
+
+    clock_gate u_control_gate (
+        .clk(clk),
+        .enable(control_open || entry_valid),
+        .test_enable(scan_en),
+        .gated_clk(control_clk)
+    );
+
+    // control
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
             step <= C_DIAG;
@@ -783,8 +805,10 @@ module solver (
         end
     end
 
-    // longest interval between successive unknowns
-    always @(posedge clk or negedge rst_n) begin
+    // Longest interval between successive unknowns. The interval counter
+    // stops with the control clock, which is harmless, because no interval
+    // is measured across an idle unit.
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             final_pulse <= 1'b0;
             step_armed <= 1'b0;
