@@ -238,17 +238,14 @@ module solver (
         end
     endfunction
 
-    // sat(asr(S v, shift + 16), 16) from the partial products high = S[31:16] v
-    // and low = (S[15:0] v)[31:16]; the low 16 bits of S[15:0] v never reach it.
+    // sat(asr(S v, shift + 16), 16) from sum = S[31:16] v + (S[15:0] v)[31:16];
+    // the low 16 bits of S[15:0] v never reach it.
     function [15:0] scale_out;
-        input [31:0] high;
-        input [15:0] low;
+        input [32:0] sum;
         input [3:0]  shift;
-        reg signed [32:0] sum;
         reg signed [32:0] shifted;
         begin
-            sum = {high[31], high} + {17'd0, low};
-            shifted = sum >>> shift;
+            shifted = $signed(sum) >>> shift;
             if (shifted[32:15] == 18'h00000 || shifted[32:15] == 18'h3ffff)
                 scale_out = shifted[15:0];
             else if (shifted[32])
@@ -360,7 +357,7 @@ module solver (
     // datapath registers
     reg [31:0] lower [0:27];
     reg [31:0] unknown [0:7];
-    reg [15:0] reciprocal [0:7];
+    reg [14:0] reciprocal [0:7];
     reg [3:0]  post_shift [0:7];
 
     reg [15:0] op_a_i;
@@ -373,15 +370,15 @@ module solver (
     reg [32:0] shadow_imag;
     reg [15:0] base_i;
     reg [15:0] base_q;
-    reg [35:0] acc0_i;
-    reg [35:0] acc0_q;
-    reg [35:0] acc1_i;
-    reg [35:0] acc1_q;
+    reg [34:0] acc0_i;
+    reg [34:0] acc0_q;
+    reg [34:0] acc1_i;
+    reg [34:0] acc1_q;
     // merged sum; also the maxima of the scan and D for the square root
     reg [31:0] merged_i;
     reg [31:0] merged_q;
-    reg [47:0] prod_i;
-    reg [47:0] prod_q;
+    reg [32:0] prod_i;
+    reg [32:0] prod_q;
     reg [15:0] newest_i;
     reg [15:0] newest_q;
     reg [31:0] step_lower;
@@ -893,13 +890,18 @@ module solver (
     wire [15:0] scaled_q = scale_part(covram_rdata[63:32], shift_code);
     wire [15:0] diag_add = p1_diag ? delta : 16'd0;
 
-    // partial sums
+    // Partial sums. A sum holds at most seven products below 2**31 in
+    // magnitude and a start below 2**29, so it stays within 35 bits.
+    wire signed [35:0] acc0_i_ext = {acc0_i[34], acc0_i};
+    wire signed [35:0] acc0_q_ext = {acc0_q[34], acc0_q};
+    wire signed [35:0] acc1_i_ext = {acc1_i[34], acc1_i};
+    wire signed [35:0] acc1_q_ext = {acc1_q[34], acc1_q};
     wire signed [35:0] base_i_ext = {{20{base_i[15]}}, base_i};
     wire signed [35:0] base_q_ext = {{20{base_q[15]}}, base_q};
     wire signed [35:0] start_i = p2_init ? (p2_scale13 ? base_i_ext <<< 13 : base_i_ext <<< 14)
-                               : (p2_acc_sel ? acc1_i : acc0_i);
+                               : (p2_acc_sel ? acc1_i_ext : acc0_i_ext);
     wire signed [35:0] start_q = p2_init ? (p2_scale13 ? base_q_ext <<< 13 : base_q_ext <<< 14)
-                               : (p2_acc_sel ? acc1_q : acc0_q);
+                               : (p2_acc_sel ? acc1_q_ext : acc0_q_ext);
     wire signed [35:0] minus_i = p2_start_only ? 36'sd0 : {{3{shadow_real[32]}}, shadow_real};
     wire signed [35:0] minus_q = p2_start_only ? 36'sd0 : {{3{shadow_imag[32]}}, shadow_imag};
     wire signed [35:0] acc_next_i = start_i - minus_i;
@@ -908,10 +910,10 @@ module solver (
     // merge with the loop product, clamped to 32 bits
     wire signed [35:0] y_scaled_i = {{7{newest_i[15]}}, newest_i, 13'd0};
     wire signed [35:0] y_scaled_q = {{7{newest_q[15]}}, newest_q, 13'd0};
-    wire signed [35:0] merge_base_i = m_from_y ? y_scaled_i : (m_acc_sel ? acc1_i : acc0_i);
-    wire signed [35:0] merge_base_q = m_from_y ? y_scaled_q : (m_acc_sel ? acc1_q : acc0_q);
-    wire signed [36:0] loop_i = m_loop ? {{4{prod_i[32]}}, prod_i[32:0]} : 37'sd0;
-    wire signed [36:0] loop_q = m_loop ? {{4{prod_q[32]}}, prod_q[32:0]} : 37'sd0;
+    wire signed [35:0] merge_base_i = m_from_y ? y_scaled_i : (m_acc_sel ? acc1_i_ext : acc0_i_ext);
+    wire signed [35:0] merge_base_q = m_from_y ? y_scaled_q : (m_acc_sel ? acc1_q_ext : acc0_q_ext);
+    wire signed [36:0] loop_i = m_loop ? {{4{prod_i[32]}}, prod_i} : 37'sd0;
+    wire signed [36:0] loop_q = m_loop ? {{4{prod_q[32]}}, prod_q} : 37'sd0;
     wire signed [36:0] merge_i = {merge_base_i[35], merge_base_i} - loop_i;
     wire signed [36:0] merge_q = {merge_base_q[35], merge_base_q} - loop_q;
 
@@ -930,10 +932,13 @@ module solver (
     wire signed [32:0] mul3 = ma3 * mb3;
     wire signed [32:0] loop_real = step_conj ? mul0 + mul1 : mul0 - mul1;
     wire signed [32:0] loop_imag = step_conj ? mul2 - mul3 : mul2 + mul3;
+    // sum the partial products of S v before the register
+    wire [32:0] recip_real = {mul0[31], mul0[31:0]} + {17'd0, mul1[31:16]};
+    wire [32:0] recip_imag = {mul2[31], mul2[31:0]} + {17'd0, mul3[31:16]};
 
     // output of the reciprocal product
-    wire [15:0] out_i = scale_out(prod_i[47:16], prod_i[15:0], step_shift);
-    wire [15:0] out_q = scale_out(prod_q[47:16], prod_q[15:0], step_shift);
+    wire [15:0] out_i = scale_out(prod_i, step_shift);
+    wire [15:0] out_q = scale_out(prod_q, step_shift);
 
     // square root and reciprocal iterations
     wire [18:0] root_rem = {remainder, merged_i[29:28]};
@@ -1180,13 +1185,13 @@ module solver (
     );
 
     always @(posedge acc0_clk) begin
-        acc0_i <= acc_next_i;
-        acc0_q <= acc_next_q;
+        acc0_i <= acc_next_i[34:0];
+        acc0_q <= acc_next_q[34:0];
     end
 
     always @(posedge acc1_clk) begin
-        acc1_i <= acc_next_i;
-        acc1_q <= acc_next_q;
+        acc1_i <= acc_next_i[34:0];
+        acc1_q <= acc_next_q[34:0];
     end
 
     // merged sums, maxima of the scan and D of the square root
@@ -1241,11 +1246,11 @@ module solver (
 
     always @(posedge prod_clk) begin
         if (l2_valid) begin
-            prod_i <= {mul0[31:0], mul1[31:16]};
-            prod_q <= {mul2[31:0], mul3[31:16]};
+            prod_i <= recip_real;
+            prod_q <= recip_imag;
         end else begin
-            prod_i <= {{15{loop_real[32]}}, loop_real};
-            prod_q <= {{15{loop_imag[32]}}, loop_imag};
+            prod_i <= loop_real;
+            prod_q <= loop_imag;
         end
     end
 
@@ -1308,7 +1313,9 @@ module solver (
     endgenerate
 
     // Reciprocal and shift of each column. The shift is taken from step_shift,
-    // which holds the shift of the column from C_NORM on.
+    // which holds the shift of the column from C_NORM on. Bit 15 of a
+    // reciprocal is not stored, because it is always set: the normalized root
+    // lies in [2**14, 2**15), so floor(2**30 / root) lies in (2**15, 2**16].
     generate
         for (entry_index = 0; entry_index < 8; entry_index = entry_index + 1) begin : reciprocal_entry
             wire entry_clk;
@@ -1321,7 +1328,7 @@ module solver (
             );
 
             always @(posedge entry_clk) begin
-                reciprocal[entry_index] <= recip_value;
+                reciprocal[entry_index] <= recip_value[14:0];
                 post_shift[entry_index] <= step_shift;
             end
         end
@@ -1354,7 +1361,7 @@ module solver (
     // replaces it.
     always @(posedge step_recip_clk) begin
         if (subst_preload) begin
-            step_recip <= reciprocal[preload_index];
+            step_recip <= {1'b1, reciprocal[preload_index]};
             step_shift <= post_shift[preload_index];
         end else begin
             step_recip <= recip_value;

@@ -279,6 +279,19 @@ module solver_tb;
             fail("late entry kept waiting");
     end
 
+    // partial sums stay within the 35 bits of the accumulators
+    always @(posedge clk) begin
+        if (rst_n && dut.p2_valid
+            && (dut.acc_next_i[35] != dut.acc_next_i[34] || dut.acc_next_q[35] != dut.acc_next_q[34]))
+            fail("partial sum beyond 35 bits");
+    end
+
+    // every reciprocal has bit 15 set, which its register leaves out
+    always @(posedge clk) begin
+        if (rst_n && dut.recip_done && dut.recip_value[15] !== 1'b1)
+            fail("reciprocal below 2**15");
+    end
+
     // unknowns as they leave the output stage of the recurrence
     int     unknowns = 0;
     longint last_unknown = 0;
