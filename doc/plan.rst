@@ -390,11 +390,25 @@ unknown, the update by the newest unknown and the product with the stored
 reciprocal, each in two cycles, so one unknown follows the next in 4
 cycles. The other 21 updates of each pass run on a second multiplier in the
 shadow of the recurrence, on a fixed earliest-deadline-first schedule. The
-reciprocals come from an iterative unit during the factorization. ``L`` and
-the reciprocals stay in solver registers, because the beam unit has
-priority on the factor port and a prefetch into a buffer would need the
-same registers. A solve takes 587 cycles, so covariance and solve take
-about 1,800 of the 2,600-cycle budget per candidate.
+reciprocals come from an iterative unit during the factorization. A solve
+takes 587 cycles, so covariance and solve take about 1,800 of the
+2,600-cycle budget per candidate.
+
+``L`` and the reciprocals stay in solver registers and not in the factor
+macro's workspace. Each substitution pass reads ``L`` 30 times in 32
+cycles (23 updates and 7 loop operands, with two reads in 6 of the
+cycles), a read through the wrapper returns two cycles after its request,
+and the beam unit has priority on the factor port. A lost grant would
+therefore stretch a step beyond 4 cycles, and a prefetch into a buffer
+would need the same registers.
+
+The solver's registers are clocked by bank. Each entry of ``L``, of the
+unknowns and of the reciprocals (with its shift) has its own clock gate,
+opened in the cycle that writes it. The request, operand, product, start
+value, partial sum, merge, recurrence operand and square-root banks are
+clocked only in the cycles that load them, and the stage controls follow
+the request stage through a registered issue chain. The control registers
+stop while the solver is idle and no entry waits.
 
 Beam pipeline
 ~~~~~~~~~~~~~
