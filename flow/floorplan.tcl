@@ -138,8 +138,8 @@ dict for {wrapper macro} $macros {
 }
 
 # Keep the detector and the beam unit each in one piece along the data flow. The detector takes
-# the correlator's metrics under the reference macro, and the beam unit runs from there east to
-# the beam pins, north of the solver and clear of the register gap. Each area is as deep as the
+# the correlator's metrics under the reference macro, and the beam unit runs from its east edge
+# to the beam pins, north of the solver and south of the factor macro's read strip. Each area is as deep as the
 # unit's cells need at the area fill of the settings, so that the unit is not spread thin.
 proc unit_cell_area {owner} {
     global scan_twin
@@ -158,11 +158,11 @@ proc unit_cell_area {owner} {
     return $area
 }
 
-set detect_top [expr {$top - $height(u_ref_ram) - $macro_halo}]
+set detect_top [expr {$top - $height(u_ref_ram) - $macro_halo - $read_register_depth}]
 set detect_depth [expr {[unit_cell_area u_detect] * $cell_area_growth / $unit_area_fill / $width(u_ref_ram)}]
 set detect_box [list $ref_x [expr {$detect_top - $detect_depth}] [expr {$ref_x + $width(u_ref_ram)}] $detect_top]
-set beam_left [expr {$ref_x + $width(u_ref_ram) / 2}]
-set beam_top [expr {$top - $height(u_factor_ram) - $macro_halo}]
+set beam_left [expr {$ref_x + $width(u_ref_ram)}]
+set beam_top [expr {$top - $height(u_factor_ram) - $macro_halo - $read_register_depth}]
 set beam_depth [expr {[unit_cell_area u_beam] * $cell_area_growth / $unit_area_fill / ($right - $beam_left)}]
 set beam_box [list $beam_left [expr {$beam_top - $beam_depth}] $right $beam_top]
 foreach {owner box} [list u_detect $detect_box u_beam $beam_box] {
@@ -214,9 +214,10 @@ set_io_pin_constraint -pin_names [bus_bits snap_data 0 127] -region left:$channe
 set_io_pin_constraint -pin_names [concat [bus_bits snap_data 128 191] {snap_valid snap_ready snap_channel}] \
     -region left:$channel_b_low-$channel_b_high
 
-# Beam pins on the east edge between the factor and covariance macros
+# Beam pins on the east edge between the covariance macro and the beam unit's area, short of the
+# factor macro's corner, whose vertical tracks serve its read strip
 set east_low [expr {$bottom + $height(u_cov_ram) + $macro_halo}]
-set east_high [expr {$top - $height(u_factor_ram) - $macro_halo}]
+set east_high [expr {$beam_top - $east_pin_margin}]
 set_io_pin_constraint -pin_names [port_names beam_*] -region right:$east_low-$east_high
 
 # Register port, clocks and resets on the north edge in the register gap

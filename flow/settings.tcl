@@ -36,9 +36,11 @@ set register_gap 150.0
 set macro_halo 15.0
 set read_register_depth 40.0
 # Share of the detector's and the beam unit's areas that their final cells fill
-set unit_area_fill 0.6
+set unit_area_fill 0.45
 
 # Pins
+# Distance of the beam pins below the top of the beam unit's area
+set east_pin_margin 100.0
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
 
