@@ -2,8 +2,13 @@
 
 SIMULATOR ?= poppy
 RESET_X_DIR ?= build/reset_x
-IHP_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-IHP_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+# Stop in the recipe that first needs the kit, so that targets without it still run
+ihp_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_KIT = $(if $(PDK_ROOT),$(if $(wildcard $(ihp_kit)/sg13g2_sram/verilog),$(ihp_kit),$(error \
+	PDK_ROOT=$(PDK_ROOT) has no ihp-sg13g2/libs.ref/sg13g2_sram/verilog)),$(error \
+	PDK_ROOT is not set; set it to the folder that holds the ihp-sg13g2 kit))
+IHP_SRAM_MODELS = $(IHP_KIT)/sg13g2_sram/verilog
+IHP_CELL_MODELS = $(IHP_KIT)/sg13g2_stdcell/verilog
 
 # Every register starts unknown; the kit's SRAM and cell models stand in for the macros and the clock gates.
 .PHONY: reset-x

@@ -7,9 +7,23 @@ set units {snapshot_writer correlator detector covariance solver beam_unit regis
 set_thread_count $threads
 file mkdir $out_dir
 
+# Stop at once on a variable that is unset or names no installation
+proc kit_folder {variable below what} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        puts stderr "synthesis: $variable is not set; set it to $what"
+        exit 1
+    }
+    set folder $::env($variable)/$below
+    if {![file isdirectory $folder]} {
+        puts stderr "synthesis: $variable=$::env($variable) has no $below"
+        exit 1
+    }
+    return $folder
+}
+
 # Libraries at the slow corner, macros last
 if {$kit eq "ihp"} {
-    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+    set platform [kit_folder FLOW_HOME platforms/ihp-sg13g2 "the flow's installation, which holds platforms/ihp-sg13g2"]
     set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
     read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     foreach sram $srams {
@@ -26,7 +40,7 @@ if {$kit eq "ihp"} {
     # Scan flops come from the swap after the floorplan; hold and probe cells are for layout
     set_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_antennanp}
 } elseif {$kit eq "sky130"} {
-    set pdk $::env(PDK_ROOT)/sky130A/libs.ref
+    set pdk [kit_folder PDK_ROOT sky130A/libs.ref "the folder that holds the sky130A kit"]
     set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
     read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
     # The macros come with a typical view only

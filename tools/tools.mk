@@ -6,7 +6,11 @@ SYNTHESIS ?= gatesyn
 LAYOUT ?= laypnr
 EQUIVALENCE ?= eqcheck
 
-PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+# Stop in the recipe that first needs the platform, so that targets without it still run
+flow_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_DIR = $(if $(FLOW_HOME),$(if $(wildcard $(flow_platform)/lib),$(flow_platform),$(error \
+	FLOW_HOME=$(FLOW_HOME) has no platforms/ihp-sg13g2/lib)),$(error \
+	FLOW_HOME is not set; set it to the flow's installation that holds platforms/ihp-sg13g2))
 SRAM_MASTERS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
