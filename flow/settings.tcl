@@ -1,7 +1,17 @@
 # Layout settings
 
 set design beamformer
+
+# Stop at once without the flow's installation, before any stage reads a view of it
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} {
+    puts stderr "layout settings: FLOW_HOME is not set; set it to the flow's installation, which holds platforms/ihp-sg13g2"
+    exit 1
+}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+if {![file isdirectory $platform/lib]} {
+    puts stderr "layout settings: FLOW_HOME=$::env(FLOW_HOME) has no platforms/ihp-sg13g2/lib"
+    exit 1
+}
 set netlist build/synth/beamformer.v
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/flow"}]
 set report_dir $stage_dir/reports

@@ -136,6 +136,6 @@ paths bounds the lead at slow in practice. Timing repair and the block's own tim
 check. The ring macros' lag at fast in the tree stage's estimate stays as it is, because moving their
 clocks would change the released layout.
 
-The make include and the synthesis script under ``tools/``, and ``flow/settings.tcl``, also read
-``FLOW_HOME`` and ``PDK_ROOT``. They have no message of their own: with a variable unset they still
-stop, but with the tool's or the interpreter's own error about a missing file.
+The make includes and the synthesis script under ``tools/``, and ``flow/settings.tcl``, also read
+``FLOW_HOME`` and ``PDK_ROOT``. They stop with a message that names the variable when it is unset or
+holds no kit, as the scripts above do.
