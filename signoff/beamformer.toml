@@ -107,6 +107,20 @@ patch = "tests/faults/response_early.patch"
 command = "tb/run_bench.sh registers"
 says = "before the register side took it"
 
+# Faults for the schedule checks of the runner: covariance and solve time per candidate, and no
+# late drop in the burst runs, which the bench itself accepts
+[[fault]]
+name = "solve_late"
+patch = "tests/faults/solve_late.patch"
+command = "tb/run_bench.sh nominal"
+says = "from covariance start to weights written, above 2600"
+
+[[fault]]
+name = "deadline_short"
+patch = "tests/faults/deadline_short.patch"
+command = "tb/run_bench.sh burst"
+says = "candidates late, expected none"
+
 # Planted faults for the project's own checks. The floorplan and scan commands mark the routed
 # database as up to date with -o, because the copy may hold only the built files under needs, and
 # make would otherwise rebuild the layout from synthesis.

@@ -46,6 +46,15 @@ if cat $design | grep -q "^module register_block"; then
     need_checks=1
 fi
 echo "crossing checks: $([ $need_checks -eq 1 ] && echo required || echo "not bound, the design has no register_block")"
+
+# The schedule checks bind into the top level and read the wires between its
+# units, so they need a design that keeps its hierarchy.
+schedule_checks=""
+# shellcheck disable=SC2086
+if cat $design | grep -q "^module covariance"; then
+    schedule_checks="$root/tb/schedule_checks.sv"
+fi
+echo "schedule checks: $([ -n "$schedule_checks" ] && echo required || echo "not bound, the design has no covariance unit")"
 models="$root/tb/models/sg13g2_slgcp_1.v
         $root/tb/models/sg13g2_mux2_1.v
         $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
@@ -62,7 +71,7 @@ if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
         -Wno-UNOPTFLAT -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
         --top-module beamformer_tb -o bench --Mdir "$build/obj" \
-        $design $models "$root/tb/beamformer_tb.sv" "$checks" > "$build/logs/build.log" 2>&1; then
+        $design $models "$root/tb/beamformer_tb.sv" "$checks" $schedule_checks > "$build/logs/build.log" 2>&1; then
     grep -m 5 "%Error" "$build/logs/build.log"
     echo "BUILD FAILED, see $build/logs/build.log"
     exit 1
@@ -86,14 +95,19 @@ for args in "${runs[@]}"; do
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
-    verdict=$(sed -n '/^- .*Verilog \$finish/q;p' "$log" | grep -v -e '^FIGURE ' -e '^$' -e '^crossing checks: ' | tail -n 1)
+    verdict=$(sed -n '/^- .*Verilog \$finish/q;p' "$log" | grep -v -e '^FIGURE ' -e '^$' -e '^crossing checks: ' -e '^schedule: ' | tail -n 1)
     windows=$(sed -n 's/^crossing checks: \([0-9]*\) request, \([0-9]*\) request hold and \([0-9]*\) response.*/\1 \2 \3/p' "$log")
     crossing_ok=1
     if [ $need_checks -eq 1 ] && ! echo "$windows" | grep -q '^[1-9][0-9]* [1-9][0-9]* [1-9][0-9]*$'; then
         echo "    crossing checks missing or never opened a window: '$windows'"
         crossing_ok=0
     fi
-    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ $crossing_ok -eq 1 ] \
+    schedule_ok=1
+    if ! "$root/tb/check_schedule.sh" "$log" "$args" "$schedule_checks"; then
+        schedule_ok=0
+    fi
+    schedule=$(sed -n 's/^schedule: covariance and solve at most \([0-9]*\) cycles per candidate over \([0-9]*\) .*/\1 cycles over \2/p' "$log")
+    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ $crossing_ok -eq 1 ] && [ $schedule_ok -eq 1 ] \
             && ! grep -q -e "BENCH FAIL" -e "%Error" -e "%Fatal" "$log"; then
         result=PASS
     else
@@ -102,7 +116,8 @@ for args in "${runs[@]}"; do
     fi
     figures="$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')"
     peaks=$(sed -n 's/.*peak pairs compared: \([0-9]*\).*/peak_pairs \1/p' "$log")
-    printf '%-40s %s %6.1f s  %s%s  crossing windows %s\n' "$name" "$result" "$seconds" "$figures" "$peaks" "${windows:-none}"
+    printf '%-40s %s %6.1f s  %s%s  crossing windows %s  schedule %s\n' "$name" "$result" "$seconds" "$figures" "$peaks" \
+        "${windows:-none}" "${schedule:-none}"
     if [ $result = FAIL ]; then
         grep -m 3 -e "^ERROR" -e "BENCH FAIL" -e "%Error" "$log" | cut -c 1-300 | sed 's/^/    /'
     fi
