@@ -217,14 +217,15 @@ picture: $(FLOW_DIR)/9_final.odb
 pin-table: $(FLOW_DIR)/9_final.odb
 	python3 scripts/pin_table.py $(FLOW_DIR)/9_final.def doc/pins.rst
 
-# Every stage to GDS and the views, then the whole sign-off run with the project's own checks beside
-# it. Only SIGNOFF PASS and a pass of every check pass; SIGNOFF_FLAGS=--release adds the release bars.
+# Every stage to GDS, the views and the release trace comparison, whose traces a planted fault needs,
+# then the whole sign-off run with the project's own checks beside it. Only SIGNOFF PASS and a pass of
+# every check pass; SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_DIR = build/signoff/whole
 SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS ?=
 CHECKS_DIR = build/checks
 
-signoff: gds views
+signoff: gds views trace-release
 	mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory -k project-checks > $(CHECKS_DIR)/project.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) \

@@ -299,3 +299,57 @@ are recorded in ``runs/trace_comparison.rst``.
 The simulations are zero-delay and two-state. They show that both
 netlists implement the same cycle behavior from the same RTL, and the
 read timing above is then a matter of static timing.
+
+Against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The area and power recovery may move the schedule of the block but not
+what leaves the beam port. You compare the current RTL with the RTL of
+release 1.0.1 (commit 22f95d1) with::
+
+    make trace-release
+
+``scripts/trace_release.sh`` unpacks the release RTL from the repository's
+history with ``git archive`` into ``build/trace_release/release/``, builds
+the trace testbench on it and on ``rtl/``, and runs both with the same seed
+and start state on every snapshot of the ``small`` and ``workload`` cases
+(6 and 100 beams). A copy of the project without its history cannot make
+the release RTL, and the target then fails.
+
+``scripts/compare_beams.py`` rebuilds the beams of each trace from the
+samples taken, which are the cycles with ``beam_valid`` high and
+``beam_ready`` high in the testbench's pattern. A beam starts at the cycle
+in which its ``beam_first`` sample is first shown, and its samples are
+followed by channel, hypothesis and tag. Beams of the two traces are paired
+by channel, ramp stamp and hypothesis. Every sample (``beam_i``,
+``beam_q``, ``beam_soft``, ``beam_stamp``, ``beam_first``, ``beam_last``,
+``beam_error``) and the tag must be identical, and a beam that only one
+trace holds fails the comparison. A beam that starts at another cycle is
+listed with its shift in cycles and does not fail it. The last line is
+``TRACE RELEASE PASS`` or ``TRACE RELEASE FAIL`` with the cases, and
+``make trace-release-compare`` judges the traces of the last run again
+without simulating. The settings ``TRACE_SEED``, ``TRACE_INIT`` and
+``TRACE_THREADS`` are those of the table above, ``TRACE_CASES`` names the
+cases and ``TRACE_RELEASE`` another commit.
+
+.. list-table:: Release comparison of the RTL before the recovery
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Case
+     - Beams
+     - Samples
+     - Result
+   * - ``small``
+     - 6
+     - 3,072
+     - identical, no start shifted
+   * - ``workload``
+     - 100
+     - 51,200
+     - identical, no start shifted
+
+With the solver held 1,000 cycles before it claims a beam slot, every
+beam starts 998 to 1,887 cycles later, the contents stay the same and the
+comparison passes. With one ``beam_i`` bit changed in the built trace
+(``tests/faults/change_beam_sample.py``) it fails on that sample.

@@ -1,4 +1,4 @@
-# Trace comparison of the routed IHP netlist and the sky130 reference netlist
+# Port trace comparisons
 
 TRACES_DIR = build/traces
 ROUTED_NETLIST = $(FLOW_DIR)/9_final.v
@@ -11,3 +11,15 @@ traces:
 	@test -s $(ROUTED_NETLIST) || { echo "missing routed netlist $(ROUTED_NETLIST); run make gds first"; exit 1; }
 	$(MAKE) synth-sky130
 	TRACE_BUILD=$(CURDIR)/$(TRACES_DIR) IHP_NETLIST=$(CURDIR)/$(ROUTED_NETLIST) scripts/compare_traces.sh
+
+# Beam port of the current RTL against the RTL of release 1.0.1, in the same trace testbench. The
+# compare target judges the traces of the last run again without simulating.
+TRACE_RELEASE_DIR = build/trace_release
+
+.PHONY: trace-release trace-release-compare
+
+trace-release:
+	TRACE_BUILD=$(CURDIR)/$(TRACE_RELEASE_DIR) scripts/trace_release.sh
+
+trace-release-compare:
+	TRACE_BUILD=$(CURDIR)/$(TRACE_RELEASE_DIR) scripts/trace_release.sh --compare

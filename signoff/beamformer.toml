@@ -121,6 +121,15 @@ patch = "tests/faults/deadline_short.patch"
 command = "tb/run_bench.sh burst"
 says = "candidates late, expected none"
 
+# The release trace comparison, on copies of the built traces with one beam sample changed in the
+# current RTL's; make signoff builds them first
+[[fault]]
+name = "beam_sample_changed"
+build = "python3 tests/faults/change_beam_sample.py"
+command = "make trace-release-compare"
+says = "TRACE RELEASE FAIL"
+needs = ["build/trace_release/release_small.trace", "build/trace_release/current_small.trace", "build/trace_release/release_workload.trace", "build/trace_release/current_workload.trace"]
+
 # Planted faults for the project's own checks. The floorplan and scan commands mark the routed
 # database as up to date with -o, because the copy may hold only the built files under needs, and
 # make would otherwise rebuild the layout from synthesis.
