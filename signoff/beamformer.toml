@@ -114,6 +114,29 @@ patch = "tests/faults/beam_stage_added.patch"
 command = "tb/run_bench.sh nominal"
 says = "has no sample in the port register 11 cycles later"
 
+# Faults for the schedule checks of the runner: covariance and solve time per candidate, and no
+# late drop in the burst runs, which the bench itself accepts
+[[fault]]
+name = "solve_late"
+patch = "tests/faults/solve_late.patch"
+command = "tb/run_bench.sh nominal"
+says = "from covariance start to weights written, above 2600"
+
+[[fault]]
+name = "deadline_short"
+patch = "tests/faults/deadline_short.patch"
+command = "tb/run_bench.sh burst"
+says = "candidates late, expected none"
+
+# The release trace comparison, on copies of the built traces with one beam sample changed in the
+# current RTL's; make signoff builds them first
+[[fault]]
+name = "beam_sample_changed"
+build = "python3 tests/faults/change_beam_sample.py"
+command = "make trace-release-compare"
+says = "TRACE RELEASE FAIL"
+needs = ["build/trace_release/release_small.trace", "build/trace_release/current_small.trace", "build/trace_release/release_workload.trace", "build/trace_release/current_workload.trace"]
+
 # Planted faults for the project's own checks. The floorplan and scan commands mark the routed
 # database as up to date with -o, because the copy may hold only the built files under needs, and
 # make would otherwise rebuild the layout from synthesis.
