@@ -24,7 +24,7 @@ stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)
 .PHONY: all synth synth-sky130 sky130-timing floorplan place stitch check-sram-clocks cts route eco eco-demo eco-demo-stages \
 	gds views check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early \
 	ci-flow ci-early check-floorplan equivalence clean
-.PHONY: worst-paths supply-current clock-gates area-power clock-plan
+.PHONY: worst-paths supply-current clock-gates area-power clock-plan sram-window
 .PHONY: check-abstract
 .PHONY: check-handoff-sdc
 
@@ -275,6 +275,15 @@ area-power:
 	python3 scripts/area_power_table.py $(PATHS_SIGNOFF)/layout/final.v $(PATHS_SIGNOFF)/power/instances.tsv \
 		$(AREA_POWER_OUT) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 		$(wildcard $(PATHS_SIGNOFF)/power/macro*.lib)
+
+# Each SRAM's lead and the bound that the worst path into its own pins puts on it, at slow (setup)
+# and fast (hold), from a sign-off run
+sram-window:
+	@status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		WINDOW_SIGNOFF=$(PATHS_SIGNOFF) WINDOW_CORNER=$$corner openroad -no_splash -no_init -threads 2 -exit \
+		scripts/sram_window.tcl > build/sram_window_$$corner.log 2>&1 || status=1; \
+		grep -v "^\[WARNING" build/sram_window_$$corner.log; \
+	done; exit $$status
 
 # Clock sinks by unit and the share of cycles that their gates are open on the workload
 clock-plan:

@@ -137,48 +137,32 @@ dict for {wrapper macro} $macros {
     puts "read registers of $wrapper: $members kept at the macro's pins"
 }
 
-# Keep the detector and the beam unit each in one piece along the data flow. The detector takes
-# the correlator's metrics under the reference macro, and the beam unit runs from its east edge
-# to the beam pins, north of the solver and south of the factor macro's read strip. Each area is as deep as the
-# unit's cells need at the area fill of the settings, so that the unit is not spread thin.
-proc unit_cell_area {owner} {
-    global scan_twin
-    set db [ord::get_db]
-    set area 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match $owner.* [$inst getName]]} {
-            continue
-        }
+# Keep the detector in one piece under the reference macro, where it takes the correlator's
+# metrics. Left free, it settled in two pieces on either side of the beam unit and split it too.
+# The area lies below the macro's read strip and is as deep as the detector's final cells need
+# at the area fill of the settings.
+set detect_area 0.0
+set detect_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_detect.* [$inst getName]]} {
         set master [$inst getMaster]
         if {[info exists scan_twin([$master getName])]} {
             set master [$db findMaster $scan_twin([$master getName])]
         }
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set detect_area [expr {$detect_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        lappend detect_cells $inst
     }
-    return $area
 }
-
 set detect_top [expr {$top - $height(u_ref_ram) - $macro_halo - $read_register_depth}]
-set detect_depth [expr {[unit_cell_area u_detect] * $cell_area_growth / $unit_area_fill / $width(u_ref_ram)}]
-set detect_box [list $ref_x [expr {$detect_top - $detect_depth}] [expr {$ref_x + $width(u_ref_ram)}] $detect_top]
-set beam_left [expr {$ref_x + $width(u_ref_ram)}]
-set beam_top [expr {$top - $height(u_factor_ram) - $macro_halo - $read_register_depth}]
-set beam_depth [expr {[unit_cell_area u_beam] * $cell_area_growth / $unit_area_fill / ($right - $beam_left)}]
-set beam_box [list $beam_left [expr {$beam_top - $beam_depth}] $right $beam_top]
-foreach {owner box} [list u_detect $detect_box u_beam $beam_box] {
-    set region [odb::dbRegion_create $block ${owner}_area]
-    lassign $box x1 y1 x2 y2
-    odb::dbBox_create $region [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] \
-        [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match $owner.* [$inst getName]]} {
-            $region addInst $inst
-            incr members
-        }
-    }
-    puts [format "%s: %d cells kept in %.0f %.0f %.0f %.0f um" $owner $members {*}$box]
+set detect_bottom [expr {$detect_top - $detect_area * $cell_area_growth / $unit_area_fill / $width(u_ref_ram)}]
+set region [odb::dbRegion_create $block u_detect_area]
+odb::dbBox_create $region [expr {round($ref_x * $unit)}] [expr {round($detect_bottom * $unit)}] \
+    [expr {round(($ref_x + $width(u_ref_ram)) * $unit)}] [expr {round($detect_top * $unit)}]
+foreach inst $detect_cells {
+    $region addInst $inst
 }
+puts [format "u_detect: %d cells kept in %.0f %.0f %.0f %.0f um" [llength $detect_cells] \
+    $ref_x $detect_bottom [expr {$ref_x + $width(u_ref_ram)}] $detect_top]
 
 # Routing layers for signals and clocks
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -214,10 +198,10 @@ set_io_pin_constraint -pin_names [bus_bits snap_data 0 127] -region left:$channe
 set_io_pin_constraint -pin_names [concat [bus_bits snap_data 128 191] {snap_valid snap_ready snap_channel}] \
     -region left:$channel_b_low-$channel_b_high
 
-# Beam pins on the east edge between the covariance macro and the beam unit's area, short of the
+# Beam pins on the east edge between the covariance macro and the factor macro, short of the
 # factor macro's corner, whose vertical tracks serve its read strip
 set east_low [expr {$bottom + $height(u_cov_ram) + $macro_halo}]
-set east_high [expr {$beam_top - $east_pin_margin}]
+set east_high [expr {$top - $height(u_factor_ram) - $macro_halo - $read_register_depth - $east_pin_margin}]
 set_io_pin_constraint -pin_names [port_names beam_*] -region right:$east_low-$east_high
 
 # Register port, clocks and resets on the north edge in the register gap

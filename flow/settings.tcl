@@ -39,17 +39,17 @@ set cell_area_growth 1.076
 set core_aspect 0.5
 set core_margin 10.0
 set west_column 80.0
-set east_column 60.0
+set east_column 100.0
 set channel_a 120.0
 set channel_b 80.0
 set register_gap 150.0
 set macro_halo 15.0
 set read_register_depth 40.0
-# Share of the detector's and the beam unit's areas that their final cells fill
+# Share of the detector's area that its final cells fill
 set unit_area_fill 0.45
 
 # Pins
-# Distance of the beam pins below the top of the beam unit's area
+# Distance of the beam pins below the factor macro's read strip
 set east_pin_margin 100.0
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}

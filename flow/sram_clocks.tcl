@@ -1,9 +1,11 @@
 # SRAM clock lead
 
-# Lead of each SRAM clock over its wrapper's earliest register, lowest and highest, in ns
+# Lead of each SRAM clock over its wrapper's earliest register, lowest and highest, in ns. The read
+# registers bound the low side at slow and the high side at fast, the macros' own pin checks the
+# other two (doc/plan.rst, SRAM clocks).
 array set sram_lead_window {
-    slow {0.0 4.5}
-    fast {-4.5 1.6}
+    slow {0.0 2.0}
+    fast {-0.1 1.6}
 }
 
 # Late clock arrival at a pin, at one corner
