@@ -7,6 +7,7 @@ module correlator_metrics #(
     input  wire                clk,
     input  wire                data_clk,
     input  wire                rst_n,
+    input  wire                scan_en,
     input  wire                clear,
     input  wire                row_valid,
     input  wire [LANES*28-1:0] row_scaled,
@@ -128,10 +129,21 @@ module correlator_metrics #(
 
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : metric_slot
-            always @(posedge data_clk) begin
-                if (sum_write_a && sum_slot_a == slot)
+            wire write_a = sum_write_a && sum_slot_a == slot;
+            wire write_b = sum_write_b && sum_slot_b == slot;
+            wire sum_clk;
+
+            clock_gate u_sum_gate (
+                .clk(clk),
+                .enable(write_a || write_b),
+                .test_enable(scan_en),
+                .gated_clk(sum_clk)
+            );
+
+            always @(posedge sum_clk) begin
+                if (write_a)
                     metric_sums[slot*31 +: 31] <= updated_a;
-                else if (sum_write_b && sum_slot_b == slot)
+                else
                     metric_sums[slot*31 +: 31] <= updated_b;
             end
         end
@@ -159,11 +171,28 @@ module correlator_metrics #(
             final_clear[out_slot] = 1'b1;
     end
 
+    wire emit_clk;
+
+    clock_gate u_emit_gate (
+        .clk(clk),
+        .enable(out_emit),
+        .test_enable(scan_en),
+        .gated_clk(emit_clk)
+    );
+
+    always @(posedge emit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            metric_hyp <= 5'd0;
+            metric_value <= 31'd0;
+        end else begin
+            metric_hyp <= out_base + {2'd0, out_slot};
+            metric_value <= metric_table[out_slot*31 +: 31];
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             metric_valid <= 1'b0;
-            metric_hyp <= 5'd0;
-            metric_value <= 31'd0;
             last_metric <= 1'b0;
             slot_final <= 8'd0;
             out_slot <= 3'd0;
@@ -172,10 +201,6 @@ module correlator_metrics #(
         end else begin
             metric_valid <= out_emit;
             last_metric <= out_emit && out_wrap && out_pass == 2'd3;
-            if (out_emit) begin
-                metric_hyp <= out_base + {2'd0, out_slot};
-                metric_value <= metric_table[out_slot*31 +: 31];
-            end
 
             if (clear) begin
                 slot_final <= 8'd0;

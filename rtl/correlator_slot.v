@@ -2,8 +2,8 @@
 
 module correlator_slot (
     input  wire        clk,
-    input  wire        data_clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        clear,
     input  wire        reserve,
     input  wire        push,
@@ -50,10 +50,19 @@ module correlator_slot (
     end
 
     // shift one sample at a time
-    always @(posedge data_clk) begin
+    wire head_clk;
+
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(push || shift),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    always @(posedge head_clk) begin
         if (push)
             head <= push_word;
-        else if (shift)
+        else
             head <= {8'd0, head[63:8]};
     end
 

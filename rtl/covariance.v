@@ -605,6 +605,32 @@ module covariance (
     wire [63:0] ram_wdata_next = (ram_op == WRITE_ROT) ? {32'd0, rot_word}
                                  : {write_im[30], write_im, write_re[30], write_re};
 
+    // entry fields, held for the whole entry
+    wire entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(take),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    always @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            channel_q <= 1'b0;
+            stamp_q <= 9'd0;
+            hyp_q <= 5'd0;
+            entry_base <= 9'd0;
+            table_base <= 8'd0;
+        end else begin
+            channel_q <= entry_channel;
+            stamp_q <= entry_stamp[8:0];
+            hyp_q <= entry_hyp;
+            entry_base <= base_next;
+            table_base <= table_next;
+        end
+    end
+
     // entry handshake and phases
     wire z_complete = mul_z && mul_zlast;
     wire d_complete = comb_d && (comb_dd == 4'd15);
@@ -616,22 +642,12 @@ module covariance (
             busy <= 1'b0;
             entry_take <= 1'b0;
             entry_done <= 1'b0;
-            channel_q <= 1'b0;
-            stamp_q <= 9'd0;
-            hyp_q <= 5'd0;
-            entry_base <= 9'd0;
-            table_base <= 8'd0;
         end else begin
             entry_take <= take;
             entry_done <= finished;
             if (take) begin
                 phase <= PHASE_PASS;
                 busy <= 1'b1;
-                channel_q <= entry_channel;
-                stamp_q <= entry_stamp[8:0];
-                hyp_q <= entry_hyp;
-                entry_base <= base_next;
-                table_base <= table_next;
             end
 
             case (phase)
@@ -1101,10 +1117,21 @@ module covariance (
         b2_re <= x_b2[11:0];
         b2_im <= x_b2[23:12];
         tap <= tap_byte;
-        if (arrive_z) begin
-            q_prev_re <= ram_rdata[20:8];
-            q_prev_im <= ram_rdata[52:40];
-        end
+    end
+
+    // previous segment of the z sum
+    wire previous_clk;
+
+    clock_gate u_previous_gate (
+        .clk(clk),
+        .enable(arrive_z),
+        .test_enable(scan_en),
+        .gated_clk(previous_clk)
+    );
+
+    always @(posedge previous_clk) begin
+        q_prev_re <= ram_rdata[20:8];
+        q_prev_im <= ram_rdata[52:40];
     end
 
     // products
@@ -1281,19 +1308,49 @@ module covariance (
         end
     end
 
+    wire scale_clk;
+    wire best_clk;
+    wire wdata_clk;
+    wire best_replace = comb_d && (comb_dd == 4'd0 || wide_re > best);
+
+    clock_gate u_scale_gate (
+        .clk(clk),
+        .enable(phase == PHASE_SCALE),
+        .test_enable(scan_en),
+        .gated_clk(scale_clk)
+    );
+
+    clock_gate u_best_gate (
+        .clk(clk),
+        .enable(best_replace),
+        .test_enable(scan_en),
+        .gated_clk(best_clk)
+    );
+
+    clock_gate u_wdata_gate (
+        .clk(clk),
+        .enable(ram_write),
+        .test_enable(scan_en),
+        .gated_clk(wdata_clk)
+    );
+
     always @(posedge main_clk) begin
         if (phase == PHASE_SHIFT)
             shift <= (z_length > 5'd15) ? z_length - 5'd15 : 5'd0;
-        if (phase == PHASE_SCALE) begin
-            zn_re <= z_scaled_re[15:0];
-            zn_im <= z_scaled_im[15:0];
-        end
-        if (comb_d && (comb_dd == 4'd0 || wide_re > best)) begin
-            best <= wide_re;
-            step <= comb_dd;
-        end
-        if (ram_write)
-            ram_wdata <= ram_wdata_next;
+    end
+
+    always @(posedge scale_clk) begin
+        zn_re <= z_scaled_re[15:0];
+        zn_im <= z_scaled_im[15:0];
+    end
+
+    always @(posedge best_clk) begin
+        best <= wide_re;
+        step <= comb_dd;
+    end
+
+    always @(posedge wdata_clk) begin
+        ram_wdata <= ram_wdata_next;
     end
 
 endmodule

@@ -65,7 +65,26 @@ module detector #(
             metric_captured <= metric_valid;
     end
 
-    always @(posedge clk) begin
+    // The metric port holds its value between metrics, so the capture and
+    // compression registers load only with a metric.
+    wire capture_clk;
+    wire compress_clk;
+
+    clock_gate u_capture_gate (
+        .clk(clk),
+        .enable(metric_valid),
+        .test_enable(scan_en),
+        .gated_clk(capture_clk)
+    );
+
+    clock_gate u_compress_gate (
+        .clk(clk),
+        .enable(metric_captured),
+        .test_enable(scan_en),
+        .gated_clk(compress_clk)
+    );
+
+    always @(posedge capture_clk) begin
         metric_hold <= metric_value;
         metric_captured_hyp <= metric_hyp;
         metric_captured_channel <= search_channel;
@@ -99,7 +118,7 @@ module detector #(
     reg        compressed_channel;
     reg [15:0] compressed;
 
-    always @(posedge clk) begin
+    always @(posedge compress_clk) begin
         compressed <= metric_compressed;
         compressed_hyp <= metric_captured_hyp;
         compressed_channel <= metric_captured_channel;
@@ -241,12 +260,18 @@ module detector #(
     end
 
     reg [15:0] done_stamp;
+    wire       done_clk;
 
-    always @(posedge clk) begin
-        if (search_done) begin
-            sweep_stamp <= search_stamp - 16'd492;
-            done_stamp <= search_stamp;
-        end
+    clock_gate u_done_gate (
+        .clk(clk),
+        .enable(search_done),
+        .test_enable(scan_en),
+        .gated_clk(done_clk)
+    );
+
+    always @(posedge done_clk) begin
+        sweep_stamp <= search_stamp - 16'd492;
+        done_stamp <= search_stamp;
     end
 
     // peaks of the search and the previous metric
@@ -273,23 +298,21 @@ module detector #(
     // running value, so nothing is cleared between searches.
     wire largest_clk;
 
-    clock_gate u_largest_gate (
-        .clk(clk),
-        .enable(metric_captured),
-        .test_enable(scan_en),
-        .gated_clk(largest_clk)
-    );
-
     reg [30:0] largest_value;
     reg [4:0]  largest_hyp;
 
     wire largest_replace = (metric_captured_hyp == 5'd0) | (metric_hold > largest_value);
 
+    clock_gate u_largest_gate (
+        .clk(clk),
+        .enable(metric_captured & largest_replace),
+        .test_enable(scan_en),
+        .gated_clk(largest_clk)
+    );
+
     always @(posedge largest_clk) begin
-        if (largest_replace) begin
-            largest_value <= metric_hold;
-            largest_hyp <= metric_captured_hyp;
-        end
+        largest_value <= metric_hold;
+        largest_hyp <= metric_captured_hyp;
     end
 
     // peak of the finished search
@@ -375,10 +398,7 @@ module detector #(
             insert_now <= 1'b0;
             drop_now <= 1'b0;
             insert_hyp <= 5'd0;
-            tag_count <= 8'd0;
             entry_open <= {ENTRIES{1'b0}};
-            candidates <= 16'd0;
-            drops_full <= 16'd0;
             queue_empty <= 1'b1;
         end else begin
             queue_count <= queue_count_next;
@@ -396,15 +416,44 @@ module detector #(
             for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1)
                 entry_open[entry_index] <= candidate_now & (queue_count_next != ENTRIES)
                                            & (insert_point_next == entry_index[3:0]);
-
-            if (insert_now) begin
-                tag_count <= tag_count + 8'd1;
-                if (candidates != 16'hFFFF)
-                    candidates <= candidates + 16'd1;
-            end
-            if (drop_now & (drops_full != 16'hFFFF))
-                drops_full <= drops_full + 16'd1;
         end
+    end
+
+    // Count inserts and drops. These gates also open in reset, so that a
+    // reset held from power-up clears the status counts with a clock edge.
+    wire insert_clk;
+    wire drop_clk;
+
+    clock_gate u_insert_gate (
+        .clk(clk),
+        .enable(insert_now | !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(insert_clk)
+    );
+
+    clock_gate u_drop_gate (
+        .clk(clk),
+        .enable((drop_now & (drops_full != 16'hFFFF)) | !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(drop_clk)
+    );
+
+    always @(posedge insert_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_count <= 8'd0;
+            candidates <= 16'd0;
+        end else begin
+            tag_count <= tag_count + 8'd1;
+            if (candidates != 16'hFFFF)
+                candidates <= candidates + 16'd1;
+        end
+    end
+
+    always @(posedge drop_clk or negedge rst_n) begin
+        if (!rst_n)
+            drops_full <= 16'd0;
+        else
+            drops_full <= drops_full + 16'd1;
     end
 
     // queue entries, each on its own clock gate

@@ -69,16 +69,25 @@ module register_core (
     end
 
     // configuration
-    // These registers stay on the free-running clock, so that a reset held
-    // from power-up reaches them without a gated clock edge.
-    always @(posedge clk or negedge link_rst_n) begin
+    // The gate also opens in reset, so that a reset held from power-up
+    // reaches these registers with a clock edge.
+    wire config_clk;
+
+    clock_gate u_config_gate (
+        .clk(clk),
+        .enable(act_config | !link_rst_n),
+        .test_enable(scan_en),
+        .gated_clk(config_clk)
+    );
+
+    always @(posedge config_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             search_enable <= 1'b0;
             threshold <= 16'hFFFF;
             load_shift <= 4'd4;
             beam_shift <= 4'd6;
             soft_shift <= 5'd12;
-        end else if (act_config) begin
+        end else begin
             search_enable <= bus_data[29];
             threshold <= bus_data[28:13];
             soft_shift <= bus_data[12:8];

@@ -185,24 +185,38 @@ module snapshot_writer (
         end
     end
 
-    always @(posedge clk) begin
-        if (pop) begin
-            if (request_tail_valid) begin
-                search_req_channel <= request_tail_channel;
-                search_req_stamp <= request_tail_stamp;
-            end else begin
-                search_req_channel <= write_channel;
-                search_req_stamp <= write_stamp;
-            end
-        end else if (push & !search_req_valid) begin
+    wire head_load = pop | (push & !search_req_valid);
+    wire tail_load = push & search_req_valid & !pop;
+    wire head_clk;
+    wire tail_clk;
+
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(head_load),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    clock_gate u_tail_gate (
+        .clk(clk),
+        .enable(tail_load),
+        .test_enable(scan_en),
+        .gated_clk(tail_clk)
+    );
+
+    always @(posedge head_clk) begin
+        if (pop & request_tail_valid) begin
+            search_req_channel <= request_tail_channel;
+            search_req_stamp <= request_tail_stamp;
+        end else begin
             search_req_channel <= write_channel;
             search_req_stamp <= write_stamp;
         end
+    end
 
-        if (push & search_req_valid & !pop) begin
-            request_tail_channel <= write_channel;
-            request_tail_stamp <= write_stamp;
-        end
+    always @(posedge tail_clk) begin
+        request_tail_channel <= write_channel;
+        request_tail_stamp <= write_stamp;
     end
 
 endmodule
