@@ -578,7 +578,11 @@ module correlator #(
         .LONG_DEPTH(8 * SLOTS),
         .SHORT_DEPTH(8 * SHORT_SLOTS)
     ) u_delay (
+        .clk(clk),
         .acc_clk(acc_clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .advance(op_valid),
         .long_pass(op_long),
         .results(results),
         .newest_scaled(newest_scaled),
