@@ -11,18 +11,15 @@ module covariance_cmul #(
     output wire signed [2*WIDTH:0] product_im
 );
 
-    wire signed [2*WIDTH-1:0] re_re;
-    wire signed [2*WIDTH-1:0] im_im;
-    wire signed [2*WIDTH-1:0] im_re;
-    wire signed [2*WIDTH-1:0] re_im;
+    // a times conj(b) with three multiplies
+    wire signed [WIDTH:0]     a_sum = a_re + a_im;
+    wire signed [WIDTH:0]     b_sum = b_re + b_im;
+    wire signed [WIDTH:0]     b_difference = b_re - b_im;
+    wire signed [2*WIDTH+1:0] common = b_re * a_sum;
+    wire signed [2*WIDTH+1:0] real_part = a_re * b_sum;
+    wire signed [2*WIDTH+1:0] imag_part = a_im * b_difference;
 
-    // a times conj(b)
-    assign re_re = a_re * b_re;
-    assign im_im = a_im * b_im;
-    assign im_re = a_im * b_re;
-    assign re_im = a_re * b_im;
-
-    assign product_re = re_re + im_im;
-    assign product_im = im_re - re_im;
+    assign product_re = common - imag_part;
+    assign product_im = common - real_part;
 
 endmodule
