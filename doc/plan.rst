@@ -335,6 +335,15 @@ and holds a window of three ring words (the current one, the next one and
 one in flight). A ring read lost to the writer delays the stream by one
 cycle.
 
+Lane ``l``'s accumulator comes back to lane ``(l + D) mod LANES`` after
+``(l + D) / LANES`` steps, where ``D`` is the number of accumulators of the
+pass. Each lane therefore keeps its results in a ring of its own, one
+entry short of the long pass's step count, behind a register for the
+newest result, and a short pass reads its ring fewer entries back. A step
+writes one entry of each ring, and every entry has a clock gate of its
+own, so at 6 lanes a step clocks 515 of the 1,691 accumulator and position
+flops.
+
 .. list-table:: Correlator cycles per search (model, ``make model-cycles``)
    :header-rows: 1
 
@@ -383,7 +392,15 @@ with three complex 12 x 12 multipliers, and ``P`` on a separate 12 x 4
 multiplier during the same passes, two antennas a pass. That saves a fifth
 pass over the ring (320 reads a candidate instead of 400) and about 280
 cycles. A candidate takes 1,116 cycles with no lost grant and about 1,220
-beside a running search.
+beside a running search. Each complex multiplier forms ``a conj(b)`` from
+three real products, ``bI (aI + aQ)``, ``aI (bI + bQ)`` and
+``aQ (bI - bQ)``: the real part is the first less the third, the
+imaginary part the first less the second.
+
+Two multipliers would take 1,440 cycles for ``R`` instead of 960. The
+queue bounds that: in the burst runs of the testbench a covariance that
+takes 350 cycles longer still gives 3 full-queue drops, and one that takes
+400 longer gives 4, one more than the bound.
 
 The solver's substitution recurrence has two dependent multiplies per
 unknown, the update by the newest unknown and the product with the stored
