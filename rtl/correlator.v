@@ -58,58 +58,30 @@ module correlator #(
             search_req_take <= 1'b0;
             search_start <= 1'b0;
             search_done <= 1'b0;
+            search_channel <= 1'b0;
+            search_stamp <= 16'd0;
             search_cycles <= 12'd0;
+            corr_cycles <= 12'd0;
         end else begin
             search_req_take <= search_take;
             search_start <= search_take;
             search_done <= last_metric;
-            if (search_take)
+            if (search_take) begin
                 running <= 1'b1;
-            else if (search_done)
+                search_channel <= search_req_channel;
+                search_stamp <= search_req_stamp;
+            end else if (search_done) begin
                 running <= 1'b0;
+            end
 
             if (search_take)
                 search_cycles <= 12'd0;
             else if (running && search_cycles != 12'hfff)
                 search_cycles <= search_cycles + 12'd1;
+
+            if (search_done && search_cycles > corr_cycles)
+                corr_cycles <= search_cycles;
         end
-    end
-
-    // Hold the search identity and the longest search. The status gate also
-    // opens in reset, so that a reset held from power-up clears corr_cycles.
-    wire request_clk;
-    wire longest_clk;
-    wire longest = (search_done && search_cycles > corr_cycles) || !rst_n;
-
-    clock_gate u_request_gate (
-        .clk(clk),
-        .enable(search_take),
-        .test_enable(scan_en),
-        .gated_clk(request_clk)
-    );
-
-    clock_gate u_longest_gate (
-        .clk(clk),
-        .enable(longest),
-        .test_enable(scan_en),
-        .gated_clk(longest_clk)
-    );
-
-    always @(posedge request_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            search_channel <= 1'b0;
-            search_stamp <= 16'd0;
-        end else begin
-            search_channel <= search_req_channel;
-            search_stamp <= search_req_stamp;
-        end
-    end
-
-    always @(posedge longest_clk or negedge rst_n) begin
-        if (!rst_n)
-            corr_cycles <= 12'd0;
-        else
-            corr_cycles <= search_cycles;
     end
 
     // clock gates
@@ -181,6 +153,10 @@ module correlator #(
         if (!rst_n) begin
             ring_want <= 1'b0;
             ring_reading <= 1'b0;
+            ring_base <= 9'd0;
+            ring_word <= 9'd0;
+            ring_sample <= 7'd0;
+            ring_pass <= 2'd0;
             ring_held <= 2'd0;
             ring_arrive <= 2'd0;
         end else begin
@@ -188,49 +164,24 @@ module correlator #(
             if (search_take) begin
                 ring_want <= 1'b1;
                 ring_reading <= 1'b1;
+                ring_base <= ring_start;
+                ring_word <= ring_start;
+                ring_sample <= 7'd0;
+                ring_pass <= 2'd0;
                 ring_held <= 2'd0;
             end else begin
                 ring_want <= ring_reading_next && ring_held_next != 2'd2;
                 ring_reading <= ring_reading_next;
                 ring_held <= ring_held_next;
+                if (ring_granted && ring_sample == 7'd79) begin
+                    ring_sample <= 7'd0;
+                    ring_pass <= ring_pass + 2'd1;
+                    ring_word <= ring_base;
+                end else if (ring_granted) begin
+                    ring_sample <= ring_sample + 7'd1;
+                    ring_word <= ring_word + 9'd1;
+                end
             end
-        end
-    end
-
-    // read position, which moves once a granted read
-    wire ring_step = search_take || ring_granted;
-    wire ring_position_clk;
-
-    clock_gate u_ring_position_gate (
-        .clk(clk),
-        .enable(ring_step),
-        .test_enable(scan_en),
-        .gated_clk(ring_position_clk)
-    );
-
-    always @(posedge request_clk or negedge rst_n) begin
-        if (!rst_n)
-            ring_base <= 9'd0;
-        else
-            ring_base <= ring_start;
-    end
-
-    always @(posedge ring_position_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring_word <= 9'd0;
-            ring_sample <= 7'd0;
-            ring_pass <= 2'd0;
-        end else if (search_take) begin
-            ring_word <= ring_start;
-            ring_sample <= 7'd0;
-            ring_pass <= 2'd0;
-        end else if (ring_sample == 7'd79) begin
-            ring_sample <= 7'd0;
-            ring_pass <= ring_pass + 2'd1;
-            ring_word <= ring_base;
-        end else begin
-            ring_sample <= ring_sample + 7'd1;
-            ring_word <= ring_word + 9'd1;
         end
     end
 
@@ -336,6 +287,11 @@ module correlator #(
         if (!rst_n) begin
             ref_want <= 1'b0;
             ref_reading <= 1'b0;
+            ref_word <= 8'd0;
+            ref_block_base <= 8'd0;
+            ref_slot <= 3'd0;
+            ref_block <= 4'd0;
+            ref_pass <= 2'd0;
             ref_arrive <= 2'd0;
             ref_flight_slot <= 3'd0;
             ref_landing_slot <= 3'd0;
@@ -346,43 +302,20 @@ module correlator #(
             if (search_take) begin
                 ref_want <= 1'b1;
                 ref_reading <= 1'b1;
+                ref_word <= 8'd0;
+                ref_block_base <= 8'd0;
+                ref_slot <= 3'd0;
+                ref_block <= 4'd0;
+                ref_pass <= 2'd0;
             end else begin
                 ref_want <= ref_reading_next && slot_room_next[ref_slot_next];
                 ref_reading <= ref_reading_next;
+                ref_word <= ref_word_next;
+                ref_block_base <= ref_block_base_next;
+                ref_slot <= ref_slot_next;
+                ref_block <= ref_block_next;
+                ref_pass <= ref_pass_next;
             end
-        end
-    end
-
-    // reference position, which moves once a granted read
-    wire ref_step = search_take || ref_granted;
-    wire ref_position_clk;
-
-    clock_gate u_ref_position_gate (
-        .clk(clk),
-        .enable(ref_step),
-        .test_enable(scan_en),
-        .gated_clk(ref_position_clk)
-    );
-
-    always @(posedge ref_position_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ref_word <= 8'd0;
-            ref_block_base <= 8'd0;
-            ref_slot <= 3'd0;
-            ref_block <= 4'd0;
-            ref_pass <= 2'd0;
-        end else if (search_take) begin
-            ref_word <= 8'd0;
-            ref_block_base <= 8'd0;
-            ref_slot <= 3'd0;
-            ref_block <= 4'd0;
-            ref_pass <= 2'd0;
-        end else begin
-            ref_word <= ref_word_next;
-            ref_block_base <= ref_block_base_next;
-            ref_slot <= ref_slot_next;
-            ref_block <= ref_block_next;
-            ref_pass <= ref_pass_next;
         end
     end
 
@@ -426,54 +359,39 @@ module correlator #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_slot <= 3'd0;
-            issue_antenna <= 3'd0;
-        end else if (search_take) begin
-            issue_slot <= 3'd0;
-            issue_antenna <= 3'd0;
-        end else if (issue) begin
-            issue_antenna <= span[2:0];
-            if (reach && !slot_last)
-                issue_slot <= issue_slot + 3'd1;
-            else if (reach)
-                issue_slot <= 3'd0;
-        end
-    end
-
-    // sample position, which moves once a sample
-    wire sample_step = search_take || ring_pop;
-    wire sample_clk;
-
-    clock_gate u_sample_gate (
-        .clk(clk),
-        .enable(sample_step),
-        .test_enable(scan_en),
-        .gated_clk(sample_clk)
-    );
-
-    always @(posedge sample_clk or negedge rst_n) begin
-        if (!rst_n) begin
             issue_active <= 1'b0;
             issue_pass <= 2'd0;
             issue_sample <= 7'd0;
             issue_phase <= 5'd0;
+            issue_slot <= 3'd0;
+            issue_antenna <= 3'd0;
         end else if (search_take) begin
             issue_active <= 1'b1;
             issue_pass <= 2'd0;
             issue_sample <= 7'd0;
             issue_phase <= 5'd0;
-        end else if (issue_sample == 7'd79) begin
-            issue_sample <= 7'd0;
-            issue_phase <= 5'd0;
-            issue_pass <= issue_pass + 2'd1;
-            if (issue_pass == 2'd3)
-                issue_active <= 1'b0;
-        end else begin
-            issue_sample <= issue_sample + 7'd1;
-            if (issue_phase == 5'd19)
-                issue_phase <= 5'd0;
-            else
-                issue_phase <= issue_phase + 5'd1;
+            issue_slot <= 3'd0;
+            issue_antenna <= 3'd0;
+        end else if (issue) begin
+            issue_antenna <= span[2:0];
+            if (reach && !slot_last) begin
+                issue_slot <= issue_slot + 3'd1;
+            end else if (reach) begin
+                issue_slot <= 3'd0;
+                if (issue_sample == 7'd79) begin
+                    issue_sample <= 7'd0;
+                    issue_phase <= 5'd0;
+                    issue_pass <= issue_pass + 2'd1;
+                    if (issue_pass == 2'd3)
+                        issue_active <= 1'b0;
+                end else begin
+                    issue_sample <= issue_sample + 7'd1;
+                    if (issue_phase == 5'd19)
+                        issue_phase <= 5'd0;
+                    else
+                        issue_phase <= issue_phase + 5'd1;
+                end
+            end
         end
     end
 

@@ -118,8 +118,12 @@ module correlator_delay #(
             localparam integer FROM_LONG = (lane + LANES - LONG_OFFSET) % LANES;
             localparam integer FROM_SHORT = (lane + LANES - SHORT_OFFSET) % LANES;
 
-            assign delayed[lane*42 +: 42] = long_pass ? back_long[FROM_LONG*42 +: 42]
-                                                      : back_short[FROM_SHORT*42 +: 42];
+            if (LONG_DEPTH == SHORT_DEPTH) begin : one_depth
+                assign delayed[lane*42 +: 42] = back_long[FROM_LONG*42 +: 42];
+            end else begin : two_depths
+                assign delayed[lane*42 +: 42] = long_pass ? back_long[FROM_LONG*42 +: 42]
+                                                          : back_short[FROM_SHORT*42 +: 42];
+            end
         end
     endgenerate
 
