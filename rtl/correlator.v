@@ -194,18 +194,34 @@ module correlator #(
     end
 
     // capture the read data in the one cycle it is valid
-    always @(posedge stream_clk) begin
-        if (ring_pop) begin
-            if (ring_next_valid)
-                ring_cur <= ring_next;
-            else
-                ring_cur <= ring_rdata;
-        end else if (ring_push && !ring_cur_valid) begin
-            ring_cur <= ring_rdata;
-        end
+    wire ring_cur_load = ring_pop || (ring_push && !ring_cur_valid);
+    wire ring_next_load = ring_push && (ring_pop ? ring_next_valid : ring_cur_valid);
+    wire ring_cur_clk;
+    wire ring_next_clk;
 
-        if (ring_push && (ring_pop ? ring_next_valid : ring_cur_valid))
-            ring_next <= ring_rdata;
+    clock_gate u_ring_cur_gate (
+        .clk(clk),
+        .enable(ring_cur_load),
+        .test_enable(scan_en),
+        .gated_clk(ring_cur_clk)
+    );
+
+    clock_gate u_ring_next_gate (
+        .clk(clk),
+        .enable(ring_next_load),
+        .test_enable(scan_en),
+        .gated_clk(ring_next_clk)
+    );
+
+    always @(posedge ring_cur_clk) begin
+        if (ring_pop && ring_next_valid)
+            ring_cur <= ring_next;
+        else
+            ring_cur <= ring_rdata;
+    end
+
+    always @(posedge ring_next_clk) begin
+        ring_next <= ring_rdata;
     end
 
     // reference reads: block by block, each block for every slot of the pass
@@ -305,8 +321,8 @@ module correlator #(
             if (slot < SLOTS) begin : used
                 correlator_slot u_slot (
                     .clk(clk),
-                    .data_clk(stream_clk),
                     .rst_n(rst_n),
+                    .scan_en(scan_en),
                     .clear(search_take),
                     .reserve(ref_granted && ref_slot == slot),
                     .push(ref_arrive[1] && ref_landing_slot == slot),
@@ -520,6 +536,7 @@ module correlator #(
         .clk(clk),
         .data_clk(stream_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .clear(search_take),
         .row_valid(row_valid),
         .row_scaled(newest_scaled),
