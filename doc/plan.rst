@@ -337,12 +337,12 @@ cycle.
 
 Lane ``l``'s accumulator comes back to lane ``(l + D) mod LANES`` after
 ``(l + D) / LANES`` steps, where ``D`` is the number of accumulators of the
-pass. Each lane therefore keeps its results in a ring of its own, one
-entry short of the long pass's step count, behind a register for the
-newest result, and a short pass reads its ring fewer entries back. A step
-writes one entry of each ring, and every entry has a clock gate of its
-own, so at 6 lanes a step clocks 515 of the 1,691 accumulator and position
-flops.
+pass. Each lane therefore writes its result straight into a ring of its
+own, ``ceil(D / LANES)`` slots deep (7 at 6 lanes), one slot a step, and
+every slot has a clock gate of its own. The lanes read the slot of the
+right lane and age through a multiplexer, and the metrics read each lane's
+newest slot the same way. At 6 lanes a step clocks 252 of the 1,764
+accumulator flops, where the shift line of release 1.0.1 clocked all 1,680.
 
 .. list-table:: Correlator cycles per search (model, ``make model-cycles``)
    :header-rows: 1
