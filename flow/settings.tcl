@@ -111,9 +111,11 @@ set hold_margin 0.1
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# The detailed routes and their extraction take about 0.07 ns of hold from the global-route
-# estimate at the SRAM data inputs, so hold is repaired to a wider margin on the global routes
-set route_hold_margin 0.17
+# Hold on the global routes is repaired to the tree stage's margin. The detailed routes and their
+# extraction take about 0.07 ns more at the SRAM data inputs, which the ECO stage repairs on the
+# extracted layout; a margin of 0.17 ns for every endpoint had put 4,128 hold buffers on the scan
+# paths of the 1.1 layout.
+set route_hold_margin 0.1
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 
