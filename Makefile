@@ -332,7 +332,7 @@ clean:
 
 # Model, bench and unit tests
 .PHONY: test model-test cases bench unit signoff-function ci-check-floorplan signoff survivor6-proof \
-	survivor97-proof survivor101-proof survivor103-proof
+	survivor101-proof
 
 model-test:
 	python3 model/test_model.py
@@ -354,15 +354,9 @@ signoff-function:
 survivor6-proof:
 	scripts/prove_survivor6.sh
 
-# Proofs for mutant survivors 97, 101 and 103, each on its unit alone
-survivor97-proof:
-	scripts/prove_survivor97.sh
-
+# Proof for mutant survivor 101 on its unit alone
 survivor101-proof:
 	scripts/prove_survivor101.sh
-
-survivor103-proof:
-	scripts/prove_survivor103.sh
 
 # Floorplan and scan targets on the CI flow's global placement
 ci-check-floorplan:

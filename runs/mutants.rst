@@ -398,3 +398,34 @@ there the arbiter's grant is a free input and 103 does change the
 solver's work, and it knows no minimum reset length, so a reset of one
 cycle leaves ``count`` of 97 standing. 101 holds under any grants, but its
 argument spans a whole segment of about 60 cycles.
+
+Release 1.1
+-----------
+
+The area and power recovery changed every unit's RTL, so the mutants
+check drew its mutants anew. ``make signoff-function`` on the merged RTL
+of commit 2e1ef4a (``build/signoff/function``, 3 threads) passed lock,
+design, bench (16 of 16), coverage (3 of 3) and mutants (2 of 2): lines
+99.30%, branches 98.49%, all modules 100% and control 90% of mutants. Two
+survived:
+
+.. code-block:: text
+
+   survivor 96 (control): rtl/beam_output.v:93: u_beam.u_output.count is never reset
+   survivor 101 (control): rtl/covariance.v:967: 'mul_r && mul_hold && (mul_slot == SLOT_A || mul_slot == SLOT_B)' stuck at 1 as the condition of 'if (mul_r && mul_hold && (mul_slot == SLOT_A || mul_slot == SLOT_B)) begin', in the logic of u_cov.hold_seg
+
+Survivor 96 is the mutation that survivor 97 was before. With the skid
+buffer cut to 4 entries it is no longer out of reach: the beam unit bench
+run ``reset_stall`` resets the core while a stall holds two samples in the
+skid buffer and then starts new beams, and it fails on this mutation
+(checked by hand on a mutated copy). The sign-off bench reaches the design
+only through its ports and cannot make that case, so the survivor stays in
+the sign-off figure. The proof of survivor 97 rested on an argument that
+the new buffer no longer meets, and it was removed with its target.
+
+Survivor 101 is the covariance mutation of before, and
+``make survivor101-proof`` still proves it. The mutation of survivor 103
+can no longer be formed, because ``q_kind`` now sits behind a clock gate
+of its own with no ``if (issue)``, so its proof was removed too. The
+proof of survivor 6 still passes and stays in the test command, although
+its mutation did not survive this draw.

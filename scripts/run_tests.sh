@@ -39,9 +39,7 @@ step unit-beam tb/unit/run_beam.sh
 step unit-control tb/unit/run_control.sh
 step reset-x make reset-x
 step survivor6-proof scripts/prove_survivor6.sh
-step survivor97-proof scripts/prove_survivor97.sh
 step survivor101-proof scripts/prove_survivor101.sh
-step survivor103-proof scripts/prove_survivor103.sh
 step bench tb/run_bench.sh
 step function make signoff-function
 
