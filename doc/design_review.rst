@@ -328,10 +328,12 @@ the last column names. ``signoff_closure`` is the whole sign-off run of
      - Mutant survivors 97, 101 and 103 rested on arguments from reading
        the RTL.
      - minor
-     - Each is settled by an induction proof on its unit with its
-       invariant stated (``make survivor97-proof`` and the others), each
-       seen to fail on a wrong assumption. The mutants check still lists
-       them.
+     - Each was settled by an induction proof on its unit with its
+       invariant stated, each seen to fail on a wrong assumption. The
+       mutants check still listed them. In release 1.1 the mutation of 97
+       is caught by the beam unit bench and that of 103 can no longer be
+       formed, so only ``make survivor101-proof`` remains
+       (``runs/mutants.rst``, Release 1.1).
      - ``mutants``; CI
    * - L9
      - Records: a runs row without a record, a sign-off paragraph without
