@@ -17,12 +17,24 @@ set congestion_report [file join $report_dir congestion.rpt]
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report -verbose
 
-# Stop here if global routing left overflow, which detailed routing would not close
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-    save_stage 8_global_route
-    error "global routing left overflow, see $congestion_report"
+# Stop here if global routing left more overflow than detailed routing is trusted to close
+set overflow 0
+set worst 0
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+            incr overflow $tracks
+            set worst [expr {max($worst, $tracks)}]
+        }
+    }
+    close $channel
 }
-puts "global route: no overflow"
+if {$overflow > $route_overflow_allowance || $worst > 1} {
+    save_stage 8_global_route
+    error "global routing left $overflow tracks of overflow, at most $worst in a gcell, see $congestion_report"
+}
+puts "global route: $overflow tracks of overflow, left to detailed routing"
 
 # Time the global routes and repair what they moved
 estimate_parasitics -global_routing

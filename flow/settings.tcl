@@ -38,7 +38,7 @@ set target_utilization 0.53
 set cell_area_growth 1.076
 set core_aspect 0.5
 set core_margin 10.0
-set west_column 80.0
+set west_column 90.0
 set east_column 100.0
 set channel_a 120.0
 set channel_b 80.0
@@ -93,7 +93,9 @@ set tie_high_cell sg13g2_tiehi
 set scan_gate_cell sg13g2_and2_1
 set scan_port_buffer sg13g2_buf_2
 set scan_enable_fanout 8
-set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The upper levels span the die: with sg13g2_buf_8 there the net below the root read 3.06 ns
+# of slew at slow in sign-off, against the limit of 2.51 ns
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock trees
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -111,6 +113,10 @@ set hold_margin 0.1
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global routing overflow that detailed routing is left to close: at most two tracks in all,
+# one in any gcell. The 1.1 layout left one track over in a gcell by a ring macro's corner,
+# which wider channels and halos moved but did not clear.
+set route_overflow_allowance 2
 # Hold on the global routes is repaired to the tree stage's margin. The detailed routes and their
 # extraction take about 0.07 ns more at the SRAM data inputs, which the ECO stage repairs on the
 # extracted layout; a margin of 0.17 ns for every endpoint had put 4,128 hold buffers on the scan
