@@ -501,3 +501,194 @@ record of the release 1.0.1 runs (``runs/release_1_0_1.rst``).
        build folder and ``signoff run --release`` on the same build, with
        every project check. Release 1.0 still builds from c228db1.
      - ``release_1_0_1``
+
+Area and power recovery
+-----------------------
+
+Release 1.1 takes the cell area and the workload power of release 1.0.1
+down with the function unchanged. Each row below is a finding or a
+change, the figure that justified it, what was done, and the run that
+shows it. ``area_power_recovery`` is the record of the layouts between
+1.0.1 and 1.1 with their power checks (``runs/area_power_recovery.rst``),
+and ``release_1_1`` the record of the release runs
+(``runs/release_1_1.rst``). Synthesis areas are those of
+``build/synth/cells_by_module.txt`` with plain flops; layout areas count
+scan flops and every cell the layout adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 22 26 20
+
+   * - #
+     - Finding or change
+     - Figure
+     - Fix, estimate and measured saving
+     - Covered by
+   * - P1
+     - Where the area and power of 1.0.1 go, by unit and sub-block,
+       before any change.
+     - 1,720,130 um2, 54.15 mW; the correlator 32.42 mW, its
+       accumulator line 17.66 mW; 11,963 flops are 44% of the area.
+     - ``make area-power`` on the release layout's power check; the
+       plan's section Area and power recovery with each planned change.
+     - ``runs/area_power_1_0_1.rst``
+   * - P2
+     - The beam latency register counted from a fixed ten-stage chain,
+       so it would read 11 whatever the combiner's depth.
+     - Locked latency goal of 11 cycles, spread 0.
+     - The read's cycle count moves with its sample through the stage
+       registers. ``tb/latency_checks.sv``, bound into the beam unit by
+       the bench runner, requires each granted read with the port ready
+       in the port register 11 cycles later. Fault ``beam_stage_added``
+       adds one combiner register and is caught.
+     - bench (latency reads in every run); ``release_1_1`` (faults)
+   * - P3a
+     - Correlator accumulators in a ring of slots per lane, each slot
+       behind its own gate, in place of a line that moved all 40
+       entries every step.
+     - 17.66 mW in the line and its lane adders; 98% of cycles clocked.
+     - Estimate -7.5 mW for +33,000 um2. Measured on the layout: the
+       group 17.66 -> 9.84 mW, the correlator's synthesis area
+       330,339 -> 363,351 um2.
+     - ``area_power_recovery`` (step 1); correlator unit bench at 4 to 8
+       lanes, which fails with a read age one step off
+   * - P3b
+     - SRAM wrappers clock their read registers through a gate only after
+       a read.
+     - 3.18 mW in the six wrappers, on the free clock.
+     - Estimate -1.5 mW. Measured 3.18 -> 1.19 mW, wrapper area
+       40,339 -> 31,846 um2.
+     - ``area_power_recovery`` (step 1)
+   * - P3c
+     - Beam combiner with two complex multipliers over four product steps,
+       a read every four cycles, skid buffer of 4 entries.
+     - 147,500 um2 in the four multipliers and their products; a beam
+       needs a sample far less often than every two cycles.
+     - Estimate -97,000 um2. Measured at synthesis: beam unit
+       350,030 -> 255,919 um2. Catch-up of a new beam 2,137 cycles, 48
+       candidates, 3 full-queue drops and no late drop, latency 11.
+     - beam unit bench; bench; ``area_power_recovery`` (step 2)
+   * - P3d
+     - Beam unit: a gate for every register bank.
+     - One gate for 1,668 flops; 7.03 mW.
+     - Estimate -20,000 to -30,000 um2. Measured at synthesis
+       255,919 -> 234,705 um2; with P3c the unit's power
+       7.03 -> 4.72 mW on the layout.
+     - ``area_power_recovery`` (step 2)
+   * - P3e
+     - Solver: a gate for every entry of L, the unknowns and the
+       reciprocals and for every bank, the control flops behind a gate
+       that stops when idle, products and accumulators narrowed where no
+       result changes.
+     - One gate for 2,084 flops, 1,926 enable multiplexers; 1.92 mW.
+     - Measured at synthesis 311,168 -> 266,207 um2, 2,202 -> 2,164
+       flops; power 1.92 -> 0.85 mW on the layout.
+     - solver unit bench; ``area_power_recovery`` (step 2)
+   * - P3f
+     - Solver's factor store in the factor macro, as the requirements
+       place it.
+     - 86,500 um2 in ``lower``.
+     - Not done. Each substitution pass reads L 30 times in 32 cycles,
+       with two reads in 6 of them, a macro read returns a cycle later,
+       and the beam unit, which has priority on the port, asks in 24 of
+       1,700 steps of the workload. Each would stretch a step past the
+       4-cycle limit. Saving estimated at 50,000 to 60,000 um2.
+     - ``doc/plan.rst`` (Solve)
+   * - P3g
+     - Correlator, covariance, detector, writer and register block: a
+       gate for every bank that holds its value in most cycles.
+     - Enable multiplexers with fanout trees; the register block's
+       configuration clocked every core cycle.
+     - Measured at synthesis -8,356 um2 over the five units (with P3h);
+       power 41.84 -> 36.26 mW on the layout, with P3h and P3i, the
+       correlator 25.73 -> 21.79 mW and the detector 1.74 -> 1.02 mW.
+     - unit benches; ``area_power_recovery`` (step 3)
+   * - P3h
+     - Covariance products with three real multiplies each.
+     - 82,100 um2 in the three complex multipliers.
+     - Measured at synthesis -4,200 um2. Fewer multipliers over more
+       cycles was not done: covariance and solve take 1,805 of their
+       2,600 cycles, but with 350 more cycles the burst runs reached 4
+       full-queue drops against the bound of 3.
+     - covariance unit bench; bench (schedule checks)
+   * - P3i
+     - Synthesis at high effort.
+     - Spare setup slack after layout (+0.65 ns).
+     - 12,000 um2 less than medium effort on the same RTL.
+     - ``area_power_recovery`` (step 3)
+   * - P4
+     - Clock gating and the tree as a power plan.
+     - 5,522 of 11,969 sinks clocked in an average cycle; tree 11.23 mW.
+     - 2,050 of 11,585 sinks clocked in an average cycle, tree 6.58 mW;
+       the plan's section Clock tree (Tree power) derives the tree's
+       power from its sinks and their gated share (``make clock-plan``).
+     - ``area_power_recovery``; ``release_1_1``
+   * - P5a
+     - New outline for the cells at 53%, pins on the same edges, macros
+       by the data flow.
+     - Floorplan cell area 1,586,491 -> about 1,408,000 um2.
+     - The frozen outline was dropped; the floorplan check holds
+       utilization within 1 point of 53%, the goals' band.
+     - ``release_1_1`` (goals, floorplan check)
+   * - P5b
+     - The beam unit lay in two pieces on either side of the detector,
+       and the detector in two.
+     - ``runs/layout.png`` of 1.0.1.
+     - The detector is kept in an area under the reference macro, sized
+       from its cells; the beam unit then forms one piece. A fenced beam
+       area crowded its cells on its edges and overflowed global routing
+       (121% of the tracks) and was dropped.
+     - ``runs/layout.png``; ``area_power_recovery``
+   * - P5c
+     - The scan swap dropped every flop from its placement region, so the
+       wrappers' read registers were never kept in their strips.
+     - 0 of 65 read registers of ``u_factor_ram`` in the region after the
+       swap.
+     - The swap keeps each flop's region.
+     - ``area_power_recovery`` (step 1)
+   * - P5d
+     - The ring macros' clocks, hung on nets up to three levels above
+       their leaves, came 0.21 and 0.25 ns after their read registers at
+       slow once the read registers were gated.
+     - The tree stage's SRAM clock check (fail).
+     - The stage measures each candidate net's lead at the macro pin, with
+       its wire, up to five levels.
+     - tree stage log; ``make check-sram-clocks``
+   * - P5e
+     - The SRAM clock window was up to 4.5 ns wide.
+     - Window of ``runs/sram_clock_lead.rst``.
+     - The outer sides now come from the worst paths into the macros' own
+       pins (``make sram-window``): 0.0 to 2.0 ns at slow, -0.1 to 1.6 ns
+       at fast.
+     - ``release_1_1`` (sram-window)
+   * - P5f
+     - Global routing overflowed at channel A's west mouth and at the
+       factor macro's south-east corner.
+     - 27 of 22 tracks in channel A; 121% by the factor macro.
+     - Channel A 120 um, east column 100 um, beam pins kept 100 um below
+       the factor macro's read strip.
+     - ``area_power_recovery``
+   * - P5g
+     - Hold was repaired to 0.17 ns on the global routes at every
+       endpoint, meant for the SRAM data inputs.
+     - 4,128 hold buffers on the 1.1 layout, mostly on scan paths.
+     - Route stage at 0.1 ns; 509 hold buffers and 701 delay cells remain,
+       hold +0.073 ns at fast, and the ECO stage repaired nothing.
+     - ``area_power_recovery`` (step 4)
+   * - P6
+     - Closure and views on the new layout; scripts that read the kit
+       and flow variables stop with their own message.
+     - Release 1.0.1's open item.
+     - Views, model, abstract and hand-off SDC checks made again; the
+       sky130 reference synthesized again; ``tools/`` and
+       ``flow/settings.tcl`` name the variable that is missing.
+     - ``release_1_1``
+   * - P7
+     - Cell area goal of 1,450,000 um2.
+     - 1,536,539 um2 on the final layout.
+     - Open after the attempts above (P3a to P3i, P5g). What limits it:
+       11,579 scan flops at 63.5 um2 are 735,000 um2, the correlator's
+       accumulator rings cost 33,000 um2 for 7.8 mW, and the two larger
+       savings (P3f, fewer covariance multipliers) break the solve step
+       or the full-queue drop bound.
+     - ``release_1_1`` (goals)

@@ -854,7 +854,7 @@ utilization (cells and macros over the core area). The six macros take
 um). The IHP macros have all their pins on the bottom edge on Metal2 and
 block Metal1 to Metal4.
 
-* West: a logic column of about 80 um along the west edge holds the
+* West: a logic column of about 90 um along the west edge holds the
   writer. East of it the three ring macros are stacked from the north edge
   to the south edge. ``u_ring0`` at R0 (pins down) and ``u_ring1`` at MX
   (pins up) face each other across channel A, and ``u_ring2`` at MX faces
@@ -870,7 +870,11 @@ block Metal1 to Metal4.
   ``beam_`` port registers run along the east edge.
 * North: the register block and the clock, reset and ``reg_`` pins sit in
   the gap between the reference and factor macros, kept at 120 um or more.
-  The test pins are on the south edge.
+  The detector is kept in an area under the reference macro, below its
+  read strip, as deep as its cells need at 45% fill, where it takes the
+  correlator's metrics. Left free, it settled in two pieces on either side
+  of the beam unit and split the beam unit too. The test pins are on the
+  south edge.
 
 Signals route on Metal2 to Metal5, and only Metal5 is free over the macros.
 The power grid uses Metal1, Metal5 and TopMetal1 (see Power grid below).
@@ -878,12 +882,17 @@ TopMetal2 belongs to the chip and is left empty.
 
 The floorplan script (``flow/floorplan.tcl``) derives the core from the
 synthesized cell area, each flop counted as its scan twin, grown by 7.6%
-for scan stitching, the clock trees, timing repair and hold buffers. That
-growth was measured from the floorplan to the routed layout. At 53% the
-core is 3294.24 x 1648.08 um and the die 3314.40 x 1670.76 um, larger than
-the 2.7 x 1.35 mm of the first estimate, and the routed layout comes to
-52.8% with fill aside. The ring stack keeps its channels against the north
-edge. The figures of the current layout are in ``README.rst``.
+for scan stitching, the clock trees, timing repair and hold buffers, and
+sized for 53% at an aspect of 1:2. Release 1.0.1 kept the outline of the
+RTL freeze. Release 1.1 sizes it for its own cells again, so the die
+follows the cells: a floorplan cell area of about 1,408,000 um2 gives a
+core of about 3190 x 1600 um, and the routed layout comes to 53.3%. The
+ring stack keeps its channels against the north edge. Channel A is
+120 um and the east column 100 um, because global routing overflowed at
+channel A's west mouth and at the factor macro's south-east corner at
+110 and 60 um. The beam pins stay 100 um below the factor macro's read
+strip, whose vertical tracks they had crowded. The figures of the
+current layout are in ``README.rst``.
 
 Timing is repaired after the clock trees (``flow/cts.tcl``) and again on
 the global routes (``flow/route.tcl``). An ECO stage (``flow/eco.tcl``)
@@ -940,6 +949,72 @@ several levels up its own branch. A gate that drives a register directly
 gets a buffer of its own, so that every gated branch is a built tree.
 ``build/flow/reports/clock_tree.txt`` lists each gate with its arrival
 and the latency and skew of its registers.
+
+Tree power
+~~~~~~~~~~
+
+The tree's power follows the sinks that it clocks in an average cycle,
+not the sinks it has. A gate counts its registers in the share of
+cycles in which its enable is high on the workload, which the gated
+clock's toggle rate in the power check's activity gives, and a free
+register counts in every cycle. ``make clock-plan`` makes this count from
+a sign-off run. Release 1.0.1 clocked 5,522 of its 11,969 sinks in an
+average cycle, 2,957 of them behind the correlator's two gates, which
+were open in 98% of the cycles, and its tree took 11.23 mW, or 19.7 fJ a
+clocked sink and cycle.
+
+Every register bank that holds its value in most cycles of the workload
+now sits behind a gate of its own, placed at the centre of its registers
+as before, so that the tree below each gate stays within its bank. The
+correlator's accumulator rings have one gate a slot and lane (42), the
+solver one a factor entry and bank (66), and the beam unit one a bank
+(24). Release 1.1 clocks 2,050 of its 11,585 sinks in an average cycle:
+
+.. list-table:: Clocked sinks of release 1.1 (``make clock-plan``)
+   :header-rows: 1
+
+   * - Clock or unit
+     - Sinks
+     - Gates
+     - Clocked in an average cycle
+   * - ``clk``, free
+     - 845
+     - 
+     - 845
+   * - ``u_corr``
+     - 3,150
+     - 56
+     - 831
+   * - ``u_beam``
+     - 1,380
+     - 24
+     - 138
+   * - ``u_cov``
+     - 1,590
+     - 21
+     - 109
+   * - ``u_regs``
+     - 352
+     - 6
+     - 27
+   * - ``u_solver``
+     - 2,163
+     - 66
+     - 23
+   * - SRAM wrappers
+     - 384
+     - 6
+     - 60
+   * - Others
+     - 1,721
+     - 24
+     - 17
+
+The tree then takes 6.58 mW, or 31.2 fJ a clocked sink and cycle. The
+energy per clocked sink rose because the trunks up to the gates run in
+every cycle whatever the gates below them do. The 845 free registers are
+the units' control, the wrappers' read flags and the synchronizers, which
+must see every edge.
 
 Targets
 ~~~~~~~
