@@ -347,7 +347,7 @@ foreach iterm $sinks {
 }
 set level 0
 while {1} {
-    set groups [split_groups $level_items $scan_enable_fanout]
+    set groups [split_groups $level_items [expr {$level < 2 ? $scan_enable_fanout : $scan_enable_top_fanout}]]
     set buffer_cell [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]
     set next_items {}
     set count 0

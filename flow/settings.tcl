@@ -93,9 +93,12 @@ set tie_high_cell sg13g2_tiehi
 set scan_gate_cell sg13g2_and2_1
 set scan_port_buffer sg13g2_buf_2
 set scan_enable_fanout 8
-# The upper levels span the die: with sg13g2_buf_8 there the net below the root read 3.06 ns
-# of slew at slow in sign-off, against the limit of 2.51 ns
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The nets from level 3 span a third of the die each: with 8 loads they read up to 3.5 ns of
+# slew at slow in sign-off, against the limit of 2.51 ns, whatever the driver, so the upper
+# levels take 4 loads. Sign-off's functional mode holds scan_en at 0, which the flow's repair
+# then leaves alone.
+set scan_enable_top_fanout 4
 
 # Clock trees
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
