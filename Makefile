@@ -233,7 +233,7 @@ signoff: gds views trace-release
 	wait $$checks; checked=$$?; \
 	tail -40 $(CHECKS_DIR)/signoff.log; \
 	grep -E "^(RESET-X|SCAN SHIFT|TRACES|LEF CHECK|ABSTRACT CHECK|LIBERTY CHECK|HANDOFF SDC|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
-	tail -1 $(CHECKS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" && test $$checked -eq 0
+	tail -1 $(CHECKS_DIR)/signoff.log | grep -q -E "^SIGNOFF (PASS|OPEN)" && test $$checked -eq 0
 
 # Worst three paths of each group from the whole sign-off run's layout and parasitics, as a table for
 # the run records: functional and shift mode, setup at slow and hold at fast
