@@ -940,7 +940,7 @@ all its 244 registers are placed.
 Clock gates
 ~~~~~~~~~~~
 
-Each of the 42 clock gates (sg13g2_slgcp_1 behind the ``clock_gate``
+Each of the 203 clock gates (sg13g2_slgcp_1 behind the ``clock_gate``
 wrapper) is moved to the centre of its registers before the tree is built,
 and legalized there. The gated branch then starts among its loads, and the
 builder balances it against the free registers from that point. A gate
@@ -1088,14 +1088,21 @@ a lead of up to 1.6 ns needs no hold buffer on the read data. Paths into
 the macro gain hold from the lead, which matters because the macro's
 inputs ask for up to 0.41 ns of hold at fast (``A_DIN``, ``A_BM``).
 
-The same two checks give the other sides of the window, which lie far
-out. At slow the shortest clock-to-output is 5.04 ns (256x64), 4.79 ns
-with the early derate, and less 0.15 ns of hold and 0.05 ns of
-uncertainty it allows a lead of 4.5 ns. At fast the longest
-clock-to-output is 2.80 ns (1024x64), 2.94 ns with the late derate. With
-the same 1.5 ns for the wire and the mux, up to 0.37 ns of setup and
-0.3 ns of uncertainty, the macro may be clocked up to 4.5 ns after its
-registers there.
+The other two sides come from the macros' own pins. A lead takes time
+from the paths into the macro (address, data, mask and enables), whose
+setup at slow asks up to 0.97 ns, and a lag takes hold from them, of
+which they ask up to 0.64 ns at fast. ``make sram-window`` reads both on
+a sign-off run: at slow each macro's lead plus the worst setup slack into
+its pins is the most lead it can take, and at fast its lead less the
+worst hold slack is the least. On the 1.1 layout the tightest macro at
+slow is ``u_ring2``, which could take 2.52 ns (``u_ring1`` 2.11 ns on an
+earlier layout of the recovery), so the highest lead is 2.0 ns. At fast
+the paths into the pins are repaired for hold to 0.1 ns against the lead
+that the tree gives (0.14 to 0.26 ns), and they keep 0.04 to 0.12 ns. A
+lag therefore costs hold buffers on every data pin of the macro, so the
+lowest lead at fast is -0.1 ns, about one buffer of the tree. The read
+register's own bounds (4.5 ns at slow, -4.5 ns at fast) lie outside
+these.
 
 .. list-table:: Window of the SRAM clock lead
    :header-rows: 1
@@ -1105,9 +1112,9 @@ registers there.
      - Highest lead
    * - slow_1p08V_125C
      - 0.0 ns (setup of the read register)
-     - 4.5 ns (hold of the read register)
+     - 2.0 ns (setup into the macro pins)
    * - fast_1p32V_m40C
-     - -4.5 ns (setup of the read register)
+     - -0.1 ns (hold into the macro pins)
      - 1.6 ns (hold of the read register)
 
 The tree stage measures every macro's lead at both corners after the SRAM
