@@ -1,11 +1,13 @@
 Integration notes
 =================
 
-The beamformer is delivered as a hard block for IHP SG13G2, 3314.40 x
-1670.76 um, with six SRAM macros inside. This page is for you if you place
+The beamformer is delivered as a hard block for IHP SG13G2, 3212.64 x
+1621.62 um, with six SRAM macros inside. This page is for you if you place
 it in the chip: where the pins and supplies are, what the clocks, resets
 and test ports expect, and what each view leaves out. The figures are those
-of the layout that the README's table names.
+of the release 1.1 layout (commit e6b6316): its views, the sign-off run of
+it in ``build/signoff/checks_step6`` and the project checks
+(``make project-checks``) on it.
 
 Pins
 ----
@@ -36,27 +38,27 @@ straps as your grid crosses. The grid inside the block is derived in
      - Current
    * - slow_1p08V_125C
      - 1.08 V
-     - 44.5 mW
-     - 41.2 mA
+     - 30.1 mW
+     - 27.8 mA
    * - typ_1p20V_25C
      - 1.20 V
-     - 54.15 mW
-     - 45.1 mA
+     - 35.98 mW
+     - 30.0 mA
    * - fast_1p32V_m40C
      - 1.32 V
-     - 66.2 mW
-     - 50.1 mA
+     - 44.0 mW
+     - 33.3 mA
 
-The figures are those of the release layout, from the workload activity of
-the whole sign-off run in ``runs/signoff_closure.rst``, computed by ``make
-supply-current`` with each corner's libraries and parasitics
-(``runs/release_figures.rst``). The typical power is the sign-off power
-check's own figure. The specification
+The figures come from the workload activity of the sign-off run
+``checks_step6``, computed by ``make supply-current`` with each corner's
+libraries and parasitics (``runs/release_figures.rst``). The typical power
+is the sign-off power check's own figure. Release 1.0.1 drew 41.2, 45.1
+and 50.1 mA. The specification
 allows 3% of static drop per rail from the pads to the cells. The block
 takes 1% of that and leaves 2% to the chip. Sign-off measures the block's
-own drop from its TopMetal1 pins, with the figure given in the README's
-table, so your grid must keep the drop at the block's pins within 2% of
-the supply.
+own drop from its TopMetal1 pins, 0.389% on ``VDD`` and 0.631% on ``VSS``
+in ``checks_step6``, so your grid must keep the drop at the block's pins
+within 2% of the supply.
 
 Clocks
 ------
@@ -73,18 +75,20 @@ the registers is:
      - ``clk``
      - ``reg_clk``
    * - slow_1p08V_125C
-     - 1.853 (1.761 to 1.946)
-     - 0.975 (0.926 to 1.023)
+     - 2.028 (1.927 to 2.130)
+     - 1.010 (0.959 to 1.060)
    * - typ_1p20V_25C
-     - 1.186 (1.126 to 1.245)
-     - 0.618 (0.587 to 0.649)
+     - 1.303 (1.238 to 1.368)
+     - 0.641 (0.609 to 0.673)
    * - fast_1p32V_m40C
-     - 0.804 (0.764 to 0.844)
-     - 0.413 (0.393 to 0.434)
+     - 0.887 (0.842 to 0.931)
+     - 0.429 (0.407 to 0.450)
 
-The register skew inside the block is in
-``build/flow/reports/clock_tree.txt`` for each clock, corner and clock
-gate. The port budgets of the block's own constraints count from the mean
+The latencies are those of ``make views`` on the 1.1 layout. The register
+skew inside the block is in ``build/flow/reports/clock_tree.txt`` for each
+clock, corner and clock gate. Sign-off measures the skew among the port
+registers at 0.113 ns for ``clk`` and 0.011 ns for ``reg_clk`` at slow in
+mode func. The port budgets of the block's own constraints count from the mean
 arrival at its registers. The hand-off SDC turns them into delays from the
 clock port with the latencies above, so the chip's tree must reach the
 block's clock ports early by the mean latency of each corner, as for any
@@ -166,49 +170,51 @@ their latency in its header. The resulting budget at the pins is:
      - fast_1p32V_m40C
    * - ``snap_valid``, ``snap_channel``, ``snap_data``
      - input, max and min
-     - 5.846, 1.761
-     - 5.145, 1.126
-     - 4.744, 0.764
+     - 6.030, 1.927
+     - 5.268, 1.238
+     - 4.831, 0.842
    * - ``snap_ready``
      - output, max and min
-     - 1.954, -1.761
-     - 2.655, -1.126
-     - 3.056, -0.764
+     - 1.770, -1.927
+     - 2.532, -1.238
+     - 2.969, -0.842
    * - ``beam_ready``
      - input, max and min
-     - 6.346, 1.761
-     - 5.645, 1.126
-     - 5.244, 0.764
+     - 6.530, 1.927
+     - 5.768, 1.238
+     - 5.331, 0.842
    * - ``beam_`` outputs
      - output, max and min
-     - 2.454, -1.761
-     - 3.155, -1.126
-     - 3.556, -0.764
+     - 2.270, -1.927
+     - 3.032, -1.238
+     - 3.469, -0.842
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - input, max and min
-     - 21.023, 0.925
-     - 20.648, 0.587
-     - 20.434, 0.393
+     - 21.060, 0.959
+     - 20.673, 0.609
+     - 20.450, 0.407
    * - ``reg_ack``, ``reg_rdata``
      - output, max and min
-     - 18.977, -0.925
-     - 19.352, -0.587
-     - 19.566, -0.393
+     - 18.940, -0.959
+     - 19.327, -0.609
+     - 19.550, -0.407
    * - ``rst_n``
      - bound to every flop
-     - 7.976
-     - 8.603
-     - 8.956
+     - 7.836
+     - 8.510
+     - 8.895
    * - ``reg_rst_n``
      - bound to every flop
-     - 8.783
-     - 9.132
-     - 9.329
+     - 8.751
+     - 9.107
+     - 9.311
 
-In mode shift every ``clk`` input takes the late ``clk`` latency plus
-10 ns as its maximum (11.946 ns at slow) and every ``clk`` output 10 ns
-less the late latency (8.054 ns at slow), with the same minimums as above.
-The ``reg_clk`` ports take 11.023 and 8.977 ns at slow.
+The delays are those of the hand-off SDC files of the 1.1 layout in
+``views/``. In mode shift every ``clk`` input takes the late ``clk``
+latency plus 10 ns as its maximum (12.130 ns at slow) and every ``clk``
+output 10 ns less the late latency (7.870 ns at slow), with the same
+minimums as above. The ``reg_clk`` ports take 11.060 and 8.940 ns at
+slow.
 
 The timing model's reset arcs count the synchronizer's clock latency,
 which the block's own one-period bound leaves out, so the reset bounds
@@ -224,11 +230,13 @@ The models never read more slack than the flat block, and at most 5 ps
 more would fail ``make check-liberty`` (``runs/handoff_timing.rst``). Each
 input pin's capacitance is a range: the routed pin net as the high end and
 its receivers alone as the low end, so that your timer loads its driver
-with the low end on early paths and the high end on late ones. At slow the
-models read up to 0.138 ns less hold slack than the flat block at the
-inputs with the longest pin nets (``snap_valid``, ``snap_data[121]``), and
-546 of 692 slacks lie within 0.02 ns of the flat block. At fast the largest
-difference is 0.037 ns.
+with the low end on early paths and the high end on late ones. In the
+project checks of the 1.1 layout the models read up to 0.182 ns less hold
+slack than the flat block at slow, at ``snap_valid``, the input with the
+longest pin net, 0.092 ns less at typical and 0.050 ns less at fast. The
+check prints only that range, so how many ports lie close to the flat
+block was not counted for 1.1 (546 of 692 slacks within 0.02 ns in
+1.0.1).
 
 Keep-outs
 ---------
@@ -239,11 +247,12 @@ Each signal pin has an opening on its own layer from its inner end to the
 die edge, as wide as the pin plus 0.21 um on either side, so your router
 reaches it along that layer from outside the block. Each TopMetal1 supply
 strap is opened by 1.64 um all round, so that your TopVia2 vias land clear
-of the obstruction. The timing models give the outline's area, 5,537,567
+of the obstruction. The timing models give the outline's area, 5,209,681
 um2, as the LEF does. ``make check-abstract`` places the block from its LEF
 and Liberty alone in a small top level, with a top pin in front of every
 signal pin and TopMetal2 straps on the supply pins, and routes it
-(``runs/abstract.rst``). Inside the block every macro has a halo of 15 um.
+(``runs/abstract.rst``). On the 1.1 abstract it routed with no violation
+and reached all 367 signal pins in the project checks. Inside the block every macro has a halo of 15 um.
 Leave the die edge free of your own wires on Metal2 to Metal5 in front of
 the pins.
 
@@ -266,14 +275,19 @@ The block has full scan in 8 chains, from ``scan_in[k]`` to
      - 6
      - 7
    * - Flops
-     - 1,495
-     - 1,495
-     - 1,496
-     - 1,495
-     - 1,495
-     - 1,496
-     - 1,495
-     - 1,496
+     - 1,447
+     - 1,447
+     - 1,448
+     - 1,447
+     - 1,447
+     - 1,448
+     - 1,447
+     - 1,448
+
+The chains hold 11,579 flops in the 1.1 layout, 384 fewer than in
+release 1.0.1 (1,495 or 1,496 a chain). The scan shift simulation of the
+project checks shifts every chain of the routed netlist (``SCAN SHIFT
+PASS``).
 
 ``scan_mode`` high bypasses the reset synchronizers, so that the reset pins
 reach the flops directly. ``scan_en`` high shifts the chains and holds
@@ -339,7 +353,7 @@ build.
 
 The timing models read up to 0.25 ns less slack than the flat block at a
 port and at most 5 ps more before ``make check-liberty`` fails. On the
-release layout none reads more.
+1.1 layout none reads more, at any corner or in either mode.
 
 Open items
 ----------

@@ -127,11 +127,14 @@ both kits.
      - 0.176 ns (ss_100C_1v60)
      - 0.114 ns (slow_1p08V_125C)
    * - Instances in the netlist
-     - 42
-     - 42
+     - 203
+     - 203
 
-Both netlists hold the same 42 instances, one per ``clock_gate`` wrapper,
-each named ``<instance>.u_cell``:
+Both netlists of release 1.1 hold the same 203 instances, one per
+``clock_gate`` wrapper, each named ``<instance>.u_cell``. The counts by
+unit come from ``make clock-gates`` on the routed 1.1 netlist, and the
+sky130 netlist holds the same names. Release 1.0.1 had 42, none of them in
+the SRAM wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -141,32 +144,61 @@ each named ``<instance>.u_cell``:
      - Gates
      - Wrapper instances
    * - ``u_writer``
-     - 2
-     - ``u_entry_gate0``, ``u_entry_gate1``
+     - 4
+     - ``u_entry_gate0``, ``u_entry_gate1``, ``u_head_gate``,
+       ``u_tail_gate``
    * - ``u_corr``
-     - 2
-     - ``u_acc_gate``, ``u_stream_gate``
+     - 56
+     - ``u_delay.ring[0..5].entry[0..6].u_gate`` (42),
+       ``reference[0..4].used.u_slot.u_head_gate``,
+       ``u_metrics.metric_slot[0..4].u_sum_gate``,
+       ``u_metrics.u_emit_gate``, ``u_ring_cur_gate``,
+       ``u_ring_next_gate``, ``u_stream_gate``
    * - ``u_detect``
-     - 15
-     - ``queue_entry[0..9].u_entry_gate``, ``u_history_gate0``,
-       ``u_history_gate1``, ``u_largest_gate``, ``u_peak_gate``,
-       ``u_peaks_gate``
+     - 20
+     - ``queue_entry[0..9].u_entry_gate``, ``u_capture_gate``,
+       ``u_compress_gate``, ``u_done_gate``, ``u_drop_gate``,
+       ``u_history_gate0``, ``u_history_gate1``, ``u_insert_gate``,
+       ``u_largest_gate``, ``u_peak_gate``, ``u_peaks_gate``
    * - ``u_cov``
-     - 16
+     - 21
      - ``pair[0..8].*.u_acc.u_gate``, ``segment[0..1].u_acc.u_gate``,
-       ``u_hold0_gate``, ``u_hold1_gate``, ``u_main_gate``,
-       ``u_snap_gate``, ``u_tap_gate``
+       ``u_best_gate``, ``u_entry_gate``, ``u_hold0_gate``,
+       ``u_hold1_gate``, ``u_main_gate``, ``u_previous_gate``,
+       ``u_scale_gate``, ``u_snap_gate``, ``u_tap_gate``,
+       ``u_wdata_gate``
    * - ``u_solver``
-     - 1
-     - ``u_gate``
+     - 66
+     - ``lower_entry[0..27].u_entry_gate``,
+       ``reciprocal_entry[0..7].u_entry_gate``,
+       ``unknown_entry[0..7].u_entry_gate``, ``u_gate``,
+       ``u_acc0_gate``, ``u_acc1_gate``, ``u_base_gate``,
+       ``u_control_gate``, ``u_delta_gate``, ``u_exponent_gate``,
+       ``u_issue_gate``, ``u_merged_i_gate``, ``u_merged_q_gate``,
+       ``u_newest_gate``, ``u_operand_gate``, ``u_p0_gate``,
+       ``u_p1_gate``, ``u_p2_gate``, ``u_prod_gate``,
+       ``u_quotient_gate``, ``u_remainder_gate``, ``u_root_gate``,
+       ``u_shadow_gate``, ``u_step_lower_gate``, ``u_step_recip_gate``
    * - ``u_beam``
-     - 1
-     - ``u_clock_gate``
+     - 24
+     - ``u_clock_gate``, ``u_visit_gate``,
+       ``u_combiner.word[0..3].u_clock_gate``, ``u_combiner.u_step_gate``,
+       ``u_combiner.u_sum_gate``, ``u_combiner.u_top_gate``,
+       ``u_combiner.u_y_gate``, ``u_demod.entry[0..1].u_clock_gate``,
+       ``u_demod.u_operand_gate``, ``u_demod.u_product_gate``,
+       ``u_demod.u_rotate_gate``, ``u_demod.u_rotation_gate``,
+       ``u_output.entry[0..3].u_clock_gate``, ``u_output.u_port_gate``,
+       ``u_slots.u_active_gate``, ``u_slots.u_claimed_gate``,
+       ``u_slots.u_parked_gate``
    * - ``u_regs``
-     - 5
-     - ``u_core.u_response_gate``, ``u_core.u_table_gate``,
-       ``u_host.u_bus_gate``, ``u_host.u_capture_gate``,
-       ``u_host.u_update_gate``
+     - 6
+     - ``u_core.u_config_gate``, ``u_core.u_response_gate``,
+       ``u_core.u_table_gate``, ``u_host.u_bus_gate``,
+       ``u_host.u_capture_gate``, ``u_host.u_update_gate``
+   * - SRAM wrappers
+     - 6
+     - ``u_read_gate`` in each of ``u_ring0``, ``u_ring1``, ``u_ring2``,
+       ``u_ref_ram``, ``u_cov_ram`` and ``u_factor_ram``
 
 Reset bypass
 ------------
@@ -176,7 +208,9 @@ reset pin in scan mode and the synchronizer's second stage otherwise. The
 wrapper is one two-input mux cell in both kits (sky130_fd_sc_hd__mux2_1 and
 sg13g2_mux2_1), named ``<instance>.u_bypass.u_cell``. Both netlists hold
 four of them: ``u_core_reset``, ``u_reg_reset``,
-``u_regs.u_core_reset_seen`` and ``u_regs.u_reg_reset_seen``.
+``u_regs.u_core_reset_seen`` and ``u_regs.u_reg_reset_seen``. In the
+routed 1.1 netlist the layout's repair has sized up the one of
+``u_regs.u_core_reset_seen`` to sg13g2_mux2_2.
 
 sky130 timing
 -------------
@@ -186,9 +220,11 @@ The sky130 netlist is synthesized only, at ss_100C_1v60 and 9.708 ns.
 the synthesis estimate, and fails on a negative slack. That estimate uses
 the synthesis tool's wire model and counts the buffers that it leaves to
 layout as built. It is not static timing of the netlist, which has no
-buffers on its high-fanout nets. At the current RTL the estimate meets the
-clock by 0.010 ns, on a path in the re-demodulator
-(``runs/sky130_synthesis.rst``).
+buffers on its high-fanout nets. On the RTL of release 1.1 the estimate
+misses the clock by 0.040 ns, on the solver's product from
+``u_solver/l2_valid`` to ``u_solver/prod_q[32]``, and ``make
+sky130-timing`` fails (``runs/sky130_synthesis.rst``). On the RTL of
+release 1.0.1 it met the clock by 0.010 ns.
 
 The reset network is treated as follows. ``rst_n`` and ``reg_rst_n`` have
 no clock in the constraints, which bound each by a maximum delay of one
@@ -286,15 +322,17 @@ the falling edge, a figure of its own rather than the Liberty's.
 Result
 ~~~~~~
 
-The routed IHP and the sky130 netlist traces are identical, 4,118 lines
-up to cycle 395,695, from a random start state (seeds 1, 2 and 3) and from an all-zero
-one. The RTL trace is identical to them from an all-zero start. From a
-random start it differs only in the beam data fields (``beam_i`` to
-``beam_channel``) before the first beam sample in cycle 93,201, because the
-beam port's data registers have no reset, and the RTL names them
-differently from the netlists, so they start from other random values.
-The flags and the register port agree throughout. The run and its figures
-are recorded in ``runs/trace_comparison.rst``.
+In the project checks of the release 1.1 layout the routed IHP and the
+sky130 netlist traces are identical, 4,205 lines up to cycle 395,695, from
+a random start state (seed 1). From the same start the RTL trace differs
+from them only in the beam data fields (``beam_i`` to ``beam_channel``)
+before the first beam sample in cycle 93,201, because the beam port's data
+registers have no reset, and the RTL names them differently from the
+netlists, so they start from other random values. The flags and the
+register port agree throughout. Seeds 2 and 3 and the all-zero start were
+run on release 1.0.1 (4,118 identical lines, and the RTL identical from
+an all-zero start), not on 1.1. The run and its figures are recorded in
+``runs/trace_comparison.rst``.
 
 The simulations are zero-delay and two-state. They show that both
 netlists implement the same cycle behavior from the same RTL, and the
