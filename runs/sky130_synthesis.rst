@@ -137,3 +137,50 @@ prints the paths of the freeze and ends with
 ``SKY130_PERIOD=8`` it ends with ``the estimate is at 9.708 ns, not 8.0
 ns``, and with ``SKY130_DIR`` set to a folder without a netlist with
 ``beamformer.v is missing or empty``, each time as a failure of make.
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 (commit e6b6316), with its bank clock gates, halved
+beam multipliers and narrower solver, was synthesized for sky130 at high
+effort by ``make synth-sky130`` into ``build/synth_sky130``, and the
+project checks of the 1.1 layout found it up to date. The netlist holds
+80,838 cells, 11,582 of them registers, 18 macros, 203 clock-gate cells
+(sky130_fd_sc_hd__sdlclkp_1, the same instances as the IHP netlist) and the
+four reset bypass muxes. The estimate misses the clock by 0.040 ns, and
+``make sky130-timing`` fails:
+
+.. code-block:: text
+
+   sky130 timing: 80838 cells, summary slack -0.04 ns
+   sky130 timing: FAIL: worst setup slack -0.040 ns
+
+.. list-table:: ss_100C_1v60, 9.708 ns, high effort, before and after
+   :header-rows: 1
+
+   * - Build
+     - Cells
+     - Registers
+     - Worst slack (estimate)
+     - Latest path
+   * - Release 1.0.1
+     - 82,652
+     - 11,966
+     - +0.010 ns
+     - ``u_demod.operand_q[0]`` to ``u_demod.rotated_q[30]``
+   * - Release 1.1
+     - 80,838
+     - 11,582
+     - -0.040 ns
+     - ``u_solver/l2_valid`` to ``u_solver/prod_q[32]``
+
+The latest path is the solver's complex multiply, the same logic that
+limits setup in the IHP layout (``runs/worst_paths.rst``). It starts at the
+``l2_valid`` control flop, fans out through a chain of inverters to the
+partial-product selects and runs through two ``sky130_fd_sc_hd__xnor3_2``
+stages and about 25 levels of NAND carry logic. The synthesis notes the
+miss as 0.4% of the period, well within the spread between its estimate
+and a laid-out netlist, and the sky130 netlist is not laid out, so the path
+was not worked on. The traces of this netlist match the routed IHP netlist
+cycle for cycle. The miss stays open as a failure of ``make sky130-timing``
+in the project checks.

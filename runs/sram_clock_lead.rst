@@ -5,21 +5,25 @@ The tree stage hangs each SRAM's ``A_CLK`` up its branch so that the macro is cl
 wrapper's read registers. It used to print the lead it reached and go on. It now measures every macro's
 lead over the earliest of its wrapper's registers at slow and at fast, once after the SRAM clocks are
 hung and once after repair, and stops when a lead leaves the window that the plan derives (Clock tree,
-SRAM clocks) or when a macro is not clocked by ``clk``. The window is 0.0 to 4.5 ns at slow and -4.5 to
-1.6 ns at fast. ``make check-sram-clocks`` runs the same check on the stage's DEF, or on the routed DEF,
-which it extracts as the final stage does.
+SRAM clocks) or when a macro is not clocked by ``clk``. ``make check-sram-clocks`` runs the same check
+on the stage's DEF, or on the routed DEF, which it extracts as the final stage does.
+
+The window was 0.0 to 4.5 ns at slow and -4.5 to 1.6 ns at fast when the check was added, on the
+release 1.0 layout (commit c228db1), which release 1.0.1 kept. Since release 1.1 it is 0.0 to 2.0 ns at slow and -0.1 to 1.6 ns at fast
+(``flow/sram_clocks.tcl``), with the outer sides taken from the macros' own pin checks (Window from
+the pin checks, below).
 
 Clean layout
 ------------
 
-The tree stage and every stage after it were rebuilt with ``make cts gds`` at 8 layout threads on a copy
-of the released build. The layout is unchanged:
+When the check was added, the tree stage and every stage after it were rebuilt with ``make cts gds`` at
+8 layout threads on a copy of the release 1.0 build. The layout was unchanged:
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Released (MD5)
+     - Release 1.0 (MD5)
      - Rebuilt with the check (MD5)
    * - ``build/flow/7_cts.def``
      - 1968edf3e15c98d0bb00e6b2ea681422
@@ -34,19 +38,21 @@ of the released build. The layout is unchanged:
 The GDS differs from the released one only in its time stamps. KLayout's layout comparison found the two
 identical. ``build/flow/reports/clock_tree.txt`` is unchanged too.
 
-The stage's log after hanging, with the placement estimate of the stage:
+Leads of the 1.1 layout
+-----------------------
+
+Lines of the tree stage's log of the 1.1 layout (commit e6b6316) after repair, with the placement
+estimate of the stage and the new window:
 
 .. code-block:: text
 
-   u_ring0        slow       1.885      2.001    0.117   0.000 to 4.500
-   u_ring1        slow       1.882      1.998    0.116   0.000 to 4.500
-   u_ring2        slow       1.634      1.969    0.335   0.000 to 4.500
-   u_ring0        fast       1.058      0.953   -0.105  -4.500 to 1.600
-   u_ring1        fast       1.056      0.951   -0.104  -4.500 to 1.600
-   u_ring2        fast       0.820      0.960    0.140  -4.500 to 1.600
-   SRAM CLOCKS PASS after hanging: 6 macros within their windows at slow and fast
+   u_cov_ram      slow       1.741      2.229    0.488   0.000 to 2.000
+   u_ring2        slow       1.747      2.086    0.339   0.000 to 2.000
+   u_cov_ram      fast       1.006      1.081    0.074  -0.100 to 1.600
+   u_ref_ram      fast       0.848      1.046    0.198  -0.100 to 1.600
+   SRAM CLOCKS PASS after repair: 6 macros within their windows at slow and fast
 
-.. list-table:: Lead of each macro over its earliest read register (ns)
+.. list-table:: Lead of each macro over its earliest read register, 1.1 layout (ns)
    :header-rows: 1
 
    * - Macro
@@ -55,55 +61,108 @@ The stage's log after hanging, with the placement estimate of the stage:
      - Fast, tree stage
      - Fast, routed
    * - ``u_cov_ram``
-     - 0.418
-     - 0.390
-     - 0.179
-     - 0.177
+     - 0.488
+     - 0.572
+     - 0.074
+     - 0.255
    * - ``u_factor_ram``
-     - 0.307
-     - 0.299
-     - 0.134
-     - 0.130
+     - 0.363
+     - 0.374
+     - 0.149
+     - 0.150
    * - ``u_ref_ram``
-     - 0.267
-     - 0.245
-     - 0.098
-     - 0.092
+     - 0.553
+     - 0.604
+     - 0.198
+     - 0.233
    * - ``u_ring0``
-     - 0.116
-     - 0.260
-     - -0.105
-     - 0.054
+     - 0.360
+     - 0.394
+     - 0.141
+     - 0.154
    * - ``u_ring1``
-     - 0.116
-     - 0.261
-     - -0.105
-     - 0.055
+     - 0.360
+     - 0.394
+     - 0.140
+     - 0.154
    * - ``u_ring2``
-     - 0.335
-     - 0.306
+     - 0.339
+     - 0.361
+     - 0.136
+     - 0.141
+
+The routed leads come from ``make sram-window`` on the sign-off run of the 1.1 layout
+(``build/signoff/checks_step6``), with sign-off's extraction. ``build/flow/reports/clock_tree.txt``
+times the same layout within 0.03 ns of them. Every lead is positive at both corners, also in the
+tree stage's estimate. The ring macros, which in 1.0.1 came 0.105 ns after their earliest register at
+fast in that estimate, now lead by 0.14 ns there. Their read registers now sit behind the wrappers'
+read gates, and the stage measures the lead at the macro pin with its wire
+(``runs/area_power_recovery.rst``).
+
+.. list-table:: Lead at fast of the release 1.0.1 layout (ns), for comparison
+   :header-rows: 1
+
+   * - Macro
+     - Tree stage
+     - Routed
+   * - ``u_ring0``, ``u_ring1``
+     - -0.105
+     - 0.054, 0.055
+   * - ``u_ring2``
      - 0.140
      - 0.123
+   * - ``u_cov_ram``, ``u_factor_ram``, ``u_ref_ram``
+     - 0.179, 0.134, 0.098
+     - 0.177, 0.130, 0.092
 
-The tree stage's figures are those after repair, and the routed ones come from ``make check-sram-clocks
-SRAM_CHECK_DEF=build/flow/9_final.def``. They equal the lowest lead of each macro in
-``clock_tree.txt``.
+Window from the pin checks
+--------------------------
 
-The three ring macros hang on one net (``clknet_8_0_0_clk``), whose wire runs along the stack. The
-stage's estimate leads that wire round the macros, which block Metal2 to Metal4, so it gives ``u_ring0``
-and ``u_ring1`` a clock slew of 0.62 ns against the limit of 0.38 ns and a late arrival. The wire's
-delay changes less from slow to fast than the buffers' delay, which halves, so the two macros
-come 0.105 ns after their earliest register at fast. Routed and extracted, both leads are positive at
-both corners. A DEF read without the flow's routing layers gave the same
-macros a lead of 0.003 ns at fast, so the standalone check sets them as the flow does before it
-estimates.
+The read registers bound the lead from below at slow and from above at fast (``doc/plan.rst``, Clock
+tree). The paths into the macros' own pins (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``,
+``A_REN``) give the other two sides. A higher lead takes as much from the setup slack of those paths
+at slow, so the highest lead is the lead plus the worst setup slack into the macro's pins. A lower
+lead takes as much from their hold slack at fast, so the lowest lead is the lead less the worst hold
+slack. ``make sram-window PATHS_SIGNOFF=build/signoff/checks_step6`` prints both on the 1.1 layout:
+
+.. code-block:: text
+
+   SRAM window: setup at slow_1p08V_125C from build/signoff/checks_step6
+   wrapper            lead  pin slack   lead bound
+   u_cov_ram         0.572      3.834        4.405
+   u_factor_ram      0.374      2.908        3.283
+   u_ref_ram         0.604      5.747        6.351
+   u_ring0           0.394      2.487        2.880
+   u_ring1           0.394      3.097        3.490
+   u_ring2           0.361      2.155        2.517
+   SRAM window: hold at fast_1p32V_m40C from build/signoff/checks_step6
+   wrapper            lead  pin slack   lead bound
+   u_cov_ram         0.255      0.115        0.140
+   u_factor_ram      0.150      0.070        0.080
+   u_ref_ram         0.233      0.063        0.171
+   u_ring0           0.154      0.036        0.118
+   u_ring1           0.154      0.063        0.090
+   u_ring2           0.141      0.038        0.103
+
+At slow the tightest macro is ``u_ring2``, whose write data from the writer allows 2.517 ns of lead.
+The window's 2.0 ns leave 0.5 ns of that for a layout whose write paths come out longer. When the
+window was set, on the layout of commit 85aa014, the same target gave 2.1 ns for the tightest ring
+macro.
+
+At fast the same target gave -0.09 ns on that layout, which is the window's -0.1 ns. On the 1.1
+layout the lowest leads that the hold paths allow are higher, from 0.080 ns (``u_factor_ram``) to
+0.171 ns (``u_ref_ram``), because those paths keep only 0.036 to 0.115 ns of hold slack.
+The window's lower side at fast is therefore not a hold bound of the 1.1 layout: a macro clocked
+between -0.1 and 0.171 ns ahead of its registers there passes the tree stage's check, and the hold
+of its input paths is left to hold repair and to sign-off's hold check, which the 1.1 layout passes
+with +0.036 ns (``u_ring0``'s ``A_DIN[17]``).
 
 Planted fault
 -------------
 
 ``tests/faults/move_sram_clock.py`` moves ``u_ring0``'s ``A_CLK`` from its branch to the free-running
-leaf net of the easternmost beam registers in a copy of ``build/flow/7_cts.def``, and ``make
-check-sram-clocks`` on that copy exited with 2:
+leaf net of the easternmost beam registers in a copy of ``build/flow/7_cts.def``. On the release 1.0
+build, with the first window, ``make check-sram-clocks`` on that copy exited with 2:
 
 .. code-block:: text
 
@@ -129,12 +188,11 @@ the picture that they wrote with the variables set equal the released ones.
 What the check leaves out
 -------------------------
 
-The window's outer sides lie far out, so the check catches a macro clocked after its registers at
-slow, or one clocked far ahead of them at fast. The planted fault shows it: the same macro 1.675 ns late
-at fast passes there. A late macro at fast costs hold on the paths into its pins, and setup of those
-paths bounds the lead at slow in practice. Timing repair and the block's own timing judge both, not this
-check. The ring macros' lag at fast in the tree stage's estimate stays as it is, because moving their
-clocks would change the released layout.
+With the first window the outer sides lay far out, and the planted fault's 1.675 ns of lag at fast
+passed there. Under the window of 1.1 both of its leads lie outside. The outer sides still rest on the paths into
+the macro pins as one layout routed them (Window from the pin checks), so hold and setup of those
+paths are judged by timing repair and the block's own timing, not by this check. The planted fault
+was not run again on the 1.1 layout.
 
 The make includes and the synthesis script under ``tools/``, and ``flow/settings.tcl``, also read
 ``FLOW_HOME`` and ``PDK_ROOT``. They stop with a message that names the variable when it is unset or
