@@ -56,8 +56,9 @@ if {$kit eq "ihp"} {
     set wrappers $root/rtl/sky130
     set tie_cells {sky130_fd_sc_hd__conb_1 LO sky130_fd_sc_hd__conb_1 HI}
     set port_driver sky130_fd_sc_hd__buf_4
-    # Medium effort misses 9.708 ns at ss_100C_1v60 by 0.5 ns by its own estimate; high meets it
-    set effort high
+    # Medium effort misses 9.708 ns at ss_100C_1v60 by 0.5 ns by its own estimate. On the 1.1 RTL high
+    # effort missed it by 0.040 ns and max effort meets it with 0.006 ns to spare.
+    set effort max
     set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdly*}
 } else {
     error "unknown kit $kit"
