@@ -201,7 +201,7 @@ needs = ["build/flow/7_cts.def"]
 name = "obstructed_abstract_pin"
 build = "tclsh tests/faults/obstruct_pin.tcl build/views/beamformer.lef beam_valid"
 command = "make check-abstract"
-says = "on an obstruction: {beam_valid on Metal5}"
+says = "on an obstruction: {beam_valid on Metal3}"
 needs = ["build/views/beamformer.lef", "build/views/beamformer_func_typ_1p20V_25C.lib"]
 
 [[fault]]
@@ -215,7 +215,7 @@ needs = ["build/views/beamformer.lef", "build/views/beamformer_func_typ_1p20V_25
 name = "obstructed_lef_pin"
 build = "tclsh tests/faults/obstruct_pin.tcl build/views/beamformer.lef beam_valid"
 command = "make check-lef"
-says = "beam_valid: Metal5 obstruction over the pin or its way to the die edge"
+says = "beam_valid: Metal3 obstruction over the pin or its way to the die edge"
 needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_work/antenna.txt", "build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
 
 [[fault]]
@@ -227,9 +227,9 @@ needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_wo
 
 [[fault]]
 name = "optimistic_model_arc"
-build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib 'snap_data[43]' hold_rising -0.020"
+build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib 'snap_data[69]' hold_rising -0.020"
 command = "make check-liberty"
-says = "snap_data[43] hold: model"
+says = "snap_data[69] hold: model"
 needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
 
 [[fault]]
