@@ -5,7 +5,7 @@ import re
 import sys
 
 NETLIST = 'build/flow/9_final.v'
-FLOP = '\\u_beam.u_output.beam_i[3]$_DFFE_PP_ '
+FLOP = re.compile(r' (\\u_beam\.u_output\.beam_i\[3\]\$_DFF\w*)  ?\(')
 
 # Cell swaps that keep the pins, and the output pin to rename where they do not
 SWAPS = {
@@ -13,6 +13,8 @@ SWAPS = {
     'sg13g2_buf_1': ('sg13g2_inv_1', 'X', 'Y'),
     'sg13g2_nand2_1': ('sg13g2_nor2_1', 'Y', 'Y'),
     'sg13g2_nor2_1': ('sg13g2_nand2_1', 'Y', 'Y'),
+    'sg13g2_nand3_1': ('sg13g2_nor3_1', 'Y', 'Y'),
+    'sg13g2_nor3_1': ('sg13g2_nand3_1', 'Y', 'Y'),
     'sg13g2_a21oi_1': ('sg13g2_o21ai_1', 'Y', 'Y'),
     'sg13g2_o21ai_1': ('sg13g2_a21oi_1', 'Y', 'Y'),
     'sg13g2_xor2_1': ('sg13g2_xnor2_1', 'X', 'Y'),
@@ -22,9 +24,10 @@ SWAPS = {
 text = open(NETLIST).read()
 
 # Find the net on the flop's data input
-start = text.find(' ' + FLOP + ' (')
-if start < 0:
-    sys.exit(f'flop {FLOP.strip()} not found in {NETLIST}')
+found = FLOP.search(text)
+if not found:
+    sys.exit(f'flop u_beam.u_output.beam_i[3] not found in {NETLIST}')
+start = found.start()
 end = text.index(');', start)
 data = re.search(r'\.D\(([^)]*)\)', text[start:end]).group(1)
 
