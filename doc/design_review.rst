@@ -675,6 +675,20 @@ scan flops and every cell the layout adds.
      - Route stage at 0.1 ns; 509 hold buffers and 701 delay cells remain,
        hold +0.073 ns at fast, and the ECO stage repaired nothing.
      - ``area_power_recovery`` (step 4)
+   * - P5h
+     - The scan enable tree's upper nets spanned a third of the die each.
+     - Sign-off slew 3.06 ns (sg13g2_buf_8) and 3.50 ns (sg13g2_buf_16)
+       against 2.51 ns; the flow's repair skipped them, since the
+       functional mode holds ``scan_en`` at 0.
+     - The tree's levels from 2 up take 4 loads; electrical 19 of 19.
+     - ``area_power_recovery``; ``release_1_1`` (electrical)
+   * - P5i
+     - Global routing left one track over in a single gcell beside a ring
+       macro, and each layout change moved it.
+     - 1 track, 19 of 18 on Metal4; a 20 um halo gave 744.
+     - The route stage leaves up to two tracks, one in a gcell, to the
+       detailed router, which must end with no violation.
+     - ``area_power_recovery``; ``release_1_1`` (routing, drc)
    * - P6
      - Closure and views on the new layout; scripts that read the kit
        and flow variables stop with their own message.
@@ -683,9 +697,24 @@ scan flops and every cell the layout adds.
        sky130 reference synthesized again; ``tools/`` and
        ``flow/settings.tcl`` name the variable that is missing.
      - ``release_1_1``
+   * - P6a
+     - The sky130 reference missed 9.708 ns at ss by 0.040 ns by its
+       estimate, on the solver's reciprocal product.
+     - ``make sky130-timing`` (fail).
+     - Synthesis of the reference at max effort, +0.006 ns; the IHP layout
+       is unchanged.
+     - ``release_1_1`` (project checks)
+   * - P6b
+     - Four planted faults no longer failed as written: a pin on another
+       layer, a flop without its enable form, and a port whose model
+       pessimism hid the planted optimism.
+     - ``late_step6`` faults, 14 of 19.
+     - Texts and targets follow the 1.1 views and netlist; the optimistic
+       arc moved to ``snap_data[69]``, 0.009 ns of pessimism.
+     - ``release_1_1`` (faults)
    * - P7
      - Cell area goal of 1,450,000 um2.
-     - 1,536,539 um2 on the final layout.
+     - 1,535,677 um2 on the final layout.
      - Open after the attempts above (P3a to P3i, P5g). What limits it:
        11,579 scan flops at 63.5 um2 are 735,000 um2, the correlator's
        accumulator rings cost 33,000 um2 for 7.8 mW, and the two larger

@@ -102,6 +102,54 @@ item:
    FAIL  electrical   17 of 19 items passed, 297 s
            fail slew/func/slow_1p08V_125C: 9 pins over; worst scan_enable_2_3/A 3.06 ns (at most 2.507), scan_enable_2_10/A 3.052 ns (at most 2.507)
 
-The scan enable tree's top buffer, an sg13g2_buf_8, drove level-2
-buffers spread over the die. The tree's levels from 3 up now use
-sg13g2_buf_16.
+The scan enable tree's top buffers drove level-2 buffers spread over a
+third of the die each. Sign-off's functional mode holds ``scan_en`` at 0,
+so the flow's repair had left these nets alone. A stronger buffer made it
+worse (3.50 ns with sg13g2_buf_16), because the wire, not the driver, set
+the slew. The tree's levels from 2 up now take 4 loads instead of 8,
+which gives shorter nets and one more level, and the electrical check
+passes 19 of 19 items.
+
+The new tree moved the placement, and global routing then left one track
+over in a single gcell by ``u_ring1``, first in the west column and, with
+the column widened to 90 um, at the ring's north-east corner. A wider
+share of Metal4 did not clear it, and a 20 um macro halo closed channel A
+(744 tracks over). The route stage now leaves up to two tracks of
+overflow, one in any gcell, to the detailed router, which closed the one
+track with no violation.
+
+The final layout (commit 906c78e) then passed every sign-off check run on
+it (``checks_step6``, ``late_step6``) but for these:
+
+* ``sky130-timing``: the sky130 reference missed 9.708 ns by 0.040 ns by
+  its synthesis estimate, on the solver's reciprocal product, whose two
+  partial products are now summed ahead of its register. Synthesis at max
+  effort meets it with 0.006 ns to spare; summing after the register, as
+  in 1.0.1, gave +0.020 ns but would have changed the IHP layout.
+* Four planted faults no longer failed their checks as written: the
+  ``beam_valid`` pin is on Metal3 now, not Metal5; the output flop of
+  ``beam_gate_swapped`` is a plain flop behind its bank's gate, driven by a
+  three-input NAND; and at ``snap_data[43]`` the model reads 0.031 ns of
+  hold pessimism, which hides the planted 0.020 ns of optimism. That port
+  sits below the check's known limit, so the fault moved to
+  ``snap_data[69]`` (0.009 ns of pessimism), where the check fails with
+  0.011 ns of optimism.
+
+.. list-table:: Final layout (``checks_step6``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area
+     - 1,535,677 um2 (goal 1,450,000, open)
+   * - Power, typical corner, workload
+     - 35.98 mW: sequential 15.83, clock tree 6.21, combinational 11.78,
+       macros 2.16
+   * - Energy of the workload run
+     - 249.5 uJ over 6.936 ms (1.0.1: 375.5 uJ)
+   * - Setup at slow, hold at fast
+     - +0.471 ns, +0.036 ns
+   * - Utilization, die
+     - 53.3%, 3212.64 x 1621.62 um (width over height 1.981)
+   * - IR drop
+     - 0.389% VDD, 0.631% VSS
