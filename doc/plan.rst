@@ -1307,6 +1307,16 @@ macros meets no strap of one net (the west column beside the ring macros,
 the register gap and the east column), the grid generator adds a short
 TopMetal1 strap in that segment.
 
+Release 1.1 takes 35.98 mW on the workload at the typical corner, two
+thirds of the figure above, on a core of 3192.48 um, which the same rule
+divides into 9 spans of 354.48 um. The hot spot's density was not measured
+again. Scaled by the power alone, the estimate falls to about 0.31% at
+the slow corner, and sign-off measured 0.389% on VDD and 0.631% on VSS,
+both within the block's 1%. The VSS figure lies above the estimate, so
+some rails are fed from farther than one span, such as those that end at
+a macro halo, which the estimate does not cover. Where they lie was not
+looked at. The grid stays as derived.
+
 The currents stay far below the kit's limits, which also covers the slow
 corner's 125 C above the 105 C of the limits:
 
