@@ -280,13 +280,13 @@ that a run did not reach are marked with a dash.
      - -
      - -
    * - `worst_paths <worst_paths.rst>`_
-     - worst paths of every group of the release layout, from the sign-off run
+     - worst paths of every group of the 1.1 layout, from its sign-off checks
      - -
      - -
      - -
-     - +0.894
+     - +0.471
      - 0
-     - +0.102
+     - +0.036
      - -
      - -
    * - `release_figures <release_figures.rst>`_
@@ -299,6 +299,36 @@ that a run did not reach are marked with a dash.
      - -
      - -
      - -
+   * - `area_power_1_0_1 <area_power_1_0_1.rst>`_
+     - area and power of the release 1.0.1 layout by unit, from its sign-off power check
+     - 114,733
+     - 2.91
+     - 53.5%
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `area_power_recovery <area_power_recovery.rst>`_
+     - layouts of the area and power recovery, routed, each with the sign-off power check
+     - 94,448
+     - 2.72
+     - 53.3%
+     - +0.471
+     - 0
+     - +0.036
+     - 1
+     - 0
+   * - `release_1_1 <release_1_1.rst>`_
+     - whole sign-off of ``make signoff`` from an empty build and the release run, OPEN on the cell area
+     - 94,448
+     - 2.72
+     - 53.3%
+     - +0.471
+     - 0
+     - +0.036
+     - 1
+     - DRC_COUNT
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -314,6 +344,10 @@ The ``signoff_full`` and ``signoff_whole`` rows give sign-off's own figures, fro
 and ``release`` those of the release run on the same build.
 The ``clock_tree`` row also gives sign-off's figures, from ``--only clocks,slack,electrical``;
 its area and utilization were not measured.
+
+The ``area_power_recovery`` and ``release_1_1`` rows give sign-off's figures of the final 1.1
+layout; their overflow is the one global-routing track that the route stage leaves to the detailed
+router.
 
 The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
 (setup at slow, hold at fast).
