@@ -328,7 +328,7 @@ that a run did not reach are marked with a dash.
      - 0
      - +0.036
      - 1
-     - DRC_COUNT
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
