@@ -619,7 +619,7 @@ scan flops and every cell the layout adds.
    * - P4
      - Clock gating and the tree as a power plan.
      - 5,522 of 11,969 sinks clocked in an average cycle; tree 11.23 mW.
-     - 2,050 of 11,585 sinks clocked in an average cycle, tree 6.58 mW;
+     - 2,050 of 11,585 sinks clocked in an average cycle, tree 6.21 mW;
        the plan's section Clock tree (Tree power) derives the tree's
        power from its sinks and their gated share (``make clock-plan``).
      - ``area_power_recovery``; ``release_1_1``

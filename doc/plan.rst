@@ -1010,7 +1010,8 @@ solver one a factor entry and bank (66), and the beam unit one a bank
      - 24
      - 17
 
-The tree then takes 6.58 mW, or 31.2 fJ a clocked sink and cycle. The
+The tree then takes 6.21 mW, or 29.4 fJ a clocked sink and cycle, on
+the layout of release 1.1 (``runs/release_1_1.rst``). The
 energy per clocked sink rose because the trunks up to the gates run in
 every cycle whatever the gates below them do. The 845 free registers are
 the units' control, the wrappers' read flags and the synchronizers, which
