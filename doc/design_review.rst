@@ -628,8 +628,12 @@ scan flops and every cell the layout adds.
        by the data flow.
      - Floorplan cell area 1,586,491 -> about 1,408,000 um2.
      - The frozen outline was dropped; the floorplan check holds
-       utilization within 1 point of 53%, the goals' band.
-     - ``release_1_1`` (goals, floorplan check)
+       utilization within 1 point of 53%, the goals' band, on the final
+       layout. Before the clock tree (CI's global placement, 51.7%) it
+       asks only that the band can still be reached with the planned
+       cell growth, after CI failed there on dbe2ffa.
+     - ``release_1_1`` (goals, floorplan check); ``floorplan_check``
+       (Utilization before the clock tree)
    * - P5b
      - The beam unit lay in two pieces on either side of the detector,
        and the detector in two.

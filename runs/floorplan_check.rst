@@ -48,3 +48,63 @@ standard cell stands on a row (a legal placement), and the rows always. On the s
 passed, with the note that 105,682 cells are off the rows. On the routed DEF of that commit with a
 halo of 40 um (``set macro_halo 40.0`` in the ``CHECK_SETTINGS`` file) it still failed, with 21,249
 intrusions, and with the committed settings all 25 checks passed.
+
+Utilization before the clock tree
+---------------------------------
+
+Release 1.1 narrowed the utilization test to within 1 point of 53%, the goals' band. CI runs the check
+on the globally placed DEF (``make ci-check-floorplan``), and on commit dbe2ffa it failed there:
+
+.. code-block:: text
+
+   FAIL  utilization 51.7% (target 53.0%, within 1 point)
+   floorplan check: 1 failed
+
+At global placement the cells are the synthesized ones with their scan flops; the clock tree, repair
+and hold buffers come later, and the flow sized the core for them with ``cell_area_growth`` (1.076).
+The final layout of the same commit reads 53.3%. The check now tells the stages apart by the clock
+port's net: once the tree is built it drives clock buffers, before that it drives the registers, gates
+and macros directly. On a layout before the tree it asks only what the final layout can still reach:
+the utilization now must not lie above the band, and the cells grown by the whole planned growth must
+not leave it below the band. The final layout is held to the band itself, as before.
+
+Runs on the layout of the 1.1 flow (the DEFs of ``build/flow``), all with the committed settings
+unless a ``CHECK_SETTINGS`` file changed the target (files made for the test and not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - Target
+     - Utilization line
+     - Verdict
+   * - ``4_global.def``
+     - 53%
+     - ``51.7% before the clock tree, 53.8% with the planned cell growth of 1.076``
+     - all 24 passed
+   * - ``5_place.def``
+     - 53%
+     - ``51.9% before the clock tree, 54.1% with the planned cell growth of 1.076``
+     - all passed
+   * - ``9_final.def``
+     - 53%
+     - ``53.3% (target 53.0%, within 1 point)``
+     - all passed
+   * - ``4_global.def``
+     - 48%
+     - ``51.7%`` lies above 49%
+     - 1 failed
+   * - ``4_global.def``
+     - 56%
+     - ``53.8%`` with the whole growth stays below 55%
+     - 1 failed
+   * - ``9_final.def``
+     - 55%
+     - ``53.3%`` outside 54-56%
+     - 1 failed
+
+The test before the tree is weaker than the final one by design: an outline so large that the final
+layout would land up to about 2 points below the band, or so small that it would land above it,
+passes at global placement, since the growth still to come is known there only as the plan's. The
+final layout's check (``make final-floorplan``, part of ``make project-checks``) and the sign-off goals
+hold the band.

@@ -72,8 +72,27 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-report [expr {abs($utilization - $target_utilization) <= 0.01}] \
-    [format "utilization %.1f%% (target %.1f%%, within 1 point)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+# The target holds for the final cells. Before the clock tree is built (the clock port drives the
+# registers, gates and macros directly), the tree, repair and hold buffers are still to come; the flow
+# sized the core for them with cell_area_growth. There the check asks only what the final layout can
+# still reach: the utilization now must not lie above the band, and the cells grown by the whole planned
+# growth must not leave it below the band. The final layout is held to the band itself.
+set clock_loads [[[$block findBTerm clk] getNet] getITerms]
+set tree_built 0
+foreach iterm $clock_loads {
+    if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+        set tree_built 1
+    }
+}
+if {$tree_built} {
+    report [expr {abs($utilization - $target_utilization) <= 0.01}] \
+        [format "utilization %.1f%% (target %.1f%%, within 1 point)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+} else {
+    set grown [expr {($cell_area * $cell_area_growth + $macro_area) / ($core_width * $core_height)}]
+    report [expr {$utilization <= $target_utilization + 0.01 && $grown >= $target_utilization - 0.01}] \
+        [format "utilization %.1f%% before the clock tree, %.1f%% with the planned cell growth of %.3f (target %.1f%%, within 1 point, held on the final layout)" \
+            [expr {100 * $utilization}] [expr {100 * $grown}] $cell_area_growth [expr {100 * $target_utilization}]]
+}
 
 # Macro orientation and places
 set expected_orientation {u_ring0 R0 u_ring1 MX u_ring2 MX u_ref_ram R0 u_factor_ram R0 u_cov_ram MX}
