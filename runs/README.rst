@@ -320,7 +320,7 @@ that a run did not reach are marked with a dash.
      - 1
      - 0
    * - `release_1_1 <release_1_1.rst>`_
-     - whole sign-off of ``make signoff`` from an empty build and the release run, OPEN on the cell area
+     - whole sign-off of ``make signoff`` from an empty build and the release run at ec68507, OPEN on the cell area
      - 94,448
      - 2.72
      - 53.3%

@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit dbe2ffa. It takes the cell area and the workload power of release 1.0.1
-(22f95d1) down with the function unchanged, on an outline that follows the cells
+Release 1.1 is commit ec68507 (tag v1.1). It takes the cell area and the workload power of release
+1.0.1 (22f95d1) down with the function unchanged, on an outline that follows the cells
 (``area_power_recovery.rst``). It was run by two whole sign-off runs on one build folder of a
 clean clone, which began empty.
 
@@ -17,20 +17,31 @@ clean clone, which began empty.
    * - Closure
      - ``make signoff`` (every stage, the views, the release trace comparison,
        ``signoff run -j 8 --record``, the project's checks)
-     - dbe2ffa
+     - ec68507
      - SIGNOFF OPEN, 30 passed, open: goals (cell area); every project check passed
-     - 89 min
+     - 98 min
    * - Release
      - ``signoff run signoff/beamformer.toml --release -j 8 --out build/signoff/release``
-     - dbe2ffa
+     - ec68507
      - SIGNOFF FAIL, 31 passed, failed: goals (cell area) alone
-     - 29 min
+     - 32 min
+   * - CI
+     - ``.ci/run`` in a clean clone, ``HOME`` empty
+     - ec68507
+     - 15 passed, 0 failed
+     - 14 min
 
-The closure run's ``--record`` wrote ``runs/signoff.csv`` with the figures of 1.1, and the release
-run compared against that file. Every stage's DEF and the routed netlist of the clean build have
-the same MD5 sums as the build of the layout commit 906c78e, on which the sign-off checks of
-``area_power_recovery.rst`` (``checks_step6``, ``late_step6``) and the records of the views, the
-worst paths and the integration notes were made.
+The first release commit, dbe2ffa, gave the same two sign-off verdicts on a clean build of its own
+(89 and 29 minutes), but the platform's CI failed it: the floorplan check held the globally placed
+DEF to the final layout's utilization band (``floorplan_check.rst``, Utilization before the clock
+tree). Commit ec68507 changes that check and the pending row's figure, and nothing that the layout
+reads. Every stage's DEF and the routed netlist of its clean build have the same MD5 sums as those
+of the clean build of dbe2ffa, and the two GDS files differ in 333 of their 12,273,882 records, all
+of them time stamps: the library header's and the 332 cell headers' (BGNLIB, BGNSTR). The closure run's
+``--record`` wrote ``runs/signoff.csv`` byte for byte as committed, and the release run compared
+against that file. The DEFs also equal those of the layout commit 906c78e, on which the sign-off
+checks of ``area_power_recovery.rst`` (``checks_step6``, ``late_step6``) and the records of the
+views, the worst paths and the integration notes were made.
 
 Closure run
 -----------
@@ -40,11 +51,11 @@ Closure run
    PASS  lock rebuilt design size structure bench placement crossings grid antenna equiv
    PASS  parasitics electrical corners slack coverage macros constrained clocks exceptions sdc
    PASS  power routing ir gatesim lvs mutants rtl
-   PASS  drc          3 of 3 items passed, 3254 s
+   PASS  drc          3 of 3 items passed, 3572 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    OPEN  goals        11 of 12 items passed, 0 s
            fail cell_area_um2: 1.5357e+06 (at most 1.45e+06) [open: ...]
-   PASS  faults       19 of 19 items passed, 609 s
+   PASS  faults       19 of 19 items passed, 633 s
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN beamformer (not signed off): 30 passed; open: goals; not applicable: frozen, levels, record
 
@@ -136,7 +147,7 @@ Release run
    N/A   levels       no macro is a hardened block with a gds and no netlist
    FAIL  goals        11 of 12 items passed, 0 s
            fail cell_area_um2: 1.5357e+06 (at most 1.45e+06) [open: ...]
-   PASS  faults       19 of 19 items passed, 607 s
+   PASS  faults       19 of 19 items passed, 564 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF FAIL beamformer (not signed off): 31 passed; failed: goals; not applicable: frozen, levels
 
@@ -148,9 +159,17 @@ release of over 10,000 cells.
 CI
 --
 
-``.ci/run`` was not run locally for this release; the records of its steps are the closure run's
-bench, coverage and mutants and the project's test command's parts that ran during the work
-(unit benches, the whole bench and the function checks of ``runs/mutants.rst``).
+``.ci/run`` ran in a clean clone of ec68507 under ``env -i`` with an empty ``HOME`` and the
+machine's ``PATH``: 15 steps passed and none failed, in 13 min 41 s. The floorplan check on the
+global placement read:
+
+.. code-block:: text
+
+   PASS  utilization 51.7% before the clock tree, 53.8% with the planned cell growth of 1.076
+         (target 53.0%, within 1 point, held on the final layout)
+   floorplan check: all passed
+
+On dbe2ffa the platform's CI had failed that step alone (14 passed, 1 failed, after 769 s).
 
 Not checked
 -----------

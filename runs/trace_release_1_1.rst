@@ -3,7 +3,8 @@ Release trace comparison of 1.1
 
 ``make trace-release`` runs the trace testbench on the RTL of release 1.0.1 (22f95d1) and on the
 current RTL, over every snapshot of the ``small`` and ``workload`` cases, and compares the beam
-port. It ran inside ``make signoff`` on the clean build of dbe2ffa (``runs/release_1_1.rst``):
+port. It ran inside ``make signoff`` on the clean build of dbe2ffa, and again on that of ec68507
+(``runs/release_1_1.rst``), which printed the same lines but for the build folder's absolute path:
 
 .. code-block:: text
 
