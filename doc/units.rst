@@ -345,10 +345,13 @@ follows functional ones.
 
 In IHP the functional pins keep their own nets, with no multiplexer. The
 IHP wrapper asserts that ``A_MEN`` and ``A_BIST_MEN`` are low at both edges
-around every change of ``A_BIST_EN`` (message "macro enable high around
-A_BIST_EN"), from the second clock edge on, because a simulation that
-starts with the reset low clears the flops only at the first edge. Synthesis
-passes over the assertion and the simulator runs it.
+around every change of ``A_BIST_EN`` (immediate assertion
+``enable_around_select``), from the second clock edge on, because a
+simulation that starts with the reset low clears the flops only at the first
+edge. The assertion is an immediate one in a clocked block, with two
+registers of the previous edge that feed nothing else, because sign-off's
+reading of the RTL takes no clocked property. Synthesis removes the
+assertion and its registers, and the simulator runs it.
 In sky130 the multiplexer sits on port 0's enable, write, address and data
 pins, because the 1RW+1R macros have no test pins. Port 1 stays unused.
 

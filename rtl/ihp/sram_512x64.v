@@ -65,11 +65,20 @@ module sram_512x64 (
     // The select switches the macro's clock and pins over, so no access may be
     // sampled at the edge before or after it changes. The check starts at the
     // second edge, because a simulation that starts with the reset already low
-    // clears the flops only at the first edge.
-    assert property (@(posedge clk) $past(1'b1) && (en | test_enable) |-> $stable(test_select))
-        else $error("macro enable high around A_BIST_EN");
+    // clears the flops only at the first edge. These registers feed only the
+    // check, so synthesis removes them with it.
+    reg check_armed;
+    reg select_before;
+    reg access_before;
 
-    assert property (@(posedge clk) $past(1'b1) && (en | test_enable) |=> $stable(test_select))
-        else $error("macro enable high around A_BIST_EN");
+    initial check_armed = 1'b0;
+
+    always @(posedge clk) begin
+        check_armed <= 1'b1;
+        select_before <= test_select;
+        access_before <= en | test_enable;
+        if (check_armed && (en || test_enable || access_before))
+            enable_around_select: assert (test_select == select_before);
+    end
 
 endmodule

@@ -61,8 +61,8 @@ if build_bench kit -DKIT "$rtl/ihp/sram_1024x64.v" "$rtl/ihp/sram_512x64.v" "$rt
     fi
     echo "== kit: an enable at the select change must stop the run"
     run_bench kit probe > /dev/null
-    if grep -q "macro enable high around A_BIST_EN" "$build/kit/probe.log"; then
-        echo "wrapper assertion fired: $(grep -m 1 "macro enable high" "$build/kit/probe.log")"
+    if grep -q "Assertion failed in .*enable_around_select" "$build/kit/probe.log"; then
+        echo "wrapper assertion fired: $(grep -m 1 "enable_around_select" "$build/kit/probe.log")"
     else
         echo "FAIL memory_test: the wrapper assertion did not fire"
         status=1
