@@ -725,3 +725,125 @@ scan flops and every cell the layout adds.
        savings (P3f, fewer covariance multipliers) break the solve step
        or the full-queue drop bound.
      - ``release_1_1`` (goals)
+
+Memory test and spare cells
+---------------------------
+
+Release 1.2 adds a memory test of the six SRAMs and spare cells for
+metal-only fixes, with the function at the ports otherwise unchanged. The
+plan's section on them was reviewed as the rest of the plan was, and rows
+M1 to M6 are its findings. The other rows are the changes of the job. The
+last column names the run records: ``memory_test_bench`` is the sign-off
+bench with the memory test (``tb/README.rst``, section "Memory test"),
+``spare_cells`` the spare layout and its check (``runs/spare_cells.rst``),
+``memory_test_power`` the test's power and drop
+(``runs/memory_test_power.rst``), and ``release_1_2`` the release runs
+(``runs/release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 22 26 20
+
+   * - #
+     - Finding or change
+     - Figure or case
+     - Fix
+     - Covered by
+   * - M1
+     - A bench run of its own for the test would make thirteen, one more
+       than the sign-off bench allows, and the design check would fail
+       before anything ran.
+     - design.json already lists twelve runs.
+     - The test joins eight existing runs after their traffic; the twelve
+       names stay, and ``workload`` holds no test.
+     - ``memory_test_bench``; ``release_1_2`` (design, bench)
+   * - M2
+     - With fault-free models no comparator ever sees a mismatch, so a blind
+       comparator or a fail bit stuck at 0 cannot fail the bench, and a stuck
+       functional pin says nothing about the test.
+     - A planted blind comparator changed no port before the injection.
+     - ``MBIST_CONTROL`` inverts the expected word of one read. Each of the
+       six macros gets one injection in some run, with its fail bit and the
+       exact record checked. Planted faults on the BIST-only pins (a stuck
+       ``A_BIST_DIN`` bit, a stuck ``A_BIST_ADDR`` bit) and a blind
+       comparator.
+     - ``memory_test_bench``; ``release_1_2`` (faults
+       ``bist_din_stuck``, ``bist_addr_stuck``, ``compare_blind``; mutants)
+   * - M3
+     - A snapshot taken at the start's edge is written into the ring in the
+       cycle before ``A_BIST_EN`` rises, against the datasheet's idle cycle,
+       and the kit's model ignores the rule.
+     - Snapshot offered at ``s``, ring write at ``s + 2``.
+     - ``u_mbist`` holds ``snap_ready``, drains the writer, masks the ring
+       arbiter and leaves every enable low at the edges before and after each
+       change of the select. An assertion in each IHP wrapper checks it.
+     - ``memory_test_bench`` (``core_reset``: one snapshot in each cycle from
+       ``s - 4`` to ``s + 4``); the unit bench shows the assertion firing
+   * - M4
+     - A control register at 0x0F or 0x13, which the registers run writes with
+       all ones, would start a test that destroys the table.
+     - The released registers run.
+     - The registers at 0x14 to 0x17; a start needs the key 0xB5.
+     - ``memory_test_bench`` (``registers``: all-ones writes to 0x14 to
+       0x17, keys 0xB4 and 0x5B)
+   * - M5
+     - About 1% of the cell area at a pitch of 224 um leaves a cell up to
+       158 um from a group, and a spare flop clocked from a leaf net would
+       pass the fanout limit of 8.
+     - 78 groups at 224 um.
+     - Pitch 210 um, reach 148 um; a used spare flop takes its clock through
+       its group's buffer. The spare check lists every group, prints the
+       largest distance and fails on a missing or floating group.
+     - ``spare_cells`` (fault ``spare_input_untied``)
+   * - M6
+     - Refusing ``search_enable`` during the test would acknowledge a
+       ``CONTROL`` write that the core does not take, and a later
+       configuration transfer would start the search unasked.
+     - ``CONTROL`` written to 1 during a test.
+     - ``CONTROL`` writes are taken as usual; ``TABLE_LOADED`` and the ring
+       fill keep the search off until the table is loaded again.
+     - ``memory_test_bench`` (``registers``: ``CONTROL`` read back as 1, no
+       search until the reload, the model's beams after it)
+   * - T1
+     - Specification first: registers 0x14 to 0x17, ``TABLE_LOADED``, the
+       outcome of each request that can meet the test.
+     - :doc:`interface`, "Memory test"; :doc:`plan`, "Memory test";
+       :doc:`units`; :doc:`port`, "Test access".
+     - Written before the RTL; the RTL met the edge-by-edge sequence as
+       written (20,490 cycles).
+     - ``memory_test_bench``
+   * - T2
+     - RTL: ``u_mbist`` with its own clock gate, test ports in both kits'
+       wrappers, a comparator beside each wrapper.
+     - 2,036 cells, 31,248 um2 in synthesis (683 in ``u_mbist``, 1,353 in
+       the six comparators); 83,727 cells against 82,088.
+     - Unit bench against a March C- reference with stuck, address and
+       coupling faults and every injection; equivalence of RTL and netlist.
+     - ``release_1_2`` (bench, gatesim, equiv, rtl, coverage, mutants)
+   * - T3
+     - Survivor 96 of release 1.1 (``u_beam.u_output.count`` never reset)
+       was caught only by the beam unit bench.
+     - Mutant 96 of the 1.1 draw.
+     - The sign-off bench checks that the beam fields hold while
+       ``beam_valid`` is low across a core reset with samples waiting.
+     - ``memory_test_bench``; ``release_1_2`` (mutants)
+   * - T4
+     - Layout: the die follows the cells, the test logic by its macros, the
+       SRAM clock window on both clock pins, hold into the BIST pins
+       repaired, spare groups, 8 chains.
+     - See ``release_1_2``.
+     - ``A_BIST_CLK`` hangs on ``A_CLK``'s branch; the lead check covers
+       both; spares placed at global placement.
+     - ``spare_cells``; ``release_1_2`` (timing, layout, project checks)
+   * - T5
+     - The test's own power and static drop, which the workload run does not
+       show.
+     - About 52 mW in the macros by the datasheet.
+     - A simulation of the test on the routed netlist, timed and summed at
+       typical, and the static drop on both rails.
+     - ``memory_test_power``
+   * - T6
+     - Release 1.2 from an empty build folder.
+     - See ``release_1_2``.
+     - ``make signoff`` and ``signoff run --release``.
+     - ``release_1_2``
