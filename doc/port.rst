@@ -266,6 +266,19 @@ and for 40 cycles in every 2,003. A status register is read every 2,048
 ``reg_clk`` cycles, and every register once at the end. The run takes
 395,712 cycles and completes three beams (1,536 samples).
 
+With ``+test=memory`` the testbench runs the memory test case instead. It
+offers 400 snapshots of the ``small`` case with a gap of 3 cycles, and
+from ``reg_clk`` cycle 100 after the resets it runs two memory tests, one
+without a fault and one with the read of macro 3 at address 300 in element
+4 of the checkerboard inverted. It reads ``MBIST_STATUS`` every 256
+``reg_clk`` cycles until ``BUSY`` clears, then ``MBIST_FAIL`` and
+``MBIST_CYCLES``, and every register once at the end. The snapshots wait
+while each test holds ``snap_ready`` low. The script runs this case on all
+three designs as well and requires its IHP and sky130 traces
+(``ihp_memory.trace`` and ``sky130_memory.trace``) to be identical too.
+No beam sample leaves in this case, so the RTL's trace is compared with
+the netlists' without the beam data fields, which keep their start values.
+
 Both clocks come from fixed delays: ``clk`` at 9.708 ns and ``reg_clk`` at
 40 ns, starting at 3.001 ns. Every ``clk`` edge falls on an even number of
 picoseconds and every ``reg_clk`` edge on an odd one, so no two edges of

@@ -89,20 +89,24 @@ build_one() {
     echo "  built in $(seconds_since "$start") s"
 }
 
+# The beam case, or with a second argument the memory test case
 run_one() {
     local name=$1
+    local test=${2:-beams}
+    local run=$name
     local start
+    [ "$test" = beams ] || run=${name}_$test
     start=$(date +%s.%N)
-    echo "running $name"
+    echo "running $name, $test case"
     "$build/$name/obj/trace" +verilator+seed+"$seed" +verilator+rand+reset+"$init" \
-        +case="$root/tests/cases/small" +per_channel="$per_channel" \
-        > "$build/$name.out" 2> "$build/$name.log"
+        +case="$root/tests/cases/small" +per_channel="$per_channel" +test="$test" \
+        > "$build/$run.out" 2> "$build/$run.log"
     local code=$?
-    grep -E '^[0-9]+ ' "$build/$name.out" > "$build/$name.trace"
-    tail -n 1 "$build/$name.log" | sed 's/^/  /'
-    echo "  ran in $(seconds_since "$start") s, exit $code, $(wc -l < "$build/$name.trace") trace lines"
-    if [ $code -ne 0 ] || ! grep -q "done:" "$build/$name.log"; then
-        echo "RUN FAILED, see $build/$name.log"
+    grep -E '^[0-9]+ ' "$build/$run.out" > "$build/$run.trace"
+    tail -n 1 "$build/$run.log" | sed 's/^/  /'
+    echo "  ran in $(seconds_since "$start") s, exit $code, $(wc -l < "$build/$run.trace") trace lines"
+    if [ $code -ne 0 ] || ! grep -q "done:" "$build/$run.log"; then
+        echo "RUN FAILED, see $build/$run.log"
         exit 1
     fi
 }
@@ -117,6 +121,9 @@ build_one sky130 "$build/sky130/beamformer.v" $sky130_models
 run_one rtl
 run_one ihp
 run_one sky130
+run_one rtl memory
+run_one ihp memory
+run_one sky130 memory
 
 # Compare the netlists line by line
 echo "fields: cycle snap_ready beam_valid beam_i beam_q beam_soft beam_tag beam_doppler beam_stamp"
@@ -146,6 +153,30 @@ for kit in ihp sky130; do
     else
         echo "rtl and $kit: DIFFER, first differences:"
         diff "$build/rtl.trace" "$build/$kit.trace" | head -n 8 | sed 's/^/  /'
+    fi
+done
+
+# The memory test case has no beam sample, so the RTL's beam data fields keep other start values throughout
+echo "memory test case"
+if cmp -s "$build/ihp_memory.trace" "$build/sky130_memory.trace"; then
+    echo "ihp and sky130: identical, $(wc -l < "$build/ihp_memory.trace") lines up to cycle" \
+         "$(tail -n 1 "$build/ihp_memory.trace" | cut -d' ' -f1)"
+else
+    echo "ihp and sky130: DIFFER, first differences:"
+    diff "$build/ihp_memory.trace" "$build/sky130_memory.trace" | head -n 8 | sed 's/^/  /'
+    result=1
+fi
+if [ "$(grep -c "^\[clk [0-9]*\] memory test 0x.* done" "$build/ihp_memory.log")" -ne 2 ]; then
+    echo "the memory test case did not finish both tests"
+    result=1
+fi
+for kit in ihp sky130; do
+    if cmp -s <(cut -d' ' -f1-3,11- "$build/rtl_memory.trace") <(cut -d' ' -f1-3,11- "$build/${kit}_memory.trace"); then
+        echo "rtl and $kit: identical but for the beam data fields"
+    else
+        echo "rtl and $kit: DIFFER, first differences:"
+        diff <(cut -d' ' -f1-3,11- "$build/rtl_memory.trace") <(cut -d' ' -f1-3,11- "$build/${kit}_memory.trace") \
+            | head -n 8 | sed 's/^/  /'
     fi
 done
 

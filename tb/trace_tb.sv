@@ -31,6 +31,19 @@ module trace_tb;
     localparam logic [7:0] ADDR_TABLE_ADDR = 8'h10;
     localparam logic [7:0] ADDR_TABLE_LO = 8'h11;
     localparam logic [7:0] ADDR_TABLE_HI = 8'h12;
+    localparam logic [7:0] ADDR_MBIST_CONTROL = 8'h14;
+    localparam logic [7:0] ADDR_MBIST_STATUS = 8'h15;
+    localparam logic [7:0] ADDR_MBIST_FAIL = 8'h16;
+    localparam logic [7:0] ADDR_MBIST_CYCLES = 8'h17;
+
+    // memory test: a fault-free start, then one with the read of macro 3 at address 300 in element 4 of the
+    // checkerboard inverted
+    localparam logic [31:0] MBIST_START = 32'hB500_0001;
+    localparam logic [31:0] MBIST_INJECT = 32'hB500_0001 | (32'd1 << 1) | (32'd3 << 2) | (32'd1 << 5)
+                                           | (32'd4 << 6) | (32'd300 << 9);
+    localparam int MBIST_SNAPSHOTS = 400;
+    localparam int MBIST_POLL_INTERVAL = 256;
+    localparam int MBIST_POLL_LIMIT = 200;
 
     // ports
     logic         clk = 1'b0;
@@ -118,6 +131,7 @@ module trace_tb;
         cycle <= cycle + 1;
 
     // case files
+    string test_name;
     string case_dir;
     int per_channel;
     int snapshot_count;
@@ -166,6 +180,7 @@ module trace_tb;
 
     // register port
     bit reg_busy;
+    logic [31:0] reg_data;
 
     task automatic reg_edge();
         @(posedge reg_clk);
@@ -189,6 +204,7 @@ module trace_tb;
         end while (!reg_ack && waited < 64);
         if (!reg_ack)
             progress($sformatf("no reg_ack for address 0x%02h", addr));
+        reg_data = reg_rdata;
         reg_req = 1'b0;
         reg_edge();
         reg_busy = 1'b0;
@@ -210,6 +226,39 @@ module trace_tb;
             end
         end
         poller_done = 1'b1;
+    endtask
+
+    // runs one memory test, polls MBIST_STATUS until BUSY clears, and reads the results back
+    task automatic memory_test(logic [31:0] control);
+        int polls;
+        reg_access(1'b1, ADDR_MBIST_CONTROL, control);
+        polls = 0;
+        do begin
+            repeat (MBIST_POLL_INTERVAL)
+                reg_edge();
+            reg_access(1'b0, ADDR_MBIST_STATUS, 32'd0);
+            polls++;
+        end while (reg_data[0] && polls < MBIST_POLL_LIMIT);
+        reg_access(1'b0, ADDR_MBIST_FAIL, 32'd0);
+        reg_access(1'b0, ADDR_MBIST_CYCLES, 32'd0);
+        progress($sformatf("memory test 0x%08h done after %0d polls", control, polls));
+    endtask
+
+    // snapshots at the fill rate across two memory tests, which hold them while they run
+    task automatic memory_test_case();
+        fork
+            push_snapshots();
+        join_none
+        repeat (100)
+            reg_edge();
+        memory_test(MBIST_START);
+        memory_test(MBIST_INJECT);
+        repeat (100)
+            reg_edge();
+        for (int addr = 0; addr <= ADDR_MBIST_CYCLES; addr++)
+            reg_access(1'b0, addr[7:0], 32'd0);
+        repeat (4)
+            reg_edge();
     endtask
 
     // snapshots, fast through the fill and then at the nominal interval
@@ -247,11 +296,15 @@ module trace_tb;
             case_dir = "tests/cases/small";
         if (!$value$plusargs("per_channel=%d", per_channel))
             per_channel = 560;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "beams";
 
         // load the case
         $readmemh({case_dir, "/table.hex"}, table_mem);
         $readmemh({case_dir, "/setup.hex"}, setup_mem);
         snapshot_count = 2 * per_channel;
+        if (test_name == "memory")
+            snapshot_count = MBIST_SNAPSHOTS;
         if (snapshot_count > int'(setup_mem[3]))
             snapshot_count = int'(setup_mem[3]);
         $readmemh({case_dir, "/snapshots.hex"}, snapshot_mem, 0, snapshot_count - 1);
@@ -265,6 +318,13 @@ module trace_tb;
         reg_rst_n = 1'b1;
         repeat (8)
             reg_edge();
+
+        if (test_name == "memory") begin
+            memory_test_case();
+            progress($sformatf("done: %0d trace lines, %0d beam samples taken, %0d beams ended",
+                               trace_lines, samples_taken, beams_ended));
+            $finish;
+        end
 
         // reference table and configuration
         reg_access(1'b1, ADDR_TABLE_ADDR, 32'd0);
