@@ -1878,6 +1878,11 @@ module beamformer_tb;
         int hold_stamp;
         int hold_index;
         int done_now;
+        int first_beam;
+        int searched [2];
+        bit idle;
+        logic [31:0] latest;
+        longint poll_start;
         pause_peak_polling();
         reg_write_checked(ADDR_STATUS, 32'h10);
         reg_read(ADDR_CANDIDATES, candidates);
@@ -1941,6 +1946,8 @@ module beamformer_tb;
         unexpected_ramp.delete();
 
         // replay past the fill with the search enabled and no table: no search, no candidate
+        searched[0] = 0;
+        searched[1] = 0;
         hold_stamp = earliest_ramp(0) < earliest_ramp(1) ? earliest_ramp(0) : earliest_ramp(1);
         hold_stamp = hold_stamp + FILL - 8;
         if (hold_stamp < FILL + 2)
@@ -1962,7 +1969,49 @@ module beamformer_tb;
         allow_restart_candidates();
         reg_write_checked(ADDR_CONTROL, case_control);
         peak_poll_on = 1'b1;
-        push_snapshots(hold_index, snapshot_total);
+        fork
+            push_snapshots(hold_index, snapshot_total);
+        join_none
+
+        // Disable the search once the channel of the earliest required beam has searched past its ramp, which
+        // saves the searches of the rest of the case. Later beams whose search had surely not ended by then are
+        // no longer expected, and those in between may come.
+        first_beam = -1;
+        for (int b = 0; b < expected_beams; b++)
+            if (beam_required[b] && (first_beam < 0 || beam_ramp[b] < beam_ramp[first_beam]))
+                first_beam = b;
+        poll_start = cycle;
+        while (searched[beam_channel_of[first_beam]] < beam_ramp[first_beam] + FILL + 2
+                && cycle - poll_start < 4000000) begin
+            reg_read(ADDR_PEAK_WHERE, latest);
+            if (latest != where && int'(latest[31:16]) > searched[latest[8]])
+                searched[latest[8]] = int'(latest[31:16]);
+            reg_edges(8);
+        end
+        // Hold the snapshots until the searches still waiting have run, since the writer no longer waits for
+        // them once the search is disabled and would overwrite the ring words that they read.
+        snap_pause = 1'b1;
+        reg_write_checked(ADDR_CONTROL, 32'd0);
+        wait_core_idle(80000, idle);
+        if (!idle)
+            fail("the core does not become idle after the search is disabled");
+        snap_pause = 1'b0;
+        for (int b = 0; b < expected_beams; b++) begin
+            int ch;
+            ch = beam_channel_of[b];
+            if (!beam_required[b] || beam_ramp[b] + FILL + 2 <= searched[ch])
+                continue;
+            beam_required[b] = 1'b0;
+            required_on_channel[ch]--;
+            if (beam_ramp[b] + FILL - 1 > searched[ch] + 3) begin
+                beam_of_key.delete(beam_key(ch, beam_ramp[b], beam_hyp[b]));
+                candidates_expected--;
+            end else begin
+                candidates_optional++;
+            end
+        end
+        note($sformatf("search disabled after stamps %0d and %0d: %0d + %0d beams required", searched[0],
+                       searched[1], required_on_channel[0], required_on_channel[1]));
         wait_beams(1'b1, 0, 4000000);
         drain_core();
         pause_peak_polling();
