@@ -310,7 +310,7 @@ test-power-report:
 		POWER_ACTIVITY=$(power_activity) POWER_SCOPE=$(power_scope) POWER_IR_DIR=$(POWER_DIR)/$(POWER_RUN)/ir \
 		POWER_IR_LIMIT=$(POWER_IR_LIMIT) openroad -no_init -no_splash -threads $(POWER_THREADS) -exit \
 		scripts/test_power.tcl > $(POWER_DIR)/$(POWER_RUN)/power.log 2>&1; status=$$?; \
-		grep -E "^(TEST |power |activity|  |layout|parasitics)" $(POWER_DIR)/$(POWER_RUN)/power.log; \
+		grep -E "^(TEST |power |timer |activity|  |layout|parasitics)" $(POWER_DIR)/$(POWER_RUN)/power.log; \
 		grep -q "^TEST POWER PASS" $(POWER_DIR)/$(POWER_RUN)/power.log && test $$status -eq 0
 
 # Clock sinks by unit and the share of cycles that their gates are open on the workload
