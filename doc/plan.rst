@@ -971,9 +971,9 @@ sized for 53% at an aspect of 1:2, with the spare cells' area added (see
 Release 1.1 sizes it for its own cells again, so the die follows the
 cells: a floorplan cell area of about 1,408,000 um2 gives a core of about
 3190 x 1600 um, and the routed layout comes to 53.3%. Release 1.2 adds
-the memory test (34,300 um2 in ``u_mbist`` and the comparators) and the
-spare cells (23,564 um2). Its floorplan cell area of 1,445,389 um2 gives a
-core of 3226.56 x 1614.06 um, and the routed layout comes to 53.5%. The
+the memory test (34,200 um2 in ``u_mbist`` and the comparators) and the
+spare cells (23,564 um2). Its floorplan cell area of 1,443,179 um2 gives a
+core of 3225.12 x 1614.06 um, and the routed layout comes to 53.6%. The
 ring stack keeps its channels against the north edge. Channel A is
 120 um and the east column 100 um, because global routing overflowed at
 channel A's west mouth and at the factor macro's south-east corner at
@@ -1085,8 +1085,8 @@ corner, ``p / sqrt(2)`` away. A group at the centre of every square of
 210 um (``spare_pitch``) therefore reaches all of it within 148 um, inside
 the 150 um of ``spare_reach``. The script divides the extent of the rows
 into the fewest equal squares no wider than the pitch. For release 1.2
-the rows span the core of 3226.56 x 1614.06 um, which gives 16 x 8
-squares of 201.7 x 201.8 um and 142.7 um to a corner.
+the rows span the core of 3225.12 x 1614.06 um, which gives 16 x 8
+squares of 201.6 x 201.8 um and 142.6 um to a corner.
 
 The number of groups is about the logic area over ``p**2``. The rows,
 which end at the macro halos, cover 3.87 mm2, which gives 88 groups. The
@@ -1104,7 +1104,7 @@ strip joins that region, because the legalizer keeps every other cell out
 of it (15 groups in release 1.2).
 
 The 111 groups of release 1.2 take 111 x 212.28 = 23,564 um2, 1.47% of the
-1,598,958 um2 of standard cells in the routed layout. That is half a point
+1,602,431 um2 of standard cells in the routed layout. That is half a point
 above the 1% of a uniform grid, because the macros cut so many squares.
 The global placement stage's log gives the grid, the number of groups and
 their area.
@@ -1120,7 +1120,7 @@ lacks a cell or holds the wrong one, when an input of a spare cell is
 floating or held by anything but a tie cell of its own group, and when a
 logic cell lies more than 150 um from every group. It runs among the
 project checks of ``make signoff``. The largest distance in release 1.2 is
-145.8 um (``runs/spare_cells.rst``).
+145.7 um (``runs/spare_cells.rst``).
 
 Clock tree
 ----------

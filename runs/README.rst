@@ -329,6 +329,16 @@ that a run did not reach are marked with a dash.
      - +0.036
      - 1
      - 0
+   * - `spare_cells <spare_cells.rst>`_
+     - GDS of release 1.2 (memory test and spare cells) at 7e39df9, sign-off slack and electrical PASS
+     - 98,878
+     - 2.79
+     - 53.6%
+     - +1.105
+     - 0
+     - +0.046
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -348,6 +358,9 @@ its area and utilization were not measured.
 The ``area_power_recovery`` and ``release_1_1`` rows give sign-off's figures of the final 1.1
 layout; their overflow is the one global-routing track that the route stage leaves to the detailed
 router.
+
+The ``spare_cells`` row gives the flow's own figures; sign-off's ``--only slack,electrical`` read
++0.989 ns of setup and +0.027 ns of hold on the same layout.
 
 The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
 (setup at slow, hold at fast).
