@@ -61,6 +61,7 @@
   "bench": {
     "top": "beamformer_tb",
     "files": [
+      "tb/memory_defect.sv",
       "tb/beamformer_tb.sv"
     ],
     "inc": [

@@ -1143,6 +1143,26 @@ module beamformer_tb;
         finish_memory_test(6'(1 << macro), injected_fail(macro, background, element, address), what);
     endtask
 
+    // one test with a defect in macro 3 (u_cov_ram, tb/memory_defect.sv): bit 32 of word 200 flips right
+    // after the test writes it in element 0, so element 1's read of that word fails in bit 32 alone, and
+    // the record must name bit 32, which no injection can give
+    task automatic defect_memory_test();
+        string what;
+        what = "defect in macro 3, bit 32 of word 200";
+        bench_defect::target = "u_cov_ram";
+        bench_defect::address = 200;
+        bench_defect::bit_index = 32;
+        bench_defect::flips = 0;
+        bench_defect::armed = 1'b1;
+        pause_peak_polling();
+        drain_core();
+        start_memory_test(mbist_control(1'b1, 1'b0, 0, 0, 0, 0), what);
+        finish_memory_test(6'b00_1000, injected_fail(3, 0, 1, 200) | 32'd32, what);
+        if (bench_defect::flips != 1)
+            fail($sformatf("%s: %0d flips made, expected 1", what, bench_defect::flips));
+        bench_defect::armed = 1'b0;
+    endtask
+
     // snapshot driver
     int snap_pace;
     bit snap_abort;
@@ -1631,6 +1651,7 @@ module beamformer_tb;
         if (active_of_id.num() != 0)
             fail($sformatf("%0d beams left open after the overrun", active_of_id.num()));
         injected_memory_test(3, 0, 4, 511);
+        defect_memory_test();
     endtask
 
     // Channel 1 starts late: channel 0 runs up to the search that finds its packet, then channel 1 fills in

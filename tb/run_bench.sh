@@ -80,7 +80,7 @@ if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
         -Wno-UNOPTFLAT -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
         --top-module beamformer_tb -o bench --Mdir "$build/obj" \
-        $design $models "$root/tb/beamformer_tb.sv" "$checks" "$latency_checks" $schedule_checks > "$build/logs/build.log" 2>&1; then
+        $design $models "$root/tb/memory_defect.sv" "$root/tb/beamformer_tb.sv" "$checks" "$latency_checks" $schedule_checks > "$build/logs/build.log" 2>&1; then
     grep -m 5 "%Error" "$build/logs/build.log"
     echo "BUILD FAILED, see $build/logs/build.log"
     exit 1
