@@ -22,7 +22,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl
 stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)))
 
 .PHONY: all synth synth-sky130 sky130-timing floorplan place stitch check-sram-clocks cts route eco eco-demo eco-demo-stages \
-	gds views check-lef check-liberty views-commit scan-shift picture pin-table project-checks final-floorplan early \
+	gds views check-lef check-liberty views-commit scan-shift picture pin-table spare-table project-checks final-floorplan early \
 	ci-flow ci-early check-floorplan check-spares equivalence clean
 .PHONY: worst-paths supply-current clock-gates area-power clock-plan sram-window
 .PHONY: check-abstract
@@ -216,6 +216,10 @@ picture: $(FLOW_DIR)/9_final.odb
 # Pin table of the integration notes, from the routed DEF
 pin-table: $(FLOW_DIR)/9_final.odb
 	python3 scripts/pin_table.py $(FLOW_DIR)/9_final.def doc/pins.rst
+
+# Spare groups of the routed DEF for the integration notes
+spare-table: $(FLOW_DIR)/9_final.odb
+	python3 scripts/spare_table.py $(FLOW_DIR)/9_final.def doc/spares.rst
 
 # Every stage to GDS, the views and the release trace comparison, whose traces a planted fault needs,
 # then the whole sign-off run with the project's own checks beside it. Only SIGNOFF PASS and a pass of
