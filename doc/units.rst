@@ -346,10 +346,13 @@ follows functional ones.
 In IHP the functional pins keep their own nets, with no multiplexer. The
 IHP wrapper asserts that ``A_MEN`` and ``A_BIST_MEN`` are low at both edges
 around every change of ``A_BIST_EN`` (immediate assertion
-``enable_around_select``), from the second clock edge on, because a
-simulation that starts with the reset low clears the flops only at the first
-edge. The assertion is an immediate one in a clocked block, with two
-registers of the previous edge that feed nothing else, because sign-off's
+``enable_around_select``). A simulation that starts with the reset low
+clears the flops only at the first edge, so the values at the second edge
+are the first that the reset has set, and the check compares each edge from
+the third on with the one before. From random start values, as the trace
+comparison runs, a check from the second edge failed at once. The
+assertion is an immediate one in a clocked block, with registers of the
+previous edge and an edge count that feed nothing else, because sign-off's
 reading of the RTL takes no clocked property. Synthesis removes the
 assertion and its registers, and the simulator runs it.
 In sky130 the multiplexer sits on port 0's enable, write, address and data

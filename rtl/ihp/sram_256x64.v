@@ -63,21 +63,23 @@ module sram_256x64 (
     end
 
     // The select switches the macro's clock and pins over, so no access may be
-    // sampled at the edge before or after it changes. The check starts at the
-    // second edge, because a simulation that starts with the reset already low
-    // clears the flops only at the first edge. These registers feed only the
-    // check, so synthesis removes them with it.
-    reg check_armed;
-    reg select_before;
-    reg access_before;
+    // sampled at the edge before or after it changes. A simulation that starts
+    // with the reset already low clears the flops only at the first edge, so
+    // the values seen at the second edge are the first that the reset has set,
+    // and the check compares each edge from the third on with the one before.
+    // These registers feed only the check, so synthesis removes them with it.
+    reg [1:0] check_edges;
+    reg       select_before;
+    reg       access_before;
 
-    initial check_armed = 1'b0;
+    initial check_edges = 2'd0;
 
     always @(posedge clk) begin
-        check_armed <= 1'b1;
+        if (check_edges != 2'd2)
+            check_edges <= check_edges + 2'd1;
         select_before <= test_select;
         access_before <= en | test_enable;
-        if (check_armed && (en || test_enable || access_before))
+        if (check_edges == 2'd2 && (en || test_enable || access_before))
             enable_around_select: assert (test_select == select_before);
     end
 
