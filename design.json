@@ -61,7 +61,6 @@
   "bench": {
     "top": "beamformer_tb",
     "files": [
-      "tb/memory_defect.sv",
       "tb/beamformer_tb.sv"
     ],
     "inc": [

@@ -56,7 +56,7 @@ if [ $run = memory_test ]; then
     arguments="+verilator+rand+reset+2 +activity=$activity"
 else
     top=beamformer_tb
-    bench="tb/memory_defect.sv tb/beamformer_tb.sv tb/activity_dump.sv"
+    bench="tb/beamformer_tb.sv tb/activity_dump.sv"
     trace="--trace-saif -fno-gate"
     activity=$build/$run/activity.saif
     arguments="+activity=$activity +test=workload +seed=1 +period_ns=9.708"

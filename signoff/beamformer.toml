@@ -17,8 +17,10 @@ sdc = ["constraints/beamformer_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The kit's behavioural core with a memory defect that the bench can arm for the memory test
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_512x64_defect.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

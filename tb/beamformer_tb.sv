@@ -1143,9 +1143,9 @@ module beamformer_tb;
         finish_memory_test(6'(1 << macro), injected_fail(macro, background, element, address), what);
     endtask
 
-    // one test with a defect in macro 3 (u_cov_ram, tb/memory_defect.sv): bit 32 of word 200 flips right
-    // after the test writes it in element 0, so element 1's read of that word fails in bit 32 alone, and
-    // the record must name bit 32, which no injection can give
+    // one test with a defect in macro 3 (u_cov_ram, tb/models/sram_512x64_defect.sv): bit 32 of word 200
+    // flips right after the test writes it in element 0, so element 1's read of that word fails in bit 32
+    // alone, and the record must name bit 32, which no injection can give
     task automatic defect_memory_test();
         string what;
         what = "defect in macro 3, bit 32 of word 200";

@@ -64,10 +64,12 @@ if cat $design | grep -q "^module covariance"; then
     schedule_checks="$root/tb/schedule_checks.sv"
 fi
 echo "schedule checks: $([ -n "$schedule_checks" ] && echo required || echo "not bound, the design has no covariance unit")"
+# The 512x64 model is the kit's core with the memory defect that the overrun run arms, as in
+# the sign-off configuration
 models="$root/tb/models/sg13g2_slgcp_1.v
         $root/tb/models/sg13g2_mux2_1.v
         $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
-        $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+        $root/tb/models/sram_512x64_defect.sv
         $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
         $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
@@ -80,7 +82,7 @@ if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
         -Wno-UNOPTFLAT -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
         --top-module beamformer_tb -o bench --Mdir "$build/obj" \
-        $design $models "$root/tb/memory_defect.sv" "$root/tb/beamformer_tb.sv" "$checks" "$latency_checks" $schedule_checks > "$build/logs/build.log" 2>&1; then
+        $design $models "$root/tb/beamformer_tb.sv" "$checks" "$latency_checks" $schedule_checks > "$build/logs/build.log" 2>&1; then
     grep -m 5 "%Error" "$build/logs/build.log"
     echo "BUILD FAILED, see $build/logs/build.log"
     exit 1
