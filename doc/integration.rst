@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The beamformer is delivered as a hard block for IHP SG13G2, 3212.64 x
-1621.62 um, with six SRAM macros inside. This page is for you if you place
+The beamformer is delivered as a hard block for IHP SG13G2, 3245.28 x
+1636.74 um, with six SRAM macros inside. This page is for you if you place
 it in the chip: where the pins and supplies are, what the clocks, resets
 and test ports expect, and what each view leaves out. The figures are those
 of the release 1.1 layout (commit e6b6316): its views, the sign-off run of
@@ -75,16 +75,17 @@ the registers is:
      - ``clk``
      - ``reg_clk``
    * - slow_1p08V_125C
-     - 2.028 (1.927 to 2.130)
-     - 1.010 (0.959 to 1.060)
+     - 1.855 (1.762 to 1.948)
+     - 1.100 (1.045 to 1.155)
    * - typ_1p20V_25C
-     - 1.303 (1.238 to 1.368)
-     - 0.641 (0.609 to 0.673)
+     - 1.207 (1.147 to 1.267)
+     - 0.696 (0.661 to 0.731)
    * - fast_1p32V_m40C
-     - 0.887 (0.842 to 0.931)
-     - 0.429 (0.407 to 0.450)
+     - 0.833 (0.792 to 0.875)
+     - 0.469 (0.445 to 0.492)
 
-The latencies are those of ``make views`` on the 1.1 layout. The register
+The latencies are those of ``make views`` on the 1.2 layout (release 1.1:
+2.028 and 1.010 ns at slow). The register
 skew inside the block is in ``build/flow/reports/clock_tree.txt`` for each
 clock, corner and clock gate. Sign-off measures the skew among the port
 registers at 0.113 ns for ``clk`` and 0.011 ns for ``reg_clk`` at slow in
@@ -170,50 +171,50 @@ their latency in its header. The resulting budget at the pins is:
      - fast_1p32V_m40C
    * - ``snap_valid``, ``snap_channel``, ``snap_data``
      - input, max and min
-     - 6.030, 1.927
-     - 5.268, 1.238
-     - 4.831, 0.842
+     - 5.848, 1.762
+     - 5.167, 1.147
+     - 4.775, 0.792
    * - ``snap_ready``
      - output, max and min
-     - 1.770, -1.927
-     - 2.532, -1.238
-     - 2.969, -0.842
+     - 1.952, -1.762
+     - 2.633, -1.147
+     - 3.025, -0.792
    * - ``beam_ready``
      - input, max and min
-     - 6.530, 1.927
-     - 5.768, 1.238
-     - 5.331, 0.842
+     - 6.348, 1.762
+     - 5.667, 1.147
+     - 5.275, 0.792
    * - ``beam_`` outputs
      - output, max and min
-     - 2.270, -1.927
-     - 3.032, -1.238
-     - 3.469, -0.842
+     - 2.452, -1.762
+     - 3.133, -1.147
+     - 3.525, -0.792
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - input, max and min
-     - 21.060, 0.959
-     - 20.673, 0.609
-     - 20.450, 0.407
+     - 21.155, 1.045
+     - 20.731, 0.661
+     - 20.492, 0.445
    * - ``reg_ack``, ``reg_rdata``
      - output, max and min
-     - 18.940, -0.959
-     - 19.327, -0.609
-     - 19.550, -0.407
+     - 18.845, -1.045
+     - 19.269, -0.661
+     - 19.508, -0.445
    * - ``rst_n``
      - bound to every flop
-     - 7.836
-     - 8.510
-     - 8.895
+     - 7.876
+     - 8.541
+     - 8.914
    * - ``reg_rst_n``
      - bound to every flop
-     - 8.751
-     - 9.107
-     - 9.311
+     - 8.665
+     - 9.062
+     - 9.281
 
-The delays are those of the hand-off SDC files of the 1.1 layout in
+The delays are those of the hand-off SDC files of the 1.2 layout in
 ``views/``. In mode shift every ``clk`` input takes the late ``clk``
-latency plus 10 ns as its maximum (12.130 ns at slow) and every ``clk``
-output 10 ns less the late latency (7.870 ns at slow), with the same
-minimums as above. The ``reg_clk`` ports take 11.060 and 8.940 ns at
+latency plus 10 ns as its maximum (11.948 ns at slow) and every ``clk``
+output 10 ns less the late latency (8.052 ns at slow), with the same
+minimums as above. The ``reg_clk`` ports take 11.155 and 8.845 ns at
 slow.
 
 The timing model's reset arcs count the synchronizer's clock latency,
@@ -275,17 +276,18 @@ The block has full scan in 8 chains, from ``scan_in[k]`` to
      - 6
      - 7
    * - Flops
-     - 1,447
-     - 1,447
-     - 1,448
-     - 1,447
-     - 1,447
-     - 1,448
-     - 1,447
-     - 1,448
+     - 1,480
+     - 1,481
+     - 1,480
+     - 1,481
+     - 1,481
+     - 1,480
+     - 1,481
+     - 1,481
 
-The chains hold 11,579 flops in the 1.1 layout, 384 fewer than in
-release 1.0.1 (1,495 or 1,496 a chain). The scan shift simulation of the
+The chains hold 11,845 flops in the 1.2 layout, 266 more than in
+release 1.1 (1,447 or 1,448 a chain), for the memory test and its
+comparators. The 222 flops of the spare cells are in no chain. The scan shift simulation of the
 project checks shifts every chain of the routed netlist (``SCAN SHIFT
 PASS``).
 
@@ -320,13 +322,39 @@ The snapshot port is held (``snap_ready`` low) during the test, and the
 beam port is idle. The test destroys the contents of every macro, so the
 reference table must be loaded again, and each channel fills its ring for
 492 snapshots (about 26 ms at 19.2 ksps) before the first search, as after
-a core reset. The block's counters are kept. During the test the six macros
-are active in nearly every cycle; the power and the static IR drop of the
-test on the routed layout are given in ``runs/memory_test_power.rst``.
+a core reset. The block's counters are kept. Nothing else is lost: the
+registers keep ``THRESHOLD``, ``SCALE`` and ``CONTROL``, but the search
+stays off until the table is loaded again (``TABLE_LOADED``, bit 3 of
+``MBIST_STATUS``).
+
+During the test the six macros are active in nearly every cycle. A
+simulation of the test on the routed netlist, timed at typ_1p20V_25C with
+the layout's parasitics, gives the block 60.0 mW over the test's 20,490
+cycles, 45.0 mW of it in the macros, against 36 mW on the workload: about
+12 uJ a test. The static drop of that power from the block's TopMetal1
+pins is 0.31% on ``VDD`` and 0.45% on ``VSS`` (``runs/memory_test_power.rst``,
+``make test-power``). Plan the chip's supply for the test's power, not
+the workload's.
 
 To check that a failure is caught, a start with ``INJECT`` set inverts the
 expected word of one read, and the test must end with that macro's
 ``FAIL`` bit and the record of that read.
+
+Spare cells
+-----------
+
+For a metal-only fix after release, the block holds 111 groups of spare
+cells, each of two inverters, a NAND, a NOR, an AOI21, an OAI21, a
+two-input multiplexer, an XOR, a buffer, two resettable flops and three
+tie-low cells that hold every spare input low. Every logic cell lies
+within 150 um of a group (145.7 um at most in the 1.2 layout, ``make
+check-spares``). The spare flops are in no scan chain and no clock tree:
+a fix that uses one takes its clock from a net near it through the
+group's buffer, and must be timed and checked for the fanout limit of 8
+as any ECO is. The groups in the routed layout, generated by ``make
+spare-table``:
+
+.. include:: spares.rst
 
 Views
 -----
