@@ -831,9 +831,13 @@ bench with the memory test (``tb/README.rst``, section "Memory test"),
      - Layout: the die follows the cells, the test logic by its macros, the
        SRAM clock window on both clock pins, hold into the BIST pins
        repaired, spare groups, 8 chains.
-     - See ``release_1_2``.
+     - Die 3245.28 x 1636.74 um (1.983), 53.6%, pins on the same edges in
+       the same order; 12 macro clock pins in their windows; BIST pins
+       +3.442 ns setup, +0.121 ns hold (flow); 111 groups, 145.7 um at
+       most; 8 chains of 1,480 and 1,481 flops.
      - ``A_BIST_CLK`` hangs on ``A_CLK``'s branch; the lead check covers
-       both; spares placed at global placement.
+       both; ``u_mbist`` below the register gap and each comparator in its
+       wrapper's read strip; spares placed at global placement.
      - ``spare_cells``; ``release_1_2`` (timing, layout, project checks)
    * - T5
      - The test's own power and static drop, which the workload run does not
@@ -847,3 +851,22 @@ bench with the memory test (``tb/README.rst``, section "Memory test"),
      - See ``release_1_2``.
      - ``make signoff`` and ``signoff run --release``.
      - ``release_1_2``
+   * - T7
+     - Survivor 23 of the 1.2 draw: bit 3 of the comparator's lowest
+       failing bit stuck at 1 after position 27. Every injection inverts a
+       whole word, so every record names bit 0.
+     - 29 of 30 caught before, 30 of 30 after.
+     - The 512x64 macro's model in the sign-off bench is the kit's core
+       with one bit flip that the bench arms; ``overrun`` requires the
+       record of bit 32 at word 200 of macro 3.
+     - ``mutants`` (Release 1.2); ``release_1_2`` (mutants)
+   * - T8
+     - The IHP wrappers' check on the enables around ``A_BIST_EN``: sign-off's
+       RTL check could not read it as a concurrent property, and as an
+       immediate one from the second edge it stopped the release trace
+       comparison, which starts from random values.
+     - Syntax error at '@' (``sram_1024x64.v:69``); assertion at 15 ns in
+       ``u_ref_ram``.
+     - An immediate assertion that compares each edge from the third on
+       with the one before; the unit bench's probe still stops on it.
+     - ``release_1_2`` (rtl, trace-release)

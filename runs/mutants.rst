@@ -429,3 +429,63 @@ can no longer be formed, because ``q_kind`` now sits behind a clock gate
 of its own with no ``if (issue)``, so its proof was removed too. The
 proof of survivor 6 still passes and stays in the test command, although
 its mutation did not survive this draw.
+
+Release 1.2
+-----------
+
+The memory test added ``memory_test``, the six ``memory_compare``
+instances and the wrappers' test ports, so the draw was made again over
+the 1.2 RTL. ``signoff run signoff/beamformer.toml --only
+coverage,mutants`` on the RTL of 153e2a3 and the bench of that commit,
+and again with ``design`` and ``bench`` after the bench gained the memory
+defect (473dde3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Coverage, lines and branches
+     - Mutants, all modules (at least 26 of 30)
+     - Mutants, control (at least 14 of 20)
+     - Mutants time
+   * - 153e2a3
+     - pass
+     - 29 of 30
+     - 19 of 20
+     - 243 s
+   * - 473dde3
+     - 99.32%, 98.41%
+     - 30 of 30
+     - 19 of 20
+     - 285 s
+
+The first run left two survivors:
+
+.. code-block:: text
+
+   survivor 23 (all): rtl/memory_compare.v:56: bit 3 of the value after 'lowest = position[5:0];' stuck at 1
+                      in 'lowest = position[5:0];', in the logic of u_cov_ram_compare.lowest (Yosys's $mux, pin A, bit 3 of 6)
+   survivor 102 (control): rtl/covariance.v:967: 'mul_r && mul_hold && (mul_slot == SLOT_A || mul_slot == SLOT_B)'
+                      stuck at 1 as the condition of 'if (...) begin', in the logic of u_cov.hold_seg
+
+Survivor 102 is survivor 101 of the RTL freeze: the same condition, on
+line 948 then and on line 967 in release 1.1 and 1.2, where
+``covariance.v`` is unchanged. Its argument and its proof
+(``survivor101-proof``, run by the test command) stand as above.
+
+Survivor 23 is new. The loop that finds the lowest failing bit unrolls
+into a chain of 64 multiplexers, and the mutant forces bit 3 of the value
+that passes position 27 when bit 27 does not differ. It changes the
+record only when the lowest failing bit lies at 32 to 39 or 48 to 55 of
+macro 3. Every injection inverts the whole expected word, so its record
+names bit 0, and no run could see the mutant. The kit's models never fail,
+so the sign-off bench now has a memory defect: the 512x64 macro's model
+(``tb/models/sram_512x64_defect.sv``) is the kit's behavioural core with
+one bit flip that the bench arms through a package, named as the macro's
+model in the sign-off configuration. The ``overrun`` run flips bit 32 of
+word 200 of ``u_cov_ram`` after the test's element 0 has written it, and
+requires the record of element 1, address 200, bit 32. With the mutant
+the record names bit 40, and the mutants check now lists 23 as caught by
+``overrun``. A first version bound a checker into the kit's model from
+the bench; sign-off's design check refused it as a bench that reaches
+inside the design (``bench/inside``), and the model took its place.
