@@ -37,6 +37,7 @@ step unit-correlator tb/unit/run_correlator.sh
 step unit-covariance tb/unit/run_covariance.sh
 step unit-beam tb/unit/run_beam.sh
 step unit-control tb/unit/run_control.sh
+step unit-memory-test tb/unit/run_memory_test.sh
 step reset-x make reset-x
 step survivor6-proof scripts/prove_survivor6.sh
 step survivor101-proof scripts/prove_survivor101.sh
