@@ -256,7 +256,9 @@ needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_wo
 
 [[fault]]
 name = "optimistic_model_arc"
-build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib 'snap_data[69]' hold_rising -0.020"
+# 30 ps: in the release 1.2 views the model reads snap_data[69]'s hold 18 ps pessimistic, and the check
+# allows 5 ps more than the flat block, so a shift of 20 ps or less passes unseen
+build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib 'snap_data[69]' hold_rising -0.030"
 command = "make check-liberty"
 says = "snap_data[69] hold: model"
 needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
