@@ -5,9 +5,9 @@ The beamformer is delivered as a hard block for IHP SG13G2, 3245.28 x
 1636.74 um, with six SRAM macros inside. This page is for you if you place
 it in the chip: where the pins and supplies are, what the clocks, resets
 and test ports expect, and what each view leaves out. The figures are those
-of the release 1.1 layout (commit e6b6316): its views, the sign-off run of
-it in ``build/signoff/checks_step6`` and the project checks
-(``make project-checks``) on it.
+of the release 1.2 layout (commit 9f89071): its views, the whole sign-off
+run of ``make signoff`` on it and the project checks (``make
+project-checks``) on it.
 
 Pins
 ----
@@ -38,27 +38,28 @@ straps as your grid crosses. The grid inside the block is derived in
      - Current
    * - slow_1p08V_125C
      - 1.08 V
-     - 30.1 mW
-     - 27.8 mA
+     - 30.2 mW
+     - 27.9 mA
    * - typ_1p20V_25C
      - 1.20 V
-     - 35.98 mW
+     - 36.14 mW
      - 30.0 mA
    * - fast_1p32V_m40C
      - 1.32 V
-     - 44.0 mW
-     - 33.3 mA
+     - 44.2 mW
+     - 33.5 mA
 
-The figures come from the workload activity of the sign-off run
-``checks_step6``, computed by ``make supply-current`` with each corner's
-libraries and parasitics (``runs/release_figures.rst``). The typical power
-is the sign-off power check's own figure. Release 1.0.1 drew 41.2, 45.1
-and 50.1 mA. The specification
-allows 3% of static drop per rail from the pads to the cells. The block
-takes 1% of that and leaves 2% to the chip. Sign-off measures the block's
-own drop from its TopMetal1 pins, 0.389% on ``VDD`` and 0.631% on ``VSS``
-in ``checks_step6``, so your grid must keep the drop at the block's pins
-within 2% of the supply.
+The figures come from the workload activity of the whole sign-off run of
+release 1.2, computed by ``make supply-current`` with each corner's
+libraries and parasitics; the typical power is the sign-off power check's
+own figure (``make supply-current`` reads 35.97 mW there). Release 1.1 drew
+27.8, 30.0 and 33.3 mA. The memory test draws more: 60.0 mW at typical
+(Memory test, below). The specification allows 3% of static drop per rail
+from the pads to the cells. The block takes 1% of that and leaves 2% to
+the chip. Sign-off measures the block's own drop from its TopMetal1 pins,
+0.387% on ``VDD`` and 0.266% on ``VSS`` on the workload, and ``make
+test-power`` 0.314% and 0.451% in the memory test, so your grid must keep
+the drop at the block's pins within 2% of the supply.
 
 Clocks
 ------
@@ -88,8 +89,8 @@ The latencies are those of ``make views`` on the 1.2 layout (release 1.1:
 2.028 and 1.010 ns at slow). The register
 skew inside the block is in ``build/flow/reports/clock_tree.txt`` for each
 clock, corner and clock gate. Sign-off measures the skew among the port
-registers at 0.113 ns for ``clk`` and 0.011 ns for ``reg_clk`` at slow in
-mode func. The port budgets of the block's own constraints count from the mean
+registers at 0.212 ns for ``clk`` and 0.012 ns for ``reg_clk`` at slow in
+mode func (``runs/release_1_2.rst``, Port skew). The port budgets of the block's own constraints count from the mean
 arrival at its registers. The hand-off SDC turns them into delays from the
 clock port with the latencies above, so the chip's tree must reach the
 block's clock ports early by the mean latency of each corner, as for any
@@ -232,11 +233,11 @@ more would fail ``make check-liberty`` (``runs/handoff_timing.rst``). Each
 input pin's capacitance is a range: the routed pin net as the high end and
 its receivers alone as the low end, so that your timer loads its driver
 with the low end on early paths and the high end on late ones. In the
-project checks of the 1.1 layout the models read up to 0.182 ns less hold
-slack than the flat block at slow, at ``snap_valid``, the input with the
-longest pin net, 0.092 ns less at typical and 0.050 ns less at fast. The
-check prints only that range, so how many ports lie close to the flat
-block was not counted for 1.1 (546 of 692 slacks within 0.02 ns in
+project checks of the 1.2 layout the models read up to 0.201 ns less hold
+slack than the flat block at slow, at ``snap_data[126]``, 0.102 ns less at
+typical and 0.058 ns less at fast, and at their closest 0.001 to 0.005 ns
+less. The check prints only that range, so how many ports lie close to
+the flat block was not counted for 1.1 or 1.2 (546 of 692 slacks within 0.02 ns in
 1.0.1).
 
 Keep-outs
@@ -248,12 +249,12 @@ Each signal pin has an opening on its own layer from its inner end to the
 die edge, as wide as the pin plus 0.21 um on either side, so your router
 reaches it along that layer from outside the block. Each TopMetal1 supply
 strap is opened by 1.64 um all round, so that your TopVia2 vias land clear
-of the obstruction. The timing models give the outline's area, 5,209,681
+of the obstruction. The timing models give the outline's area, 5,311,680
 um2, as the LEF does. ``make check-abstract`` places the block from its LEF
 and Liberty alone in a small top level, with a top pin in front of every
 signal pin and TopMetal2 straps on the supply pins, and routes it
-(``runs/abstract.rst``). On the 1.1 abstract it routed with no violation
-and reached all 367 signal pins in the project checks. Inside the block every macro has a halo of 15 um.
+(``runs/abstract.rst``). On the 1.2 abstract it routed with no violation
+in the project checks. Inside the block every macro has a halo of 15 um.
 Leave the die edge free of your own wires on Metal2 to Metal5 in front of
 the pins.
 
@@ -407,7 +408,7 @@ build.
 
 The timing models read up to 0.25 ns less slack than the flat block at a
 port and at most 5 ps more before ``make check-liberty`` fails. On the
-1.1 layout none reads more, at any corner or in either mode.
+1.2 layout none reads more, at any corner or in either mode.
 
 Open items
 ----------
