@@ -339,6 +339,26 @@ that a run did not reach are marked with a dash.
      - +0.046
      - 0
      - 0
+   * - `memory_test_power <memory_test_power.rst>`_
+     - the memory test's power and static drop on the release 1.2 layout, from a simulation of the test
+     - 98,878
+     - 2.79
+     - 53.6%
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `release_1_2 <release_1_2.rst>`_
+     - whole sign-off of ``make signoff`` from an empty build and the release run at 9f89071, OPEN on the cell area
+     - 98,878
+     - 2.79
+     - 53.6%
+     - +0.989
+     - 0
+     - +0.027
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -361,6 +381,8 @@ router.
 
 The ``spare_cells`` row gives the flow's own figures; sign-off's ``--only slack,electrical`` read
 +0.989 ns of setup and +0.027 ns of hold on the same layout.
+The ``release_1_2`` row gives sign-off's figures of the same layout, built again from an empty
+build folder.
 
 The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
 (setup at slow, hold at fast).
