@@ -24,8 +24,8 @@ clone.
    * - Release
      - ``signoff run signoff/beamformer.toml --release -j 8 --out build/signoff/release``
      - 9f89071
-     - running when this record was first committed; its result is added below
-     - -
+     - SIGNOFF FAIL, 31 passed, failed: goals (cell area) alone
+     - 52 min
    * - CI
      - ``.ci/run`` in a clean clone, ``HOME`` empty
      - 9f89071
@@ -227,8 +227,26 @@ Release run
 
 .. code-block:: text
 
-The release run was started on the closure run's build folder right after it, and had not
-ended when this record was first committed.
+.. code-block:: text
+
+   PASS  lock rebuilt design size structure crossings antenna placement bench equiv parasitics
+   PASS  electrical corners slack grid coverage routing constrained exceptions clocks sdc power
+   PASS  macros gatesim lvs mutants ir rtl
+   PASS  drc          3 of 3 items passed, 1244 s      (590 rules)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        12 of 13 items passed, 0 s
+           fail cell_area_um2: 1.6024e+06 (at most 1.45e+06) [open: 1,602,431 um2 against 1,450,000 in release 1.2: ...]
+   PASS  faults       23 of 23 items passed, 1847 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL beamformer (not signed off): 31 passed; failed: goals; not applicable: frozen, levels
+
+A release run takes no pending list, so the open cell area goal fails it, and nothing else does.
+It ran on the closure run's build folder right after it. Every recorded figure equals the closure
+run's (``record``, 23 items): it compared against the ``runs/signoff.csv`` that the closure run
+had just written in the clone, which is the file committed with these records (at 9f89071 itself
+the file still held release 1.1's figures). The release DRC ran 590 of the kit's rules, where the
+closure run ran 862: the command leaves the kit's extra rules out of a release of over 10,000
+cells. The first version of this record was committed while the release run was still going.
 
 CI
 --
