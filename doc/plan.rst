@@ -411,13 +411,19 @@ reciprocals come from an iterative unit during the factorization. A solve
 takes 587 cycles, so covariance and solve take about 1,800 of the
 2,600-cycle budget per candidate.
 
-``L`` and the reciprocals stay in solver registers and not in the factor
-macro's workspace. Each substitution pass reads ``L`` 30 times in 32
-cycles (23 updates and 7 loop operands, with two reads in 6 of the
-cycles), a read through the wrapper returns two cycles after its request,
-and the beam unit has priority on the factor port. A lost grant would
-therefore stretch a step beyond 4 cycles, and a prefetch into a buffer
-would need the same registers.
+``L`` is kept in the factor macro's workspace, two entries a word, and the
+reciprocals with their shifts stay in solver registers. Each substitution
+pass needs 28 entries of ``L`` (21 updates and 7 loop operands). A read
+through the wrapper returns two cycles after its request, so every update
+reads its entry in the cycle in which it issues, and each loop operand is
+read early enough to be taken into ``step_lower`` before the recurrence
+uses it. The word map pairs the loop operand with the update entry of the
+same cycle wherever both fall together, so a pass needs one word a cycle at
+most. The solver has priority on the factor port for the whole
+substitution, because one lost read would stretch a step beyond 4 cycles.
+Releases up to 1.2 kept ``L`` in 896 solver flops, on the argument that the
+port could not serve a pass. The word map below is what removed that
+limit.
 
 The solver's registers are clocked by bank. Each entry of ``L``, of the
 unknowns and of the reciprocals (with its shift) has its own clock gate,
@@ -504,9 +510,13 @@ Memories
 Every memory sits behind a per-kit wrapper with one access per cycle
 (enable, write, address, write data). A read requested in cycle ``c`` is on
 the wrapper's ``rdata`` from cycle ``c + 2`` until the data of the next read
-replaces it. A write does not change ``rdata``. Each wrapper ties the macro's
-bit mask to all ones and ``A_DLY`` to 1, and gives the memory test its own
-port (see `Memory test`_).
+replaces it. A write does not change ``rdata``. The 512x64 wrapper has a
+write enable for each 32-bit half (``half_we``), which drives the halves of
+the macro's bit mask ``A_BM`` on IHP and the ``wmask0`` of one macro of the
+pair on sky130. The factor macro takes it from the solver, and the
+covariance macro ties it to ``2'b11``. The other wrappers tie the bit mask
+to all ones. Every wrapper ties ``A_DLY`` to 1 and gives the memory test its
+own port (see `Memory test`_), whose writes are always of the whole word.
 
 .. list-table::
    :header-rows: 1
@@ -595,8 +605,148 @@ are the solver's workspace, whose layout is the solver's own.
      - ``u_h``: I in bits 15 to 0, Q in bits 31 to 16
 
 The solver writes all seven words of a slot before it starts the beam, with
-``n = 0``, a zero history and both ``hard`` bits at 1. Access order: the
-beam unit first, then the solver.
+``n = 0``, a zero history and both ``hard`` bits at 1.
+
+Words 336 to 349 of the workspace hold the factor ``L``, two complex
+entries a word, each with I in the low and Q in the high 16 bits. Every
+entry is stored once and written once, in the cycle in which the
+factorization makes it final, by a write of one 32-bit half (the other half
+of the word may still be open). The pairs are chosen so that no cycle of
+either substitution pass needs two words: where a pass needs the loop
+operand ``L[m][m-1]`` and an update's entry in one cycle, the two share a
+word, and every other loop operand has a read of its own in a cycle that no
+update uses. Words 350 to 511 are not used, and the memory test covers
+them with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 31 to 0
+     - Bits 63 to 32
+     - Read together in
+   * - 336
+     - ``L[1][0]``
+     - ``L[7][6]``
+     - (two loop operands)
+   * - 337
+     - ``L[2][1]``
+     - ``L[6][0]``
+     - back pass, cycle 56
+   * - 338
+     - ``L[3][2]``
+     - ``L[6][1]``
+     - back pass, cycle 51
+   * - 339
+     - ``L[4][3]``
+     - ``L[5][2]``
+     - forward pass, cycle 16, and back pass, cycle 48
+   * - 340
+     - ``L[5][4]``
+     - ``L[6][3]``
+     - forward pass, cycle 21
+   * - 341
+     - ``L[6][5]``
+     - ``L[7][2]``
+     - forward pass, cycle 25
+   * - 342
+     - ``L[2][0]``
+     - ``L[3][0]``
+     -
+   * - 343
+     - ``L[3][1]``
+     - ``L[4][0]``
+     -
+   * - 344
+     - ``L[4][1]``
+     - ``L[4][2]``
+     -
+   * - 345
+     - ``L[5][0]``
+     - ``L[5][1]``
+     -
+   * - 346
+     - ``L[5][3]``
+     - ``L[6][2]``
+     -
+   * - 347
+     - ``L[6][4]``
+     - ``L[7][0]``
+     -
+   * - 348
+     - ``L[7][1]``
+     - ``L[7][3]``
+     -
+   * - 349
+     - ``L[7][4]``
+     - ``L[7][5]``
+     -
+
+Access order: the solver first while it asserts ``factor_first``, then the
+beam unit, then the solver. The solver asserts ``factor_first`` throughout
+the substitution (cycles 0 to 68 of it) and in each cycle of the
+factorization that writes an entry of ``L``. Its reads of ``L`` during the
+factorization and its weight writes wait for the beam unit. A beam visit
+whose accesses fall inside the substitution waits for the free cycles,
+because a lost read there would stretch a step beyond 4 cycles.
+
+Substitution reads
+^^^^^^^^^^^^^^^^^^
+
+Cycle ``t`` counts from 0 in the first cycle of the substitution. The
+forward pass runs from cycle 0 and the back pass from cycle 32. An update in
+slot ``s`` of the second multiplier's schedule issues in cycle ``s`` of its
+pass and reads its entry in that cycle, so the entry is on ``factor_rdata``
+in cycle ``s + 2``, when the operand stage takes it. The loop operand of
+unknown ``u`` (``u`` = 1 to 7 forward, 9 to 15 back, counted over both
+passes) is used in cycle ``4u + 4`` and taken into ``step_lower`` in one of
+the cycles ``4u + 1`` to ``4u + 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop operand
+     - Forward: read in cycle, taken in cycle
+     - Back: read in cycle, taken in cycle
+   * - ``L[1][0]``
+     - 5, 7
+     - 61, 63
+   * - ``L[2][1]``
+     - 8, 10
+     - 56 with ``L[6][0]``, 58
+   * - ``L[3][2]``
+     - 12, 14
+     - 51 with ``L[6][1]``, 53
+   * - ``L[4][3]``
+     - 16 with ``L[5][2]``, 18
+     - 48 with ``L[5][2]``, 50
+   * - ``L[5][4]``
+     - 21 with ``L[6][3]``, 23
+     - 44, 46
+   * - ``L[6][5]``
+     - 25 with ``L[7][2]``, 27
+     - 40, 42
+   * - ``L[7][6]``
+     - 29, 31
+     - 37, 39
+
+A pass therefore reads the factor macro in 29 of its cycles, at most one
+word a cycle, and never in two cycles that follow a read that another unit
+could delay.
+
+Factorization reads and writes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An operation of the factorization that takes an entry of ``L`` reads it in
+the cycle in which it issues, and it issues only in a cycle in which that
+read is granted and no entry is written. The entry is held in the solver
+until the operand stage takes it, which is later than cycle ``c + 2`` only
+when the covariance read of the same operation waits. An entry of ``L`` is
+written in the cycle in which the output stage makes it final, with
+``factor_first`` high, ``factor_half`` selecting its half and the entry on
+both halves of ``factor_wdata``. No read of an entry is issued before the
+cycle after its write, because the column sequence waits for the pipeline
+to drain before the next column.
 
 Reference macro
 ~~~~~~~~~~~~~~~

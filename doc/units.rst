@@ -30,6 +30,15 @@ unit must capture it then, because a later read by another unit replaces
 it. A request that is not granted has no effect, and the unit may repeat it
 or change it in the next cycle.
 
+The solver's factor port has two more signals. ``factor_half`` (2 bits)
+enables the write of bits 31 to 0 and of bits 63 to 32, and is ``2'b11``
+for every write but that of an entry of ``L``. ``factor_first`` puts the
+solver ahead of the beam unit in that cycle. It is high only while the
+solver cannot wait (the substitution, and a factorization cycle that writes
+an entry), so a solver request made with it is always granted. The
+workspace layout and the cycles of these accesses are given in
+``doc/plan.rst`` (Factor macro).
+
 .. list-table::
    :header-rows: 1
 
@@ -47,7 +56,8 @@ or change it in the next cycle.
      - ``u_solver`` (reads only), ``u_cov``
      - ``covram_rdata``
    * - Factor (64 bits, 512 words)
-     - ``u_beam``, ``u_solver``
+     - ``u_solver`` while it asserts ``factor_first``, ``u_beam``,
+       ``u_solver``
      - ``factor_rdata``
 
 Writer and correlator
