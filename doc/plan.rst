@@ -730,9 +730,8 @@ the cycles ``4u + 1`` to ``4u + 3``.
      - 29, 31
      - 37, 39
 
-A pass therefore reads the factor macro in 29 of its cycles, at most one
-word a cycle, and never in two cycles that follow a read that another unit
-could delay.
+A pass therefore reads the factor macro in 25 of its 32 cycles (21 updates
+and 4 loop operands of their own), one word a cycle at most.
 
 Factorization reads and writes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
