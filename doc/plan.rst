@@ -683,12 +683,12 @@ them with the rest.
      -
 
 Access order: the solver first while it asserts ``factor_first``, then the
-beam unit, then the solver. The solver asserts ``factor_first`` throughout
-the substitution (cycles 0 to 68 of it) and in each cycle of the
-factorization that writes an entry of ``L``. Its reads of ``L`` during the
-factorization and its weight writes wait for the beam unit. A beam visit
-whose accesses fall inside the substitution waits for the free cycles,
-because a lost read there would stretch a step beyond 4 cycles.
+beam unit, then the solver. The solver asserts ``factor_first`` with every
+read and write of ``L``, in the factorization and in the substitution, and
+its weight writes wait for the beam unit. A beam visit whose accesses fall
+on those cycles waits for the free ones. In the substitution a lost read
+would stretch a step beyond 4 cycles, and in the factorization it would make
+the solve time depend on the beam traffic.
 
 Substitution reads
 ^^^^^^^^^^^^^^^^^^
@@ -737,8 +737,8 @@ Factorization reads and writes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An operation of the factorization that takes an entry of ``L`` reads it in
-the cycle in which it issues, and it issues only in a cycle in which that
-read is granted and no entry is written. The entry is held in the solver
+the cycle in which it issues, and it issues only in a cycle in which no
+entry is written. The entry is held in the solver
 until the operand stage takes it, which is later than cycle ``c + 2`` only
 when the covariance read of the same operation waits. An entry of ``L`` is
 written in the cycle in which the output stage makes it final, with

@@ -33,9 +33,9 @@ or change it in the next cycle.
 The solver's factor port has two more signals. ``factor_half`` (2 bits)
 enables the write of bits 31 to 0 and of bits 63 to 32, and is ``2'b11``
 for every write but that of an entry of ``L``. ``factor_first`` puts the
-solver ahead of the beam unit in that cycle. It is high only while the
-solver cannot wait (the substitution, and a factorization cycle that writes
-an entry), so a solver request made with it is always granted. The
+solver ahead of the beam unit in that cycle. It is high only with a
+request, for every access to ``L``, so such a request is always granted,
+and the beam unit waits. The
 workspace layout and the cycles of these accesses are given in
 ``doc/plan.rst`` (Factor macro).
 
