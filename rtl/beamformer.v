@@ -130,6 +130,8 @@ module beamformer #(
     wire         beam_factor_gnt;
     wire         solver_factor_req;
     wire         solver_factor_we;
+    wire [1:0]   solver_factor_half;
+    wire         solver_factor_first;
     wire [8:0]   solver_factor_addr;
     wire [63:0]  solver_factor_wdata;
     wire         solver_factor_gnt;
@@ -359,6 +361,8 @@ module beamformer #(
         .covram_rdata(covram_rdata),
         .factor_req(solver_factor_req),
         .factor_we(solver_factor_we),
+        .factor_half(solver_factor_half),
+        .factor_first(solver_factor_first),
         .factor_addr(solver_factor_addr),
         .factor_wdata(solver_factor_wdata),
         .factor_gnt(solver_factor_gnt),
@@ -695,6 +699,7 @@ module beamformer #(
         .en(covram_en),
         .we(covram_we),
         .addr(covram_addr),
+        .half_we(2'b11),
         .wdata(covram_wdata),
         .rdata(covram_rdata),
         .test_select(test_select),
@@ -720,37 +725,28 @@ module beamformer #(
         .mismatch_bit(mismatch_bit[23:18])
     );
 
-    // factor: beam unit, then solver
+    // factor: the solver while it asks to go first, the beam unit, then the solver
     wire        factor_en;
     wire        factor_we;
+    wire [1:0]  factor_half;
     wire [8:0]  factor_addr;
     wire [63:0] factor_wdata;
-    wire [1:0]  factor_gnt;
+    wire        solver_factor_wins = solver_factor_req && (solver_factor_first || !beam_factor_req);
 
-    ram_arbiter #(
-        .PORTS(2),
-        .ADDR_BITS(9),
-        .DATA_BITS(64)
-    ) u_factor_arbiter (
-        .req({solver_factor_req, beam_factor_req}),
-        .we({solver_factor_we, beam_factor_we}),
-        .addr({solver_factor_addr, beam_factor_addr}),
-        .wdata({solver_factor_wdata, beam_factor_wdata}),
-        .gnt(factor_gnt),
-        .mem_en(factor_en),
-        .mem_we(factor_we),
-        .mem_addr(factor_addr),
-        .mem_wdata(factor_wdata)
-    );
-
-    assign beam_factor_gnt = factor_gnt[0];
-    assign solver_factor_gnt = factor_gnt[1];
+    assign solver_factor_gnt = solver_factor_wins;
+    assign beam_factor_gnt = beam_factor_req && !solver_factor_wins;
+    assign factor_en = solver_factor_req || beam_factor_req;
+    assign factor_we = solver_factor_wins ? solver_factor_we : beam_factor_we;
+    assign factor_half = solver_factor_wins ? solver_factor_half : 2'b11;
+    assign factor_addr = solver_factor_wins ? solver_factor_addr : beam_factor_addr;
+    assign factor_wdata = solver_factor_wins ? solver_factor_wdata : beam_factor_wdata;
 
     sram_512x64 u_factor_ram (
         .clk(clk),
         .scan_en(scan_en),
         .en(factor_en),
         .we(factor_we),
+        .half_we(factor_half),
         .addr(factor_addr),
         .wdata(factor_wdata),
         .rdata(factor_rdata),

@@ -23,12 +23,14 @@ module solver (
 
     output wire        factor_req,
     output wire        factor_we,
+    output wire [1:0]  factor_half,
+    output wire        factor_first,
     output wire [8:0]  factor_addr,
     output wire [63:0] factor_wdata,
-    input  wire        factor_gnt,
     // verilator lint_off UNUSEDSIGNAL
-    input  wire [63:0] factor_rdata,
+    input  wire        factor_gnt,
     // verilator lint_on UNUSEDSIGNAL
+    input  wire [63:0] factor_rdata,
 
     input  wire        free_slot_valid,
     input  wire [5:0]  free_slot,
@@ -139,6 +141,69 @@ module solver (
                 4'd13:   loop_index = 5'd5;
                 4'd14:   loop_index = 5'd2;
                 default: loop_index = 5'd0;
+            endcase
+        end
+    endfunction
+
+    // Word and half of each entry of L in the factor macro's workspace. Each
+    // loop operand shares its word with the update entry of the cycle in
+    // which both are needed, so that no cycle of a pass needs two words.
+    function [4:0] factor_place;
+        input [4:0] e;
+        begin
+            case (e)
+                5'd0:    factor_place = {4'd0, 1'b0};
+                5'd27:   factor_place = {4'd0, 1'b1};
+                5'd2:    factor_place = {4'd1, 1'b0};
+                5'd15:   factor_place = {4'd1, 1'b1};
+                5'd5:    factor_place = {4'd2, 1'b0};
+                5'd16:   factor_place = {4'd2, 1'b1};
+                5'd9:    factor_place = {4'd3, 1'b0};
+                5'd12:   factor_place = {4'd3, 1'b1};
+                5'd14:   factor_place = {4'd4, 1'b0};
+                5'd18:   factor_place = {4'd4, 1'b1};
+                5'd20:   factor_place = {4'd5, 1'b0};
+                5'd23:   factor_place = {4'd5, 1'b1};
+                5'd1:    factor_place = {4'd6, 1'b0};
+                5'd3:    factor_place = {4'd6, 1'b1};
+                5'd4:    factor_place = {4'd7, 1'b0};
+                5'd6:    factor_place = {4'd7, 1'b1};
+                5'd7:    factor_place = {4'd8, 1'b0};
+                5'd8:    factor_place = {4'd8, 1'b1};
+                5'd10:   factor_place = {4'd9, 1'b0};
+                5'd11:   factor_place = {4'd9, 1'b1};
+                5'd13:   factor_place = {4'd10, 1'b0};
+                5'd17:   factor_place = {4'd10, 1'b1};
+                5'd19:   factor_place = {4'd11, 1'b0};
+                5'd21:   factor_place = {4'd11, 1'b1};
+                5'd22:   factor_place = {4'd12, 1'b0};
+                5'd24:   factor_place = {4'd12, 1'b1};
+                5'd25:   factor_place = {4'd13, 1'b0};
+                5'd26:   factor_place = {4'd13, 1'b1};
+                default: factor_place = {4'd0, 1'b0};
+            endcase
+        end
+    endfunction
+
+    // substitution cycles with a read of a loop operand of its own
+    function loop_read_cycle;
+        input [6:0] t;
+        begin
+            case (t)
+                7'd5, 7'd8, 7'd12, 7'd29, 7'd37, 7'd40, 7'd44, 7'd61: loop_read_cycle = 1'b1;
+                default: loop_read_cycle = 1'b0;
+            endcase
+        end
+    endfunction
+
+    // substitution cycles in which a loop operand is on factor_rdata
+    function loop_take_cycle;
+        input [6:0] t;
+        begin
+            case (t)
+                7'd7, 7'd10, 7'd14, 7'd18, 7'd23, 7'd27, 7'd31,
+                7'd39, 7'd42, 7'd46, 7'd50, 7'd53, 7'd58, 7'd63: loop_take_cycle = 1'b1;
+                default: loop_take_cycle = 1'b0;
             endcase
         end
     endfunction
@@ -278,6 +343,7 @@ module solver (
     reg        m_valid;
     reg [1:0]  m_target;
     reg        l2_valid;
+    reg [3:0]  l2_select;
     reg [1:0]  l2_target;
     reg        l3_valid;
     reg [1:0]  l3_target;
@@ -285,6 +351,11 @@ module solver (
     reg        issue_p0;
     reg        issue_p1;
     reg        issue_p2;
+
+    reg        l_read1;
+    reg        l_read2;
+    reg        l_half1;
+    reg        l_half2;
 
     reg        final_pulse;
     reg        step_armed;
@@ -355,7 +426,7 @@ module solver (
     reg [4:0]  l3_dest;
 
     // datapath registers
-    reg [31:0] lower [0:27];
+    reg [31:0] l_hold;
     reg [31:0] unknown [0:7];
     reg [14:0] reciprocal [0:7];
     reg [3:0]  post_shift [0:7];
@@ -417,14 +488,18 @@ module solver (
     wire       preload = tick[1:0] == 2'd3 && tick < 7'd64;
     wire [3:0] preload_u = tick[5:2];
     wire [2:0] preload_index = preload_u[3] ? 3'd7 - preload_u[2:0] : preload_u[2:0];
-    // Clamp the factor indices, because five bits reach past the 28 entries of lower
-    wire [4:0] preload_loop = loop_index(preload_u);
-    wire [4:0] preload_lower = (preload_loop > 5'd27) ? 5'd27 : preload_loop;
+    wire       loop_read = state == S_SUBST && loop_read_cycle(tick);
+    wire       loop_take = state == S_SUBST && loop_take_cycle(tick);
+    wire [6:0] loop_read_ahead = tick + 7'd1;
+    wire [6:0] loop_take_behind = tick - 7'd1;
+    wire [4:0] loop_read_place = factor_place(loop_index(loop_read_ahead[5:2]));
+    wire [4:0] loop_take_place = factor_place(loop_index(loop_take_behind[5:2]));
     wire       merge_go = tick[1:0] == 2'd0 && tick >= 7'd4 && tick <= 7'd64;
     wire [3:0] merge_u = tick[5:2] - 4'd1;
 
     // next operation
-    reg        issue;
+    reg        issue_ready;
+    reg        n_lneed;
     reg        n_read;
     reg [5:0]  n_offset;
     reg [2:0]  n_kind;
@@ -444,7 +519,8 @@ module solver (
     reg [4:0]  n_dest;
 
     always @(*) begin
-        issue = 1'b0;
+        issue_ready = 1'b0;
+        n_lneed = 1'b0;
         n_read = 1'b0;
         n_offset = 6'd0;
         n_kind = K_MAC;
@@ -464,13 +540,13 @@ module solver (
         n_dest = 5'd0;
         case (state)
             S_SCAN: begin
-                issue = q_open & ~count[4];
+                issue_ready = q_open & ~count[4];
                 n_read = 1'b1;
                 n_kind = count[3] ? K_PEAK : K_DIAG;
                 n_offset = count[3] ? 6'd36 + {3'd0, count[2:0]} : tri_index(count[2:0], count[2:0]);
             end
             S_LOAD: begin
-                issue = q_open & ~count[3];
+                issue_ready = q_open & ~count[3];
                 n_read = 1'b1;
                 n_kind = K_RHS;
                 n_offset = 6'd36 + {3'd0, count[2:0]};
@@ -484,18 +560,21 @@ module solver (
                 n_last = term_last;
                 n_b = term;
                 if (step == C_DIAG) begin
-                    issue = q_open;
+                    issue_ready = q_open;
+                    n_lneed = col != 3'd0;
                     n_offset = tri_index(col, col);
                     n_a = lower_index(col, term);
                     n_diag = 1'b1;
                 end else if (step == C_ROOT) begin
-                    issue = q_open & ({2'd0, col} > count);
+                    issue_ready = q_open & ({2'd0, col} > count);
+                    n_lneed = {2'd0, col} > count;
                     n_read = 1'b0;
                     n_kind = K_COPY;
                     n_a = lower_index(col, count[2:0]);
                     n_row = count[2:0];
                 end else if (step == C_ROWS) begin
-                    issue = q_open;
+                    issue_ready = q_open;
+                    n_lneed = col != 3'd0;
                     n_offset = tri_index(row, col);
                     n_a = lower_index(row, term);
                     n_b_unknown = 1'b1;
@@ -504,7 +583,8 @@ module solver (
                 end
             end
             S_SUBST: begin
-                issue = shadow_valid;
+                issue_ready = shadow_valid;
+                n_lneed = shadow_valid & ~shadow[6];
                 n_init = shadow[7];
                 n_start_only = shadow[6];
                 n_acc_sel = shadow_row[0];
@@ -523,16 +603,26 @@ module solver (
                 end
             end
             S_FETCH: begin
-                issue = q_open & (count == 5'd0);
+                issue_ready = q_open & (count == 5'd0);
                 n_read = 1'b1;
                 n_kind = K_ROT;
                 n_offset = 6'd44;
             end
             default: begin
-                issue = 1'b0;
+                issue_ready = 1'b0;
             end
         endcase
     end
+
+    // Factor port. Every access to L goes ahead of the beam unit, so an
+    // operation that needs an entry waits only for a write of another entry.
+    wire        l_write = l3_valid && l3_target == T_LOWER;
+    wire        l_read = n_lneed && (state == S_SUBST || q_open) && !l_write;
+    wire        issue = issue_ready && !(n_lneed && l_write);
+    wire        weight_write = state == S_WRITE;
+    wire [4:0]  l_read_place = factor_place(n_a);
+    wire [4:0]  l_write_place = factor_place(l3_dest);
+    wire [3:0]  l_word = l_write ? l_write_place[4:1] : loop_read ? loop_read_place[4:1] : l_read_place[4:1];
 
     // unit state
     always @(*) begin
@@ -642,6 +732,7 @@ module solver (
             m_valid <= 1'b0;
             m_target <= T_DIAG;
             l2_valid <= 1'b0;
+            l2_select <= 4'd0;
             l2_target <= T_DIAG;
             l3_valid <= 1'b0;
             l3_target <= T_DIAG;
@@ -649,6 +740,10 @@ module solver (
             issue_p0 <= 1'b0;
             issue_p1 <= 1'b0;
             issue_p2 <= 1'b0;
+            l_read1 <= 1'b0;
+            l_read2 <= 1'b0;
+            l_half1 <= 1'b0;
+            l_half2 <= 1'b0;
         end else begin
             state <= next_state;
             busy <= next_state != S_IDLE;
@@ -795,10 +890,17 @@ module solver (
                 m_target <= (p2_valid && p2_lower) ? T_LOWER : T_DIAG;
             end
             l2_valid <= m_valid & (m_target != T_DIAG);
+            l2_select <= {4{m_valid & (m_target != T_DIAG)}};
             l2_target <= m_target;
             l3_valid <= l2_valid;
             l3_target <= l2_target;
             l0_go <= state == S_SUBST && preload && preload_u != 4'd0 && preload_u != 4'd8;
+
+            // track the operand reads of L to their data
+            l_read1 <= issue && n_lneed;
+            l_half1 <= l_read_place[0];
+            l_read2 <= l_read1;
+            l_half2 <= l_half1;
         end
     end
 
@@ -846,18 +948,20 @@ module solver (
         endcase
     end
 
-    assign factor_req = state == S_WRITE;
-    assign factor_we = factor_req;
-    assign factor_addr = factor_address;
-    assign factor_wdata = factor_req ? word_data : 64'd0;
+    assign factor_req = weight_write || l_write || l_read || loop_read;
+    assign factor_we = weight_write || l_write;
+    assign factor_first = l_write || l_read || loop_read;
+    assign factor_half = l_write ? {l_write_place[0], ~l_write_place[0]} : 2'b11;
+    assign factor_addr = weight_write ? factor_address : {5'b10101, l_word};
+    assign factor_wdata = weight_write ? word_data : l_write ? {out_q, out_i, out_q, out_i} : 64'd0;
 
     // Second multiplier, three products per complex product:
     // k1 = bI (aI + aQ), k2 = aI (bQ - bI), k3 = aQ (bI + bQ),
     // real = k1 - k3, imag = k1 + k2. With conj(a), aQ is negated, which
     // gives real = k1 + k3. a conj(b) is formed as conj(conj(a) b),
     // because -bQ - bI reaches 2**16 and would overflow the pre-adder.
-    wire [4:0]  a_index = (p0_a > 5'd27) ? 5'd27 : p0_a;
-    wire [31:0] a_word = lower[a_index];
+    wire [31:0] l_data = l_half2 ? factor_rdata[63:32] : factor_rdata[31:0];
+    wire [31:0] a_word = l_read2 ? l_data : l_hold;
     wire [31:0] b_word = p0_b_unknown ? unknown[p0_b] : a_word;
     wire [15:0] a_i = a_word[15:0];
     wire [15:0] a_q = a_word[31:16];
@@ -918,14 +1022,14 @@ module solver (
     wire signed [36:0] merge_q = {merge_base_q[35], merge_base_q} - loop_q;
 
     // loop multiplier: L times the newest unknown, then the sum times v
-    wire signed [16:0] ma0 = l2_valid ? {merged_i[31], merged_i[31:16]} : {step_lower[15], step_lower[15:0]};
-    wire signed [16:0] ma1 = l2_valid ? {1'b0, merged_i[15:0]} : {step_lower[31], step_lower[31:16]};
-    wire signed [16:0] ma2 = l2_valid ? {merged_q[31], merged_q[31:16]} : {step_lower[15], step_lower[15:0]};
-    wire signed [16:0] ma3 = l2_valid ? {1'b0, merged_q[15:0]} : {step_lower[31], step_lower[31:16]};
-    wire signed [16:0] mb0 = l2_valid ? {1'b0, step_recip} : {newest_i[15], newest_i};
-    wire signed [16:0] mb1 = l2_valid ? {1'b0, step_recip} : {newest_q[15], newest_q};
-    wire signed [16:0] mb2 = l2_valid ? {1'b0, step_recip} : {newest_q[15], newest_q};
-    wire signed [16:0] mb3 = l2_valid ? {1'b0, step_recip} : {newest_i[15], newest_i};
+    wire signed [16:0] ma0 = l2_select[0] ? {merged_i[31], merged_i[31:16]} : {step_lower[15], step_lower[15:0]};
+    wire signed [16:0] ma1 = l2_select[1] ? {1'b0, merged_i[15:0]} : {step_lower[31], step_lower[31:16]};
+    wire signed [16:0] ma2 = l2_select[2] ? {merged_q[31], merged_q[31:16]} : {step_lower[15], step_lower[15:0]};
+    wire signed [16:0] ma3 = l2_select[3] ? {1'b0, merged_q[15:0]} : {step_lower[31], step_lower[31:16]};
+    wire signed [16:0] mb0 = l2_select[0] ? {1'b0, step_recip} : {newest_i[15], newest_i};
+    wire signed [16:0] mb1 = l2_select[1] ? {1'b0, step_recip} : {newest_q[15], newest_q};
+    wire signed [16:0] mb2 = l2_select[2] ? {1'b0, step_recip} : {newest_q[15], newest_q};
+    wire signed [16:0] mb3 = l2_select[3] ? {1'b0, step_recip} : {newest_i[15], newest_i};
     wire signed [32:0] mul0 = ma0 * mb0;
     wire signed [32:0] mul1 = ma1 * mb1;
     wire signed [32:0] mul2 = ma2 * mb2;
@@ -968,7 +1072,6 @@ module solver (
     wire scale_first = scaling && count == 5'd0;
     wire p1_copy = p1_valid && (p1_kind == K_RHS || p1_kind == K_COPY);
     wire p1_mac = p1_valid && p1_kind == K_MAC;
-    wire l3_lower = l3_valid && l3_target == T_LOWER;
     wire l3_unknown = l3_valid && l3_target != T_LOWER;
 
     wire base_load = p1_valid && ((p1_kind == K_MAC && p1_init) || p1_kind == K_ROT);
@@ -1269,25 +1372,21 @@ module solver (
         newest_q <= out_q;
     end
 
-    // factor entries, each on its own clock gate
+    // entry of L behind a waiting covariance read
+    wire l_hold_clk;
+
+    clock_gate u_l_hold_gate (
+        .clk(clk),
+        .enable(l_read2),
+        .test_enable(scan_en),
+        .gated_clk(l_hold_clk)
+    );
+
+    always @(posedge l_hold_clk) begin
+        l_hold <= l_data;
+    end
+
     genvar entry_index;
-
-    generate
-        for (entry_index = 0; entry_index < 28; entry_index = entry_index + 1) begin : lower_entry
-            wire entry_clk;
-
-            clock_gate u_entry_gate (
-                .clk(clk),
-                .enable(l3_lower && l3_dest == entry_index),
-                .test_enable(scan_en),
-                .gated_clk(entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                lower[entry_index] <= {out_q, out_i};
-            end
-        end
-    endgenerate
 
     // Unknowns, each on its own clock gate. The loads from the covariance
     // macro and the output stage never meet in one cycle, so they share one
@@ -1340,7 +1439,7 @@ module solver (
 
     clock_gate u_step_lower_gate (
         .clk(clk),
-        .enable(subst_preload),
+        .enable(loop_take),
         .test_enable(scan_en),
         .gated_clk(step_lower_clk)
     );
@@ -1353,8 +1452,7 @@ module solver (
     );
 
     always @(posedge step_lower_clk) begin
-        step_lower <= lower[preload_lower];
-        step_conj <= preload_u[3];
+        step_lower <= loop_take_place[0] ? factor_rdata[63:32] : factor_rdata[31:0];
     end
 
     // The reciprocal of C_NORM is not final, and is never read before C_RECIP
@@ -1363,6 +1461,7 @@ module solver (
         if (subst_preload) begin
             step_recip <= {1'b1, reciprocal[preload_index]};
             step_shift <= post_shift[preload_index];
+            step_conj <= preload_u[3];
         end else begin
             step_recip <= recip_value;
             if (norm_step)

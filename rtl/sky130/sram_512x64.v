@@ -5,6 +5,7 @@ module sram_512x64 (
     input  wire        scan_en,
     input  wire        en,
     input  wire        we,
+    input  wire [1:0]  half_we,
     input  wire [8:0]  addr,
     input  wire [63:0] wdata,
     output reg  [63:0] rdata,
@@ -30,6 +31,7 @@ module sram_512x64 (
     wire        port_we = test_select ? test_write : we;
     wire [8:0]  port_addr = test_select ? test_addr : addr;
     wire [63:0] port_wdata = test_select ? {32{odd_bit, even_bit}} : wdata;
+    wire [1:0]  port_half = test_select ? 2'b11 : half_we;
 
     genvar half;
     generate
@@ -38,7 +40,7 @@ module sram_512x64 (
                 .clk0(clk),
                 .csb0(~port_en),
                 .web0(~port_we),
-                .wmask0(4'hf),
+                .wmask0({4{port_half[half]}}),
                 .addr0(port_addr),
                 .din0(port_wdata[32*half +: 32]),
                 .dout0(macro_dout[32*half +: 32]),

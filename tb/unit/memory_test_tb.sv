@@ -97,7 +97,7 @@ module memory_test_tb;
                     .test_checker(test_checker));
             end else if (m < 5) begin : g_kit
                 sram_512x64 u_sram (
-                    .clk(clk), .scan_en(1'b0), .en(1'b0), .we(1'b0), .addr(9'd0), .wdata(64'd0),
+                    .clk(clk), .scan_en(1'b0), .en(1'b0), .we(1'b0), .addr(9'd0), .half_we(2'b11), .wdata(64'd0),
                     .rdata(rdata[m]), .test_select(test_select), .test_enable(test_enable[m]),
                     .test_write(test_write), .test_addr(test_addr[8:0]), .test_value(test_value),
                     .test_checker(test_checker));
