@@ -948,12 +948,6 @@ module solver (
         endcase
     end
 
-    assign factor_req = weight_write || l_write || l_read || loop_read;
-    assign factor_we = weight_write || l_write;
-    assign factor_first = l_write || l_read || loop_read;
-    assign factor_half = l_write ? {l_write_place[0], ~l_write_place[0]} : 2'b11;
-    assign factor_addr = weight_write ? factor_address : {5'b10101, l_word};
-    assign factor_wdata = weight_write ? word_data : l_write ? {out_q, out_i, out_q, out_i} : 64'd0;
 
     // Second multiplier, three products per complex product:
     // k1 = bI (aI + aQ), k2 = aI (bQ - bI), k3 = aQ (bI + bQ),
@@ -1043,6 +1037,14 @@ module solver (
     // output of the reciprocal product
     wire [15:0] out_i = scale_out(prod_i, step_shift);
     wire [15:0] out_q = scale_out(prod_q, step_shift);
+
+    // factor port
+    assign factor_req = weight_write || l_write || l_read || loop_read;
+    assign factor_we = weight_write || l_write;
+    assign factor_first = l_write || l_read || loop_read;
+    assign factor_half = l_write ? {l_write_place[0], ~l_write_place[0]} : 2'b11;
+    assign factor_addr = weight_write ? factor_address : {5'b10101, l_word};
+    assign factor_wdata = weight_write ? word_data : l_write ? {out_q, out_i, out_q, out_i} : 64'd0;
 
     // square root and reciprocal iterations
     wire [18:0] root_rem = {remainder, merged_i[29:28]};
