@@ -31,13 +31,14 @@ if ! grep -q "^PASS solver" "$out/run.log" || grep -q "^FAIL" "$out/run.log"; th
     status=1
 fi
 
-# Run the first 40 cases again in four states, so that an unknown value
-# reaching a control output or a weight fails.
+# Run the first 40 cases again in four states, with the factor words unknown
+# until the solver writes them, so that an unknown value reaching a control
+# output, a weight or an entry of L fails.
 echo "== solver: four-state run"
 python3 "$root/tb/unit/solver_vectors.py" "$out/vectors4.hex" --seed "$seed" --cases 40 > /dev/null
 if iverilog -g2012 -s solver_tb -o "$out/solver_tb4" "$root/tb/unit/solver_tb.sv" "$root/rtl/solver.v" \
         "$root/tb/unit/clock_gate_model.v" > "$out/build4.log" 2>&1; then
-    vvp -n "$out/solver_tb4" +vectors="$out/vectors4.hex" | grep -v readmemh | tee "$out/run4.log"
+    vvp -n "$out/solver_tb4" +vectors="$out/vectors4.hex" +unknown_workspace | grep -v readmemh | tee "$out/run4.log"
     if ! grep -q "^PASS solver" "$out/run4.log" || grep -q "^FAIL" "$out/run4.log"; then
         status=1
     fi

@@ -23,6 +23,28 @@ LATE = 1
 SLOT_WAIT = 2
 LATE_WHILE_WAITING = 3
 
+# substitution cycles at which a beam visit can start (both passes)
+VISIT_OFFSETS = 64
+
+# factor workspace: word, entry in bits 31 to 0, entry in bits 63 to 32
+FACTOR_BASE = 336
+FACTOR_MAP = [
+    (336, (1, 0), (7, 6)),
+    (337, (2, 1), (6, 0)),
+    (338, (3, 2), (6, 1)),
+    (339, (4, 3), (5, 2)),
+    (340, (5, 4), (6, 3)),
+    (341, (6, 5), (7, 2)),
+    (342, (2, 0), (3, 0)),
+    (343, (3, 1), (4, 0)),
+    (344, (4, 1), (4, 2)),
+    (345, (5, 0), (5, 1)),
+    (346, (5, 3), (6, 2)),
+    (347, (6, 4), (7, 0)),
+    (348, (7, 1), (7, 3)),
+    (349, (7, 4), (7, 5)),
+]
+
 
 def clip12(value):
     return max(-2048, min(2047, int(round(value))))
@@ -137,7 +159,25 @@ def build_case(rng, kind, reference, waveform):
     expected += [0, state, word(u[0], u[1], 16)]
     return {"kind": kind, "load_shift": load_shift, "channel": channel, "stamp": stamp,
             "hyp": hypothesis, "tag": tag, "covram": covram, "expected": expected,
-            "result": result}
+            "factor": factor_words(result["L"]), "result": result}
+
+
+def factor_words(L):
+    """L as the solver leaves it in factor words 336 to 349."""
+    words = []
+    for address, low, high in FACTOR_MAP:
+        entry_low = L[low[0]][low[1]]
+        entry_high = L[high[0]][high[1]]
+        words.append(word(entry_low[0], entry_low[1], 16) | (word(entry_high[0], entry_high[1], 16) << 32))
+    return words
+
+
+def check_factor_map():
+    entries = sorted(entry for _, low, high in FACTOR_MAP for entry in (low, high))
+    lower = [(i, j) for i in range(ANTENNAS) for j in range(i)]
+    addresses = [address for address, _, _ in FACTOR_MAP]
+    if entries != lower or addresses != list(range(FACTOR_BASE, FACTOR_BASE + len(FACTOR_MAP))):
+        raise SystemExit("factor map does not hold each entry of L once")
 
 
 def header(case, rng, index):
@@ -175,6 +215,15 @@ def header(case, rng, index):
     return value, scenario
 
 
+def visit(rng, scenario, visits):
+    """Beam visit during the substitution: start cycle and gap before the writes."""
+    if scenario in (LATE, LATE_WHILE_WAITING):
+        return 0
+    offset = visits % VISIT_OFFSETS
+    gap = rng.randint(1, 6)
+    return offset | (1 << 6) | (gap << 8)
+
+
 def coverage(cases):
     """Counts of the corner cases that the vectors reach."""
     counts = {"negative e": 0, "negative f": 0, "zero R": 0, "D clamped to 1": 0,
@@ -210,6 +259,7 @@ def main():
     parser.add_argument("--cases", type=int, default=300)
     args = parser.parse_args()
 
+    check_factor_map()
     rng = random.Random(args.seed)
     reference = table.ReferenceTable(lanes=6)
     waveform = table.preamble_waveform()
@@ -219,19 +269,27 @@ def main():
         kind = kinds[index] if index < len(kinds) else rng.choice(kinds + ["packet"] * 6)
         cases.append(build_case(rng, kind, reference, waveform))
 
+    # Draw the visits from their own generator, so that the cases and their
+    # headers stay those of release 1.2 for the same seed.
+    visit_rng = random.Random(args.seed + 1000)
     scenarios = [0, 0, 0, 0]
+    visits = 0
     with open(args.output, "w") as out:
         out.write(f"{len(cases):016x}\n")
         for index, case in enumerate(cases):
             value, scenario = header(case, rng, index)
             scenarios[scenario] += 1
+            visit_word = visit(visit_rng, scenario, visits)
+            visits += visit_word != 0
             out.write(f"{value:016x}\n")
-            for item in case["covram"] + case["expected"]:
+            out.write(f"{visit_word:016x}\n")
+            for item in case["covram"] + case["expected"] + case["factor"]:
                 out.write(f"{item & ((1 << 64) - 1):016x}\n")
 
     print(f"solver vectors: {len(cases)} cases, seed {args.seed}, written to {args.output}")
     print(f"scenarios: normal {scenarios[NORMAL]}, late {scenarios[LATE]}, "
           f"slot wait {scenarios[SLOT_WAIT]}, late while waiting {scenarios[LATE_WHILE_WAITING]}")
+    print(f"beam visits: {visits}, start offsets covered {min(visits, VISIT_OFFSETS)} of {VISIT_OFFSETS}")
     for name, count in coverage(cases).items():
         print(f"  {name:>16}: {count} cases")
 
