@@ -1,11 +1,11 @@
 #!/bin/bash
-# Beam port trace of the current RTL against release 1.1
+# Beam port trace of the current RTL against release 1.2
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${TRACE_BUILD:-$root/build/trace_release}
-release=${TRACE_RELEASE:-ec68507}
+release=${TRACE_RELEASE:-9f89071}
 threads=${TRACE_THREADS:-2}
 seed=${TRACE_SEED:-1}
 init=${TRACE_INIT:-2}

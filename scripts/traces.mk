@@ -12,7 +12,7 @@ traces:
 	$(MAKE) synth-sky130
 	TRACE_BUILD=$(CURDIR)/$(TRACES_DIR) IHP_NETLIST=$(CURDIR)/$(ROUTED_NETLIST) scripts/compare_traces.sh
 
-# Beam port of the current RTL against the RTL of release 1.1, in the same trace testbench. The
+# Beam port of the current RTL against the RTL of release 1.2, in the same trace testbench. The
 # compare target judges the traces of the last run again without simulating.
 TRACE_RELEASE_DIR = build/trace_release
 
