@@ -32,6 +32,35 @@ if [ -n "$schedule_checks" ]; then
     fi
 fi
 
+# Growth of the first candidate's covariance and solve over release 1.2, whose
+# figures come from the same checks on the RTL of 9f89071. The burst runs keep
+# 3 full-queue drops with 350 more cycles before the first weights and give 4
+# with 400, so the growth must stay within 350.
+if [ -n "$schedule_checks" ]; then
+    seed=$(echo "$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
+    case "$test:$seed" in
+        workload:1) before=1806 ;;
+        nominal:2) before=1752 ;;
+        late_channel:11) before=2111 ;;
+        reset_min:*) before="" ;;
+        *) before=1805 ;;
+    esac
+    first=$(sed -n 's/^schedule: first candidate \([0-9]*\) cycles from covariance start to weights written/\1/p' "$log")
+    if [ -n "$before" ]; then
+        if [ -z "$first" ]; then
+            echo "    schedule checks printed no first candidate"
+            status=1
+        else
+            growth=$((first - before))
+            echo "    first weights after $first cycles, $growth over release 1.2 (margin 350)"
+            if [ "$growth" -gt 350 ]; then
+                echo "    first weights $growth cycles later than in release 1.2, above the margin of 350"
+                status=1
+            fi
+        fi
+    fi
+fi
+
 # Late drops in the burst runs. The bench accepts them as long as the beams
 # started agree, so the bound of 0 is held here.
 if [ "$case_name" = burst ]; then

@@ -18,6 +18,7 @@ module schedule_checks #(
     longint started [16];
     bit     open [16];
     longint longest = 0;
+    longint first = -1;
     int     solved = 0;
     int     dropped = 0;
     int     over = 0;
@@ -45,6 +46,8 @@ module schedule_checks #(
                     longint spent;
                     spent = cycle - started[solve_entry];
                     solved++;
+                    if (first < 0)
+                        first = spent;
                     if (spent > longest)
                         longest = spent;
                     if (spent > LIMIT) begin
@@ -68,6 +71,8 @@ module schedule_checks #(
                 unfinished++;
         $display("schedule: covariance and solve at most %0d cycles per candidate over %0d candidates (%0d dropped late, %0d unfinished, %0d above %0d)",
                  longest, solved, dropped, unfinished, over, LIMIT);
+        if (first >= 0)
+            $display("schedule: first candidate %0d cycles from covariance start to weights written", first);
     end
 
 endmodule
