@@ -24,7 +24,7 @@ stage = $(if $(STRICT),$(call layout_stage_strict,$(1)),$(call layout_stage,$(1)
 .PHONY: all synth synth-sky130 sky130-timing floorplan place stitch check-sram-clocks cts route eco eco-demo eco-demo-stages \
 	gds views check-lef check-liberty views-commit scan-shift picture pin-table spare-table project-checks final-floorplan early \
 	ci-flow ci-early check-floorplan check-spares equivalence clean
-.PHONY: worst-paths supply-current clock-gates area-power clock-plan sram-window
+.PHONY: worst-paths supply-current clock-gates area-power area-table clock-plan sram-window
 .PHONY: check-abstract
 .PHONY: check-handoff-sdc
 
@@ -279,6 +279,19 @@ area-power:
 	python3 scripts/area_power_table.py $(PATHS_SIGNOFF)/layout/final.v $(PATHS_SIGNOFF)/power/instances.tsv \
 		$(AREA_POWER_OUT) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 		$(wildcard $(PATHS_SIGNOFF)/power/macro*.lib)
+
+# Cell area by unit and sub-block of a routed layout, for the area plan. AREA_FLOW takes the stage
+# folder of another build, and the table lands in build/area_table/area_table.rst and .csv.
+AREA_FLOW ?= $(FLOW_DIR)
+AREA_DIR = build/area_table
+AREA_SOURCE ?= $(AREA_FLOW)/9_final.odb
+
+area-table: LAYOUT_THREADS = 4
+area-table: $(AREA_FLOW)/9_final.odb scripts/area_cells.tcl scripts/area_table.py
+	mkdir -p $(AREA_DIR)
+	AREA_ODB=$(AREA_FLOW)/9_final.odb AREA_CELLS=$(AREA_DIR)/cells.tsv \
+		$(call layout_check,scripts/area_cells.tcl,$(AREA_DIR)/area_cells.log,area cells)
+	python3 scripts/area_table.py $(AREA_DIR)/cells.tsv $(AREA_DIR)/area_table.rst "$(AREA_SOURCE)"
 
 # Each SRAM's lead and the bound that the worst path into its own pins puts on it, at slow (setup)
 # and fast (hold), from a sign-off run
