@@ -359,6 +359,16 @@ that a run did not reach are marked with a dash.
      - +0.027
      - 0
      - 0
+   * - `area_trials <area_trials.rst>`_
+     - routed trial layouts of the 1.2 netlist with flow settings for the cell area (the row gives trial 7)
+     - 98,922
+     - 2.78
+     - 53.4%
+     - +0.444
+     - 0
+     - +0.045
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
