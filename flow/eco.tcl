@@ -24,8 +24,29 @@ proc timing_figures {} {
     return $figures
 }
 
+# Input pins of each SRAM, clocks aside
+set sram_inputs {}
+dict for {wrapper macro} [find_macros] {
+    foreach pin [get_pins [$macro getName]/*] {
+        if {[get_property $pin direction] eq "input" && ![string match *CLK [get_property $pin lib_pin_name]]} {
+            dict lappend sram_inputs $wrapper $pin
+        }
+    }
+}
+
+# Worst hold slack into each SRAM's inputs over every scene
+proc sram_hold {} {
+    global sram_inputs
+    set figures {}
+    dict for {wrapper pins} $sram_inputs {
+        dict set figures $wrapper [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+    }
+    return $figures
+}
+
 report_scenes "before eco"
 set before [timing_figures]
+set sram_before [sram_hold]
 puts "before eco: slew, capacitance and fanout violations [dict get $before limits]"
 
 # Note every cell and the pins of every net
@@ -115,9 +136,38 @@ repair_step setup [expr {$worst_setup < $setup_margin}] {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves \
         -skip_placing_again -skip_last_gasp -skip_buffer_removal
 }
+
+# Hold: the block's margin everywhere, and the SRAMs' own margin at their inputs, where each input
+# that falls short gets one buffer a round. A new net times without wire, which only adds to the
+# padding that it asks for, and the routed layout is timed again at the end.
 set worst_hold [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
-repair_step hold [expr {$worst_hold < $eco_hold_margin}] {
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+proc short_sram_inputs {} {
+    global sram_inputs eco_sram_hold_margin
+    set short {}
+    foreach pin [concat {*}[dict values $sram_inputs]] {
+        if {[get_property $pin slack_min] < $eco_sram_hold_margin} {
+            lappend short [get_full_name $pin]
+        }
+    }
+    return $short
+}
+set sram_short [short_sram_inputs]
+puts "hold: worst [format %.3f $worst_hold] ns, [llength $sram_short] SRAM inputs below [format %.3f $eco_sram_hold_margin] ns"
+repair_step hold [expr {$worst_hold < $eco_hold_margin || [llength $sram_short] > 0}] {
+    if {$worst_hold < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+    }
+    for {set round 1} {$round <= $sram_hold_rounds} {incr round} {
+        set sram_short [short_sram_inputs]
+        if {![llength $sram_short]} {
+            break
+        }
+        foreach name $sram_short {
+            insert_buffer -buffer_cell $sram_hold_buffer -load_pins [get_pins $name] \
+                -buffer_name sram_hold -net_name sram_hold
+        }
+        puts "SRAM hold round $round: [llength $sram_short] inputs buffered"
+    }
 }
 
 set repaired [compare_cells $cells_before [cell_state $block]]
@@ -196,6 +246,7 @@ set antenna_count [check_antennas -report_file [file join $report_dir eco_antenn
 
 report_scenes "after eco"
 set after [timing_figures]
+set sram_after [sram_hold]
 puts "after eco: slew, capacitance and fanout violations [dict get $after limits]"
 
 # Count the changes against the routed layout, diodes included
@@ -238,6 +289,11 @@ puts $channel ""
 puts $channel [format "%-12s %-7s %10s %10s %10s" limits when slew capacitance fanout]
 foreach when {before after} {
     puts $channel [format "%-12s %-7s %10d %10d %10d" "" $when {*}[dict get [set $when] limits]]
+}
+puts $channel ""
+puts $channel [format "%-14s %10s %10s" "SRAM inputs" "hold before" "hold after"]
+dict for {wrapper slack} $sram_before {
+    puts $channel [format "%-14s %10.3f %10.3f" $wrapper $slack [dict get $sram_after $wrapper]]
 }
 puts $channel ""
 foreach kind {added removed resized moved} {

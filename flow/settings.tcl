@@ -154,6 +154,12 @@ set antenna_margin 30
 # ECO on the extracted layout. The hold margin covers the 0.021 ns by which sign-off's extraction
 # read hold worse than the flow's at the freeze.
 set eco_hold_margin 0.03
+# The SRAM inputs keep the least hold of the block, and sign-off reads them 0.021 ns worse than the
+# flow, so they are padded to 0.06 ns, which leaves 0.03 ns or more at sign-off. The padding goes on
+# these pins alone, because the hold repair also pads endpoints that already meet its margin.
+set eco_sram_hold_margin 0.06
+set sram_hold_buffer sg13g2_buf_1
+set sram_hold_rounds 4
 
 # Finishing and extraction. The technology LEF gives no via resistance: these are the kit's.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
