@@ -78,7 +78,8 @@ place: $(FLOW_DIR)/5_place.odb
 $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl flow/checks.tcl
 	$(call layout_stage,scan_stitch)
 
-$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/sram_clocks.tcl flow/modes.tcl flow/report_timing.tcl
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/sram_clocks.tcl flow/port_clocks.tcl flow/modes.tcl \
+	flow/report_timing.tcl
 	$(call layout_stage,cts)
 
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/modes.tcl
@@ -88,7 +89,8 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/modes.tcl
 	$(call layout_stage,eco)
 	@head -9 $(FLOW_DIR)/reports/eco.txt
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/clock_report.tcl flow/sram_clocks.tcl flow/modes.tcl
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/clock_report.tcl flow/sram_clocks.tcl flow/port_clocks.tcl \
+	flow/modes.tcl
 	$(call layout_stage,finish)
 	@head -4 $(FLOW_DIR)/reports/final_timing.txt
 

@@ -1,6 +1,7 @@
 # Clock tree report
 
 source flow/sram_clocks.tcl
+source flow/port_clocks.tcl
 set clock_report [file join $report_dir clock_tree.txt]
 set block [ord::get_db_block]
 
@@ -156,6 +157,34 @@ foreach scene {slow fast} {
             lassign [spread $values] low high skew
             puts $channel [format "%-14s %-10s %5d %8.3f %8.3f %8.3f %9.3f %9.3f" $wrapper $pin_name [llength $values] \
                 $macro_arrival $low $high [expr {$low - $macro_arrival}] [expr {$high - $macro_arrival}]]
+        }
+    }
+}
+
+# Port registers of each interface against their clock's mean arrival, as sign-off measures them
+set port_pins [port_registers]
+foreach scene {slow fast} {
+    puts $channel "\nPort registers at $scene: depth in clock cells, arrival midway between early and late (ns)"
+    puts $channel [format "%-8s %-8s %5s %7s %8s %8s %8s %8s" interface clock pins depth mean min max offset]
+    dict for {interface pins} $port_pins {
+        foreach clock {clk reg_clk} {
+            set values {}
+            set depths {}
+            foreach pin $pins {
+                if {[lindex [edge_arrival $pin $scene] 0] eq $clock} {
+                    lappend values [middle_arrival $pin $scene]
+                    lappend depths [clock_depth $pin]
+                }
+            }
+            if {![llength $values]} {
+                continue
+            }
+            set mean [mean_clock_arrival $clock $scene]
+            lassign [spread $values] low high
+            lassign [spread $depths] shallow deep
+            set offset [expr {max($high - $mean, $mean - $low)}]
+            puts $channel [format "%-8s %-8s %5d %7s %8.3f %8.3f %8.3f %8.3f" $interface $clock [llength $values] \
+                [expr {$shallow == $deep ? $shallow : "$shallow-$deep"}] $mean $low $high $offset]
         }
     }
 }
