@@ -1137,9 +1137,14 @@ extracted layout in both modes at both corners and repairs only what
 misses: slew, capacitance and fanout limits, setup below the flow's 0.1 ns
 margin and hold below 0.03 ns, by sizing and buffering. The hold margin
 covers the 0.021 ns by which sign-off read hold worse than the flow at the
-freeze. Only the changed cells are legalized and only their nets are routed
-again, and the stage stops on a router or antenna violation or on any other
-cell that moved. On the released layout it changes nothing. ``make
+freeze. The SRAM inputs keep the least hold of the block, so they have a
+margin of their own, 0.06 ns: each input below it gets one ``sg13g2_buf_1``
+in front of the pin, in up to four rounds, and sign-off then reads 0.03 ns
+or more there. The hold repair is not used for this, because it also pads
+endpoints that meet its margin (330 buffers, 170 of them on scan data, for
+five short SRAM inputs of the 1.2 layout). Only the changed cells are
+legalized and only their nets are routed again, and the stage stops on a
+router or antenna violation or on any other cell that moved. ``make
 eco-demo`` plants setup, hold, slew and capacitance misses in a copy of the
 routed layout, runs the stage there and fails unless the stage brings every
 miss back within the limits (``runs/eco.rst``).
@@ -1422,6 +1427,30 @@ skew target at slow (0.259 ns at sign-off). The layout of
 target: ``clk`` skew 0.199 ns at sign-off and 0.195 ns in the flow's
 report at slow, 0.140 ns at fast, latency 1.96 ns and 0.95 ns, and
 ``reg_clk`` skew 0.034 ns with latency 1.02 ns at slow.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off measures each register on a port path against the mean arrival
+of its clock over all registers, which is also the reference of the port
+budgets (``at_mean_arrival`` in the constraints). The builder hangs port
+registers that lie apart from the rest of their gate's registers on
+branches of their own, one or two levels deeper than their neighbours. In
+release 1.2 these were 19 of the snapshot writer's entry registers in
+channel A and beside the column, up to 0.21 ns after the mean at
+sign-off.
+
+After the tree is built, the tree stage moves every port register that is
+more than 0.05 ns later than the mean (``port_skew_tolerance``, placement
+estimate at slow, midway between early and late arrival as sign-off
+takes it) up its own branch, at most four levels (``port_clock_levels``).
+It takes the net with room below the fanout limit whose arrival at the
+register lies nearest the mean. The walk ends at the clock gate, so a
+gated register stays behind its gate. A leaf buffer that is left without
+loads, by this step or by the SRAM clocks below, is removed with any
+parent that it leaves idle. ``clock_tree.txt`` lists the port registers of
+each interface (the first word of the port names) with their depth in
+clock cells and their offset from the mean at slow and fast.
 
 SRAM clocks
 ~~~~~~~~~~~

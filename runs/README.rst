@@ -359,6 +359,16 @@ that a run did not reach are marked with a dash.
      - +0.027
      - 0
      - 0
+   * - `tree_and_hold <tree_and_hold.rst>`_
+     - GDS of the 1.2 netlist with port registers moved up the tree and SRAM inputs padded to 0.06 ns, sign-off timing PASS
+     - 98,834
+     - 2.79
+     - 53.5%
+     - +0.978
+     - 0
+     - +0.051
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -383,6 +393,8 @@ The ``spare_cells`` row gives the flow's own figures; sign-off's ``--only slack,
 +0.989 ns of setup and +0.027 ns of hold on the same layout.
 The ``release_1_2`` row gives sign-off's figures of the same layout, built again from an empty
 build folder.
+
+The ``tree_and_hold`` row gives sign-off's figures from ``--only timing``.
 
 The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
 (setup at slow, hold at fast).
