@@ -41,6 +41,7 @@ estimate_parasitics -global_routing
 report_scenes "global route"
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -recover_power 100 -setup_margin $route_recovery_margin
 repair_timing -hold -hold_margin $route_hold_margin
 global_connect
 detailed_placement

@@ -152,6 +152,9 @@ set route_overflow_allowance 2
 # extracted layout; a margin of 0.17 ns for every endpoint had put 4,128 hold buffers on the scan
 # paths of the 1.1 layout.
 set route_hold_margin 0.1
+# Power recovery on the global routes keeps this much setup slack. Sign-off read the 1.2 layout
+# 0.116 ns worse than the flow, and a trial with no margin kept only +0.133 ns.
+set route_recovery_margin 0.4
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 
