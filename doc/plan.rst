@@ -2024,17 +2024,19 @@ release 1.2 these were 19 of the snapshot writer's entry registers in
 channel A and beside the column, up to 0.21 ns after the mean at
 sign-off.
 
-After the tree is built, the tree stage moves every port register that is
-more than 0.05 ns later than the mean (``port_skew_tolerance``, placement
-estimate at slow, midway between early and late arrival as sign-off
-takes it) up its own branch, at most four levels (``port_clock_levels``).
-It takes the net with room below the fanout limit whose arrival at the
-register lies nearest the mean. The walk ends at the clock gate, so a
-gated register stays behind its gate. A leaf buffer that is left without
-loads, by this step or by the SRAM clocks below, is removed with any
-parent that it leaves idle. ``clock_tree.txt`` lists the port registers of
-each interface (the first word of the port names) with their depth in
-clock cells and their offset from the mean at slow and fast.
+A tree stage that moved every port register more than 0.05 ns later than
+the mean up its own branch, at most four levels and never past its clock
+gate, took the snapshot port's offset from 0.208 to 0.113 ns on the 1.2
+netlist (``runs/tree_and_hold.rst``). On the 1.3 netlist it chose its
+nets by the placement estimate, which read the writer's gated branches up
+to 1.1 ns wrong, so that the routed port ended 1.30 ns from the mean
+(depth 4 to 9) and hold repair at the tree stage added 1,300 buffers
+(15,800 um2). The move is therefore not in the flow, and the port
+registers stay where the builder hangs them. ``clock_tree.txt`` lists the
+port registers of each interface (the first word of the port names) with
+their depth in clock cells and their offset from the mean at slow and
+fast. A leaf buffer that the SRAM clocks below leave without loads is
+removed with any parent that it leaves idle.
 
 SRAM clocks
 ~~~~~~~~~~~

@@ -91,7 +91,7 @@ proc load_count {net} {
 }
 
 # Take a clock buffer that drives nothing out of the tree, and then its driver if that is left idle.
-# Moving a register or an SRAM up its branch can leave its old leaf buffer so.
+# Hanging an SRAM up its branch can leave its old leaf buffer so.
 proc remove_idle_buffers {net} {
     while {$net ne "NULL" && [load_count $net] == 0} {
         set driver [$net getFirstOutput]
@@ -106,58 +106,6 @@ proc remove_idle_buffers {net} {
     }
 }
 
-# Move each late port register up its own branch, to the net whose arrival at the register lies
-# nearest the clock's mean arrival, which sign-off takes as the reference of the port budgets. The
-# builder hangs port registers that lie apart from the rest of their gate's registers on branches of
-# their own, one or two levels deeper. The walk ends at the clock gate, so a gated register stays
-# behind its gate.
-set port_pins [port_registers]
-foreach clock {clk reg_clk} {
-    set mean_arrival($clock) [mean_clock_arrival $clock slow]
-}
-set moved_registers 0
-dict for {interface pins} $port_pins {
-    foreach pin_name $pins {
-        lassign [edge_arrival $pin_name slow] clock
-        set arrival [middle_arrival $pin_name slow]
-        if {$arrival eq "" || $arrival - $mean_arrival($clock) <= $port_skew_tolerance} {
-            continue
-        }
-        set iterm [[$block findInst [file dirname $pin_name]] findITerm CLK]
-        set leaf [$iterm getNet]
-        set net $leaf
-        set chosen $leaf
-        set chosen_gap [expr {$arrival - $mean_arrival($clock)}]
-        for {set level 0} {$level < $port_clock_levels} {incr level} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-                break
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
-            if {[load_count $net] >= $clock_fanout} {
-                continue
-            }
-            $iterm disconnect
-            $iterm connect $net
-            estimate_parasitics -placement
-            set gap [expr {abs([middle_arrival $pin_name slow] - $mean_arrival($clock))}]
-            if {$gap < $chosen_gap} {
-                set chosen $net
-                set chosen_gap $gap
-            }
-        }
-        $iterm disconnect
-        $iterm connect $chosen
-        if {$chosen ne $leaf} {
-            remove_idle_buffers $leaf
-            incr moved_registers
-            puts [format "%s port register %s: %.3f ns late, moved to %s, %.3f ns off the mean" $interface $pin_name \
-                [expr {$arrival - $mean_arrival($clock)}] [$chosen getName] $chosen_gap]
-        }
-    }
-}
-estimate_parasitics -placement
-puts "port registers moved up their branch: $moved_registers"
 
 # Hang each SRAM's clock pins up their branch, on the lowest net with room below the fanout limit
 # whose arrival at the macro pin leads the wrapper's read registers by the planned lead at slow.

@@ -128,10 +128,6 @@ set clock_fanout 8
 # stands for about 0.21 ns routed
 set clock_max_skew 0.15
 set small_tree_buffer sg13g2_buf_4
-# Port registers later than the clock's mean arrival by more than this move up their branch, at
-# most port_clock_levels levels
-set port_skew_tolerance 0.05
-set port_clock_levels 4
 # Lead of each SRAM clock over its read registers at slow, about two levels of the tree
 set sram_clock_lead 0.30
 set sram_clock_levels 5
