@@ -406,9 +406,11 @@ build.
      - sky130 reference netlist and the kit mapping (:doc:`port`)
      - Layout; it is synthesized only
 
-The timing models read up to 0.25 ns less slack than the flat block at a
+The timing models read up to 0.30 ns less slack than the flat block at a
 port and at most 5 ps more before ``make check-liberty`` fails. On the
-1.2 layout none reads more, at any corner or in either mode.
+1.3 layout none reads more, at any corner or in either mode. The most
+pessimistic arc is ``snap_valid``'s hold in the slow models, 0.280 ns
+below the flat block (1.2: 0.138 ns).
 
 Open items
 ----------

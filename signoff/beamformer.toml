@@ -256,8 +256,8 @@ needs = ["build/views/beamformer.lef", "build/flow/9_final.def", "build/views_wo
 
 [[fault]]
 name = "optimistic_model_arc"
-# 30 ps: in the release 1.2 views the model reads snap_data[69]'s hold 18 ps pessimistic, and the check
-# allows 5 ps more than the flat block, so a shift of 20 ps or less passes unseen
+# 30 ps: in the release 1.3 views the model reads snap_data[69]'s hold 17 ps pessimistic (1.2: 18 ps),
+# and the check allows 5 ps more than the flat block, so a shift of 22 ps or less passes unseen
 build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib 'snap_data[69]' hold_rising -0.030"
 command = "make check-liberty"
 says = "snap_data[69] hold: model"
