@@ -870,3 +870,120 @@ bench with the memory test (``tb/README.rst``, section "Memory test"),
      - An immediate assertion that compares each edge from the third on
        with the one before; the unit bench's probe still stops on it.
      - ``release_1_2`` (rtl, trace-release)
+
+Second area round
+-----------------
+
+Release 1.3 makes the second and third attempts at the cell area goal,
+with the function at the ports unchanged. Rows F1 to F4 are the findings
+of the review of the plan's section on this round. The other rows are the
+items of the job. The last column names the run records:
+``factor_store`` is the record of the factor store's benches and layouts
+(``runs/factor_store.rst``), ``area_trials`` the trial layouts of flow
+settings (``runs/area_trials.rst``), ``tree_and_hold`` the tree and hold
+changes on the 1.2 netlist (``runs/tree_and_hold.rst``), and
+``release_1_3`` the release runs (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 22 26 20
+
+   * - #
+     - Finding or change
+     - Figure or case
+     - Fix
+     - Covered by
+   * - F1
+     - A beam visit that starts with a substitution pass takes the port for
+       its seven reads, so the loop operand arrives late and a step takes
+       6 cycles. A prefetch queue would need 8 words.
+     - Any beam read in a cycle in which the solver reads ``L``.
+     - The solver goes ahead of the beam unit with every access to ``L``
+       (``factor_first``), so its reads are never lost. The word map puts
+       each loop operand in the word of the update that needs the port in
+       the same cycle, so a pass reads one word a cycle at most and needs
+       no queue.
+     - Solver unit bench: a beam visit started in each of the 64
+       substitution cycles, step 4 in every case, every read of ``L``
+       with ``factor_first``; sign-off bench ``solve_step_cycles`` 4.
+       ``factor_store``
+   * - F2
+     - A longer factorization takes the same queue margin as a longer
+       covariance: 350 more cycles before the first weights keep 3
+       full-queue drops and 400 give 4.
+     - ``simultaneous`` frees one entry before the second search's
+       candidates arrive.
+     - The schedule checks print the first candidate's covariance and
+       solve cycles, and the check fails if they grow by more than 350
+       over release 1.2. The factor store adds 5 cycles.
+     - ``make bench`` (+5 in every run); ``bench_max_drops_full`` 3 in
+       both burst runs, no late drop. ``factor_store``, ``release_1_3``
+       (bench)
+   * - F3
+     - The named candidates cannot reach the goal: 1,602,431 less 86,500
+       and 50,000 is 1,465,931 um2, and the covariance change breaks F2.
+     - 152,431 um2 needed.
+     - The table of ``doc/plan.rst`` (Area recovery, second round)
+       estimated 78,300 um2 for the factor store and power recovery, and
+       said before the layouts that no set within the targets reaches the
+       goal. The layout saved 86,959 um2.
+     - ``make area-table``; ``factor_store``; ``release_1_3`` (goals)
+   * - F4
+     - Every wrapper tied the bit mask high, so a write of one entry would
+       overwrite the other entry of its word.
+     - Writing ``L[7][3]`` after ``L[7][1]`` in word 348.
+     - The 512x64 wrapper has ``half_we``: the halves of ``A_BM`` on IHP,
+       ``wmask0`` of one macro of the pair on sky130. The memory test
+       keeps whole-word writes on its own pins.
+     - Solver unit bench (each half written once, with one enable bit,
+       the entry on both halves; ``L`` checked against the model); the
+       sky130 and IHP traces (``release_1_3``, project checks)
+   * - S1
+     - Where the area goes, before any change.
+     - 1,602,431 um2 by unit and sub-block; flops 47%.
+     - ``make area-table`` on the 1.2 layout, in ``doc/plan.rst`` with
+       each change's estimate and cycle growth.
+     - ``area_trials``
+   * - S2
+     - Factor store (second attempt).
+     - 896 flops and two 28-to-1 multiplexers, 75,067 um2 by the table.
+     - ``L`` in factor words 336 to 349, written once a half-word; the
+       solver first on the port with every access to ``L``; ``l2_valid``
+       in four copies, one per multiplier.
+     - ``factor_store`` (69,499 um2 on the layout); ``release_1_3``
+   * - S3
+     - Second saving (third attempt).
+     - Trial 7 of ``area_trials``: 9,466 um2, no cycles.
+     - Power recovery after setup repair at the tree stage (0.1 ns kept)
+       and on the global routes (0.4 ns kept).
+     - ``factor_store`` (17,460 um2 on the layout); ``release_1_3``
+   * - S4
+     - Hold into the ring macros' data pins, +0.027 ns at fast in 1.2,
+       read 0.021 ns worse by sign-off than by the flow.
+     - ``u_writer.entry_data0[145]`` to ``u_ring2`` ``A_DIN[17]``.
+     - The ECO stage pads every SRAM input that the flow reads under 0.06
+       ns with one buffer, and the rest of the block keeps 0.03 ns.
+     - ``tree_and_hold``; sign-off +0.052 ns at fast (``factor_store``)
+   * - S5
+     - Port registers of each interface at one depth in the tree.
+     - Port skew 0.054 ns in 1.0.1, 0.212 ns in 1.2.
+     - A move of the late port registers up their branch gave 0.116 ns on
+       the 1.2 netlist, but 1.296 ns and 1,300 more hold buffers on the
+       1.3 netlist, whose placement estimate read the writer's gated
+       branches up to 1.1 ns wrong. It is not in the flow. Open: the
+       snapshot port's registers sit at depth 8 and 9, 0.186 ns from the
+       mean at sign-off, because the builder hangs those apart from
+       their gate's registers one level deeper.
+     - ``tree_and_hold``; ``factor_store``
+   * - S6
+     - Layout, closure and views of the new netlist.
+     - See ``release_1_3``.
+     - The die follows the cells at 53% and 2:1 with the pins as before;
+       spares laid again with their check; views and the sky130 reference
+       made again.
+     - ``release_1_3``
+   * - S7
+     - Release 1.3 from an empty build folder.
+     - See ``release_1_3``.
+     - ``make signoff`` and ``signoff run --release``.
+     - ``release_1_3``
