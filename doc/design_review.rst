@@ -588,11 +588,14 @@ scan flops and every cell the layout adds.
      - Solver's factor store in the factor macro, as the requirements
        place it.
      - 86,500 um2 in ``lower``.
-     - Not done. Each substitution pass reads L 30 times in 32 cycles,
-       with two reads in 6 of them, a macro read returns a cycle later,
-       and the beam unit, which has priority on the port, asks in 24 of
-       1,700 steps of the workload. Each would stretch a step past the
-       4-cycle limit. Saving estimated at 50,000 to 60,000 um2.
+     - Not done in 1.1, on the argument that each substitution pass
+       reads L 30 times in 32 cycles, with two reads in 6 of them, that a
+       macro read returns a cycle later, and that the beam unit, first on
+       the port, would stretch a step past the 4-cycle limit. Release 1.3
+       replaced the argument by the result (row S2): a word map that pairs
+       the two entries of each such cycle, reads issued two cycles ahead
+       and the solver first on the port keep the step at 4, for 69,499
+       um2 on the layout.
      - ``doc/plan.rst`` (Solve)
    * - P3g
      - Correlator, covariance, detector, writer and register block: a
