@@ -94,6 +94,31 @@ ring stack on ``VSS``. Both stay well inside the block's 1% share of the
 3% that the specification allows, and the chip's grid must supply the
 test's 60 mW, not the workload's.
 
+Release 1.3
+-----------
+
+``make test-power`` on the release 1.3 layout (final DEF
+79c3e1409a062e8ee9fa796cd592a44b, the same as the closure build's) took
+12 minutes at 3 threads. The window again covers 20,490 cycles.
+
+.. code-block:: text
+
+   activity: 342276 signal pins, 339765 simulated, 1583 on ungated clock nets, 928 without (99.73% reached)
+   power sequential       7.344 mW (internal 6.863, switching 0.473, leakage 0.0078)
+   power combinational    2.689 mW (internal 0.696, switching 1.983, leakage 0.0099)
+   power clock            4.431 mW (internal 2.231, switching 2.199, leakage 0.0016)
+   power macro           33.217 mW (internal 33.214, switching 0.000, leakage 0.0034)
+   TEST POWER total 59.49 mW (macros 45.03 mW)
+     VDD worst at rebuffer7528 VDD Metal1 851.9780 1209.1530 over 298384 terminals
+   TEST IR VDD worst 3.95 mV (0.330%) limit 3%
+     VSS worst at FILLER_377_4673 VSS Metal1 2255.0400 1440.1800 over 298378 terminals
+   TEST IR VSS worst 2.84 mV (0.237%) limit 3%
+   TEST POWER PASS
+
+The macros' share is the same as in 1.2, since the test's accesses did not
+change. The clock tree takes 0.48 mW less, with 896 fewer flops in the
+solver.
+
 Fails seen
 ----------
 
