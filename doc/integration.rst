@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-The beamformer is delivered as a hard block for IHP SG13G2, 3245.28 x
-1636.74 um, with six SRAM macros inside. This page is for you if you place
+The beamformer is delivered as a hard block for IHP SG13G2, 3207.36 x
+1617.84 um, with six SRAM macros inside. This page is for you if you place
 it in the chip: where the pins and supplies are, what the clocks, resets
 and test ports expect, and what each view leaves out. The figures are those
-of the release 1.2 layout (commit 9f89071): its views, the whole sign-off
+of the release 1.3 layout (commit 63ae0e8): its views, the whole sign-off
 run of ``make signoff`` on it and the project checks (``make
 project-checks``) on it.
 
@@ -38,27 +38,27 @@ straps as your grid crosses. The grid inside the block is derived in
      - Current
    * - slow_1p08V_125C
      - 1.08 V
-     - 30.2 mW
-     - 27.9 mA
+     - 29.8 mW
+     - 27.6 mA
    * - typ_1p20V_25C
      - 1.20 V
-     - 36.14 mW
-     - 30.0 mA
+     - 35.73 mW
+     - 29.8 mA
    * - fast_1p32V_m40C
      - 1.32 V
-     - 44.2 mW
-     - 33.5 mA
+     - 43.7 mW
+     - 33.1 mA
 
 The figures come from the workload activity of the whole sign-off run of
-release 1.2, computed by ``make supply-current`` with each corner's
+release 1.3, computed by ``make supply-current`` with each corner's
 libraries and parasitics; the typical power is the sign-off power check's
-own figure (``make supply-current`` reads 35.97 mW there). Release 1.1 drew
-27.8, 30.0 and 33.3 mA. The memory test draws more: 60.0 mW at typical
+own figure (``make supply-current`` reads 35.56 mW there). Release 1.2 drew
+27.9, 30.0 and 33.5 mA. The memory test draws more: 59.5 mW at typical
 (Memory test, below). The specification allows 3% of static drop per rail
 from the pads to the cells. The block takes 1% of that and leaves 2% to
 the chip. Sign-off measures the block's own drop from its TopMetal1 pins,
-0.387% on ``VDD`` and 0.266% on ``VSS`` on the workload, and ``make
-test-power`` 0.314% and 0.451% in the memory test, so your grid must keep
+0.27% on ``VDD`` and 0.49% on ``VSS`` on the workload, and ``make
+test-power`` 0.330% and 0.237% in the memory test, so your grid must keep
 the drop at the block's pins within 2% of the supply.
 
 Clocks
@@ -76,21 +76,21 @@ the registers is:
      - ``clk``
      - ``reg_clk``
    * - slow_1p08V_125C
-     - 1.855 (1.762 to 1.948)
-     - 1.100 (1.045 to 1.155)
+     - 1.646 (1.564 to 1.728)
+     - 1.020 (0.968 to 1.070)
    * - typ_1p20V_25C
-     - 1.207 (1.147 to 1.267)
-     - 0.696 (0.661 to 0.731)
+     - 1.057 (1.004 to 1.109)
+     - 0.646 (0.614 to 0.679)
    * - fast_1p32V_m40C
-     - 0.833 (0.792 to 0.875)
-     - 0.469 (0.445 to 0.492)
+     - 0.716 (0.680 to 0.751)
+     - 0.432 (0.410 to 0.454)
 
-The latencies are those of ``make views`` on the 1.2 layout (release 1.1:
-2.028 and 1.010 ns at slow). The register
+The latencies are those of ``make views`` on the 1.3 layout (release 1.2:
+1.855 and 1.100 ns at slow). The register
 skew inside the block is in ``build/flow/reports/clock_tree.txt`` for each
 clock, corner and clock gate. Sign-off measures the skew among the port
-registers at 0.212 ns for ``clk`` and 0.012 ns for ``reg_clk`` at slow in
-mode func (``runs/release_1_2.rst``, Port skew). The port budgets of the block's own constraints count from the mean
+registers at 0.186 ns at most (``runs/release_1_3.rst``), against 0.212 ns
+in release 1.2. The port budgets of the block's own constraints count from the mean
 arrival at its registers. The hand-off SDC turns them into delays from the
 clock port with the latencies above, so the chip's tree must reach the
 block's clock ports early by the mean latency of each corner, as for any
@@ -172,50 +172,50 @@ their latency in its header. The resulting budget at the pins is:
      - fast_1p32V_m40C
    * - ``snap_valid``, ``snap_channel``, ``snap_data``
      - input, max and min
-     - 5.848, 1.762
-     - 5.167, 1.147
-     - 4.775, 0.792
+     - 5.628, 1.564
+     - 5.009, 1.004
+     - 4.651, 0.680
    * - ``snap_ready``
      - output, max and min
-     - 1.952, -1.762
-     - 2.633, -1.147
-     - 3.025, -0.792
+     - 2.172, -1.564
+     - 2.791, -1.004
+     - 3.149, -0.680
    * - ``beam_ready``
      - input, max and min
-     - 6.348, 1.762
-     - 5.667, 1.147
-     - 5.275, 0.792
+     - 6.128, 1.564
+     - 5.509, 1.004
+     - 5.151, 0.680
    * - ``beam_`` outputs
      - output, max and min
-     - 2.452, -1.762
-     - 3.133, -1.147
-     - 3.525, -0.792
+     - 2.672, -1.564
+     - 3.291, -1.004
+     - 3.649, -0.680
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - input, max and min
-     - 21.155, 1.045
-     - 20.731, 0.661
-     - 20.492, 0.445
+     - 21.070, 0.968
+     - 20.679, 0.614
+     - 20.454, 0.410
    * - ``reg_ack``, ``reg_rdata``
      - output, max and min
-     - 18.845, -1.045
-     - 19.269, -0.661
-     - 19.508, -0.445
+     - 18.930, -0.968
+     - 19.321, -0.614
+     - 19.546, -0.410
    * - ``rst_n``
      - bound to every flop
-     - 7.876
-     - 8.541
-     - 8.914
+     - 8.199
+     - 8.750
+     - 9.063
    * - ``reg_rst_n``
      - bound to every flop
-     - 8.665
-     - 9.062
-     - 9.281
+     - 8.757
+     - 9.116
+     - 9.319
 
-The delays are those of the hand-off SDC files of the 1.2 layout in
+The delays are those of the hand-off SDC files of the 1.3 layout in
 ``views/``. In mode shift every ``clk`` input takes the late ``clk``
-latency plus 10 ns as its maximum (11.948 ns at slow) and every ``clk``
-output 10 ns less the late latency (8.052 ns at slow), with the same
-minimums as above. The ``reg_clk`` ports take 11.155 and 8.845 ns at
+latency plus 10 ns as its maximum (11.728 ns at slow) and every ``clk``
+output 10 ns less the late latency (8.272 ns at slow), with the same
+minimums as above. The ``reg_clk`` ports take 11.070 and 8.930 ns at
 slow.
 
 The timing model's reset arcs count the synchronizer's clock latency,
@@ -233,12 +233,12 @@ more would fail ``make check-liberty`` (``runs/handoff_timing.rst``). Each
 input pin's capacitance is a range: the routed pin net as the high end and
 its receivers alone as the low end, so that your timer loads its driver
 with the low end on early paths and the high end on late ones. In the
-project checks of the 1.2 layout the models read up to 0.201 ns less hold
-slack than the flat block at slow, at ``snap_data[126]``, 0.102 ns less at
-typical and 0.058 ns less at fast, and at their closest 0.001 to 0.005 ns
+project checks of the 1.3 layout the models read up to 0.280 ns less hold
+slack than the flat block at slow, at ``snap_valid``, 0.143 ns less at
+typical and 0.084 ns less at fast, and at their closest 0.002 to 0.007 ns
 less. The check prints only that range, so how many ports lie close to
-the flat block was not counted for 1.1 or 1.2 (546 of 692 slacks within 0.02 ns in
-1.0.1).
+the flat block was not counted for 1.1 to 1.3 (546 of 692 slacks within
+0.02 ns in 1.0.1).
 
 Keep-outs
 ---------
@@ -249,11 +249,11 @@ Each signal pin has an opening on its own layer from its inner end to the
 die edge, as wide as the pin plus 0.21 um on either side, so your router
 reaches it along that layer from outside the block. Each TopMetal1 supply
 strap is opened by 1.64 um all round, so that your TopVia2 vias land clear
-of the obstruction. The timing models give the outline's area, 5,311,680
+of the obstruction. The timing models give the outline's area, 5,188,995
 um2, as the LEF does. ``make check-abstract`` places the block from its LEF
 and Liberty alone in a small top level, with a top pin in front of every
 signal pin and TopMetal2 straps on the supply pins, and routes it
-(``runs/abstract.rst``). On the 1.2 abstract it routed with no violation
+(``runs/abstract.rst``). On the 1.3 abstract it routed with no violation
 in the project checks. Inside the block every macro has a halo of 15 um.
 Leave the die edge free of your own wires on Metal2 to Metal5 in front of
 the pins.
@@ -277,18 +277,18 @@ The block has full scan in 8 chains, from ``scan_in[k]`` to
      - 6
      - 7
    * - Flops
-     - 1,480
-     - 1,481
-     - 1,480
-     - 1,481
-     - 1,481
-     - 1,480
-     - 1,481
-     - 1,481
+     - 1,372
+     - 1,372
+     - 1,373
+     - 1,372
+     - 1,372
+     - 1,373
+     - 1,372
+     - 1,373
 
-The chains hold 11,845 flops in the 1.2 layout, 266 more than in
-release 1.1 (1,447 or 1,448 a chain), for the memory test and its
-comparators. The 222 flops of the spare cells are in no chain. The scan shift simulation of the
+The chains hold 10,979 flops in the 1.3 layout, 866 fewer than in
+release 1.2 (1,480 or 1,481 a chain), since the solver keeps its factor
+in the factor macro. The 222 flops of the spare cells are in no chain. The scan shift simulation of the
 project checks shifts every chain of the routed netlist (``SCAN SHIFT
 PASS``).
 
@@ -330,10 +330,10 @@ stays off until the table is loaded again (``TABLE_LOADED``, bit 3 of
 
 During the test the six macros are active in nearly every cycle. A
 simulation of the test on the routed netlist, timed at typ_1p20V_25C with
-the layout's parasitics, gives the block 60.0 mW over the test's 20,490
+the layout's parasitics, gives the block 59.5 mW over the test's 20,490
 cycles, 45.0 mW of it in the macros, against 36 mW on the workload: about
 12 uJ a test. The static drop of that power from the block's TopMetal1
-pins is 0.31% on ``VDD`` and 0.45% on ``VSS`` (``runs/memory_test_power.rst``,
+pins is 0.33% on ``VDD`` and 0.24% on ``VSS`` (``runs/memory_test_power.rst``,
 ``make test-power``). Plan the chip's supply for the test's power, not
 the workload's.
 
@@ -348,7 +348,7 @@ For a metal-only fix after release, the block holds 111 groups of spare
 cells, each of two inverters, a NAND, a NOR, an AOI21, an OAI21, a
 two-input multiplexer, an XOR, a buffer, two resettable flops and three
 tie-low cells that hold every spare input low. Every logic cell lies
-within 150 um of a group (145.7 um at most in the 1.2 layout, ``make
+within 150 um of a group (148.5 um at most in the 1.3 layout, ``make
 check-spares``). The spare flops are in no scan chain and no clock tree:
 a fix that uses one takes its clock from a net near it through the
 group's buffer, and must be timed and checked for the fanout limit of 8

@@ -87,6 +87,40 @@ um2 (A against 1.2), where the area table had estimated about 69,000 net.
 Power recovery saved 17,460 um2 more (D against A), where the trial on
 the 1.2 netlist had saved 9,466.
 
+``make area-table`` on layout D against the table of the 1.2 layout in
+``doc/plan.rst`` (Area recovery, second round), by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2 (um2)
+     - Release 1.3 (um2)
+   * - ``u_corr``
+     - 408,843
+     - 404,863
+   * - ``u_solver``
+     - 305,190
+     - 233,431
+   * - ``u_cov``
+     - 271,507
+     - 268,784
+   * - ``u_beam``
+     - 262,339
+     - 260,559
+   * - ``u_detect``
+     - 105,973
+     - 105,138
+   * - clock tree
+     - 47,115
+     - 47,158
+   * - whole block
+     - 1,602,431
+     - 1,515,472
+
+The solver lost 71,759 um2 of its own, and power recovery took 1,000 to
+4,000 um2 from each of the other large units.
+
 Port registers
 --------------
 

@@ -1,14 +1,14 @@
 Worst paths of the release layout
 =================================
 
-The tables below name the worst three endpoints of every path group of the release 1.2 layout, in
+The tables below name the worst three endpoints of every path group of the release 1.3 layout, in
 the functional mode with setup at slow_1p08V_125C and hold at fast_1p32V_m40C, and in the shift
-mode at the same corners. ``make worst-paths PATHS_SIGNOFF=build/signoff/whole`` generated them
-from the whole sign-off run of ``make signoff`` at d6743ca, from an empty build folder, whose
-layout equals that of the release runs at 9f89071 (``release_1_2.rst``): it reads the run's
-layout, parasitics and libraries, and the mode's constraints, in the open timer, and reports each
-group with ``find_timing_paths``. Its worst slacks equal the sign-off figures (clk setup +0.989
-ns, clk hold +0.027 ns, shift setup +19.191 ns, shift hold +0.027 ns).
+mode at the same corners. ``make worst-paths PATHS_SIGNOFF=<closure build>/signoff/whole``
+generated them from the whole sign-off run of ``make signoff`` at 63ae0e8, from an empty build
+folder (``release_1_3.rst``): it reads the run's layout, parasitics and libraries, and the mode's
+constraints, in the open timer, and reports each group with ``find_timing_paths``. Its worst
+slacks equal the sign-off figures (clk setup +0.371 ns, clk hold +0.052 ns, shift setup +19.017
+ns).
 
 The data delay counts from the launching clock pin, so it holds the clock-to-output delay of the
 register or SRAM. The largest stage is the one arc with the largest delay on the path.
@@ -16,116 +16,101 @@ register or SRAM. The largest stage is the one arc with the largest delay on the
 What limits the layout
 ----------------------
 
-Setup at 103 MHz is still limited by the solver's complex multiply, now on the product register
-``prod_i[32]``, with 0.989 ns to spare (0.471 ns in 1.1). The path starts at the control flag
-``l2_valid``, which selects the operands: a chain of repair inverters and buffers fans it out
-(``rebuffer11395`` to ``rebuffer12771``, 0.6 ns), an ``sg13g2_nor2b_1`` then drives 33 fF with a
-slew of 0.45 ns (0.42 ns, the largest stage), and about 40 levels of NOR, AOI and XOR carry logic
-lead into the product: 8.10 ns of data in a 9.708 ns period. The launching clock passes the
-solver's control gate (1.857 ns at the register) and the capturing clock its product gate (1.793
-ns after the edge), and the path keeps 0.078 ns of common-path credit. The 1.1 limit, the shadow
-product from ``op_a_sum[0]``, is no longer among the worst three; why that path gained was not
-traced. The SRAM
-reads come next (+1.267 ns into ``u_ring0``'s read register): the ring macros take 7.75 ns from
-clock to data at the slow corner. The writer's data into ``u_ring2`` has 2.779 ns, and every port
-group 1.8 ns or more (``beam_ready`` +1.804 ns, ``snap_valid`` +1.871 ns).
+Setup at 103 MHz is now limited by three register paths within 0.07 ns of each other: the beam
+combiner's lane sum (``capture[3]`` to ``sum_i[0][31]``, +0.371 ns), the solver's product behind
+its operand select (``l2_select[1]`` to ``prod_i[32]``, +0.378 ns) and the demodulator's rotation
+(+0.435 ns). They share no logic. All three gave slack back to area: the layout flow recovers area
+on every path with slack above 0.1 ns at the tree stage and 0.4 ns on the global routes, so the
+slack that release 1.2 had above those margins (+0.989 ns) became smaller cells. The copies of
+``l2_valid`` removed the repair chain of 1.2's limit: ``l2_select[1]`` drives its operand group
+through one stage (0.433 ns at the register's output). The SRAM reads come next (+1.321 ns into
+``u_ring2``'s read register, 7.72 ns of it in the macro), then the writer's data into
+``u_ring1`` (+1.342 ns).
 
-Hold is limited by the SRAM data inputs. ``u_ring2`` wants 0.365 ns of hold on ``A_DIN`` at the
-fast corner, and its clock arrives 0.11 ns before the writer's entry registers behind their entry
-gate, so the 0.31 ns data path keeps +0.027 ns. The register-to-register hold paths, scan data
-inputs (``SCD``) in the functional mode, have +0.064 ns, the snapshot inputs +0.068 ns, and every
-other port +0.103 ns or more. The BIST pins of the macros, timed in the functional mode, lie
-further down (+3.442 ns setup, +0.121 ns hold by the flow's extraction, ``spare_cells.rst``).
+Hold is limited by the SRAM data inputs and the scan data inputs. ``u_ref_ram`` and ``u_cov_ram``
+want 0.363 ns of hold on ``A_DIN`` at the fast corner, and keep +0.052 ns; the ECO stage padded
+the inputs that the flow read under 0.06 ns, and sign-off reads these 0.015 ns lower than the
+flow. The ring macros' inputs, the limit of 1.2 (+0.027 ns), are no longer among the worst three.
+The scan data inputs (``SCD``) of the correlator's reference slots have +0.076 ns in both modes.
 
-In the shift mode the worst setup is the lockup latch ``scan_lockup_5`` at +19.191 ns: a path
-through a lockup latch has half of the 40 ns shift period. Hold in shift equals hold in the
-functional mode, because both modes run on the same tree.
+In the shift mode the worst setup is the path out of the lockup latch ``scan_lockup_5`` into
+``u_regs.u_core.table_wdata[53]`` (+19.017 ns): a path through a lockup latch has half of the 40 ns
+shift period. Hold in shift equals hold in the functional
+mode, because both modes run on the same tree.
 
-.. list-table:: Worst slacks, releases 1.0.1, 1.1 and 1.2 (ns)
+.. list-table:: Worst slacks, releases 1.1, 1.2 and 1.3 (ns)
    :header-rows: 1
 
    * - Check
-     - 1.0.1 (closure run)
      - 1.1 (``checks_step6``)
      - 1.2 (closure run)
+     - 1.3 (closure run)
    * - clk setup, register to register
-     - +0.894 (``u_solver.prod_i[46]``)
      - +0.471 (``u_solver.shadow_imag[32]``)
      - +0.989 (``u_solver.prod_i[32]``)
+     - +0.371 (``u_beam.u_combiner.sum_i[0][31]``)
    * - SRAM read to register, setup
-     - +0.958 (``u_ring0``)
      - +1.272 (``u_ring1``)
      - +1.267 (``u_ring0``)
+     - +1.321 (``u_ring2``)
    * - Register to SRAM, setup
-     - +1.772 (``u_ring2`` address)
      - +2.155 (``u_ring2`` data)
      - +2.779 (``u_ring2`` data)
+     - +1.342 (``u_ring1`` data)
    * - clk hold
-     - +0.102 (``u_ring2`` data)
      - +0.036 (``u_ring0`` data)
      - +0.027 (``u_ring2`` data)
+     - +0.052 (``u_ref_ram`` and ``u_cov_ram`` data)
    * - Shift setup
-     - +19.095
      - +19.302
      - +19.191
+     - +19.017
 
-What would be tried next: for setup, split ``l2_valid``'s fanout into copies of the flag in the
-solver (a register duplicate for each operand group) in place of the repair chain, and give the
-``sg13g2_nor2b_1`` a larger size; either moves the limit to the SRAM read, about 0.3 ns further
-on, which only a longer clock lead can improve, within the window of ``runs/sram_clock_lead.rst``.
-For hold, the margin into ``u_ring2``'s data pins is the smallest of the block: repair it to a
-larger margin at the ECO stage (the flow's hold margin is 0.03 ns) or hang the ring macros one
-level lower in the tree, which also serves the port skew (``release_1_2.rst``, Port skew).
+What would be tried next: for setup, lower the flow's power recovery where the three limits
+lie, or keep a larger margin on the global routes, which gives back part of the 17,460 um2 that
+recovery saved; the SRAM read limit, 1.3 ns further on, needs a longer clock lead within the
+window of ``runs/sram_clock_lead.rst``. For hold, raise the ECO stage's SRAM input margin to
+0.07 ns, since sign-off read these inputs 0.015 ns worse than the flow, against the 0.021 ns
+that the 1.2 layout showed.
 
 Excerpts of the sign-off reports
 --------------------------------
 
 The worst functional setup path, from ``timing/func/slow_1p08V_125C/setup.rpt`` of the closure run
-(clock tree and the middle of the carry chain left out):
+(the launching clock tree and the middle of the adder left out):
 
 .. code-block:: text
 
-   Startpoint: u_solver.l2_valid$_DFF_PN0_
-   Endpoint: u_solver.prod_i[32]$_DFF_P_
+   Startpoint: u_beam.u_combiner.capture[3]$_DFF_P_
+   Endpoint: u_beam.u_combiner.sum_i[0][31]$_DFF_P_
    Path Group: clk
-        1   17.2371    0.1245    0.2059    1.3450 ^ u_solver.u_control_gate.u_cell/GCLK (sg13g2_slgcp_1)
-                       0.0569    0.0045    1.8566 ^ u_solver.l2_valid$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-        2    8.4877    0.0716    0.3576    2.2142 v u_solver.l2_valid$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
-        1   12.3621    0.0555    0.0725    2.2867 ^ u_solver._16219_/Y (sg13g2_inv_2)
-        4   36.2081    0.0589    0.0755    2.3621 v rebuffer11395/Y (sg13g2_inv_4)
-        6   53.8294    0.0570    0.0691    2.4313 ^ rebuffer11388/Y (sg13g2_inv_8)
-        8   40.1140    0.1398    0.2093    2.6406 ^ rebuffer10672/X (sg13g2_buf_2)
-        5   18.4632    0.1263    0.1720    2.8126 v rebuffer12771/Y (sg13g2_inv_1)
-        3   33.4828    0.4450    0.4203    3.2329 ^ u_solver._19228_/Y (sg13g2_nor2b_1)
+        5   70.6941    0.4522    0.6458    2.3870 ^ u_beam.u_combiner.capture[3]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        3   12.9480    0.2153    0.2944    2.6814 v u_beam._16770_/Y (sg13g2_o21ai_1)
+        5   28.2658    0.1563    0.3168    2.9982 v u_beam._16881_/X (sg13g2_and3_1)
+        6   43.6029    0.2317    0.3239    3.3221 v rebuffer7128/X (sg13g2_buf_1)
+        7   36.7340    0.2599    0.3234    3.6455 ^ rebuffer11158/Y (sg13g2_inv_1)
         ...
-        1    5.1484    0.1154    0.2051    9.9538 ^ u_solver._32038_/X (sg13g2_xor2_1)
-                       0.1154    0.0004    9.9542 ^ u_solver.prod_i[32]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-                                           9.9542   data arrival time
-        1   18.0328    0.1298    0.2221   11.0008 ^ u_solver.u_prod_gate.u_cell/GCLK (sg13g2_slgcp_1)
-                       0.0926    0.0011   11.5015 ^ u_solver.prod_i[32]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-                                -0.3000   11.2015   clock uncertainty
-                                 0.0781   11.2796   clock reconvergence pessimism
-                                -0.3369   10.9427   library setup time
-                                           0.9885   slack (MET)
+                       0.1064    0.0003   10.2877 ^ u_beam.u_combiner.sum_i[0][31]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                          10.2877   data arrival time
+        1   20.4873    0.1444    0.2397   10.6007 ^ u_beam.u_combiner.u_sum_gate.u_cell/GCLK (sg13g2_slgcp_1)
+                       0.0524    0.0043   11.2697 ^ u_beam.u_combiner.sum_i[0][31]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.3000   10.9697   clock uncertainty
+                                 0.0302   10.9998   clock reconvergence pessimism
 
 The worst functional hold path, from ``timing/func/fast_1p32V_m40C/hold.rpt``:
 
 .. code-block:: text
 
-   Startpoint: u_writer.entry_data0[145]$_DFF_P_
-   Endpoint: u_ring2.u_macro (rising edge-triggered flip-flop clocked by clk)
-   Path Group: clk
-        1   23.4814    0.0673    0.1304    0.5132 ^ u_writer.u_entry_gate0.u_cell/GCLK (sg13g2_slgcp_1)
-                       0.0349    0.0016    0.7830 ^ u_writer.entry_data0[145]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-        2    9.6703    0.0381    0.1363    0.9193 ^ u_writer.entry_data0[145]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
-        1    6.8630    0.0241    0.0744    0.9937 ^ u_writer._1025_/X (sg13g2_a21o_1)
-        1   33.2735    0.0559    0.0901    1.0838 ^ _2650_/X (sg13g2_and2_2)
-                       0.0754    0.0046    1.0885 ^ u_ring2.u_macro/A_DIN[17] (RM_IHPSG13_1P_1024x64_c2_bm_bist)
-                       0.0777    0.0157    0.6772 ^ u_ring2.u_macro/A_CLK (RM_IHPSG13_1P_1024x64_c2_bm_bist)
-                                 0.0500    0.7272   clock uncertainty
-                                -0.0311    0.6962   clock reconvergence pessimism
-                                 0.3649    1.0611   library hold time
-                                           0.0274   slack (MET)
+   Startpoint: u_regs.u_core.table_wdata[42]$_DFF_P_
+   Endpoint: u_ref_ram.u_macro (rising edge-triggered flip-flop clocked by clk)
+        1   35.8192    0.0546    0.0675    0.9565 ^ load_slew17283/X (sg13g2_buf_2)
+                       0.0750    0.0071    0.9636 ^ u_ref_ram.u_macro/A_DIN[42] (RM_IHPSG13_1P_256x64_c2_bm_bist)
+                                           0.9636   data arrival time
+                       0.0689    0.0164    0.5103 ^ u_ref_ram.u_macro/A_CLK (RM_IHPSG13_1P_256x64_c2_bm_bist)
+                                 0.0500    0.5603   clock uncertainty
+                                -0.0114    0.5490   clock reconvergence pessimism
+                                 0.3627    0.9116   library hold time
+                                           0.0519   slack (MET)
 
 Worst paths by group
 --------------------
@@ -142,5 +127,7 @@ Not checked
 
 The tables cover the slow corner for setup and the fast corner for hold. The typical corner and
 hold at the slow corner were read only as the sign-off run's worst slacks, which all meet (setup
-+3.009 ns at typical, hold +0.071 ns at typical and +0.123 ns at slow). The groups are cut by the
-ends of a path, so a group's three rows can share one start.
++2.927 ns at typical, hold +0.117 ns at typical and +0.209 ns at slow). The groups are cut by the
+ends of a path, so a group's three rows can share one start. The 1.2 column's hold row named
+``u_ring2``; which inputs of ``u_ring2`` the ECO padded in 1.3 is in the flow's ``eco.txt``, not
+in these tables.
