@@ -379,6 +379,26 @@ that a run did not reach are marked with a dash.
      - +0.051
      - 0
      - 0
+   * - `factor_store <factor_store.rst>`_
+     - the solver's factor in the factor macro: benches, trace against 1.2 and layouts A, C and D (the row gives D)
+     - 95,135
+     - 2.70
+     - 53.1%
+     - +0.434
+     - 0
+     - +0.067
+     - 0
+     - 0
+   * - `release_1_3 <release_1_3.rst>`_
+     - whole sign-off of ``make signoff`` from an empty build and the release run at 63ae0e8, OPEN on the cell area
+     - 95,135
+     - 2.70
+     - 53.1%
+     - +0.371
+     - 0
+     - +0.052
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -405,6 +425,10 @@ The ``release_1_2`` row gives sign-off's figures of the same layout, built again
 build folder.
 
 The ``tree_and_hold`` row gives sign-off's figures from ``--only timing``.
+
+The ``factor_store`` row gives the flow's own figures of layout D, and the ``release_1_3`` row
+sign-off's figures of the same layout, built again from an empty build folder at the release
+commit. Area there is the standard cells and the six macros (1,515,472 and 1,185,224 um2).
 
 The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
 (setup at slow, hold at fast).
