@@ -1658,6 +1658,17 @@ pass the goal, and the burst runs' cycle margin does not allow it. The
 goal therefore stays on the pending list after 1.3, with the measured
 figure of its layout.
 
+Measured
+^^^^^^^^
+
+The layout of release 1.3 has 1,515,472 um2, 86,959 less than 1.2. The
+factor store saved 69,499 um2 on a layout with the 1.2 flow, against the
+estimate of about 69,000, and cost 5 cycles of the factorization in every
+bench run, where 20 to 100 were estimated, because the solver goes first
+on the factor port and waits only for its own writes. Power recovery saved
+17,460 um2 more, against the 9,466 of the trial on the 1.2 netlist.
+``runs/factor_store.rst`` and ``runs/release_1_3.rst`` give the runs.
+
 Floorplan
 ---------
 
