@@ -974,9 +974,10 @@ changes on the 1.2 netlist (``runs/tree_and_hold.rst``), and
        the 1.2 netlist, but 1.296 ns and 1,300 more hold buffers on the
        1.3 netlist, whose placement estimate read the writer's gated
        branches up to 1.1 ns wrong. It is not in the flow. Open: the
-       snapshot port's registers sit at depth 8 and 9, 0.186 ns from the
-       mean at sign-off, because the builder hangs those apart from
-       their gate's registers one level deeper.
+       snapshot port's registers sit at depth 8 and 9, the latest 0.177
+       ns after the mean at sign-off in the functional mode (0.186 ns in
+       shift, at ``u_detect.peak_metric[23]``), because the builder hangs
+       those apart from their gate's registers one level deeper.
      - ``tree_and_hold``; ``factor_store``
    * - S6
      - Layout, closure and views of the new netlist.
