@@ -1,5 +1,5 @@
 Factor store and the second area round
-=====================================
+======================================
 
 The solver of release 1.2 kept ``L`` in 896 flops (``lower``, 28 entries
 of 32 bits, each on its own clock gate) and read it through two 28-to-1
