@@ -177,6 +177,17 @@ identical beam contents for all 106 beams, and 104 start at another cycle;
 ``runs/factor_store.rst`` gives the shifts and their likely causes. The
 reference model has no cycle figures of the solver, so it did not change.
 
+Layout
+------
+
+The die follows the cells at 53.1% and 1.982, with the pins on the same
+edges in the same order (floorplan check), 8 scan chains and the 111 spare
+groups laid again with their check. The tree stage hangs each macro's
+``A_CLK`` and ``A_BIST_CLK`` within their lead window (``SRAM CLOCKS PASS
+after repair: 12 clock pins of 6 macros within their windows at slow and
+fast``). Each unit lies in one piece in the layout picture
+(``runs/layout.png``, ``make picture``); no check measures that.
+
 Timing and the tree
 -------------------
 
