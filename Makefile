@@ -419,6 +419,24 @@ survivor101-proof:
 ci-check-floorplan:
 	FLOORPLAN_DEF=$(FLOW_DIR)/4_global.def openroad -exit -no_init scripts/check_floorplan.tcl
 
+# Metal-only change of the released layout. The frozen RTL and benches are copied and the change's
+# patches applied to the copy, which the change's synthesis, benches and sign-off read.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_CONFIG = signoff/beamformer_eco.toml
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(IHP_RTL) $(wildcard rtl/sky130/*.v) $(wildcard tb/*.sv tb/*.sh tb/models/* tb/unit/*) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@echo "applied to $(ECO_SRC): $(ECO_PATCHES)"
+	touch $@
+
 # The project's test command, as CI runs it
 test:
 	scripts/run_tests.sh
