@@ -1,8 +1,11 @@
 # Synthesis of beamformer
 
-# Words: kit (ihp or sky130), threads, output folder
-lassign $argv kit threads out_dir
+# Words: kit (ihp or sky130), threads, output folder, and the folder that holds rtl/ if not this checkout
+lassign $argv kit threads out_dir source_root
 set root [file normalize [file join [file dirname [info script]] ..]]
+if {$source_root ne ""} {
+    set root [file normalize $source_root]
+}
 set units {snapshot_writer correlator detector covariance solver beam_unit register_block memory_test memory_compare}
 set_thread_count $threads
 file mkdir $out_dir

@@ -15,13 +15,18 @@ SRAM_MASTERS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 
-# Synthesis of one kit into a folder, with its estimate of cells, area and slack: $(call synthesize,KIT,FOLDER)
-synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(SYNTH_THREADS) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }; \
+# Synthesis of one kit into a folder, with its estimate of cells, area and slack, from this checkout's RTL or
+# from the rtl/ folder under SOURCE: $(call synthesize,KIT,FOLDER[,SOURCE])
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(SYNTH_THREADS) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }; \
 	grep -h "FLOW-040" $(2)/synth.log
 
 # One layout stage: $(call layout_stage,SCRIPT)
 layout_stage = FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) \
 	-log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+
+# One layout stage with its databases in another folder: $(call layout_stage_in,SCRIPT,FOLDER)
+layout_stage_in = STAGE_DIR=$(2) FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) \
+	-log $(2)/logs/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(2)/logs/$(1).log; exit 1; }
 
 # Hand-off views of one corner and mode, each in a session of its own: $(call layout_view,CORNER,MODE)
 layout_view = VIEW_CORNER=$(1) VIEW_MODE=$(2) FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) \
