@@ -12,10 +12,10 @@ IHP_CELL_MODELS = $(IHP_KIT)/sg13g2_stdcell/verilog
 
 # Every register starts unknown; the kit's SRAM and cell models stand in for the macros and the clock gates.
 .PHONY: reset-x
-reset-x:
+reset-x: $(RTL_SOURCE)/patched
 	@mkdir -p $(RESET_X_DIR)
 	@{ echo +define+FUNCTIONAL; \
-	   for file in rtl/*.v rtl/ihp/*.v; do echo $$file; done; \
+	   for file in $(RTL_SOURCE)/rtl/*.v $(RTL_SOURCE)/rtl/ihp/*.v; do echo $$file; done; \
 	   for size in 1024x64 512x64 256x64; do echo $(IHP_SRAM_MODELS)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
 	   echo $(IHP_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
 	   echo -v $(IHP_CELL_MODELS)/sg13g2_stdcell.v; \
