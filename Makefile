@@ -9,6 +9,16 @@ SKY130_DIR = build/synth_sky130
 FLOW_DIR = build/flow
 EQUIVALENCE_DIR = build/equivalence
 CONFIG = signoff/beamformer.toml
+# Release 1.4 is a metal-only change of the released 1.3 layout in build/flow. Its layout, its patched
+# RTL and its sky130 reference netlist are the ones that the views, the project checks and the whole
+# sign-off take.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_SKY130_DIR = $(ECO_DIR)/synth_sky130
+LAYOUT_DIR = $(ECO_FLOW)
+REFERENCE_DIR = $(ECO_SKY130_DIR)
+RTL_SOURCE = $(ECO_SRC)
 
 include tools/tools.mk
 include tools/simulator.mk
@@ -43,7 +53,7 @@ synth-sky130: $(SKY130_DIR)/beamformer.v
 SKY130_PERIOD ?= 9.708
 
 sky130-timing:
-	$(call sky130_timing,$(SKY130_DIR),$(SKY130_PERIOD))
+	$(call sky130_timing,$(REFERENCE_DIR),$(SKY130_PERIOD))
 
 $(SKY130_DIR)/beamformer.v: $(SKY130_RTL) $(SDC) tools/synth.tcl
 	rm -rf $(SKY130_DIR) && mkdir -p $(SKY130_DIR)
@@ -144,29 +154,29 @@ handoff_timing = VIEW_CORNER=$(1) VIEW_MODE=$(2) sta -no_init -no_splash -exit f
 	> $(VIEW_WORK)/handoff_$(2)_$(1).log 2>&1; grep -q "^hand-off constraints of" $(VIEW_WORK)/handoff_$(2)_$(1).log \
 	|| { tail -20 $(VIEW_WORK)/handoff_$(2)_$(1).log; exit 1; }; grep -h "flat:\|latency:" $(VIEW_WORK)/handoff_$(2)_$(1).log
 
-views: $(FLOW_DIR)/9_final.gds $(SKY130_DIR)/beamformer.v flow/views.tcl flow/handoff_timing.tcl flow/abstract.tcl $(SDC)
+views: $(LAYOUT_DIR)/9_final.gds $(REFERENCE_DIR)/beamformer.v flow/views.tcl flow/handoff_timing.tcl flow/abstract.tcl $(SDC)
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
-	$(call layout_view,slow,func)
-	$(call layout_view,slow,scan)
-	$(call layout_view,typ,func)
-	$(call layout_view,typ,scan)
-	$(call layout_view,fast,func)
-	$(call layout_view,fast,scan)
-	$(call handoff_timing,slow,func)
-	$(call handoff_timing,slow,scan)
-	$(call handoff_timing,typ,func)
-	$(call handoff_timing,typ,scan)
-	$(call handoff_timing,fast,func)
-	$(call handoff_timing,fast,scan)
+	STAGE_DIR=$(LAYOUT_DIR) $(call layout_view,slow,func)
+	STAGE_DIR=$(LAYOUT_DIR) $(call layout_view,slow,scan)
+	STAGE_DIR=$(LAYOUT_DIR) $(call layout_view,typ,func)
+	STAGE_DIR=$(LAYOUT_DIR) $(call layout_view,typ,scan)
+	STAGE_DIR=$(LAYOUT_DIR) $(call layout_view,fast,func)
+	STAGE_DIR=$(LAYOUT_DIR) $(call layout_view,fast,scan)
+	STAGE_DIR=$(LAYOUT_DIR) $(call handoff_timing,slow,func)
+	STAGE_DIR=$(LAYOUT_DIR) $(call handoff_timing,slow,scan)
+	STAGE_DIR=$(LAYOUT_DIR) $(call handoff_timing,typ,func)
+	STAGE_DIR=$(LAYOUT_DIR) $(call handoff_timing,typ,scan)
+	STAGE_DIR=$(LAYOUT_DIR) $(call handoff_timing,fast,func)
+	STAGE_DIR=$(LAYOUT_DIR) $(call handoff_timing,fast,scan)
 	mkdir -p $(VIEW_DIR)/sky130
-	cp $(SKY130_DIR)/beamformer.v $(VIEW_DIR)/sky130/beamformer.v
+	cp $(REFERENCE_DIR)/beamformer.v $(VIEW_DIR)/sky130/beamformer.v
 	cp doc/port.rst $(VIEW_DIR)/sky130/port.rst
 	@ls $(VIEW_DIR)
 
 # Abstract against the routed DEF: pins, directions, layers, shapes and antenna areas, obstructions
 # clear of the pins, and the timing models' area against the abstract's size
 check-lef:
-	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(FLOW_DIR)/9_final.def $(VIEW_WORK)/antenna.txt \
+	tclsh scripts/compare_lef_def.tcl $(VIEW_DIR)/beamformer.lef $(LAYOUT_DIR)/9_final.def $(VIEW_WORK)/antenna.txt \
 		$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/beamformer_$(mode)_$(corner).lib))
 
 # The abstract as a chip uses it: a top level that holds the block from its LEF and Liberty alone, with a
@@ -210,20 +220,20 @@ views-commit:
 		$(VIEW_DIR)/beamformer_$(mode)_$(corner).sdc)) $(COMMITTED_VIEWS)/
 
 # Scan shift through every chain of the routed netlist
-scan-shift: $(FLOW_DIR)/9_final.odb
-	THREADS=$(THREADS) scripts/scan_shift.sh $(FLOW_DIR)/9_final.v $(FLOW_DIR)/reports/scan_chains.txt
+scan-shift: $(LAYOUT_DIR)/9_final.odb
+	THREADS=$(THREADS) scripts/scan_shift.sh $(LAYOUT_DIR)/9_final.v $(LAYOUT_DIR)/reports/scan_chains.txt
 
 # Picture of the routed layout for the README
-picture: $(FLOW_DIR)/9_final.odb
-	python3 scripts/layout_picture.py $(FLOW_DIR)/9_final.def runs/layout.png
+picture: $(LAYOUT_DIR)/9_final.odb
+	python3 scripts/layout_picture.py $(LAYOUT_DIR)/9_final.def runs/layout.png $(LAYOUT_DIR)/reports/metal_change.txt
 
 # Pin table of the integration notes, from the routed DEF
-pin-table: $(FLOW_DIR)/9_final.odb
-	python3 scripts/pin_table.py $(FLOW_DIR)/9_final.def doc/pins.rst
+pin-table: $(LAYOUT_DIR)/9_final.odb
+	python3 scripts/pin_table.py $(LAYOUT_DIR)/9_final.def doc/pins.rst
 
 # Spare groups of the routed DEF for the integration notes
-spare-table: $(FLOW_DIR)/9_final.odb
-	python3 scripts/spare_table.py $(FLOW_DIR)/9_final.def doc/spares.rst
+spare-table: $(LAYOUT_DIR)/9_final.odb
+	python3 scripts/spare_table.py $(LAYOUT_DIR)/9_final.def doc/spares.rst $(LAYOUT_DIR)/reports/metal_change.txt
 
 # Every stage to GDS, the views and the release trace comparison, whose traces a planted fault needs,
 # then the whole sign-off run with the project's own checks beside it. Only SIGNOFF PASS and a pass of
@@ -233,10 +243,10 @@ SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS ?=
 CHECKS_DIR = build/checks
 
-signoff: gds views trace-release
+signoff: gds eco views trace-release
 	mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory -k project-checks > $(CHECKS_DIR)/project.log 2>&1 & checks=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) \
 		> $(CHECKS_DIR)/signoff.log 2>&1; \
 	wait $$checks; checked=$$?; \
 	tail -40 $(CHECKS_DIR)/signoff.log; \
@@ -321,13 +331,13 @@ power_activity = $(POWER_DIR)/$(POWER_RUN)/activity.$(if $(filter workload,$(POW
 .PHONY: test-power test-power-report
 
 test-power:
-	POWER_BUILD=$(CURDIR)/$(POWER_DIR) POWER_NETLIST=$(CURDIR)/$(FLOW_DIR)/9_final.v POWER_THREADS=$(POWER_THREADS) \
+	POWER_BUILD=$(CURDIR)/$(POWER_DIR) POWER_NETLIST=$(CURDIR)/$(LAYOUT_DIR)/9_final.v POWER_THREADS=$(POWER_THREADS) \
 		scripts/test_power.sh $(POWER_RUN)
 	$(MAKE) --no-print-directory test-power-report
 
 test-power-report:
 	@mkdir -p $(POWER_DIR)/$(POWER_RUN)
-	@POWER_DEF=$(FLOW_DIR)/9_final.def POWER_SDC=constraints/beamformer_func.sdc POWER_SPEF=$(POWER_SPEF) \
+	@POWER_DEF=$(LAYOUT_DIR)/9_final.def POWER_SDC=constraints/beamformer_func.sdc POWER_SPEF=$(POWER_SPEF) \
 		POWER_ACTIVITY=$(power_activity) POWER_SCOPE=$(power_scope) POWER_IR_DIR=$(POWER_DIR)/$(POWER_RUN)/ir \
 		POWER_IR_LIMIT=$(POWER_IR_LIMIT) openroad -no_init -no_splash -threads $(POWER_THREADS) -exit \
 		scripts/test_power.tcl > $(POWER_DIR)/$(POWER_RUN)/power.log 2>&1; status=$$?; \
@@ -343,23 +353,25 @@ clock-plan:
 		$(PATHS_SIGNOFF)/power/instances.tsv 9.708
 
 # Clock gates of the routed netlist by unit
-clock-gates: $(FLOW_DIR)/9_final.odb
-	@grep -o "sg13g2_s*lgcp_[0-9] [^ ]*" $(FLOW_DIR)/9_final.v | awk '{sub(/^\\/, "", $$2); sub(/\..*/, "", $$2); print $$2}' \
+clock-gates: $(LAYOUT_DIR)/9_final.odb
+	@grep -o "sg13g2_s*lgcp_[0-9] [^ ]*" $(LAYOUT_DIR)/9_final.v | awk '{sub(/^\\/, "", $$2); sub(/\..*/, "", $$2); print $$2}' \
 		| sort | uniq -c | awk '{total += $$1; print} END {print total, "clock gates"; exit total == 0}'
 
 # The project's own checks of the final layout, its views and the sky130 netlist
 project-checks: scan-shift reset-x traces final-floorplan check-spares check-lef check-abstract check-liberty check-handoff-sdc \
 	sky130-timing
 
-final-floorplan: $(FLOW_DIR)/9_final.odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/9_final.def
+final-floorplan: $(LAYOUT_DIR)/9_final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT_DIR)/9_final.def
 
-# Spare groups of the final layout: every cell present, every input tied within its group, and a
-# group within reach of every logic cell
-SPARE_DEF ?= $(FLOW_DIR)/9_final.def
+# Spare groups of the final layout: every cell present, every input of an unused cell tied within its
+# group, the cells that the metal-only change used listed in its record, and a group within reach of
+# every logic cell
+SPARE_DEF ?= $(LAYOUT_DIR)/9_final.def
+SPARE_USED ?= $(LAYOUT_DIR)/reports/metal_change.txt
 
 check-spares: $(SPARE_DEF)
-	SPARE_DEF=$(SPARE_DEF) openroad -exit -no_init scripts/check_spares.tcl
+	SPARE_DEF=$(SPARE_DEF) SPARE_USED=$(SPARE_USED) openroad -exit -no_init scripts/check_spares.tcl
 
 # Early sign-off checks of the constraints on the placed design
 early: $(FLOW_DIR)/5_place.odb
@@ -421,8 +433,6 @@ ci-check-floorplan:
 
 # Metal-only change of the released layout. The frozen RTL and benches are copied and the change's
 # patches applied to the copy, which the change's synthesis, benches and sign-off read.
-ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG = signoff/beamformer_eco.toml
 
@@ -430,12 +440,56 @@ ECO_CONFIG = signoff/beamformer_eco.toml
 
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(IHP_RTL) $(wildcard rtl/sky130/*.v) $(wildcard tb/*.sv tb/*.sh tb/models/* tb/unit/*) $(ECO_PATCHES)
+$(ECO_SRC)/patched: $(IHP_RTL) $(SDC) $(wildcard rtl/sky130/*.v) $(wildcard tb/*.sv tb/*.sh tb/models/* tb/unit/*) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r rtl tb constraints $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@echo "applied to $(ECO_SRC): $(ECO_PATCHES)"
 	touch $@
+
+# Synthesis of the patched RTL for IHP, the change's netlist, and for sky130, the reference netlist
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+
+.PHONY: eco-synth eco-synth-sky130
+
+eco-synth: $(ECO_SYNTH_DIR)/beamformer.v
+
+eco-synth-sky130: $(ECO_SKY130_DIR)/beamformer.v
+
+$(ECO_SYNTH_DIR)/beamformer.v: $(ECO_SRC)/patched $(SDC) tools/synth.tcl
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,ihp,$(ECO_SYNTH_DIR),$(ECO_SRC))
+
+$(ECO_SKY130_DIR)/beamformer.v: $(ECO_SRC)/patched $(SDC) tools/synth.tcl
+	rm -rf $(ECO_SKY130_DIR) && mkdir -p $(ECO_SKY130_DIR)
+	$(call synthesize,sky130,$(ECO_SKY130_DIR),$(ECO_SRC))
+
+# The change on a copy of the released routed database: spares connected as the patched netlist
+# requires, the touched nets routed with every other net's wires held, then checked and saved. The last
+# step compares the two DEFs and fails on any difference beyond the touched nets.
+.PHONY: eco eco-compare
+
+$(ECO_FLOW)/8_patched.odb: $(FLOW_DIR)/9_final.odb flow/metal_change.tcl $(FLOW_COMMON) $(SDC)
+	mkdir -p $(ECO_FLOW)/logs
+	$(call layout_stage_in,metal_change,$(ECO_FLOW))
+	@grep -h "^metal change" $(ECO_FLOW)/logs/metal_change.log
+
+$(ECO_FLOW)/8_rerouted.odb: $(ECO_FLOW)/8_patched.odb flow/metal_route.tcl
+	$(call layout_stage_in,metal_route,$(ECO_FLOW))
+	@grep -h "^metal route" $(ECO_FLOW)/logs/metal_route.log
+
+$(ECO_FLOW)/9_final.odb: $(ECO_FLOW)/8_rerouted.odb flow/metal_finish.tcl flow/modes.tcl scripts/compare_metal_change.py
+	$(call layout_stage_in,metal_finish,$(ECO_FLOW))
+	@sed -n '/^end /,/^$$/p' $(ECO_FLOW)/reports/metal_timing.txt
+	python3 scripts/compare_metal_change.py $(FLOW_DIR)/9_final.def $(ECO_FLOW)/9_final.def $(ECO_FLOW)/reports/metal_change.txt
+
+$(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/9_final.odb flow/gds.py
+	python3 flow/gds.py $(ECO_FLOW)/9_final.def $@
+
+eco: $(ECO_FLOW)/9_final.gds
+
+eco-compare:
+	python3 scripts/compare_metal_change.py $(FLOW_DIR)/9_final.def $(ECO_FLOW)/9_final.def $(ECO_FLOW)/reports/metal_change.txt
 
 # The project's test command, as CI runs it
 test:

@@ -16,6 +16,19 @@ set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set failures {}
 
+# Cells taken into use by a metal-only change, from its record
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set channel [open $::env(SPARE_USED)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^used (\S+) } $line -> name]} {
+            dict set used $name 1
+        }
+    }
+    close $channel
+    puts "spare cells in use from $::env(SPARE_USED): [dict size $used]"
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
@@ -36,6 +49,7 @@ if {![dict size $groups]} {
 set places {}
 set spare_area 0.0
 set spare_cells 0
+set in_use 0
 puts [format "%-10s %9s %9s %6s %5s %7s" group x y cells ties "inputs"]
 foreach group [lsort -dictionary [dict keys $groups]] {
     set members [dict get $groups $group]
@@ -59,6 +73,29 @@ foreach group [lsort -dictionary [dict keys $groups]] {
         incr spare_cells
         if {[$master getName] eq $spare_tie_cell} {
             incr ties
+        }
+
+        # A used cell drives a load and no input floats; a cell whose output drives a net must be listed
+        set output_net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match *tie* $kind]} {
+                set output_net [$iterm getNet]
+            }
+        }
+        if {[dict exists $used [$inst getName]]} {
+            if {$output_net eq "" || [llength [$output_net getITerms]] < 2} {
+                lappend failures "[$inst getName] is listed as used but drives nothing"
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                    lappend failures "input [$inst getName]/[[$iterm getMTerm] getName] of a used cell is floating"
+                }
+            }
+            incr in_use
+            continue
+        }
+        if {$output_net ne ""} {
+            lappend failures "[$inst getName] drives [$output_net getName] but is not listed as used"
         }
 
         # Every input must hang on a net that a tie cell of the group drives
@@ -117,6 +154,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "largest distance from a logic cell to its nearest group: %.1f um, %s (%d logic cells)" $largest $farthest $logic_cells]
+foreach name [dict keys $used] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+        lappend failures "$name is listed as used but is no spare cell of the layout"
+    }
+}
 if {$largest > $spare_reach} {
     lappend failures [format "%s lies %.1f um from the nearest group, more than %.1f um" $farthest $largest $spare_reach]
 }
@@ -127,5 +170,5 @@ if {[llength $failures]} {
     }
     exit 1
 }
-puts [format "SPARE CHECK PASS: %d groups, %d cells, %.0f um2, every input tied, largest distance %.1f um (limit %.1f)" \
-    [dict size $groups] $spare_cells $spare_area $largest $spare_reach]
+puts [format "SPARE CHECK PASS: %d groups, %d cells, %d of them in use, %.0f um2, every input of an unused cell tied, largest distance %.1f um (limit %.1f)" \
+    [dict size $groups] $spare_cells $in_use $spare_area $largest $spare_reach]

@@ -11,6 +11,8 @@ init=${TRACE_INIT:-2}
 per_channel=${TRACE_PER_CHANNEL:-560}
 ihp_netlist=${IHP_NETLIST:-$root/build/flow/9_final.v}
 sky130_netlist=${SKY130_NETLIST:-$root/build/synth_sky130/beamformer.v}
+# The RTL of this checkout, or the rtl/ folder under TRACE_SOURCE (the metal-only change's patched copy)
+source=${TRACE_SOURCE:-$root}
 
 # Take both kits from PDK_ROOT
 if [ -z "${PDK_ROOT:-}" ]; then
@@ -68,7 +70,7 @@ ihp_models="$build/models/sg13g2_cells.v
 sky130_models="$build/models/sky130_cells.v
                $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
                $build/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-rtl_files="$(ls rtl/*.v rtl/ihp/*.v)"
+rtl_files="$(ls "$source"/rtl/*.v "$source"/rtl/ihp/*.v)"
 
 build_one() {
     local name=$1

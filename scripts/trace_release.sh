@@ -1,11 +1,13 @@
 #!/bin/bash
-# Beam port trace of the current RTL against release 1.2
+# Beam port trace of the current RTL against release 1.3
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${TRACE_BUILD:-$root/build/trace_release}
-release=${TRACE_RELEASE:-9f89071}
+release=${TRACE_RELEASE:-63ae0e8}
+# The current RTL, or the rtl/ folder under TRACE_SOURCE (the metal-only change's patched copy)
+source=${TRACE_SOURCE:-$root}
 threads=${TRACE_THREADS:-2}
 seed=${TRACE_SEED:-1}
 init=${TRACE_INIT:-2}
@@ -117,7 +119,7 @@ run_one() {
 
 # Build both, and run them with the same seed and start state
 build_one release "$build/release/rtl"
-build_one current "$root/rtl"
+build_one current "$source/rtl"
 for case_name in $cases; do
     run_one release "$case_name"
     run_one current "$case_name"
