@@ -193,9 +193,11 @@ check-abstract:
 		$(call layout_check,scripts/abstract_in_chip.tcl,$(ABSTRACT_CHECK_DIR)/abstract_in_chip.log,abstract check)
 
 # Timing models against the flat block, port by port. A model may read up to LIBERTY_PESSIMISM ns
-# less slack than the flat block and at most LIBERTY_OPTIMISM ns more. The 1.3 layout's slow models
-# read snap_valid's hold 0.280 ns pessimistic (1.2: 0.138 ns), which is safe for the chip but above
-# the 0.25 ns that the check allowed up to 1.2.
+# less slack than the flat block and at most LIBERTY_OPTIMISM ns more. The model loads an input's
+# driver with the receivers alone on early paths, so its hold pessimism grows with the wire of the
+# port net. On the 1.3 layout the port buffer of snap_valid sits by the writer, 1.45 mm from its pin,
+# and the net carries 0.224 pF at slow (1.2: 0.102 pF), so the slow models read its hold 0.280 ns
+# pessimistic (1.2: 0.138 ns). The bound stays at 0.30 ns until the layout keeps that buffer at its pin.
 LIBERTY_OPTIMISM = 0.005
 LIBERTY_PESSIMISM = 0.30
 

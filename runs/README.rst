@@ -399,6 +399,16 @@ that a run did not reach are marked with a dash.
      - +0.052
      - 0
      - 0
+   * - `liberty_hold_model <liberty_hold_model.rst>`_
+     - model check of the 1.3 views traced to the ``snap_valid`` port net, views unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
