@@ -227,7 +227,7 @@ scan-shift: $(LAYOUT_DIR)/9_final.odb
 
 # Picture of the routed layout for the README
 picture: $(LAYOUT_DIR)/9_final.odb
-	python3 scripts/layout_picture.py $(LAYOUT_DIR)/9_final.def runs/layout.png $(LAYOUT_DIR)/reports/metal_change.txt
+	python3 scripts/layout_picture.py $(LAYOUT_DIR)/9_final.def runs/layout.png --used $(LAYOUT_DIR)/reports/metal_change.txt
 
 # Pin table of the integration notes, from the routed DEF
 pin-table: $(LAYOUT_DIR)/9_final.odb

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Layout picture: cells coloured by unit, macros and pins, with a legend, drawn with KLayout.
 
-Usage: python3 scripts/layout_picture.py DEF PNG [WIDTH]
+Usage: python3 scripts/layout_picture.py DEF PNG [WIDTH] [--used RECORD]
+
+With --used, the spare cells that a metal-only change's record lists as used are ringed in red.
 """
 
 import os
@@ -24,6 +26,7 @@ LEGEND = [
     ("u_mbist", "memory test (u_mbist, comparators)"), ("spare", "spare cells"),
     ("other", "clock tree, scan, top"), ("macro", "SRAM macro"), ("pin", "pin"),
 ]
+USED_COLOUR = 0xff0000
 OTHER_COLOUR = 0x17becf
 MACRO_COLOUR = 0xc0c0c0
 SKIPPED = ("sg13g2_fill", "sg13g2_decap")
@@ -95,10 +98,21 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    used = set()
+    if "--used" in arguments:
+        at = arguments.index("--used")
+        if at + 1 >= len(arguments):
+            sys.exit(__doc__)
+        with open(arguments[at + 1]) as handle:
+            used = {line.split()[1] for line in handle if line.startswith("used ")}
+        if not used:
+            sys.exit(f"layout picture: {arguments[at + 1]} lists no used spare cell")
+        del arguments[at:at + 2]
+    if len(arguments) < 2:
         sys.exit(__doc__)
-    def_file, png_file = sys.argv[1], sys.argv[2]
-    width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+    def_file, png_file = arguments[0], arguments[1]
+    width = int(arguments[2]) if len(arguments) > 2 else 800
 
     lef_dir = os.path.join(platform_dir(), "lef")
     sizes = cell_sizes([os.path.join(lef_dir, name) for name in os.listdir(lef_dir) if name.endswith(".lef")])
@@ -116,6 +130,9 @@ def main():
         layers[name] = layout.layer(len(layers) + 1, 0)
         colours[name] = colour
     layers["die"] = layout.layer(100, 0)
+    if used:
+        layers["used"] = layout.layer(102, 0)
+        colours["used"] = USED_COLOUR
 
     # Place a box for every cell, rotated sizes for the turned orientations
     for name, master, x, y, orientation in components:
@@ -134,6 +151,13 @@ def main():
         else:
             key = next((unit for unit in UNITS if name.startswith(unit)), "other")
         top.shapes(layers[key]).insert(box)
+        if name in used:
+            ring = round(25 * units)
+            outer = db.Box(box.left - ring, box.bottom - ring, box.right + ring, box.top + ring)
+            top.shapes(layers["used"]).insert(db.Region(outer) - db.Region(outer.enlarged(-round(6 * units), -round(6 * units))))
+    drawn = sum(1 for name, master, x, y, orientation in components if name in used)
+    if used and drawn != len(used):
+        sys.exit(f"layout picture: {len(used) - drawn} used spare cells are not in {def_file}")
     # Label each macro with its instance, the wrapper's name
     layers["text"] = layout.layer(101, 0)
     colours["text"] = 0x000000
@@ -153,7 +177,8 @@ def main():
     column_width = (die[2] - die[0]) // columns
     row_height = round(90 * units)
     swatch = round(50 * units)
-    for index, (key, title) in enumerate(LEGEND):
+    legend = LEGEND + ([("used", "spare cells used by the metal-only change")] if used else [])
+    for index, (key, title) in enumerate(legend):
         left = die[0] + (index % columns) * column_width
         bottom = die[1] - (index // columns + 1) * row_height - round(40 * units)
         top.shapes(layers[key]).insert(db.Box(left, bottom, left + swatch, bottom + swatch))

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Spare group table of a routed DEF, as reStructuredText for the integration notes.
 
-Usage: python3 scripts/spare_table.py DEF RST
+Usage: python3 scripts/spare_table.py DEF RST [RECORD]
 
 Each spare cell is named spare_<row>_<column>_<kind>. The table gives each group's bounding box of
 cell origins and the number of its cells, and the script fails on a DEF without spare cells or with a
-group that lacks a kind that another group has.
+group that lacks a kind that another group has. With the record of a metal-only change, a column
+gives the cells of each group that the change used, and the text counts the groups left whole.
 """
 
 import collections
@@ -26,9 +27,18 @@ def read_spares(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
-    source, target = sys.argv[1:]
+    source, target = sys.argv[1:3]
+    used = collections.defaultdict(list)
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as handle:
+            for line in handle:
+                match = re.match(r"^used spare_(\d+)_(\d+)_(\w+) ", line)
+                if match:
+                    used[(int(match.group(1)), int(match.group(2)))].append(match.group(3))
+        if not used:
+            sys.exit(f"SPARE TABLE FAIL: {sys.argv[3]} lists no used spare cell")
     groups = read_spares(source)
     if not groups:
         sys.exit(f"SPARE TABLE FAIL: no spare cells in {source}")
@@ -49,7 +59,7 @@ def main():
         "     - y from (um)",
         "     - y to (um)",
         "     - Cells",
-    ]
+    ] + (["     - Used by the metal-only change"] if used else [])
     for (row, column), cells in sorted(groups.items()):
         xs = [x for _, x, _ in cells.values()]
         ys = [y for _, _, y in cells.values()]
@@ -60,7 +70,7 @@ def main():
             f"     - {min(ys):.2f}",
             f"     - {max(ys):.2f}",
             f"     - {len(cells)}",
-        ]
+        ] + ([f"     - {', '.join(sorted(used.get((row, column), []))) or 'none'}"] if used else [])
     lines += [
         "",
         f"{len(groups)} groups of {len(kinds)} cells, {len(groups) * len(kinds)} in all. The cells of a group are "
@@ -68,6 +78,10 @@ def main():
         "",
     ]
     lines += [", ".join(f"``{kind}`` ({masters[kind]})" for kind in kinds) + "."]
+    if used:
+        cells = sum(len(kinds_used) for kinds_used in used.values())
+        lines += ["", f"The metal-only change of release 1.4 used {cells} cells of {len(used)} groups, and "
+                  f"{len(groups) - len(used)} groups are left whole."]
     with open(target, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"spare table: {len(groups)} groups of {len(kinds)} cells written to {target}")
