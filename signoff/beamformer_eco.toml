@@ -101,3 +101,194 @@ reason = "channel fill flags shown in STATUS, each one bit that changes once aft
 scheme = "synchroniser"
 from = ["lost"]
 reason = "registered lost-work flag shown in STATUS bit 5, one bit that changes once after a core reset"
+
+# Faults for the crossing checks of the testbench
+# The sign-off bench reaches the design through its ports only, so these checks are bound
+# into register_block by tb/run_bench.sh, and each fault is judged by that runner.
+[[fault]]
+name = "request_bus_late"
+patch = "tests/faults/request_bus_late.patch"
+command = "tb/run_bench.sh registers"
+says = "request bus changed before the response came back"
+
+[[fault]]
+name = "request_bus_early_change"
+patch = "tests/faults/request_bus_early_change.patch"
+command = "tb/run_bench.sh registers"
+says = "request bus changed before the core took it"
+
+[[fault]]
+name = "response_early"
+patch = "tests/faults/response_early.patch"
+command = "tb/run_bench.sh registers"
+says = "before the register side took it"
+
+# Fault for the latency checks, which tb/run_bench.sh binds into beam_unit
+[[fault]]
+name = "beam_stage_added"
+patch = "tests/faults/beam_stage_added.patch"
+command = "tb/run_bench.sh nominal"
+says = "has no sample in the port register 11 cycles later"
+
+# Faults for the schedule checks of the runner: covariance and solve time per candidate, and no
+# late drop in the burst runs, which the bench itself accepts
+[[fault]]
+name = "solve_late"
+patch = "tests/faults/solve_late.patch"
+command = "tb/run_bench.sh nominal"
+says = "from covariance start to weights written, above 2600"
+
+[[fault]]
+name = "deadline_short"
+patch = "tests/faults/deadline_short.patch"
+command = "tb/run_bench.sh burst"
+says = "candidates late, expected none"
+
+# Faults for the memory test checks of the testbench: a test write bit and a test address bit of one
+# IHP wrapper stuck, and one comparator that never sees a read
+[[fault]]
+name = "bist_din_stuck"
+patch = "tests/faults/bist_din_stuck.patch"
+command = "tb/run_bench.sh late_channel"
+says = "address 255: register 0x16 reads 0x80510011"
+
+[[fault]]
+name = "bist_addr_stuck"
+patch = "tests/faults/bist_addr_stuck.patch"
+command = "tb/run_bench.sh overrun"
+says = "MBIST_STATUS 0x00001802 at the end, expected 0x00000802"
+
+[[fault]]
+name = "compare_blind"
+patch = "tests/faults/compare_blind.patch"
+command = "tb/run_bench.sh overrun"
+says = "MBIST_STATUS 0x00000002 at the end, expected 0x00000802"
+
+# The release trace comparison, on copies of the built traces with one beam sample changed in the
+# current RTL's; make signoff builds them first
+[[fault]]
+name = "beam_sample_changed"
+build = "python3 tests/faults/change_beam_sample.py"
+command = "make trace-release-compare"
+says = "TRACE RELEASE FAIL"
+needs = ["build/trace_release/release_small.trace", "build/trace_release/current_small.trace", "build/trace_release/release_workload.trace", "build/trace_release/current_workload.trace"]
+
+# Planted faults for the project's own checks. The floorplan and scan commands mark the changed
+# database as up to date with -o, because the copy may hold only the built files under needs, and
+# make would otherwise rebuild the layout from synthesis.
+[[fault]]
+name = "ring_macro_turned"
+build = "tests/faults/turn_macro.sh build/eco/flow/9_final.def"
+command = "make -o build/eco/flow/9_final.odb check-floorplan CHECK_DEF=build/eco/flow/9_final.def"
+says = "FAIL  u_ring1 orientation R0 (plan MX)"
+needs = ["build/eco/flow/9_final.def"]
+
+[[fault]]
+name = "spare_input_untied"
+build = "python3 tests/faults/untie_spare.py build/eco/flow/9_final.def"
+command = "make -o build/eco/flow/9_final.odb check-spares"
+says = "is floating, not tied"
+needs = ["build/eco/flow/9_final.def", "build/eco/flow/reports/metal_change.txt"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py build/eco/flow/9_final.v"
+command = "make -o build/eco/flow/9_final.odb scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/eco/flow/9_final.v", "build/eco/flow/reports/scan_chains.txt"]
+
+[[fault]]
+name = "beam_gate_swapped"
+build = "python3 tests/faults/swap_gate.py build/eco/flow/9_final.v"
+command = "make traces"
+says = "TRACES DIFFER"
+needs = ["build/eco/flow/9_final.v", "build/eco/synth_sky130/beamformer.v"]
+# Committed hand-off views, refreshed from the final layout by make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+# View checks, each on a damaged copy of one built view
+[[fault]]
+name = "moved_lef_pin"
+build = "tclsh tests/faults/move_pin.tcl build/views/beamformer.lef beam_valid"
+command = "make check-lef"
+says = "LEF CHECK FAIL"
+needs = ["build/views/beamformer.lef", "build/eco/flow/9_final.def", "build/views_work/antenna.txt"]
+
+[[fault]]
+name = "dropped_model_arc"
+build = "tclsh tests/faults/drop_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib snap_valid"
+command = "make check-liberty"
+says = "snap_valid hold: model untimed"
+needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+# The tree stage's SRAM clock check, on a copy of its layout with a ring macro's clock moved to a far leaf
+[[fault]]
+name = "sram_clock_moved"
+build = "python3 tests/faults/move_sram_clock.py"
+command = "make check-sram-clocks"
+says = "SRAM CLOCKS FAIL: u_ring0 (u_ring0.u_macro) at slow"
+needs = ["build/flow/7_cts.def"]
+
+# Abstract checks, each on a damaged copy of the built abstract or of one built model
+[[fault]]
+name = "obstructed_abstract_pin"
+build = "tclsh tests/faults/obstruct_pin.tcl build/views/beamformer.lef beam_valid"
+command = "make check-abstract"
+says = "on an obstruction: {beam_valid on Metal3}"
+needs = ["build/views/beamformer.lef", "build/views/beamformer_func_typ_1p20V_25C.lib"]
+
+[[fault]]
+name = "lowered_supply_pin"
+build = "tclsh tests/faults/lower_supply_pin.tcl build/views/beamformer.lef VDD"
+command = "make check-abstract"
+says = "VDD has no TopMetal1 shape"
+needs = ["build/views/beamformer.lef", "build/views/beamformer_func_typ_1p20V_25C.lib"]
+
+[[fault]]
+name = "obstructed_lef_pin"
+build = "tclsh tests/faults/obstruct_pin.tcl build/views/beamformer.lef beam_valid"
+command = "make check-lef"
+says = "beam_valid: Metal3 obstruction over the pin or its way to the die edge"
+needs = ["build/views/beamformer.lef", "build/eco/flow/9_final.def", "build/views_work/antenna.txt", "build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "changed_model_area"
+build = "tclsh tests/faults/change_area.tcl build/views/beamformer_func_slow_1p08V_125C.lib"
+command = "make check-lef"
+says = "Liberty area 5275698.256 um2 of beamformer differs from the LEF size"
+needs = ["build/views/beamformer.lef", "build/eco/flow/9_final.def", "build/views_work/antenna.txt", "build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "optimistic_model_arc"
+# 30 ps: in the release 1.3 views the model reads snap_data[69]'s hold 17 ps pessimistic (1.2: 18 ps),
+# and the check allows 5 ps more than the flat block, so a shift of 22 ps or less passes unseen
+build = "tclsh tests/faults/optimistic_arc.tcl build/views/beamformer_func_slow_1p08V_125C.lib 'snap_data[69]' hold_rising -0.030"
+command = "make check-liberty"
+says = "snap_data[69] hold: model"
+needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+[[fault]]
+name = "internal_handoff_sdc"
+build = "tclsh tests/faults/internal_sdc.tcl build/views/beamformer_func_slow_1p08V_125C.sdc"
+command = "make check-handoff-sdc"
+says = "'get_pins' is not a port or clock query"
+needs = ["build/views/beamformer_func_slow_1p08V_125C.lib", "build/views/beamformer_scan_slow_1p08V_125C.lib", "build/views/beamformer_func_typ_1p20V_25C.lib", "build/views/beamformer_scan_typ_1p20V_25C.lib", "build/views/beamformer_func_fast_1p32V_m40C.lib", "build/views/beamformer_scan_fast_1p32V_m40C.lib"]
+
+# The change's own comparison of the changed DEF with the released one, on a copy with one wire of an
+# untouched net moved
+[[fault]]
+name = "held_wire_moved"
+build = "python3 tests/faults/move_held_wire.py build/eco/flow/9_final.def"
+command = "make eco-compare"
+says = "clknet_leaf_5_reg_clk changed but is not touched"
+needs = ["build/flow/9_final.def", "build/eco/flow/9_final.def", "build/eco/flow/reports/metal_change.txt"]

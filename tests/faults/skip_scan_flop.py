@@ -3,7 +3,7 @@
 
 import sys
 
-NETLIST = 'build/flow/9_final.v'
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else 'build/flow/9_final.v'
 SKIPPED = '\\u_regs.u_filling1_sync.stage1$_DFF_P_ '
 
 

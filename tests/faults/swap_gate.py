@@ -4,7 +4,7 @@
 import re
 import sys
 
-NETLIST = 'build/flow/9_final.v'
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else 'build/flow/9_final.v'
 FLOP = re.compile(r' (\\u_beam\.u_output\.beam_i\[3\]\$_DFF\w*)  ?\(')
 
 # Cell swaps that keep the pins, and the output pin to rename where they do not

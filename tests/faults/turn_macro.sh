@@ -2,7 +2,7 @@
 # Deliberate test bug: a ring macro turned in the routed DEF
 
 set -eu
-def=build/flow/9_final.def
+def=${1:-build/flow/9_final.def}
 
 # Turn u_ring1 from its planned MX (FS in DEF) to R0 (N), in place
 echo "turning u_ring1 from FS to N in $def"

@@ -4,16 +4,21 @@
 import re
 import sys
 
-DEF = 'build/flow/9_final.def'
+DEF = sys.argv[1] if len(sys.argv) > 1 else 'build/flow/9_final.def'
 
 with open(DEF) as handle:
     text = handle.read()
 
-# Find the first spare NAND input in the nets
+# Find the first spare NAND input on a tie net
 nets_start = text.index('\nNETS')
 nets_end = text.index('\nEND NETS')
 nets = text[nets_start:nets_end]
-found = re.search(r' \( (spare_\d+_\d+_nand) A \)', nets)
+found = None
+for entry in re.finditer(r'^\s*- spare_\d+_\d+_low\d+ [^;]*', nets, re.M):
+    pin = re.search(r' \( (spare_\d+_\d+_nand) A \)', entry.group(0))
+    if pin:
+        found = re.compile(r' \( (' + pin.group(1) + r') A \)').search(nets, entry.start())
+        break
 if not found:
     sys.exit(f'no spare NAND input found in the nets of {DEF}')
 
