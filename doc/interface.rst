@@ -222,8 +222,9 @@ except for ``TABLE_HI``.
    * - 0x00
      - ID
      - R
-     - 0x54424631
-     - Block identifier
+     - 0x54424632
+     - Block identifier. Release 1.4's layout reads 0x54424632 and release
+       1.3's 0x54424631, so that software can tell the two apart.
    * - 0x01
      - CONTROL
      - RW
@@ -246,7 +247,7 @@ except for ``TABLE_HI``.
      - see below
      - Bit 0: channel 0 filling; bit 1: channel 1 filling; bit 2: core idle;
        bit 3: core in reset; bit 4: table write refused (sticky, write 1 to
-       clear)
+       clear); bit 5: ``LOST``, work was lost (read-only, 1.4 layout)
    * - 0x05
      - CANDIDATES
      - R
@@ -350,6 +351,16 @@ read ``PEAK_WHERE``, ``PEAK`` and ``PEAK_WHERE`` again, and keep the pair if
 both stamps agree. Their reset values
 apply after a core reset. ``STATUS`` bits 0 to 2 come from the core, bit 3
 from the register side, and bit 4 lives on the register side.
+
+``STATUS`` bit 5, ``LOST``, reads 1 once any of ``DROPS_FULL``,
+``DROPS_LATE`` or ``OVERRUNS`` is not zero, so you can learn from a poll of
+the local ``STATUS`` alone that a candidate or a beam was lost, and then read
+the counters to see which. It is set in the core one ``clk`` cycle after a
+counter's first increment and reaches the register side through a two-flop
+synchronizer, so it reads 1 within one ``clk`` cycle and three ``reg_clk``
+cycles of the counter's change. Only the core reset clears it. A register
+reset keeps it, and a write to bit 5 is ignored. On the 1.3 layout bit 5
+reads 0.
 
 Writing ``CONTROL``, ``THRESHOLD`` or ``SCALE`` sends the whole
 configuration (all three) to the core in one transfer. The core uses it from
@@ -544,8 +555,8 @@ into the other domain. Both clocks must run while either reset is low.
    * - ``rst_n`` alone
      - Everything clears: input buffer, fill counts (each channel waits for
        492 snapshots again), search requests, detector history, queue, beam
-       slots, skid buffer, counters. The configuration takes its reset
-       values. The ring, covariance, factor and reference macros keep their
+       slots, skid buffer, counters, ``STATUS`` bit 5. The configuration
+       takes its reset values. The ring, covariance, factor and reference macros keep their
        contents, and the reference table stays valid. A memory test in
        progress ends, and the memory test registers clear except
        ``TABLE_LOADED``.
@@ -559,7 +570,8 @@ into the other domain. Both clocks must run while either reset is low.
        its reset values, so the search stops. Queued candidates and running
        beams go on.
      - All registers take their reset values, an access in progress is
-       abandoned without ``reg_ack``, and ``STATUS`` bit 4 clears.
+       abandoned without ``reg_ack``, and ``STATUS`` bit 4 clears. ``STATUS``
+       bit 5 keeps its value.
    * - Both
      - As for ``rst_n``.
      - As for ``reg_rst_n``.
