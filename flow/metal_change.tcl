@@ -220,6 +220,7 @@ set full_drop [pin_net [register u_detect.drops_full\[0\]] Q]
 set late_drop [pin_net [register u_solver.drops_late\[0\]] Q]
 set overrun [pin_net [register u_beam.overruns\[0\]] Q]
 set state_decode [pin_net [register u_regs.u_host.state_decode] Q]
+set state_finish [pin_net [register u_regs.u_host.state_finish] Q]
 set access_write [pin_net [register u_regs.u_host.access_write] Q]
 set read_flop(0) [register u_regs.u_host.reg_rdata\[0\]]
 set read_flop(1) [register u_regs.u_host.reg_rdata\[1\]]
@@ -446,13 +447,15 @@ connect $second_flop Q_N $sync_second_n
 connect $chain_to [[$chain_input getMTerm] getName] $sync_second
 lappend scan_ends "[$chain_to getName]/[[$chain_input getMTerm] getName]" after_synchronizer
 
-# A local read: the decode cycle of a read, the only cycle in which read data takes the value of a
-# local register at address 0x00 or 0x04
-set decode_n [new_net local_read_decode_n]
+# A local read: read data takes the value of a local register at address 0x00 or 0x04 in the decode
+# or finish cycle of a read. An access to these addresses never reaches the finish cycle, but the
+# read data register takes the local value there too, so the change must hold in that state as well.
+set update_n [new_net local_read_update_n]
 set local_read [new_net local_read]
-connect [spare $lost_group inverter0] A $state_decode
-connect [spare $lost_group inverter0] Y $decode_n
-connect [spare $id_group nor] A $decode_n
+connect [spare $sync_group nor] A $state_decode
+connect [spare $sync_group nor] B $state_finish
+connect [spare $sync_group nor] Y $update_n
+connect [spare $id_group nor] A $update_n
 connect [spare $id_group nor] B $access_write
 connect [spare $id_group nor] Y $local_read
 
@@ -488,7 +491,7 @@ connect [spare $sync_group oai] Y $read_new(5)
 connect $read_flop(5) D $read_new(5)
 
 # Every tapped net within the fanout limit
-foreach net [list $full_drop $late_drop $overrun $state_decode $access_write $status_select $id_select \
+foreach net [list $full_drop $late_drop $overrun $state_decode $state_finish $access_write $status_select $id_select \
     $lost_clock $sync_clock $lost_reset $scan_enable $lost $sync_second] {
     if {[signal_loads $net] > $max_fanout} {
         error "metal change: [$net getName] drives [signal_loads $net] pins"
