@@ -1871,6 +1871,236 @@ logic cell lies more than 150 um from every group. It runs among the
 project checks of ``make signoff``. The largest distance in release 1.2 is
 145.7 um (``runs/spare_cells.rst``).
 
+A cell that a metal-only change takes into use is listed in that change's
+record (``SPARE_USED``, the ``used`` lines of
+``build/eco/flow/reports/metal_change.txt``). The check then takes it as
+used: its output must drive a load and no input may float, while a cell
+that drives a net without being listed fails. The groups and the reach
+stay as built, because a used cell keeps its place.
+
+Metal-only change
+-----------------
+
+Release 1.4 is the 1.3 layout changed in its metal and via layers alone,
+with the spare cells, as a chip on a second metal set would be. It adds
+``STATUS`` bit 5 (``LOST``) and the new ``ID`` value, whose behaviour the
+register table of the interface specification gives. Every cell, fill
+cell and place of 1.3 stays, and so do the pins, the outline and the power
+grid. The frozen RTL, flow and constraints of 1.3 rebuild the 1.3 database
+exactly, and the change is a patch and three layout stages on a copy of
+that database.
+
+Netlist
+~~~~~~~
+
+The patch (``eco/rtl.patch``) adds a core flop ``lost``, a two-flop
+synchronizer ``u_regs.u_lost_sync`` into ``reg_clk`` and bit 5 of the
+``STATUS`` read value, and changes ``BLOCK_ID``. Synthesis of the patched
+RTL (``build/eco/synth``) gives 82,906 cells, 350 more than 1.3's 82,556,
+because it maps the register side's read multiplexer afresh. The three
+new registers are ``lost$_DFF_PN0_`` with ``or4_1`` of ``lost`` and the
+counters' bit 0 (nets ``_0112_``, ``_0144_`` and ``_0244_``, the same nets
+as in the 1.3 netlist) on its D pin, and ``u_regs.u_lost_sync.stage1`` and
+``stage2``. The layout takes the same function from spare gates. For the
+read data, ``reg_rdata`` takes the local value of address 0x00 or 0x04 in
+the decode or finish cycle of a read, so the change in that value is
+
+* bit 0: ``D0 xor id_read``, because ``ID`` bit 0 goes from 1 to 0,
+* bit 1: ``D1 xor id_read``, because bit 1 goes from 0 to 1,
+* bit 5: ``D5 or (status_read and lost_sync)``, because bit 5 of
+  ``STATUS`` read 0,
+
+where ``D0``, ``D1`` and ``D5`` are the 1.3 read data functions,
+``id_read`` is ``addr == 0x00 and not access_write and (state_decode or
+state_finish)`` and ``status_read`` the same for 0x04. No access to 0x00 or
+0x04 reaches the finish cycle, but the read data register would take the
+local value there, and equivalence compares every state, so the finish
+cycle is part of the term. The address decodes are nets of the released
+netlist: the gate that puts ``refused`` on read data bit 4 selects 0x04 on
+its A2 pin (``u_regs._0325_``) and 0x00 on C1 (``u_regs._0216_``), since
+``ID`` bit 4 is 1.
+
+Spares
+~~~~~~
+
+The change uses 19 cells of three groups near the register unit. The
+distances are Manhattan distances from the cell to the farthest pin that it
+joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Group
+     - Cells used
+     - Function
+   * - ``6_11``
+     - flop0, nor, aoi, nand, mux, xor
+     - ``lost`` (flop0) with its set term ``nand(nor(drops_full[0],
+       drops_late[0]), aoi(lost, lost, overruns[0]))`` and its scan
+       multiplexer; read data bit 1's XOR. Up to 235 um to the counters.
+   * - ``6_12``
+     - flop0, flop1, mux, nor, nand, oai, inverter0, inverter1, buffer
+     - The synchronizer (flop0, flop1) with the first stage's scan
+       multiplexer; ``nor(state_decode, state_finish)``; the ``STATUS``
+       term ``oai(nand(addr 0x04, local read), lost_sync_n, not D5)``; the
+       reset hold (inverter1 on the group's tie net); the scan-enable buffer.
+       Up to 261 um to the clock leaf's driver.
+   * - ``7_11``
+     - nor, nand, inverter0, xor
+     - The local read ``nor(not (decode or finish), access_write)``,
+       ``id_read`` and read data bit 0's XOR. Up to 271 um to the 0x00 decode.
+
+Group 7_10 and the two inverters and the oai left in 6_11 stay free. The
+change uses ``Q_N`` of the second synchronizer stage, so the ``STATUS``
+term needs no inverter.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each used flop hangs on a free-running leaf of its clock with room below
+the fanout limit of 8, found by query among the leaves of the flops it
+belongs with (E1 of the review). A gated leaf of the register unit's access
+gates or of the memory test would clock the flag only on an access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Clock leaf
+     - Loads before, after
+     - Reset
+   * - ``lost`` (spare_6_11_flop0)
+     - ``clknet_leaf_76_clk``, ungated ``clk`` leaf of the core register
+       side (``u_regs.u_core``)
+     - 2, 3
+     - ``net9928`` of the core flops' reset tree after the scan reset
+       multiplexer, 6 to 7 loads
+   * - first stage (spare_6_12_flop0)
+     - ``clknet_leaf_4_reg_clk``, leaf of the released status
+       synchronizers
+     - 3, 5
+     - held high by spare_6_12_inverter1 from the group's tie cell
+   * - second stage (spare_6_12_flop1)
+     - ``clknet_leaf_4_reg_clk``
+     - counted above
+     - as the first stage
+
+No leaf needed the group buffer one level up. Every other tapped net gains
+one load and stays within the limit: the counters' bit 0 (5 to 6, 4 to 5,
+5 to 6 loads), ``state_decode`` and ``state_finish`` (5 to 6),
+``access_write`` (2 to 3), the decodes (6 to 7, 4 to 5) and the scan
+enable net ``net16336`` (1 to 2), which feeds the group buffer that drives
+both multiplexer selects (E2). The stage stops if any tapped net exceeds 8.
+
+``lost`` joins chain 5 between ``u_regs.u_core.response_data[10]`` and
+``[15]`` (the nearest ``clk`` link, 59.5 um). The synchronizer joins the
+same chain at the end of its ``reg_clk`` part, between
+``u_regs.u_host.bus_data[11]`` and ``scan_lockup_5`` (253.8 um), with the
+second stage directly after the first. Chain 5 grows from 1,373 to 1,376
+flops, and the other seven keep 1,372 or 1,373. The stage writes the new
+lengths to its own ``reports/scan_chains.txt``, which the scan shift
+simulation reads.
+
+Stages
+~~~~~~
+
+``make eco`` runs three stages on ``build/flow/9_final.odb`` into
+``build/eco/flow``:
+
+#. ``flow/metal_change.tcl`` finds every object by query (registers by
+   their RTL names, spare cells by group, clock leaves, the reset tree and
+   the scan enable tree by tracing, chain links from the stitching report),
+   cuts the used spare inputs from their tie nets, connects the cells and
+   writes the touched nets (46) to ``reports/metal_change.txt``. It stops
+   if any cell changed, a spare is already in use or a net exceeds the
+   fanout limit.
+#. ``flow/metal_route.tcl`` routes the touched nets alone. The router moves
+   its neighbours' wires whatever their wire type, so every other net is
+   copied into special wires, which the router keeps as they are, and
+   marked special for the route. Afterwards the copies are removed, and
+   the stage stops if a held net's shapes changed, a touched net is left
+   unrouted or the router reports a violation on a touched net.
+#. ``flow/metal_finish.tcl`` checks antennas (a miss would be mended by
+   taking the branch up a layer, never with a diode, E3), times the
+   extracted layout, writes the new paths' slack to
+   ``reports/metal_timing.txt`` and saves ``9_final``. Hold would be
+   repaired with spare buffers and inverter pairs only. None was needed.
+
+``scripts/compare_metal_change.py`` then compares the 1.4 DEF with 1.3's
+and fails on any difference beyond the touched nets (components, pins,
+special nets, every other net's pins and wires, the via definitions).
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack in ns from ``reports/metal_timing.txt`` of ``make eco``, setup at
+slow and hold at fast, in the functional and shift modes. The crossing
+into the first stage is not timed and is listed as a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Setup
+     - Hold
+     - Shift setup
+     - Shift hold
+   * - ``lost`` D, from the counters
+     - 8.002
+     - 0.279
+     - 38.780
+     - 0.137
+   * - first stage D
+     - 8.672
+     - untimed
+     - 38.716
+     - 0.216
+   * - second stage D
+     - 39.136
+     - 0.099
+     - 39.136
+     - 0.099
+   * - ``reg_rdata[0]`` D
+     - 7.268
+     - 0.452
+     - 21.557
+     - 0.452
+   * - ``reg_rdata[1]`` D
+     - 8.136
+     - 0.496
+     - 22.082
+     - 0.496
+   * - ``reg_rdata[5]`` D
+     - 8.065
+     - 0.204
+     - 21.838
+     - 0.204
+   * - ``response_data[15]`` scan input, after ``lost``
+     - 8.326
+     - 0.216
+     - 38.618
+     - 0.216
+   * - ``scan_lockup_5`` D, after the synchronizer
+     - 19.223
+     - 0.086
+     - 19.223
+     - 0.086
+
+Sign-off
+~~~~~~~~
+
+``signoff/beamformer_eco.toml`` includes the change's locked limits (the
+block's limits with goals of at most 0 on cells added, removed, moved and
+resized). Its design, bench and ``files.synth`` are the patched RTL, the
+patched bench and the patched RTL's synthesis under ``build/eco``. Its
+``[frozen]`` table starts from the 1.3 DEF and keeps ``base_layers``,
+``ports``, ``pins``, ``pin_order`` and ``outline``, and the layers
+TopMetal1 and TopVia1, the grid's top. The new crossing ``lost`` is listed
+as a synchronizer. The masks that a second metal set needs are the layers
+that the router can touch: Metal1 (pin access) to Metal5 and Via1 to
+Via4. ``runs/metal_change.rst`` gives the layers that differ in the GDS.
+
 Clock tree
 ----------
 
