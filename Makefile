@@ -469,7 +469,7 @@ $(ECO_SKY130_DIR)/beamformer.v: $(ECO_SRC)/patched $(SDC) tools/synth.tcl
 # The change on a copy of the released routed database: spares connected as the patched netlist
 # requires, the touched nets routed with every other net's wires held, then checked and saved. The last
 # step compares the two DEFs and fails on any difference beyond the touched nets.
-.PHONY: eco eco-compare
+.PHONY: eco eco-compare gds-layers
 
 $(ECO_FLOW)/8_patched.odb: $(FLOW_DIR)/9_final.odb flow/metal_change.tcl $(FLOW_COMMON) $(SDC)
 	mkdir -p $(ECO_FLOW)/logs
@@ -489,6 +489,10 @@ $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/9_final.odb flow/gds.py
 	python3 flow/gds.py $(ECO_FLOW)/9_final.def $@
 
 eco: $(ECO_FLOW)/9_final.gds
+
+# GDS layers that differ between the released and the changed layout, the masks that the change needs
+gds-layers: $(ECO_FLOW)/9_final.gds
+	python3 scripts/gds_layer_diff.py $(FLOW_DIR)/9_final.gds $(ECO_FLOW)/9_final.gds
 
 eco-compare:
 	python3 scripts/compare_metal_change.py $(FLOW_DIR)/9_final.def $(ECO_FLOW)/9_final.def $(ECO_FLOW)/reports/metal_change.txt
