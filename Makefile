@@ -402,7 +402,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR)
 
 # Model, bench and unit tests
-.PHONY: test model-test cases bench unit signoff-function ci-check-floorplan signoff survivor6-proof \
+.PHONY: test model-test cases bench unit signoff-function eco-function ci-check-floorplan signoff survivor6-proof \
 	survivor101-proof
 
 model-test:
@@ -420,6 +420,12 @@ unit:
 # Sign-off checks of the function: bench, coverage and mutants
 signoff-function:
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
+
+# The same checks of the metal-only change's patched RTL and bench; CI runs the lock, design and bench
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+
+eco-function: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco_function --only $(ECO_FUNCTION_CHECKS)
 
 # Proof that mutant survivor 6 changes nothing that the correlator can reach
 survivor6-proof:

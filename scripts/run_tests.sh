@@ -43,6 +43,7 @@ step survivor6-proof scripts/prove_survivor6.sh
 step survivor101-proof scripts/prove_survivor101.sh
 step bench tb/run_bench.sh
 step function make signoff-function
+step eco-function make eco-function
 
 echo "== waiting for the layout flow"
 if wait "$layout_pid"; then
