@@ -7,8 +7,8 @@
 # clock port, with this latency from the port in ns:
 #
 #   clock     mean    early   late    register
-#   clk       0.716   0.680   0.751   u_corr.u_delay.ring[3].entry[0].value[11]$_DFF_P_/CLK
-#   reg_clk   0.432   0.410   0.454   u_regs.u_host.table_address[4]$_DFFE_PN0P_/CLK
+#   clk       0.716   0.680   0.751   u_corr.u_delay.ring[4].entry[2].value[22]$_DFF_P_/CLK
+#   reg_clk   0.433   0.411   0.455   u_regs.u_host.table_address[0]$_DFFE_PN0P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -57,22 +57,22 @@ set_output_delay -clock clk -max 9.249 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min -0.680 [get_ports {scan_out[*]}]
 
 # Register port on reg_clk
-set_input_delay -clock reg_clk -max 20.454 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -min 0.410 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -max 19.546 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min -0.410 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock reg_clk -max 20.455 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -min 0.411 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock reg_clk -max 19.545 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min -0.411 [get_ports {reg_ack reg_rdata[*]}]
 
 # Asynchronous resets
 # rst_n is asserted without a clock and passes the synchronizer's clear to every core flop; one core period bounds that spread.
-# The model's arc from rst_n counts the early clock latency of its synchronizer, 0.645 ns
+# The model's arc from rst_n counts the early clock latency of its synchronizer, 0.646 ns
 # here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 9.063 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 9.062 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asserted without a clock and passes the synchronizer's clear to every register-side flop; the same bound applies.
-# The model's arc from reg_rst_n counts the early clock latency of its synchronizer, 0.389 ns
+# The model's arc from reg_rst_n counts the early clock latency of its synchronizer, 0.392 ns
 # here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 9.319 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay 9.316 -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports reg_rst_n]
 

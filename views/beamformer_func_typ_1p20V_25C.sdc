@@ -7,8 +7,8 @@
 # clock port, with this latency from the port in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.057   1.004   1.109   u_corr.u_delay.ring[0].entry[5].value[26]$_DFF_P_/CLK
-#   reg_clk   0.646   0.614   0.679   u_regs.u_host.table_address[1]$_DFFE_PN0P_/CLK
+#   clk       1.057   1.004   1.110   u_detect.recent1[313]$_DFF_P_/CLK
+#   reg_clk   0.648   0.616   0.680   u_regs.u_host.scale[3]$_DFFE_PN0P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -39,40 +39,40 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Snapshot port on clk
-set_input_delay -clock clk -max 5.009 [get_ports {snap_valid snap_channel snap_data[*]}]
+set_input_delay -clock clk -max 5.010 [get_ports {snap_valid snap_channel snap_data[*]}]
 set_input_delay -clock clk -min 1.004 [get_ports {snap_valid snap_channel snap_data[*]}]
-set_output_delay -clock clk -max 2.791 [get_ports snap_ready]
+set_output_delay -clock clk -max 2.790 [get_ports snap_ready]
 set_output_delay -clock clk -min -1.004 [get_ports snap_ready]
 
 # Beam port on clk
-set_input_delay -clock clk -max 5.509 [get_ports beam_ready]
+set_input_delay -clock clk -max 5.510 [get_ports beam_ready]
 set_input_delay -clock clk -min 1.004 [get_ports beam_ready]
-set_output_delay -clock clk -max 3.291 [get_ports {beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error}]
+set_output_delay -clock clk -max 3.290 [get_ports {beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error}]
 set_output_delay -clock clk -min -1.004 [get_ports {beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error}]
 
 # Scan ports on clk, idle in operation
-set_input_delay -clock clk -max 11.109 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 11.110 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 1.004 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 8.891 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 8.890 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min -1.004 [get_ports {scan_out[*]}]
 
 # Register port on reg_clk
-set_input_delay -clock reg_clk -max 20.679 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -min 0.614 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -max 19.321 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min -0.614 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock reg_clk -max 20.680 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -min 0.616 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock reg_clk -max 19.320 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min -0.616 [get_ports {reg_ack reg_rdata[*]}]
 
 # Asynchronous resets
 # rst_n is asserted without a clock and passes the synchronizer's clear to every core flop; one core period bounds that spread.
-# The model's arc from rst_n counts the early clock latency of its synchronizer, 0.958 ns
+# The model's arc from rst_n counts the early clock latency of its synchronizer, 0.961 ns
 # here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 8.750 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.747 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asserted without a clock and passes the synchronizer's clear to every register-side flop; the same bound applies.
-# The model's arc from reg_rst_n counts the early clock latency of its synchronizer, 0.592 ns
+# The model's arc from reg_rst_n counts the early clock latency of its synchronizer, 0.597 ns
 # here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 9.116 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay 9.111 -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports reg_rst_n]
 

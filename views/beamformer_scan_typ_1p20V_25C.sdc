@@ -7,8 +7,8 @@
 # clock port, with this latency from the port in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.057   1.004   1.109   u_corr.u_delay.ring[0].entry[5].value[26]$_DFF_P_/CLK
-#   reg_clk   0.646   0.614   0.679   u_regs.u_host.table_address[1]$_DFFE_PN0P_/CLK
+#   clk       1.057   1.004   1.110   u_detect.recent1[313]$_DFF_P_/CLK
+#   reg_clk   0.648   0.616   0.680   u_regs.u_host.scale[3]$_DFFE_PN0P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -44,17 +44,17 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Ports on clk, including the core reset
-set_input_delay -clock clk -max 11.109 [get_ports {rst_n snap_valid snap_channel snap_data[*] beam_ready scan_in[*]}]
+set_input_delay -clock clk -max 11.110 [get_ports {rst_n snap_valid snap_channel snap_data[*] beam_ready scan_in[*]}]
 set_input_delay -clock clk -min 1.004 [get_ports {rst_n snap_valid snap_channel snap_data[*] beam_ready scan_in[*]}]
-set_output_delay -clock clk -max 8.891 [get_ports {snap_ready beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error scan_out[*]}]
+set_output_delay -clock clk -max 8.890 [get_ports {snap_ready beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error scan_out[*]}]
 set_output_delay -clock clk -min -1.004 [get_ports {snap_ready beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error scan_out[*]}]
 
 # Ports on reg_clk, including the register reset
-set_input_delay -clock reg_clk -max 10.679 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -min 0.614 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -max 9.321 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min -0.614 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock reg_clk -max 10.680 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -min 0.616 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock reg_clk -max 9.320 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min -0.616 [get_ports {reg_ack reg_rdata[*]}]
 
 # Test controls on clk
-set_input_delay -clock clk -max 11.109 [get_ports {scan_en scan_mode}]
+set_input_delay -clock clk -max 11.110 [get_ports {scan_en scan_mode}]
 set_input_delay -clock clk -min 1.004 [get_ports {scan_en scan_mode}]
