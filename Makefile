@@ -252,7 +252,7 @@ signoff: gds eco views trace-release
 		> $(CHECKS_DIR)/signoff.log 2>&1; \
 	wait $$checks; checked=$$?; \
 	tail -40 $(CHECKS_DIR)/signoff.log; \
-	grep -E "^(RESET-X|SCAN SHIFT|TRACES|SPARE CHECK|LEF CHECK|ABSTRACT CHECK|LIBERTY CHECK|HANDOFF SDC|FLOORPLAN|sky130)|^make.*Error" $(CHECKS_DIR)/project.log; \
+	grep -E "^(RESET-X|SCAN SHIFT|TRACES|SPARE CHECK|LEF CHECK|ABSTRACT CHECK|LIBERTY CHECK|HANDOFF SDC|FLOORPLAN|sky130|METAL CHANGE|GDS LAYERS)|^make.*Error" $(CHECKS_DIR)/project.log; \
 	tail -1 $(CHECKS_DIR)/signoff.log | grep -q -E "^SIGNOFF (PASS|OPEN)" && test $$checked -eq 0
 
 # Worst three paths of each group from the whole sign-off run's layout and parasitics, as a table for
@@ -359,9 +359,10 @@ clock-gates: $(LAYOUT_DIR)/9_final.odb
 	@grep -o "sg13g2_s*lgcp_[0-9] [^ ]*" $(LAYOUT_DIR)/9_final.v | awk '{sub(/^\\/, "", $$2); sub(/\..*/, "", $$2); print $$2}' \
 		| sort | uniq -c | awk '{total += $$1; print} END {print total, "clock gates"; exit total == 0}'
 
-# The project's own checks of the final layout, its views and the sky130 netlist
+# The project's own checks of the final layout, its views and the sky130 netlist, and the metal-only
+# change's comparison with the released layout
 project-checks: scan-shift reset-x traces final-floorplan check-spares check-lef check-abstract check-liberty check-handoff-sdc \
-	sky130-timing
+	sky130-timing eco-compare gds-layers
 
 final-floorplan: $(LAYOUT_DIR)/9_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT_DIR)/9_final.def
