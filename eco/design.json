@@ -79,7 +79,7 @@
       "+test=registers +stamps=544 +seed=6",
       "+test=core_reset +stamps=544 +seed=7",
       "+test=reg_reset +stamps=544 +seed=8",
-      "+test=burst +seed=9",
+      "+test=lost +case=burst +seed=9",
       "+test=reset_min +seed=10 +verilator+rand+reset+2",
       "+test=reset_min +seed=23 +verilator+rand+reset+2",
       "+test=late_channel +case=saturate +seed=11"
