@@ -101,3 +101,9 @@ reason = "channel fill flags shown in STATUS, each one bit that changes once aft
 scheme = "synchroniser"
 from = ["lost"]
 reason = "registered lost-work flag shown in STATUS bit 5, one bit that changes once after a core reset"
+
+# The change's bench on the release 1.3 RTL, which has no LOST and the old ID
+[[fault]]
+name = "change_without_rtl"
+build = "rm -f eco/rtl.patch build/eco/src/patched && make eco-src"
+fails = "bench"
