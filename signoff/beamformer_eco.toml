@@ -102,6 +102,12 @@ scheme = "synchroniser"
 from = ["lost"]
 reason = "registered lost-work flag shown in STATUS bit 5, one bit that changes once after a core reset"
 
+# The change's bench on the release 1.3 RTL, which has no LOST and the old ID
+[[fault]]
+name = "change_without_rtl"
+build = "rm -f eco/rtl.patch build/eco/src/patched && make eco-src"
+fails = "bench"
+
 # Faults for the crossing checks of the testbench
 # The sign-off bench reaches the design through its ports only, so these checks are bound
 # into register_block by tb/run_bench.sh, and each fault is judged by that runner.
