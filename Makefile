@@ -451,7 +451,7 @@ eco-src: $(ECO_SRC)/patched
 
 $(ECO_SRC)/patched: $(IHP_RTL) $(SDC) $(wildcard rtl/sky130/*.v) $(wildcard tb/*.sv tb/*.sh tb/models/* tb/unit/*) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints $(ECO_SRC)/
+	cp -r rtl tb constraints tests model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@echo "applied to $(ECO_SRC): $(ECO_PATCHES)"
 	touch $@
