@@ -332,8 +332,9 @@ power_activity = $(POWER_DIR)/$(POWER_RUN)/activity.$(if $(filter workload,$(POW
 
 .PHONY: test-power test-power-report
 
-test-power:
+test-power: $(RTL_SOURCE)/patched
 	POWER_BUILD=$(CURDIR)/$(POWER_DIR) POWER_NETLIST=$(CURDIR)/$(LAYOUT_DIR)/9_final.v POWER_THREADS=$(POWER_THREADS) \
+		POWER_BENCH_ROOT=$(CURDIR)/$(RTL_SOURCE) \
 		scripts/test_power.sh $(POWER_RUN)
 	$(MAKE) --no-print-directory test-power-report
 

@@ -7,6 +7,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 run=${1:-memory_test}
 build=${POWER_BUILD:-$root/build/test_power}
 netlist=${POWER_NETLIST:-$root/build/flow/9_final.v}
+# The benches of this checkout, or the tb/ folder under POWER_BENCH_ROOT (the metal-only change's patched copy)
+bench_root=${POWER_BENCH_ROOT:-$root}
 threads=${POWER_THREADS:-3}
 
 case $run in
@@ -50,13 +52,13 @@ models="$build/sg13g2_cells.v
 # slows the run about seventy times.
 if [ $run = memory_test ]; then
     top=test_power_tb
-    bench="tb/test_power_tb.sv"
+    bench="$bench_root/tb/test_power_tb.sv"
     trace="--trace-vcd"
     activity=$build/$run/activity.vcd
     arguments="+verilator+rand+reset+2 +activity=$activity"
 else
     top=beamformer_tb
-    bench="tb/beamformer_tb.sv tb/activity_dump.sv"
+    bench="$bench_root/tb/beamformer_tb.sv $bench_root/tb/activity_dump.sv"
     trace="--trace-saif -fno-gate"
     activity=$build/$run/activity.saif
     arguments="+activity=$activity +test=workload +seed=1 +period_ns=9.708"
