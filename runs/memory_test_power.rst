@@ -119,6 +119,31 @@ The macros' share is the same as in 1.2, since the test's accesses did not
 change. The clock tree takes 0.48 mW less, with 896 fewer flops in the
 solver.
 
+Release 1.4
+-----------
+
+``make test-power`` on the release 1.4 layout (final DEF
+26b77ffe6cc82f7fae98243fdd4aee11, the metal-only change of 1.3) took 11
+minutes at 3 threads, with the patched memory test power bench, which
+expects ``ID`` 0x54424632. The window again covers 20,490 cycles.
+
+.. code-block:: text
+
+   activity: 342296 signal pins, 339782 simulated, 1586 on ungated clock nets, 928 without (99.73% reached)
+   power sequential       7.352 mW (internal 6.871, switching 0.473, leakage 0.0078)
+   power combinational    2.690 mW (internal 0.696, switching 1.985, leakage 0.0099)
+   power clock            4.436 mW (internal 2.231, switching 2.204, leakage 0.0016)
+   power macro           33.217 mW (internal 33.214, switching 0.000, leakage 0.0034)
+   TEST POWER total 59.51 mW (macros 45.03 mW)
+     VDD worst at rebuffer7528 VDD Metal1 851.9780 1209.1530 over 298384 terminals
+   TEST IR VDD worst 3.95 mV (0.330%) limit 3%
+     VSS worst at FILLER_377_4673 VSS Metal1 2255.0400 1440.1800 over 298378 terminals
+   TEST IR VSS worst 2.84 mV (0.237%) limit 3%
+   TEST POWER PASS
+
+The change adds three flops and 16 gates that the test leaves idle but for
+their clocks, so the power rises by 0.02 mW and the drop does not move.
+
 Fails seen
 ----------
 
