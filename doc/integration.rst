@@ -5,9 +5,10 @@ The beamformer is delivered as a hard block for IHP SG13G2, 3207.36 x
 1617.84 um, with six SRAM macros inside. This page is for you if you place
 it in the chip: where the pins and supplies are, what the clocks, resets
 and test ports expect, and what each view leaves out. The figures are those
-of the release 1.3 layout (commit 63ae0e8): its views, the whole sign-off
-run of ``make signoff`` on it and the project checks (``make
-project-checks``) on it.
+of the release 1.4 layout, the metal-only change of release 1.3: its views,
+the whole sign-off run of ``make signoff`` on it and the project checks
+(``make project-checks``) on it. Where a figure is release 1.3's, the text
+says so.
 
 Pins
 ----
@@ -77,16 +78,18 @@ the registers is:
      - ``reg_clk``
    * - slow_1p08V_125C
      - 1.646 (1.564 to 1.728)
-     - 1.020 (0.968 to 1.070)
+     - 1.023 (0.970 to 1.072)
    * - typ_1p20V_25C
-     - 1.057 (1.004 to 1.109)
-     - 0.646 (0.614 to 0.679)
+     - 1.057 (1.004 to 1.110)
+     - 0.648 (0.616 to 0.680)
    * - fast_1p32V_m40C
      - 0.716 (0.680 to 0.751)
-     - 0.432 (0.410 to 0.454)
+     - 0.433 (0.411 to 0.455)
 
-The latencies are those of ``make views`` on the 1.3 layout (release 1.2:
-1.855 and 1.100 ns at slow). The register
+The latencies are those of ``make views`` on the 1.4 layout. The two
+loads that the change added to a ``reg_clk`` leaf moved the ``reg_clk``
+figures by up to 3 ps against 1.3 (release 1.2: 1.855 and 1.100 ns at
+slow). The register
 skew inside the block is in ``build/flow/reports/clock_tree.txt`` for each
 clock, corner and clock gate. Sign-off measures the skew among the port
 registers at 0.186 ns at most (``runs/release_1_3.rst``), against 0.212 ns
@@ -173,49 +176,49 @@ their latency in its header. The resulting budget at the pins is:
    * - ``snap_valid``, ``snap_channel``, ``snap_data``
      - input, max and min
      - 5.628, 1.564
-     - 5.009, 1.004
+     - 5.010, 1.004
      - 4.651, 0.680
    * - ``snap_ready``
      - output, max and min
      - 2.172, -1.564
-     - 2.791, -1.004
+     - 2.790, -1.004
      - 3.149, -0.680
    * - ``beam_ready``
      - input, max and min
      - 6.128, 1.564
-     - 5.509, 1.004
+     - 5.510, 1.004
      - 5.151, 0.680
    * - ``beam_`` outputs
      - output, max and min
      - 2.672, -1.564
-     - 3.291, -1.004
+     - 3.290, -1.004
      - 3.649, -0.680
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - input, max and min
-     - 21.070, 0.968
-     - 20.679, 0.614
-     - 20.454, 0.410
+     - 21.072, 0.970
+     - 20.680, 0.616
+     - 20.455, 0.411
    * - ``reg_ack``, ``reg_rdata``
      - output, max and min
-     - 18.930, -0.968
-     - 19.321, -0.614
-     - 19.546, -0.410
+     - 18.928, -0.970
+     - 19.320, -0.616
+     - 19.545, -0.411
    * - ``rst_n``
      - bound to every flop
-     - 8.199
-     - 8.750
-     - 9.063
+     - 8.195
+     - 8.747
+     - 9.062
    * - ``reg_rst_n``
      - bound to every flop
-     - 8.757
-     - 9.116
-     - 9.319
+     - 8.749
+     - 9.111
+     - 9.316
 
-The delays are those of the hand-off SDC files of the 1.3 layout in
+The delays are those of the hand-off SDC files of the 1.4 layout in
 ``views/``. In mode shift every ``clk`` input takes the late ``clk``
 latency plus 10 ns as its maximum (11.728 ns at slow) and every ``clk``
 output 10 ns less the late latency (8.272 ns at slow), with the same
-minimums as above. The ``reg_clk`` ports take 11.070 and 8.930 ns at
+minimums as above. The ``reg_clk`` ports take 11.072 and 8.928 ns at
 slow.
 
 The timing model's reset arcs count the synchronizer's clock latency,
@@ -233,10 +236,13 @@ more would fail ``make check-liberty`` (``runs/handoff_timing.rst``). Each
 input pin's capacitance is a range: the routed pin net as the high end and
 its receivers alone as the low end, so that your timer loads its driver
 with the low end on early paths and the high end on late ones. In the
-project checks of the 1.3 layout the models read up to 0.280 ns less hold
+project checks of the 1.4 layout the models read up to 0.280 ns less hold
 slack than the flat block at slow, at ``snap_valid``, 0.143 ns less at
 typical and 0.084 ns less at fast, and at their closest 0.002 to 0.007 ns
-less. The check prints only that range, so how many ports lie close to
+less. The 0.280 ns comes from the layout: ``snap_valid``'s port buffer
+sits 1.45 mm from its pin, so the port net carries 0.224 pF, and the
+model loads your driver with the receivers' 0.003 pF on early paths, as it
+must for any driver (``runs/liberty_hold_model.rst``). The check prints only that range, so how many ports lie close to
 the flat block was not counted for 1.1 to 1.3 (546 of 692 slacks within
 0.02 ns in 1.0.1).
 
@@ -253,7 +259,7 @@ of the obstruction. The timing models give the outline's area, 5,188,995
 um2, as the LEF does. ``make check-abstract`` places the block from its LEF
 and Liberty alone in a small top level, with a top pin in front of every
 signal pin and TopMetal2 straps on the supply pins, and routes it
-(``runs/abstract.rst``). On the 1.3 abstract it routed with no violation
+(``runs/abstract.rst``). On the 1.4 abstract it routed with no violation
 in the project checks. Inside the block every macro has a halo of 15 um.
 Leave the die edge free of your own wires on Metal2 to Metal5 in front of
 the pins.
@@ -282,13 +288,18 @@ The block has full scan in 8 chains, from ``scan_in[k]`` to
      - 1,373
      - 1,372
      - 1,372
-     - 1,373
+     - 1,376
      - 1,372
      - 1,373
 
-The chains hold 10,979 flops in the 1.3 layout, 866 fewer than in
-release 1.2 (1,480 or 1,481 a chain), since the solver keeps its factor
-in the factor macro. The 222 flops of the spare cells are in no chain. The scan shift simulation of the
+The chains hold 10,982 flops in the 1.4 layout. Release 1.3 had 10,979,
+866 fewer than release 1.2 (1,480 or 1,481 a chain), since the solver
+keeps its factor in the factor macro, and 1.4 adds three to chain 5:
+``lost`` after ``u_regs.u_core.response_data[10]``, and the ``LOST``
+synchronizer's two flops ahead of ``scan_lockup_5``. The first takes its
+scan input through a spare multiplexer, since the spare flops are not scan
+flops, and so does the synchronizer's first stage. The 219 unused flops of
+the spare cells are in no chain. The scan shift simulation of the
 project checks shifts every chain of the routed netlist (``SCAN SHIFT
 PASS``).
 
@@ -441,9 +452,10 @@ build.
 
 The timing models read up to 0.30 ns less slack than the flat block at a
 port and at most 5 ps more before ``make check-liberty`` fails. On the
-1.3 layout none reads more, at any corner or in either mode. The most
+1.4 layout none reads more, at any corner or in either mode. The most
 pessimistic arc is ``snap_valid``'s hold in the slow models, 0.280 ns
-below the flat block (1.2: 0.138 ns).
+below the flat block (1.2: 0.138 ns), for the reason given in Port
+budgets.
 
 Open items
 ----------
