@@ -1823,8 +1823,10 @@ flops, so the spares stay out of the 8 chains. The floorplan check counts
 them apart from the chain flops.
 
 To use a spare gate, you take its inputs off the tie net and connect them
-to the new logic. A used spare flop takes its clock through the group's
-buffer from a clock net with room below the fanout limit of 8.
+to the new logic. A used spare flop takes its clock from a free-running
+leaf with room below the fanout limit of 8, or, where the leaf is full,
+through the group's buffer from the net one level up (`Metal-only
+change`_).
 
 Grid
 ~~~~
