@@ -245,7 +245,7 @@ SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS ?=
 CHECKS_DIR = build/checks
 
-signoff: gds eco views trace-release
+signoff: gds eco eco-synth views trace-release
 	mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory -k project-checks > $(CHECKS_DIR)/project.log 2>&1 & checks=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) \
