@@ -20,3 +20,24 @@ beamformer,setup_slack_ns,0.370629
 beamformer,synth_cells,82556
 beamformer,timed_endpoints,49350
 beamformer,wire_length_um,5.29078e+06
+beamformer_eco,beam_latency_spread,0
+beamformer_eco,bench_beam_latency_cycles,11
+beamformer_eco,bench_corr_cycles,2143
+beamformer_eco,bench_drops_full,3
+beamformer_eco,bench_mbist_cycles,20490
+beamformer_eco,bench_slot_candidates,48
+beamformer_eco,bench_solve_step_cycles,4
+beamformer_eco,cell_area_um2,1.51547e+06
+beamformer_eco,core_area_um2,5.08409e+06
+beamformer_eco,die_area_um2,5.189e+06
+beamformer_eco,die_aspect,1.9825
+beamformer_eco,excepted_endpoints,580
+beamformer_eco,exceptions,12
+beamformer_eco,hold_slack_ns,0.051932
+beamformer_eco,max_delays_ns,9.708
+beamformer_eco,period_ns,9.708
+beamformer_eco,power_mw,35.7392
+beamformer_eco,setup_slack_ns,0.370618
+beamformer_eco,synth_cells,82906
+beamformer_eco,timed_endpoints,49358
+beamformer_eco,wire_length_um,5.29457e+06
