@@ -991,3 +991,124 @@ changes on the 1.2 netlist (``runs/tree_and_hold.rst``), and
      - See ``release_1_3``.
      - ``make signoff`` and ``signoff run --release``.
      - ``release_1_3``
+
+Metal-only change
+-----------------
+
+Release 1.4 changes the 1.3 layout in its metal and via layers alone, for
+``STATUS`` bit 5 (``LOST``) and the new ``ID``. Rows E1 to E4 are the
+findings of the review of the plan's section on the change, and rows M1 to
+M7 the items of the job. The last column names the run records:
+``metal_change`` is the record of the change's stages and checks
+(``runs/metal_change.rst``), ``release_1_4`` the release runs
+(``runs/release_1_4.rst``) and ``liberty_hold_model`` the cause of the
+models' hold pessimism (``runs/liberty_hold_model.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 22 26 20
+
+   * - #
+     - Finding or change
+     - Figure or case
+     - Fix
+     - Covered by
+   * - E1
+     - A used flop on a gated leaf (the register unit's access gates, the
+       memory test's gate) is clocked only on an access, so firmware that
+       polls the local ``STATUS`` never sees ``LOST``, and a synchronizer
+       there returns a value two reads old. A buffer hung on a full leaf
+       makes 9 loads.
+     - ``lost`` on the response gate's leaf; a poll of ``STATUS`` alone
+       after the first drop.
+     - The stage takes each flop's clock from a free-running leaf with
+       room, found by tracing the leaves of the core register side's flops
+       (``clknet_leaf_76_clk``, 2 to 3 loads) and of the status
+       synchronizers (``clknet_leaf_4_reg_clk``, 3 to 5), and stops on a
+       gated leaf or a full net.
+     - Equivalence of the changed netlist with the patched RTL; the bench
+       case ``lost`` polls the local ``STATUS`` alone; electrical check.
+       ``metal_change``, ``release_1_4``
+   * - E2
+     - Every scan-enable leaf drives 8 pins, so a multiplexer select on the
+       nearest leaf makes 9.
+     - Both selects on a scan-enable leaf.
+     - Both selects hang on spare_6_12_buffer, fed from ``net16336`` (1 to
+       2 loads); the second synchronizer stage follows the first in the
+       chain directly. Chain 5 grows from 1,373 to 1,376 flops.
+     - Electrical check; scan shift simulation on the new lengths.
+       ``metal_change``, ``release_1_4``
+   * - E3
+     - The released ECO stage mends antennas with diodes, and the router
+       moves neighbouring wires and clock trunks, which shifts hold on paths
+       that the change never named.
+     - A branch of about a millimetre on a counter's bit 0.
+     - The route stage holds every other net as special wires and routes
+       the 46 touched nets alone; no diode (an antenna miss would be taken
+       up a layer); the stages stop on a changed held net, a router or
+       antenna violation or a changed cell, and the DEF comparison fails on
+       any difference beyond the touched nets.
+     - ``frozen`` (base layers, locked goals on cells), ``nets_rerouted``,
+       ``antenna``, hold at fast; fault ``held_wire_moved``.
+       ``metal_change``, ``release_1_4``
+   * - E4
+     - The register unit bench and the memory test power bench also expect
+       ``ID`` 0x54424631, and the spare check fails every used spare input
+       as not tied.
+     - ``make check-spares`` on the changed layout.
+     - The bench patch changes every bench that names the value; the spare
+       check reads the change's record and takes its 19 cells as used.
+     - Project checks on the 1.4 layout; fault ``spare_input_untied``.
+       ``release_1_4``
+   * - M1
+     - Specification first.
+     - ``doc/interface.rst``: ``STATUS`` bit 5 with latency and reset
+       rules, ``ID`` of each layout. ``doc/plan.rst``, Metal-only change.
+     - The netlist, spares, clocks, resets, scan, loads, timing,
+       ``[frozen]`` settings and expected masks in the plan.
+     - ``metal_change``
+   * - M2
+     - Patch of the RTL and benches.
+     - ``eco/rtl.patch``, ``eco/bench.patch``; the sign-off bench on the
+       1.3 RTL.
+     - The patched bench checks ``ID``, ``LOST`` at 0 without loss, set
+       within its latency of the first drop and overrun, kept through a
+       register reset and a write of 1, cleared by the core reset.
+     - Bench, coverage and mutants of the patched design; fault
+       ``change_without_rtl``. ``release_1_4``
+   * - M3
+     - The ECO stage on a copy of the routed database.
+     - 19 spare cells of groups 6_11, 6_12 and 7_11; 46 touched nets.
+     - ``make eco`` (``flow/metal_change.tcl``, ``metal_route.tcl``,
+       ``metal_finish.tcl``); the 1.3 DEF rebuilt first.
+     - ``metal_change``, ``release_1_4``
+   * - M4
+     - Sign-off of the change.
+     - ``signoff/beamformer_eco.toml``.
+     - Locked limits, patched design and synthesis, ``[frozen]`` from the
+       1.3 DEF, the new crossing listed.
+     - ``release_1_4``
+   * - M5
+     - Project checks and records on 1.4.
+     - Scan shift, reset-X, traces, floorplan, spares, LEF, abstract,
+       models, hand-off SDC, DEF comparison, GDS layers.
+     - ``make project-checks`` on the changed layout.
+     - ``release_1_4``, ``metal_change``
+   * - M6
+     - The models read ``snap_valid``'s hold 0.280 ns below the flat block
+       at slow (1.2: 0.138 ns), past the old bound of 0.25 ns.
+     - Its port buffer sits 1.45 mm from the pin, so the port net carries
+       0.224 pF (1.2: 0.102 pF), and the model loads the chip's driver with
+       the receivers' 0.003 pF on early paths; with the whole net as that
+       load the model reads +0.001 ns.
+     - The cause lies in the layout, so the views and the check stay as
+       they are and the bound stays at 0.30 ns with this reason in the
+       Makefile. A layout that keeps the snapshot port's buffers at their
+       pins is the fix for a later netlist.
+     - ``liberty_hold_model``
+   * - M7
+     - Release 1.4 from an empty build folder.
+     - See ``release_1_4``.
+     - ``make signoff`` (the 1.3 database rebuilt, the change applied, its
+       whole sign-off) and ``signoff run --release``.
+     - ``release_1_4``

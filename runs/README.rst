@@ -399,6 +399,26 @@ that a run did not reach are marked with a dash.
      - +0.052
      - 0
      - 0
+   * - `metal_change <metal_change.rst>`_
+     - metal-only change of the 1.3 layout with 19 spare cells, 46 nets routed with every other net held
+     - 95,135
+     - 2.70
+     - 53.1%
+     - +0.434
+     - 0
+     - +0.067
+     - 0
+     - 0
+   * - `release_1_4 <release_1_4.rst>`_
+     - whole sign-off of ``make signoff`` from an empty build at e163a47 and the release run at c603b03
+     - 95,135
+     - 2.70
+     - 53.1%
+     - +0.371
+     - 0
+     - +0.052
+     - 0
+     - 0
    * - `liberty_hold_model <liberty_hold_model.rst>`_
      - model check of the 1.3 views traced to the ``snap_valid`` port net, views unchanged
      - -
@@ -439,6 +459,10 @@ The ``tree_and_hold`` row gives sign-off's figures from ``--only timing``.
 The ``factor_store`` row gives the flow's own figures of layout D, and the ``release_1_3`` row
 sign-off's figures of the same layout, built again from an empty build folder at the release
 commit. Area there is the standard cells and the six macros (1,515,472 and 1,185,224 um2).
+
+The ``metal_change`` row gives the flow's own figures of the changed layout (``reports/metal_timing.txt``),
+and the ``release_1_4`` row sign-off's figures of the same layout, built again from an empty build
+folder.
 
 The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
 (setup at slow, hold at fast).
