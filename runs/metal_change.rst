@@ -191,10 +191,11 @@ Before the release build, sign-off's groups were run one at a time on the
 working build (``--only``, each with its own ``--out``): logic and timing,
 then ``equiv``, ``frozen`` and ``crossings`` again after the fix above,
 ``layout``, ``rtl``, and the bench with ``gatesim``. Each passed after the
-fix. The project checks then passed on the same layout: scan shift with
-chain 5 at 1,376 flops, reset-X on the patched RTL, traces (IHP and sky130
-netlists identical, the memory test case included), the final floorplan,
-the spare check with the 19 cells counted as used, LEF, abstract, models,
-hand-off SDC, sky130 timing (+0.073 ns), the DEF comparison and the GDS
-layers. The release runs in ``runs/release_1_4.rst`` repeat all of them
+fix. The project checks passed on the working build too: scan shift
+with chain 5 at 1,376 flops, reset-X on the patched RTL and the spare
+check with the 19 cells counted as used (these three on the first
+version, before the fix, which changed no chain and swapped one used cell
+for another), and on the fixed layout traces (IHP and sky130 netlists
+identical, the memory test case included), the final floorplan, LEF, abstract, models, hand-off SDC, sky130 timing
+(+0.073 ns), the DEF comparison and the GDS layers. The release runs in ``runs/release_1_4.rst`` repeat all of them
 from an empty build folder.
