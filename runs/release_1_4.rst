@@ -38,9 +38,9 @@ clean clone.
      - started at 08:21
    * - CI
      - ``.ci/run`` in a clean clone, ``HOME`` empty
-     - e163a47
-     - 17 passed, 0 failed
-     - 19 min
+     - e163a47, c603b03
+     - 17 passed, 0 failed, each time
+     - 19 min, 20 min
 
 The build gave the 1.3 DEF again (79c3e1409a062e8ee9fa796cd592a44b, the
 DEF of release 1.3), and the change gave the same 1.4 DEF
@@ -204,4 +204,6 @@ CI
 ``.ci/run`` on a clean clone of e163a47 with an empty ``HOME`` passed its
 17 steps in 19 minutes, the change's lock, design and bench checks (``make
 eco-function``, 60 s) among them. Commit c603b03 changes only the
-Makefile's ``signoff`` target, which CI does not run.
+Makefile's ``signoff`` target, which CI does not run, and ``.ci/run`` on a
+clean clone of c603b03 passed the same 17 steps in 20 minutes, beside the
+release run.
