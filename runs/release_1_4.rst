@@ -34,8 +34,8 @@ clean clone.
    * - Release
      - ``signoff run signoff/beamformer_eco.toml --release -j 8 --out build/signoff/release``
      - c603b03
-     - not finished when this record was first written
-     - started at 08:21
+     - SIGNOFF FAIL, 32 passed, failed: goals (cell area) alone; record 23 of 23
+     - 46 min
    * - CI
      - ``.ci/run`` in a clean clone, ``HOME`` empty
      - e163a47, c603b03
@@ -76,7 +76,8 @@ the working build had synthesized (MD5 a0072483af457d9dd58116eb5c1c220b),
 and ``signoff run --only size,equiv --record`` passed both checks and
 recorded ``synth_cells`` 82,906. The release run below repeats every check
 on that build. No run of ``make signoff`` from an empty folder at c603b03
-was made, so the closure at one stroke rests on the release run.
+was made, so a closure in one run of the fixed target rests on the
+release run, on the same build.
 
 The bench check noted that the twelve runs took 44 s in all (1.3: 60 s),
 above its 40 s. ``runs/signoff.csv`` holds this run's ``--record`` under
@@ -173,6 +174,28 @@ The project's checks, run beside it, all passed:
 The control mutants' survivor is again the covariance unit's ``hold_seg``
 condition, whose proof (``make survivor101-proof``) ran in CI. No mutant
 was drawn in the change's logic.
+
+Release run
+-----------
+
+.. code-block:: text
+
+   PASS  rebuilt lock design size structure crossings grid equiv parasitics electrical corners slack bench
+   PASS  placement antenna exceptions constrained clocks sdc frozen coverage power macros gatesim lvs routing
+   PASS  drc          3 of 3 items passed, 1114 s      (the kit's extra rules not run at over 10,000 cells, SRAMs black boxes)
+   PASS  rtl ir mutants
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        16 of 17 items passed, 0 s       (cell_area_um2 1.5155e+06, at most 1.45e+06)
+   PASS  faults       25 of 25 items passed, 1575 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL beamformer_eco (not signed off): 32 passed; failed: goals; not applicable: levels
+
+Every check of the change passed but the cell area goal, which a release
+run cannot leave open. ``gatesim`` passed all 24 items here, the patched
+bench's twelve runs on the synthesized and the final netlist, and
+``size`` and ``equiv`` passed as in the closure's second step. Every
+recorded figure lay within 2% of ``runs/signoff.csv``. The bench check
+noted 42 s for the twelve runs.
 
 Masks and timing
 ----------------
