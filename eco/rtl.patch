@@ -36,7 +36,30 @@
      input  wire [15:0] candidates,
      input  wire [15:0] drops_full,
      input  wire [15:0] drops_late,
-@@ -96,7 +97,7 @@
+@@ -48,17 +49,20 @@
+ );
+ 
+     // each reset seen in the other domain
++    // Assertion is synchronized as well as release, because each domain
++    // takes decisions on the other's reset. An asynchronous copy would reach
++    // the flops of the access sequence at different times.
+     wire core_up;
+     wire reg_up;
+ 
+-    reset_sync u_core_reset_seen (
++    reset_seen u_core_reset_seen (
+         .clk(reg_clk),
+         .rst_n_in(core_rst_n),
+         .scan_mode(scan_mode),
+         .rst_n_out(core_up)
+     );
+ 
+-    reset_sync u_reg_reset_seen (
++    reset_seen u_reg_reset_seen (
+         .clk(clk),
+         .rst_n_in(reg_rst_n),
+         .scan_mode(scan_mode),
+@@ -96,7 +100,7 @@
      // core status bits for STATUS
      // These synchronizers have no reset, so that STATUS is right in the
      // first cycle after a register reset.
@@ -45,7 +68,7 @@
  
      sync_bit u_filling0_sync (
          .clk(reg_clk),
-@@ -119,6 +120,13 @@
+@@ -119,6 +123,13 @@
          .q(core_status[2])
      );
  
@@ -88,3 +111,54 @@
              8'h10: local_value = {24'd0, table_address};
              8'h11: local_value = table_low;
              default: local_value = 32'd0;
+@@ -170,12 +170,16 @@
+         .gated_clk(update_clk)
+     );
+ 
+-    wire table_refused = finish_in_reset | response_data[0];
++    // The core's end of the link clears at once, and its cleared response
++    // toggle can pass the synchronizer a cycle before core_up falls. An access
++    // that ends as the core goes down is therefore finished as in reset.
++    wire finished_in_reset = finish_in_reset | !core_up;
++    wire table_refused = finished_in_reset | response_data[0];
+ 
+     reg [31:0] response_value;
+ 
+     always @(*) begin
+-        if (state_finish & !finish_in_reset & read_core)
++        if (state_finish & !finished_in_reset & read_core)
+             response_value = response_data;
+         else if (write_table)
+             response_value = {31'd0, state_finish ? table_refused : 1'b1};
+--- a/rtl/reset_sync.v
++++ b/rtl/reset_sync.v
+@@ -31,3 +31,29 @@
+     );
+ 
+ endmodule
++
++// Reset seen in another domain
++
++module reset_seen (
++    input  wire clk,
++    input  wire rst_n_in,
++    input  wire scan_mode,
++    output wire rst_n_out
++);
++
++    reg stage1;
++    reg stage2;
++
++    always @(posedge clk) begin
++        stage1 <= rst_n_in;
++        stage2 <= stage1;
++    end
++
++    reset_mux u_bypass (
++        .functional_rst_n(stage2),
++        .test_rst_n(rst_n_in),
++        .scan_mode(scan_mode),
++        .rst_n_out(rst_n_out)
++    );
++
++endmodule
