@@ -320,11 +320,12 @@ in production test or at power-up, before the table load:
 1. Hold ``CONTROL`` at 0 and let the core go idle: ``STATUS`` bit 2 reads 1
    once no search is running or queued and the solver is idle. Running
    beams must have ended (the start is refused while one is active).
-2. Write ``MBIST_CONTROL`` = 0xB5000001.
-3. Read ``MBIST_STATUS`` (0x15) until ``DONE`` (bit 1) is set, which takes
-   20,490 ``clk`` cycles, 0.199 ms at 103 MHz, or about 5,000 ``reg_clk``
-   cycles. ``REFUSED`` (bit 2) set instead means that the start was
-   refused.
+2. Write ``MBIST_CONTROL`` = 0, which clears ``REFUSED``, then
+   0xB5000001.
+3. Read ``MBIST_STATUS`` (0x15). ``REFUSED`` (bit 2) set means that the
+   start was refused. Otherwise read it until ``DONE`` (bit 1) is set,
+   which takes 20,490 ``clk`` cycles, 0.199 ms at 103 MHz, or about 5,000
+   ``reg_clk`` cycles.
 4. Pass if ``FAIL`` (bits 13 to 8) is 0. Otherwise ``MBIST_FAIL`` (0x16)
    names the first failing macro, background, element, address and bit.
 5. Load the reference table (256 words, see "Table load"), then write

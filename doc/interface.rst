@@ -69,7 +69,8 @@ Ports
      - out
      - clk
      - Candidate tag: the count of queued candidates since the core reset,
-       modulo 256, at the time this one was queued
+       modulo 256, at the time this one was queued, not counting this one,
+       so the first candidate after a core reset has tag 0
    * - ``beam_doppler[4:0]``
      - out
      - clk
@@ -147,18 +148,21 @@ Snapshot port
 
 A snapshot moves at each rising edge of ``clk`` at which ``snap_valid`` and
 ``snap_ready`` are both high. ``snap_ready`` comes from a register and does
-not depend on ``snap_valid`` in the same cycle. The block holds up to two
-snapshots in its input buffer, so ``snap_ready`` falls only when both
-entries are full, or while a memory test runs (see `Memory test`_).
+not depend on ``snap_valid`` in the same cycle. ``snap_valid`` may fall
+without a transfer. The block holds up to two snapshots in its input
+buffer, so ``snap_ready`` falls only when both entries are full, or while a
+memory test runs (see `Memory test`_).
 
 The writer moves the oldest buffered snapshot into the ring when its
 channel can take it. While a channel is still filling (fewer than 492
 snapshots written since the core reset) or the search is disabled, it can
-always take it. Otherwise the snapshot also asks for a search, and the
-writer holds at most two search requests. With both held it waits, the
-buffer fills, and ``snap_ready`` falls. At the nominal rate, one snapshot
-every 2,682 cycles on average, in any spacing of the two channels, the port
-never stalls.
+always take it. Otherwise the snapshot also asks for a search. The
+snapshot with stamp 491 is the first that asks for a search (ramp 0). The
+writer holds at most two search requests, and a request is held from its
+snapshot's write until its search starts. With both held the writer waits,
+the buffer fills, and ``snap_ready`` falls. At the nominal rate, one
+snapshot every 2,682 cycles on average, in any spacing of the two channels,
+the port never stalls.
 
 Beam port
 ---------
@@ -170,12 +174,14 @@ A sample moves at each rising edge of ``clk`` at which ``beam_valid`` and
 order, from ``beam_first`` to ``beam_last``. Samples of different beams
 interleave in an order that is free.
 
-A beam has 512 samples unless it is overrun. A beam whose next sample is
-more than 500 snapshots behind the writer of its channel ends at once with
-one more sample that carries ``beam_last`` and ``beam_error`` together. That
-sample has the next sample's stamp and ``beam_first`` if it is sample 0,
-and its ``beam_i``, ``beam_q`` and ``beam_soft`` are 0, because its ring
-word may already be overwritten and is never read. ``OVERRUNS`` counts the
+A beam has 512 samples unless it is overrun. A beam is overrun when its
+next sample is more than 500 snapshots behind the writer of its channel.
+Behind is the channel's count of written snapshots (the next stamp) less
+the sample's stamp. The beam then ends at once with one more sample that
+carries ``beam_last`` and ``beam_error`` together. That sample has the
+next sample's stamp and ``beam_first`` if it is sample 0, and its
+``beam_i``, ``beam_q`` and ``beam_soft`` are 0, because its ring word may
+already be overwritten and is never read. ``OVERRUNS`` counts the
 beam. No sample of the next slot ever leaves under the old tag.
 
 A sample whose ring read is granted in cycle ``c`` is in the port register
@@ -198,7 +204,11 @@ cycle, and ``reg_rdata`` is valid in that cycle.
 
 Local registers (``ID``, ``CONTROL``, ``THRESHOLD``, ``SCALE``,
 ``TABLE_ADDR``, ``TABLE_LO``, and reads of ``STATUS``) answer 2 cycles after
-the access starts. Accesses that go to the core (writes of ``CONTROL``,
+the access starts: ``reg_ack`` is high at the second rising edge of
+``reg_clk`` after the edge at which the access starts. Writes of ``ID``,
+``STATUS`` and the read-only registers (0x05 to 0x0E and 0x15 to 0x17)
+answer 2 cycles after the access starts, with 0, and only ``STATUS`` bit 4
+acts on them. Accesses that go to the core (writes of ``CONTROL``,
 ``THRESHOLD``, ``SCALE``, ``TABLE_HI`` and ``MBIST_CONTROL``, and reads of
 the core's status registers) take a toggle handshake there and back, and answer within
 16 cycles. Only one access is in flight at a time, so accesses never meet.
@@ -207,7 +217,8 @@ Registers
 ~~~~~~~~~
 
 Addresses are word addresses. Reads of an address not listed return 0, and
-writes to it are acknowledged and ignored. The response of a write is 0,
+writes to it are acknowledged and ignored. Bits that a register does not
+define read 0, and so does ``TABLE_HI``. The response of a write is 0,
 except for ``TABLE_HI``.
 
 .. list-table::
@@ -364,10 +375,15 @@ reads 0.
 
 Writing ``CONTROL``, ``THRESHOLD`` or ``SCALE`` sends the whole
 configuration (all three) to the core in one transfer. The core uses it from
-the cycle in which it arrives. A search that is running when
-``search_enable`` falls finishes, but the detector judges no ramp while the
+the cycle in which it arrives. The detector compares each hypothesis with
+``THRESHOLD`` as it holds when that hypothesis's metric is complete, so a
+write during a search can apply to part of it. It queues a search's
+candidates only if ``search_enable`` is high when the search ends and has
+stayed high since the channel's previous search ended. A search that is
+running when ``search_enable`` falls finishes, but the detector judges no ramp while the
 search is disabled, and its history restarts when the search is enabled
-again. Queued candidates and running beams go on.
+again. A search that ends after the switch-on fills the new history.
+Queued candidates and running beams go on.
 
 Table load
 ~~~~~~~~~~
@@ -389,7 +405,8 @@ search as disabled while it is clear. The flag is cleared when a memory test
 starts and set by the 256th accepted ``TABLE_HI`` write after that, which
 completes a table load from any ``TABLE_ADDR``. No reset changes it. Its
 value after power-up is undefined, like the table itself, so load the table
-before the first search.
+before the first search. After power-up it is set at the latest by the
+256th accepted ``TABLE_HI`` write.
 
 Memory test
 -----------
@@ -479,8 +496,9 @@ An accepted start clears ``DONE``, ``FAIL``, ``MBIST_FAIL`` and
 ``INJECT`` set, the word that macro ``INJECT_MACRO`` is expected to return at
 ``INJECT_ADDRESS`` in element ``INJECT_ELEMENT`` of background
 ``INJECT_BACKGROUND`` is inverted, so that this one read fails in all 64
-bits and the record names exactly that read with bit 0. Element 0, macro
-numbers 6 and 7 and addresses beyond the macro's depth inject nothing.
+bits and the record names exactly that read with bit 0. Elements 0, 6 and
+7, macro numbers 6 and 7 and addresses beyond the macro's depth inject
+nothing.
 
 Test sequence
 ~~~~~~~~~~~~~
@@ -544,6 +562,8 @@ Resets
 Both resets are asserted asynchronously and released synchronously to
 their own clock through a two-flop synchronizer. Each is also synchronized
 into the other domain. Both clocks must run while either reset is low.
+Outside reset, ``reg_clk`` may stop between accesses, and ``clk`` may stop
+while the core is idle (``STATUS`` bit 2).
 
 .. list-table::
    :header-rows: 1
@@ -562,9 +582,9 @@ into the other domain. Both clocks must run while either reset is low.
        ``TABLE_LOADED``.
      - The register values are kept. ``STATUS`` bit 3 is 1 while the core is
        in reset. An access in flight to the core completes as if the core
-       were in reset. When the core leaves reset, the register side sends
-       the whole configuration again before it serves the next access that
-       needs the core.
+       were in reset. The register side sends the whole configuration again
+       as soon as the core leaves reset, before it serves the next access
+       that needs the core.
    * - ``reg_rst_n`` alone
      - The core's end of the handshake clears, and the configuration takes
        its reset values, so the search stops. Queued candidates and running

@@ -104,11 +104,13 @@ weights are written. The candidate then holds one of 48 beam slots in the
 factor macro until its beam ends, about 21 channel snapshots later. With 48
 candidates on each channel spread over 140 channel snapshots, about 14 beams
 are active at once, and 48 slots cover a slot's whole burst on one channel
-even if every beam overlapped. The covariance and solve take at most 2,600
-cycles per candidate, so one candidate per snapshot of either channel
-(2,682 cycles) is sustained, and the queue absorbs the rest of a burst. The
-tenth queued candidate has its weights about 26,000 cycles after detection,
-far inside the 112,600-cycle ramp deadline.
+even if every beam overlapped. Covariance and solve take at most 2,600
+cycles per candidate, so covariance and solve sustain one candidate per
+snapshot of either channel (2,682 cycles), and the queue absorbs the rest
+of a burst. The 48 beam slots bound the beams in flight, and beyond them
+the solver waits for a free slot. The tenth queued candidate has its
+weights about 26,000 cycles after detection, far inside the 112,600-cycle
+ramp deadline.
 
 The block has no slot timing input, so a window of 512 snapshots has no
 fixed phase against the AIS slots. A cap of 48 candidates per such window
@@ -501,8 +503,10 @@ oldest entry that has no covariance yet, and the solver the oldest one that
 has. The solver claims a free beam slot before it writes the weights. If
 none is free it waits. An entry whose ramp lies 500 or more snapshots
 behind its channel's writer when the solver would start it is dropped and
-counted in ``DROPS_LATE``, and its queue entry is freed. A candidate found
-while all 10 entries are in use is dropped and counted in ``DROPS_FULL``.
+counted in ``DROPS_LATE``, and its queue entry is freed. Behind is the
+channel's count of written snapshots (the next stamp) less the ramp's
+stamp. A candidate found while all 10 entries are in use is dropped and
+counted in ``DROPS_FULL``.
 
 Memories
 --------
