@@ -1,4 +1,4 @@
-# Metal-only change of the released layout: STATUS bit 5 and the new ID
+# Metal-only change of the released layout: STATUS bit 5, the new ID and the reset crossings
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -490,9 +490,114 @@ connect [spare $sync_group oai] B1 $read_old_n
 connect [spare $sync_group oai] Y $read_new(5)
 connect $read_flop(5) D $read_new(5)
 
+# Constant nets of the released netlist, from each tie cell through its buffers and inverters. The spares'
+# own tie nets stay out.
+proc constant_nets {value} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_tie(hi|lo)$} $master -> level] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set output [[lindex [lmap term [$inst getITerms] {if {![$term isOutputSignal]} continue; set term}] 0] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        foreach entry [tree_nets $output] {
+            lassign $entry net inversions
+            if {(($level eq "hi") + $inversions) % 2 == $value} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+set high_nets [constant_nets 1]
+puts "metal change: [llength $high_nets] constant-high nets"
+
+# Each reset seen in the other domain: the first stage takes the reset at its data input, and both
+# stages lose their clear, which goes to a constant-high net with room. The first stage's data input
+# was on such a net, since a flop cleared by its own input needs no tie.
+set reset_taps {}
+foreach seen {u_regs.u_core_reset_seen u_regs.u_reg_reset_seen} {
+    set first [register $seen.stage1]
+    set second [register $seen.stage2]
+    set reset [pin_net $first RESET_B]
+    if {[pin_net $second RESET_B] ne $reset} {
+        error "metal change: the stages of $seen are on different resets"
+    }
+    if {[lsearch -exact $high_nets [pin_net $first D]] < 0} {
+        error "metal change: $seen.stage1/D is not on a constant-high net"
+    }
+    connect $first D $reset
+    foreach flop [list $first $second] {
+        set high [nearest_with_room $high_nets [centre $flop] "$seen clear"]
+        connect $flop RESET_B $high
+        lappend reset_taps $high
+    }
+    lappend reset_taps $reset
+}
+
+# The register side finishes an access as in reset also when the core is seen down in the finish
+# cycle: every use of finish_in_reset but its own hold and the scan chain moves to
+# finished_in_reset = finish_in_reset | !core_up, made by a group of its own.
+set finish_flop [register u_regs.u_host.finish_in_reset]
+set finish [pin_net $finish_flop Q]
+set hold_gate [[driver [pin_net $finish_flop D]] getInst]
+set finish_inverter NULL
+foreach iterm [$finish getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_inv_1" && [[$iterm getMTerm] getName] eq "A"} {
+        set finish_inverter $inst
+    }
+}
+if {$finish_inverter eq "NULL"} {
+    error "metal change: no inverter of finish_in_reset"
+}
+set finish_n [pin_net $finish_inverter Y]
+if {[lsearch [lmap iterm [$finish_n getITerms] {$iterm getInst}] $hold_gate] < 0} {
+    error "metal change: the hold of finish_in_reset does not read its inverter"
+}
+set finish_uses {}
+foreach iterm [$finish getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $finish_inverter && $name ni {SCD D}} {
+        lappend finish_uses $iterm
+    }
+}
+set finish_n_uses {}
+foreach iterm [$finish_n getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $hold_gate} {
+        lappend finish_n_uses $iterm
+    }
+}
+if {![llength $finish_uses] || ![llength $finish_n_uses]} {
+    error "metal change: uses of finish_in_reset not found"
+}
+set finish_group 5_12
+set core_up_nets [lmap entry [tree_nets [pin_net [$block findInst u_regs.u_core_reset_seen.u_bypass.u_cell] X]] {
+    if {[lindex $entry 1] % 2} continue
+    lindex $entry 0
+}]
+set core_up [nearest_with_room $core_up_nets [centre [spare $finish_group nand]] "core up"]
+set finished [new_net finished_in_reset]
+set finished_n [new_net finished_in_reset_n]
+connect [spare $finish_group nand] A $finish_n
+connect [spare $finish_group nand] B $core_up
+connect [spare $finish_group nand] Y $finished
+connect [spare $finish_group inverter0] A $finished
+connect [spare $finish_group inverter0] Y $finished_n
+foreach iterm $finish_uses {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $finished
+}
+foreach iterm $finish_n_uses {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $finished_n
+}
+puts "metal change: finished_in_reset takes [llength $finish_uses] and [llength $finish_n_uses] uses of finish_in_reset"
+
 # Every tapped net within the fanout limit
 foreach net [list $full_drop $late_drop $overrun $state_decode $state_finish $access_write $status_select $id_select \
-    $lost_clock $sync_clock $lost_reset $scan_enable $lost $sync_second] {
+    $lost_clock $sync_clock $lost_reset $scan_enable $lost $sync_second {*}$reset_taps $finish_n $core_up $finished] {
     if {[signal_loads $net] > $max_fanout} {
         error "metal change: [$net getName] drives [signal_loads $net] pins"
     }
@@ -529,7 +634,7 @@ close $channel
 
 # Used spares and touched nets for the record
 set channel [open $report_dir/metal_change.txt w]
-foreach group [list $lost_group $sync_group $id_group] {
+foreach group [list $lost_group $sync_group $id_group $finish_group] {
     foreach inst [$block getInsts] {
         if {[string match spare_${group}_* [$inst getName]]} {
             foreach iterm [$inst getITerms] {

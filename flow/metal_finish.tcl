@@ -21,7 +21,8 @@ puts $summary
 
 # Slack of each new path's end, setup at slow and hold at fast, in both modes
 proc end_slack {pin kind scene} {
-    set paths [find_timing_paths -to $pin -path_delay $kind -scene $scene]
+    set side [expr {[string match spare_*/Y $pin] ? "-through" : "-to"}]
+    set paths [find_timing_paths $side $pin -path_delay $kind -scene $scene]
     if {![llength $paths]} {
         return untimed
     }
@@ -42,6 +43,14 @@ foreach bit {0 1 5} {
         }
     }
 }
+foreach name {u_regs.u_core_reset_seen.stage1 u_regs.u_reg_reset_seen.stage1} {
+    foreach inst [$block getInsts] {
+        if {[string match "$name\$*" [$inst getName]]} {
+            lappend ends "[$inst getName]/D" "reset seen, first stage"
+        }
+    }
+}
+lappend ends spare_5_12_nand/Y "finished in reset"
 set channel [open $report_dir/metal_change.txt]
 foreach line [split [read $channel] \n] {
     if {[regexp {^scan (\S+) (\S+)$} $line -> pin what]} {
@@ -71,8 +80,9 @@ puts $channel $table
 close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 foreach {pin what} $ends {
-    report_checks -to $pin -path_delay max -scene slow -digits 3 >> $timing_report
-    report_checks -to $pin -path_delay min -scene fast -digits 3 >> $timing_report
+    set side [expr {[string match spare_*/Y $pin] ? "-through" : "-to"}]
+    report_checks $side $pin -path_delay max -scene slow -digits 3 >> $timing_report
+    report_checks $side $pin -path_delay min -scene fast -digits 3 >> $timing_report
 }
 
 # Stop on a miss of the new paths or of the whole block
