@@ -12,7 +12,7 @@ gds = "build/eco/flow/9_final.gds"
 start = "build/flow/9_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "release 1.4 is the 1.3 layout changed in metal and vias only, with spare cells"
+reason = "release 1.5 is the 1.3 layout changed in metal and vias only, with spare cells"
 
 [[mode]]
 name = "func"
@@ -63,10 +63,11 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
+to = ["u_regs.u_core_reset_seen.stage1", "u_regs.u_reg_reset_seen.stage1"]
 modes = ["func"]
-reason = "each synchronized reset clears the other domain's end of the handshake through a synchronizer of that domain"
+reason = "each synchronized reset enters the other domain only at the data input of a two-flop synchronizer there, which synchronizes its assertion as well as its release; every use in that domain, the clears of its end of the handshake included, comes from that synchronizer"
 
 [[crossing]]
 scheme = "other"
