@@ -73,6 +73,62 @@ foreach {pin what} $ends {
 }
 puts $table
 
+# Arrival of each reset at the other domain's reset-seen synchronizer and at the handshake
+# synchronizer of the same direction, at slow. Both arrive after the launching edge, so they lie at
+# most the later arrival apart, and while that stays well below the receiving clock's period the two
+# first stages take the reset at most one edge apart. The handshake's path runs through a flop's
+# clear to its output, which timing leaves out unless clear arcs are enabled.
+set sta_preset_clear_arcs_enabled 1
+proc first_stage {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "$name\$*" [$inst getName]]} {
+            return [$inst getName]
+        }
+    }
+    error "metal finish: $name not found"
+}
+append table \n\n [format "%-24s %-44s %9s" "reset" "first stage" "arrival"]
+foreach {reset seen link period} {
+    u_core_reset.stage2 u_regs.u_core_reset_seen.stage1 u_regs.u_response_sync.stage1 40.0
+    u_reg_reset.stage2 u_regs.u_reg_reset_seen.stage1 u_regs.u_request_sync.stage1 9.708
+} {
+    set from [get_pins [first_stage $reset]/CLK]
+    set latest 0
+    foreach stage [list $seen $link] {
+        set to [first_stage $stage]/D
+        set paths [find_timing_paths -from $from -to [get_pins $to] -path_delay max -scene slow -unconstrained]
+        if {![llength $paths]} {
+            error "metal finish: no path from $reset to $to"
+        }
+        set arrival [expr {[[lindex $paths 0] arrival] * 1e9}]
+        append table \n [format "%-24s %-44s %9.3f" $reset [string map {\\ {}} $to] $arrival]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    append table \n [format "%-24s %-44s %9.3f" $reset "spread at most, against a period of $period" $latest]
+    if {$latest > $period / 2} {
+        error "metal finish: $reset reaches the two first stages up to [format %.3f $latest] ns apart"
+    }
+}
+
+# Each domain's end of the handshake and its configuration clear from the reset-seen synchronizer's
+# output. A false request or response in the cycle before must be undone before the next edge, so
+# the paths through those clears to every reader are timed here.
+append table \n\n [format "%-40s %-60s %9s" "from" "worst end through the clears" "setup"]
+foreach seen {u_regs.u_core_reset_seen.stage2 u_regs.u_reg_reset_seen.stage2} {
+    set paths [find_timing_paths -from [get_pins [first_stage $seen]/CLK] -path_delay max -scene slow]
+    if {![llength $paths]} {
+        error "metal finish: no path from $seen"
+    }
+    set path [lindex $paths 0]
+    set slack [expr {[$path slack] * 1e9}]
+    append table \n [format "%-40s %-60s %9.3f" $seen [string map {\\ {}} [get_full_name [$path endpoint]]] $slack]
+    if {$slack < 0} {
+        error "metal finish: a path from $seen through the clears misses by [format %.3f $slack] ns"
+    }
+}
+set sta_preset_clear_arcs_enabled 0
+puts $table
+
 set timing_report [file join $report_dir metal_timing.txt]
 set channel [open $timing_report w]
 puts $channel $summary
