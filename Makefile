@@ -9,7 +9,7 @@ SKY130_DIR = build/synth_sky130
 FLOW_DIR = build/flow
 EQUIVALENCE_DIR = build/equivalence
 CONFIG = signoff/beamformer.toml
-# Release 1.4 is a metal-only change of the released 1.3 layout in build/flow. Its layout, its patched
+# Release 1.5 is a metal-only change of the released 1.3 layout in build/flow. Its layout, its patched
 # RTL and its sky130 reference netlist are the ones that the views, the project checks and the whole
 # sign-off take.
 ECO_DIR = build/eco
@@ -404,7 +404,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(SKY130_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR)
 
 # Model, bench and unit tests
-.PHONY: test model-test cases bench unit signoff-function eco-function ci-check-floorplan signoff survivor6-proof \
+.PHONY: test model-test cases bench unit signoff-function eco-function eco-unit ci-check-floorplan signoff survivor6-proof \
 	survivor101-proof
 
 model-test:
@@ -428,6 +428,10 @@ ECO_FUNCTION_CHECKS ?= lock,design,bench
 
 eco-function: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco_function --only $(ECO_FUNCTION_CHECKS)
+
+# The patched register unit bench, whose arrival-spread case checks the reset crossings
+eco-unit: $(ECO_SRC)/patched
+	$(ECO_SRC)/tb/unit/run_control.sh registers
 
 # Proof that mutant survivor 6 changes nothing that the correlator can reach
 survivor6-proof:

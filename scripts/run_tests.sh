@@ -44,6 +44,7 @@ step survivor101-proof scripts/prove_survivor101.sh
 step bench tb/run_bench.sh
 step function make signoff-function
 step eco-function make eco-function
+step eco-unit make eco-unit
 
 echo "== waiting for the layout flow"
 if wait "$layout_pid"; then

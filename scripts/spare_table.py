@@ -80,7 +80,7 @@ def main():
     lines += [", ".join(f"``{kind}`` ({masters[kind]})" for kind in kinds) + "."]
     if used:
         cells = sum(len(kinds_used) for kinds_used in used.values())
-        lines += ["", f"The metal-only change of release 1.4 used {cells} cells of {len(used)} groups, and "
+        lines += ["", f"The metal-only change of release 1.5 used {cells} cells of {len(used)} groups, and "
                   f"{len(groups) - len(used)} groups are left whole."]
     with open(target, "w") as handle:
         handle.write("\n".join(lines) + "\n")

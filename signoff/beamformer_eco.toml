@@ -130,6 +130,21 @@ patch = "tests/faults/response_early.patch"
 command = "tb/run_bench.sh registers"
 says = "before the register side took it"
 
+# Faults for the register unit bench's arrival-spread case, planted in the patched copy: the
+# register side sees the core reset asynchronously again, or takes a response in the cycle in
+# which it sees the core go down
+[[fault]]
+name = "reset_seen_async"
+build = "make eco-src && patch -p1 -s -d build/eco/src < tests/faults/reset_seen_async.patch"
+command = "build/eco/src/tb/unit/run_control.sh registers"
+says = "no reg_ack for the access in the core reset"
+
+[[fault]]
+name = "finish_without_core_down"
+build = "make eco-src && patch -p1 -s -d build/eco/src < tests/faults/finish_without_core_down.patch"
+command = "build/eco/src/tb/unit/run_control.sh registers"
+says = "though the core never answered"
+
 # Fault for the latency checks, which tb/run_bench.sh binds into beam_unit
 [[fault]]
 name = "beam_stage_added"
