@@ -1112,3 +1112,82 @@ models' hold pessimism (``runs/liberty_hold_model.rst``).
      - ``make signoff`` (the 1.3 database rebuilt, the change applied, its
        whole sign-off) and ``signoff run --release``.
      - ``release_1_4``
+
+Reset crossings
+---------------
+
+Release 1.5 mends the way each domain saw the other's reset, in the same
+metal-only change. Rows R1 to R6 are the findings and items of that work.
+``reset_seen`` is its run record (``runs/reset_seen.rst``), and
+``release_1_5`` the release runs (``runs/release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 22 26 20
+
+   * - #
+     - Finding or change
+     - Figure or case
+     - Fix
+     - Covered by
+   * - R1
+     - The register side saw the core reset through a reset synchronizer,
+       whose clear asserts it asynchronously, and used it as data in the
+       access sequence. Its fall reaches the sequence flops at different
+       times.
+     - Core reset 0.2 ns before the decode edge, ``local_done``'s copy
+       late: every state bit 0, no ``reg_ack`` until a register reset. The
+       opposite split acknowledges twice.
+     - ``u_core_reset_seen`` is a plain two-flop synchronizer, and every
+       use on the register side, the clears of its end of the handshake
+       included, comes from it.
+     - Register unit bench, reset during a core access (67 of 384 trials
+       fail on the 1.4 RTL, none on 1.5); fault ``reset_seen_async``;
+       equivalence. ``reset_seen``
+   * - R2
+     - The core side cleared its configuration registers with the register
+       reset's asynchronous copy, and the writer, the detector and the beam
+       pipeline read them as data.
+     - A ``SCALE`` that changes bit by bit within a ``clk`` cycle.
+     - ``u_reg_reset_seen`` is a plain two-flop synchronizer in ``clk``.
+     - Crossing check with the narrowed entry (R5); equivalence.
+       ``reset_seen``
+   * - R3
+     - With both copies synchronized, the core's end of the handshake still
+       clears at once, so its cleared response toggle can reach the
+       register side up to one cycle before ``core_up`` falls and look like
+       the response.
+     - The synchronizer's copy of the reset 39.9 ns late: a stale read, or
+       a ``TABLE_HI`` write accepted with no word stored.
+     - The finish cycle uses ``finish_in_reset | !core_up``.
+     - The same bench case with the synchronizer delay; fault
+       ``finish_without_core_down`` (40 failures); arrival of the reset at
+       both first stages in the finish stage (2.121 and 3.829 ns against
+       40 ns). ``reset_seen``
+   * - R4
+     - In the other direction the cleared request toggle can reach the core
+       up to one ``clk`` cycle before ``reg_up`` falls and set ``act`` and
+       the kind flags.
+     - A register reset after a ``TABLE_HI`` or ``MBIST_CONTROL`` write with
+       the request toggle at 1.
+     - None needed: every effect of a request comes a cycle after the
+       flags, and the clear from ``reg_up`` comes first.
+     - Paths from ``reg_up`` through the clears timed in the finish stage
+       (worst 5.445 ns); arrivals 2.678 and 4.059 ns against 9.708 ns.
+       ``reset_seen``
+   * - R5
+     - The crossing entry of the two synchronized resets had scheme
+       ``reset`` and the reason "clears the other domain's end of the
+       handshake". The check does not follow a clear to the flop's output,
+       so it never saw the data uses.
+     - The crossing check of the 1.4 netlist passed.
+     - Scheme ``synchroniser`` with the two first stages as the only
+       destinations, in both sign-off configurations.
+     - Crossing check: fails on the 1.4 netlist and, with the 1.3
+       configuration, on the 1.3 netlist; passes on 1.5.
+       ``reset_seen``
+   * - R6
+     - Release 1.5 from an empty build folder.
+     - See ``release_1_5``.
+     - ``make signoff`` and ``signoff run --release``.
+     - ``release_1_5``

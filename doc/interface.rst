@@ -561,7 +561,9 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously to
 their own clock through a two-flop synchronizer. Each is also synchronized
-into the other domain. Both clocks must run while either reset is low.
+into the other domain by a two-flop synchronizer there, on its assertion as
+well as its release, so the other domain acts on it two or three of its own
+cycles later. Both clocks must run while either reset is low.
 Outside reset, ``reg_clk`` may stop between accesses, and ``clk`` may stop
 while the core is idle (``STATUS`` bit 2).
 
@@ -582,7 +584,7 @@ while the core is idle (``STATUS`` bit 2).
        ``TABLE_LOADED``.
      - The register values are kept. ``STATUS`` bit 3 is 1 while the core is
        in reset. An access in flight to the core completes as if the core
-       were in reset. The register side sends the whole configuration again
+       were in reset, unless the core answered it before its reset. The register side sends the whole configuration again
        as soon as the core leaves reset, before it serves the next access
        that needs the core.
    * - ``reg_rst_n`` alone

@@ -1887,14 +1887,17 @@ stay as built, because a used cell keeps its place.
 Metal-only change
 -----------------
 
-Release 1.4 is the 1.3 layout changed in its metal and via layers alone,
+Release 1.5 is the 1.3 layout changed in its metal and via layers alone,
 with the spare cells, as a chip on a second metal set would be. It adds
 ``STATUS`` bit 5 (``LOST``) and the new ``ID`` value, whose behaviour the
-register table of the interface specification gives. Every cell, fill
-cell and place of 1.3 stays, and so do the pins, the outline and the power
-grid. The frozen RTL, flow and constraints of 1.3 rebuild the 1.3 database
-exactly, and the change is a patch and three layout stages on a copy of
-that database.
+register table of the interface specification gives, and it synchronizes
+each reset into the other domain on its assertion as well as its release
+(see `Reset crossings`_). Every cell, fill cell and place of 1.3 stays, and
+so do the pins, the outline and the power grid. The frozen RTL, flow and
+constraints of 1.3 rebuild the 1.3 database exactly, and the change is a
+patch and three layout stages on a copy of that database. Release 1.4 has
+the first two changes alone, and the scripts and patches of commit c603b03
+build it.
 
 Netlist
 ~~~~~~~
@@ -1926,10 +1929,68 @@ netlist: the gate that puts ``refused`` on read data bit 4 selects 0x04 on
 its A2 pin (``u_regs._0325_``) and 0x00 on C1 (``u_regs._0216_``), since
 ``ID`` bit 4 is 1.
 
+Reset crossings
+~~~~~~~~~~~~~~~
+
+Each domain decides on the other's reset. The register side ends a core
+access as in reset, shows ``STATUS`` bit 3 and resends the configuration,
+and the core side clears its end of the handshake and the configuration
+registers, which the writer, the detector and the beam pipeline read. In
+1.3 and 1.4 each domain saw the other's reset through a reset
+synchronizer, whose clear asserted it asynchronously. The fall reached the
+flops of the register side's one-hot access sequence at different times,
+so a core reset close to a ``reg_clk`` edge could clear every state bit
+(no ``reg_ack`` until a register reset) or set two (two acknowledges). In
+the core, the configuration could change bit by bit within a cycle.
+
+The patch makes ``u_core_reset_seen`` and ``u_reg_reset_seen`` plain
+two-flop synchronizers of the other domain's reset (module ``reset_seen``,
+with the scan bypass kept), and every use in a domain, the clears of its
+end of the handshake included, comes from their output. The two ends of
+the handshake then clear at different times:
+
+* Core reset. The core's end clears at once with the core's own reset,
+  the register side's end two or three ``reg_clk`` cycles later, together
+  with the access sequence. If an access is in flight, the core's cleared
+  response toggle can look like its response. The reset reaches the
+  reset-seen synchronizer 2.1 ns and the response synchronizer 3.8 ns
+  after its clock edge, against a 40 ns period, so their first stages take
+  it at most one edge apart, and ``core_up`` falls at the latest one cycle
+  after such a response. The finish cycle therefore uses ``finished_in_reset =
+  finish_in_reset | !core_up``: an access that finishes as the core goes
+  down answers as in reset.
+* Register reset. The register side's end clears at once, the core's end
+  two or three ``clk`` cycles later. The cleared request toggle can pass
+  the request synchronizer one ``clk`` cycle before ``reg_up`` falls, and
+  the core then sets ``act`` and the kind flags. Every effect of a request
+  (the configuration or table write, the response toggle, the memory
+  test's control word) comes a cycle after those flags, and the clear from
+  ``reg_up`` comes before it, so the false request does nothing. The
+  register reset reaches the two first stages 2.7 and 4.1 ns after its
+  clock edge, against the 9.708 ns period of ``clk``.
+
+In the layout, each first stage takes the reset at its D pin, from the
+reset net that cleared it (``net9824`` of the core reset, ``net4583`` of
+the register reset), and both stages' clears go to the nearest
+constant-high net with room, found by tracing the netlist's tie cells
+(``net858``, ``net12313`` and ``net12315``). The first stage's D was on
+such a net, since synthesis fed the constant 1 of a flop cleared by its
+own input from the tie net. ``finished_in_reset`` is the NAND of
+``finish_in_reset``'s inverted output and ``core_up``, and every use of
+``finish_in_reset`` but its own hold and the scan chain moves to it or to
+its inverse: the NOR that refuses a table write and the NAND3 that selects
+the core's response.
+
+Timing leaves a path through a flop's clear out unless clear arcs are
+enabled. The finish stage enables them to measure these arrivals and to
+time every path from a reset-seen output through the clears to their
+readers (worst 5.445 ns at slow, from ``reg_up``), and it stops if either
+reset reaches the two first stages more than half a period apart.
+
 Spares
 ~~~~~~
 
-The change uses 19 cells of three groups near the register unit. The
+The change uses 21 cells of four groups near the register unit. The
 distances are Manhattan distances from the cell to the farthest pin that it
 joins.
 
@@ -1956,8 +2017,13 @@ joins.
      - nor, nand, inverter0, xor
      - The local read ``nor(not (decode or finish), access_write)``,
        ``id_read`` and read data bit 0's XOR. Up to 271 um to the 0x00 decode.
+   * - ``5_12``
+     - nand, inverter0
+     - ``finished_in_reset`` and its inverse.
 
 Group 7_10 and the two inverters and the oai left in 6_11 stay free. The
+oai's output has no access point while its neighbours' wires are held, so
+the finish term takes a group of its own. The
 change uses ``Q_N`` of the second synchronizer stage, so the ``STATUS``
 term needs no inverter.
 
@@ -2018,7 +2084,7 @@ Stages
    their RTL names, spare cells by group, clock leaves, the reset tree and
    the scan enable tree by tracing, chain links from the stitching report),
    cuts the used spare inputs from their tie nets, connects the cells and
-   writes the touched nets (46) to ``reports/metal_change.txt``. It stops
+   writes the touched nets (58) to ``reports/metal_change.txt``. It stops
    if any cell changed, a spare is already in use or a net exceeds the
    fanout limit.
 #. ``flow/metal_route.tcl`` routes the touched nets alone. The router moves
@@ -2041,8 +2107,9 @@ Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Slack in ns from ``reports/metal_timing.txt`` of ``make eco``, setup at
-slow and hold at fast, in the functional and shift modes. The crossing
-into the first stage is not timed and is listed as a crossing.
+slow and hold at fast, in the functional and shift modes. The crossings
+into the first stages are bounded by the 9.708 ns maximum delay between
+the clocks, and their hold is not timed.
 
 .. list-table::
    :header-rows: 1
@@ -2053,45 +2120,60 @@ into the first stage is not timed and is listed as a crossing.
      - Shift setup
      - Shift hold
    * - ``lost`` D, from the counters
-     - 8.002
-     - 0.279
+     - 8.001
+     - 0.284
      - 38.780
      - 0.137
    * - first stage D
-     - 8.672
+     - 8.705
      - untimed
-     - 38.716
-     - 0.216
+     - 38.719
+     - 0.214
    * - second stage D
      - 39.136
      - 0.099
      - 39.136
      - 0.099
    * - ``reg_rdata[0]`` D
-     - 7.268
-     - 0.452
-     - 21.557
-     - 0.452
+     - 7.247
+     - 0.451
+     - 21.132
+     - 0.451
    * - ``reg_rdata[1]`` D
-     - 8.136
-     - 0.496
-     - 22.082
-     - 0.496
+     - 8.031
+     - 0.520
+     - 21.580
+     - 0.520
    * - ``reg_rdata[5]`` D
-     - 8.065
-     - 0.204
-     - 21.838
-     - 0.204
+     - 8.057
+     - 0.205
+     - 21.491
+     - 0.205
+   * - ``u_core_reset_seen`` first stage D
+     - 7.228
+     - untimed
+     - 26.345
+     - 1.136
+   * - ``u_reg_reset_seen`` first stage D
+     - 6.641
+     - untimed
+     - 27.182
+     - 0.613
+   * - through ``finished_in_reset``
+     - 34.880
+     - 0.640
+     - 21.132
+     - 0.640
    * - ``response_data[15]`` scan input, after ``lost``
-     - 8.326
-     - 0.216
-     - 38.618
-     - 0.216
+     - 8.358
+     - 0.207
+     - 38.650
+     - 0.207
    * - ``scan_lockup_5`` D, after the synchronizer
-     - 19.223
-     - 0.086
-     - 19.223
-     - 0.086
+     - 19.225
+     - 0.085
+     - 19.225
+     - 0.085
 
 Sign-off
 ~~~~~~~~
@@ -2103,7 +2185,9 @@ patched bench and the patched RTL's synthesis under ``build/eco``. Its
 ``[frozen]`` table starts from the 1.3 DEF and keeps ``base_layers``,
 ``ports``, ``pins``, ``pin_order`` and ``outline``, and the layers
 TopMetal1 and TopVia1, the grid's top. The new crossing ``lost`` is listed
-as a synchronizer. The masks that a second metal set needs are the layers
+as a synchronizer, and so is each reset's crossing into the other domain,
+with the reset-seen first stage as its only destination, so that a reset
+that reaches any other flop of the other domain fails the check. The masks that a second metal set needs are the layers
 that the router can touch: Metal1 (pin access) to Metal5 and Via1 to
 Via4. ``runs/metal_change.rst`` gives the layers that differ in the GDS.
 

@@ -1,6 +1,80 @@
 Metal-only change
 =================
 
+Release 1.5
+-----------
+
+Release 1.5 makes the same change as 1.4 and also synchronizes each reset
+into the other domain on assertion (``runs/reset_seen.rst``). The change
+stage now also moves the D pin of each reset-seen first stage to the reset
+net that cleared it, moves both stages' clears to constant-high nets, and
+builds ``finished_in_reset`` from two spare cells of group 5_12. The 1.3
+database is the same (DEF MD5 79c3e1409a062e8ee9fa796cd592a44b), and
+``make eco`` gives a 1.5 DEF with MD5 6a1047d1793af19762d45d9feeaa1cc3 in
+the working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - ``metal_change``
+     - 21 spare cells connected (19 as in 1.4, and ``spare_5_12_nand`` and
+       ``inverter0``), 58 nets touched, every tapped net at 8 loads or fewer
+   * - ``metal_route``
+     - 58 nets routed, 94,471 nets held; 0 violations on the touched nets
+       (738,862 listed on held nets), 0 held nets changed, 0 unrouted
+   * - ``metal_finish``
+     - 0 antenna violations; every new path and the block positive; reset
+       arrivals and the paths through the clears as in ``reset_seen``
+   * - DEF comparison
+     - only the 58 touched nets differ
+
+The 12 nets added to 1.4's 46 are ``finished_in_reset`` and
+``finished_in_reset_n`` (new), the reset nets ``net9824`` and ``net4583``
+(each loses the two clears and takes a first stage's D), the constant-high
+nets ``net858``, ``net12313`` and ``net12315`` (which take the clears) and
+``net857`` (which loses ``u_reg_reset_seen``'s D), ``finish_in_reset``,
+its inverse ``u_regs._0064_``, the ``core_up`` net ``u_regs._0188_`` and
+group 5_12's tie net ``spare_5_12_low0``.
+
+The first try took the finish term from the free oai of group 6_11, the
+nearest group. Its output pin had no access point with the neighbours'
+wires held, and the route stage stopped (``DRT-0073``), so the term takes
+a group of its own. The GDS differs from 1.3's on the same nine layers as
+1.4 (``make gds-layers``: 11, 41, 236, 94 and 52 via placements on Via1
+to Via4 and wires on Metal2 to Metal5).
+
+New ends of release 1.5, slack in ns from ``reports/metal_timing.txt``
+(the other ends are within 0.05 ns of the 1.4 table below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Setup
+     - Hold
+     - Shift setup
+     - Shift hold
+   * - ``u_core_reset_seen`` first stage D
+     - 7.228
+     - untimed
+     - 26.345
+     - 1.136
+   * - ``u_reg_reset_seen`` first stage D
+     - 6.641
+     - untimed
+     - 27.182
+     - 0.613
+   * - through ``finished_in_reset``
+     - 34.880
+     - 0.640
+     - 21.132
+     - 0.640
+
+Release 1.4
+-----------
+
 Release 1.4 adds ``STATUS`` bit 5 (``LOST``) and the new ``ID`` value to the
 1.3 layout with 19 spare cells, in the metal and via layers alone. The
 figures below come from ``make eco`` on the 1.3 database, which a build
@@ -12,7 +86,7 @@ working build, a clean clone at the same scripts and the release build
 build.
 
 Stages
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +128,7 @@ finish cycle (one spare NOR of ``state_decode`` and ``state_finish`` in
 place of an inverter), and ``equiv`` and ``rtl`` pass.
 
 Spares and nets
----------------
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +167,7 @@ The 46 touched nets, all rerouted (sign-off's ``nets_rerouted`` is 46):
 * 9 tie nets of the three groups, which lost the used inputs.
 
 Masks
------
+~~~~~
 
 ``make gds-layers`` compares the 1.3 and 1.4 GDS. The cells below the top
 (the kit's cells and SRAMs) are equal, and so are the placements of every
@@ -116,7 +190,7 @@ every other layer are unchanged, which sign-off's ``frozen`` check confirms
 for the base layers and TopMetal1 with TopVia1.
 
 New paths
----------
+~~~~~~~~~
 
 Slack in ns from ``reports/metal_timing.txt`` of the flow's extraction,
 setup at slow and hold at fast:
@@ -185,7 +259,7 @@ No hold repair was needed, so no spare buffer or inverter pair was used
 for it.
 
 Checks run on the 1.4 layout while it was made
-----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before the release build, sign-off's groups were run one at a time on the
 working build (``--only``, each with its own ``--out``): logic and timing,
