@@ -470,11 +470,19 @@ eco-synth: $(ECO_SYNTH_DIR)/beamformer.v
 
 eco-synth-sky130: $(ECO_SKY130_DIR)/beamformer.v
 
-$(ECO_SYNTH_DIR)/beamformer.v: $(ECO_SRC)/patched $(SDC) tools/synth.tcl
+# The patched RTL's content, rewritten only when it changes, so that a bench patch alone
+# starts no synthesis
+ECO_RTL_SUM = $(ECO_DIR)/rtl.md5
+
+$(ECO_RTL_SUM): $(ECO_SRC)/patched
+	find $(ECO_SRC)/rtl -type f | sort | xargs md5sum | sed 's| $(ECO_SRC)/| |' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_DIR)/beamformer.v: $(ECO_RTL_SUM) $(SDC) tools/synth.tcl
 	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
 	$(call synthesize,ihp,$(ECO_SYNTH_DIR),$(ECO_SRC))
 
-$(ECO_SKY130_DIR)/beamformer.v: $(ECO_SRC)/patched $(SDC) tools/synth.tcl
+$(ECO_SKY130_DIR)/beamformer.v: $(ECO_RTL_SUM) $(SDC) tools/synth.tcl
 	rm -rf $(ECO_SKY130_DIR) && mkdir -p $(ECO_SKY130_DIR)
 	$(call synthesize,sky130,$(ECO_SKY130_DIR),$(ECO_SRC))
 
