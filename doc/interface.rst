@@ -234,8 +234,8 @@ except for ``TABLE_HI``.
      - ID
      - R
      - 0x54424632
-     - Block identifier. Release 1.4's layout reads 0x54424632 and release
-       1.3's 0x54424631, so that software can tell the two apart.
+     - Block identifier. The layouts of releases 1.4 and 1.5 read
+       0x54424632, and release 1.3's reads 0x54424631.
    * - 0x01
      - CONTROL
      - RW
@@ -258,7 +258,7 @@ except for ``TABLE_HI``.
      - see below
      - Bit 0: channel 0 filling; bit 1: channel 1 filling; bit 2: core idle;
        bit 3: core in reset; bit 4: table write refused (sticky, write 1 to
-       clear); bit 5: ``LOST``, work was lost (read-only, 1.4 layout)
+       clear); bit 5: ``LOST``, work was lost (read-only, from the 1.4 layout)
    * - 0x05
      - CANDIDATES
      - R
