@@ -1172,9 +1172,11 @@ metal-only change. Rows R1 to R6 are the findings and items of that work.
        the request toggle at 1.
      - None needed: every effect of a request comes a cycle after the
        flags, and the clear from ``reg_up`` comes first.
-     - Paths from ``reg_up`` through the clears timed in the finish stage
-       (worst 5.445 ns); arrivals 2.678 and 4.059 ns against 9.708 ns.
-       ``reset_seen``
+     - Register unit bench, register reset with the link idle (80 trials,
+       16 of them see the false request, none acts); fault
+       ``control_write_uncleared``; paths from ``reg_up`` through the clears
+       timed in the finish stage (worst 5.445 ns); arrivals 2.678 and 4.059
+       ns against 9.708 ns. ``reset_seen``
    * - R5
      - The crossing entry of the two synchronized resets had scheme
        ``reset`` and the reason "clears the other domain's end of the

@@ -130,9 +130,10 @@ patch = "tests/faults/response_early.patch"
 command = "tb/run_bench.sh registers"
 says = "before the register side took it"
 
-# Faults for the register unit bench's arrival-spread case, planted in the patched copy: the
+# Faults for the register unit bench's arrival-spread cases, planted in the patched copy: the
 # register side sees the core reset asynchronously again, or takes a response in the cycle in
-# which it sees the core go down
+# which it sees the core go down, or the core's control write to the memory test escapes the
+# clear of its end of the handshake
 [[fault]]
 name = "reset_seen_async"
 build = "make eco-src && patch -p1 -s -d build/eco/src < tests/faults/reset_seen_async.patch"
@@ -144,6 +145,12 @@ name = "finish_without_core_down"
 build = "make eco-src && patch -p1 -s -d build/eco/src < tests/faults/finish_without_core_down.patch"
 command = "build/eco/src/tb/unit/run_control.sh registers"
 says = "though the core never answered"
+
+[[fault]]
+name = "control_write_uncleared"
+build = "make eco-src && patch -p1 -s -d build/eco/src < tests/faults/control_write_uncleared.patch"
+command = "build/eco/src/tb/unit/run_control.sh registers"
+says = "test_control_write high at a clk edge after the register reset"
 
 # Fault for the latency checks, which tb/run_bench.sh binds into beam_unit
 [[fault]]
