@@ -124,11 +124,21 @@ the first stages take a reset at most one edge apart. A false response
 then meets ``core_up`` low in its finish cycle, and a false request in the
 core is cleared before any of its effects.
 
+The register unit bench's register reset case gives ``u_reg_reset_seen``
+a copy of ``reg_rst_n`` delayed by up to 9.6 ns. In 16 of its 80 trials
+the cleared request toggle reached the core an edge before ``reg_up``
+fell and set ``act``, and in none did ``table_we`` or
+``test_control_write`` stand high at a ``clk`` edge or the configuration
+take other than its reset values. On the 1.4 RTL, whose core end clears at
+once, the false request never came, and the case failed on its own guard
+against a window that never opens. The fault ``control_write_uncleared``
+makes it fail four trials.
+
 What was not checked
 --------------------
 
-The bench case models the spread on ``core_up`` inside ``register_host``
-and on the reset's path to ``u_core_reset_seen``. It does not model
+The bench cases model the spread on ``core_up`` inside ``register_host``
+and on each reset's path to its reset-seen synchronizer. It does not model
 metastability itself, and it does not reach the core's readers of the
 configuration, which the crossing check and equivalence cover. Where the
 core answered before its reset, the case accepts the normal answer (160 of
