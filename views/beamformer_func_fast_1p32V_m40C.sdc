@@ -8,7 +8,7 @@
 #
 #   clock     mean    early   late    register
 #   clk       0.716   0.680   0.751   u_corr.u_delay.ring[4].entry[2].value[22]$_DFF_P_/CLK
-#   reg_clk   0.433   0.411   0.455   u_regs.u_host.table_address[0]$_DFFE_PN0P_/CLK
+#   reg_clk   0.433   0.412   0.455   u_regs.u_host.reg_rdata[27]$_DFFE_PN0P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -58,15 +58,15 @@ set_output_delay -clock clk -min -0.680 [get_ports {scan_out[*]}]
 
 # Register port on reg_clk
 set_input_delay -clock reg_clk -max 20.455 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -min 0.411 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -min 0.412 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay -clock reg_clk -max 19.545 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min -0.411 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min -0.412 [get_ports {reg_ack reg_rdata[*]}]
 
 # Asynchronous resets
 # rst_n is asserted without a clock and passes the synchronizer's clear to every core flop; one core period bounds that spread.
-# The model's arc from rst_n counts the early clock latency of its synchronizer, 0.646 ns
+# The model's arc from rst_n counts the early clock latency of its synchronizer, 0.647 ns
 # here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 9.062 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 9.061 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asserted without a clock and passes the synchronizer's clear to every register-side flop; the same bound applies.

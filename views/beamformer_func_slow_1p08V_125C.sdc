@@ -7,8 +7,8 @@
 # clock port, with this latency from the port in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.646   1.564   1.728   u_beam.u_combiner.capture[127]$_DFF_P_/CLK
-#   reg_clk   1.023   0.970   1.072   u_regs.u_host.table_address[5]$_DFFE_PN0P_/CLK
+#   clk       1.646   1.564   1.728   u_factor_ram.rdata[19]$_DFF_P_/CLK
+#   reg_clk   1.024   0.971   1.074   u_regs.u_host.table_low[28]$_DFFE_PN0P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -57,16 +57,16 @@ set_output_delay -clock clk -max 8.272 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min -1.564 [get_ports {scan_out[*]}]
 
 # Register port on reg_clk
-set_input_delay -clock reg_clk -max 21.072 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -min 0.970 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -max 18.928 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min -0.970 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock reg_clk -max 21.074 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -min 0.971 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock reg_clk -max 18.926 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min -0.971 [get_ports {reg_ack reg_rdata[*]}]
 
 # Asynchronous resets
 # rst_n is asserted without a clock and passes the synchronizer's clear to every core flop; one core period bounds that spread.
-# The model's arc from rst_n counts the early clock latency of its synchronizer, 1.513 ns
+# The model's arc from rst_n counts the early clock latency of its synchronizer, 1.515 ns
 # here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 8.195 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.193 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asserted without a clock and passes the synchronizer's clear to every register-side flop; the same bound applies.

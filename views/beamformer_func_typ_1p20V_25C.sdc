@@ -7,8 +7,8 @@
 # clock port, with this latency from the port in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.057   1.004   1.110   u_detect.recent1[313]$_DFF_P_/CLK
-#   reg_clk   0.648   0.616   0.680   u_regs.u_host.scale[3]$_DFFE_PN0P_/CLK
+#   clk       1.057   1.004   1.110   u_mbist.elapsed[0]$_DFF_PN0_/CLK
+#   reg_clk   0.648   0.616   0.681   u_regs.u_host.threshold[7]$_DFFE_PN1P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -57,16 +57,16 @@ set_output_delay -clock clk -max 8.890 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min -1.004 [get_ports {scan_out[*]}]
 
 # Register port on reg_clk
-set_input_delay -clock reg_clk -max 20.680 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -max 20.681 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay -clock reg_clk -min 0.616 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -max 19.320 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -max 19.319 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay -clock reg_clk -min -0.616 [get_ports {reg_ack reg_rdata[*]}]
 
 # Asynchronous resets
 # rst_n is asserted without a clock and passes the synchronizer's clear to every core flop; one core period bounds that spread.
-# The model's arc from rst_n counts the early clock latency of its synchronizer, 0.961 ns
+# The model's arc from rst_n counts the early clock latency of its synchronizer, 0.962 ns
 # here, which the block's own bound leaves out, so the bound is cut by as much.
-set_max_delay 8.747 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.746 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asserted without a clock and passes the synchronizer's clear to every register-side flop; the same bound applies.

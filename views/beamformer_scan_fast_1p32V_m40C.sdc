@@ -8,7 +8,7 @@
 #
 #   clock     mean    early   late    register
 #   clk       0.716   0.680   0.751   u_corr.u_delay.ring[4].entry[2].value[22]$_DFF_P_/CLK
-#   reg_clk   0.433   0.411   0.455   u_regs.u_host.table_address[0]$_DFFE_PN0P_/CLK
+#   reg_clk   0.433   0.412   0.455   u_regs.u_host.reg_rdata[27]$_DFFE_PN0P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -51,9 +51,9 @@ set_output_delay -clock clk -min -0.680 [get_ports {snap_ready beam_valid beam_i
 
 # Ports on reg_clk, including the register reset
 set_input_delay -clock reg_clk -max 10.455 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -min 0.411 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -min 0.412 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay -clock reg_clk -max 9.545 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min -0.411 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min -0.412 [get_ports {reg_ack reg_rdata[*]}]
 
 # Test controls on clk
 set_input_delay -clock clk -max 10.751 [get_ports {scan_en scan_mode}]

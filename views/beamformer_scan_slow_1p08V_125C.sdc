@@ -7,8 +7,8 @@
 # clock port, with this latency from the port in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.646   1.564   1.728   u_beam.u_combiner.capture[127]$_DFF_P_/CLK
-#   reg_clk   1.023   0.970   1.072   u_regs.u_host.table_address[5]$_DFFE_PN0P_/CLK
+#   clk       1.646   1.564   1.728   u_factor_ram.rdata[19]$_DFF_P_/CLK
+#   reg_clk   1.024   0.971   1.074   u_regs.u_host.table_low[28]$_DFFE_PN0P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -50,10 +50,10 @@ set_output_delay -clock clk -max 8.272 [get_ports {snap_ready beam_valid beam_i[
 set_output_delay -clock clk -min -1.564 [get_ports {snap_ready beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error scan_out[*]}]
 
 # Ports on reg_clk, including the register reset
-set_input_delay -clock reg_clk -max 11.072 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -min 0.970 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -max 8.928 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min -0.970 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock reg_clk -max 11.074 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -min 0.971 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock reg_clk -max 8.926 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min -0.971 [get_ports {reg_ack reg_rdata[*]}]
 
 # Test controls on clk
 set_input_delay -clock clk -max 11.728 [get_ports {scan_en scan_mode}]

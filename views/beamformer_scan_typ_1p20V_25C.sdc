@@ -7,8 +7,8 @@
 # clock port, with this latency from the port in ns:
 #
 #   clock     mean    early   late    register
-#   clk       1.057   1.004   1.110   u_detect.recent1[313]$_DFF_P_/CLK
-#   reg_clk   0.648   0.616   0.680   u_regs.u_host.scale[3]$_DFFE_PN0P_/CLK
+#   clk       1.057   1.004   1.110   u_mbist.elapsed[0]$_DFF_PN0_/CLK
+#   reg_clk   0.648   0.616   0.681   u_regs.u_host.threshold[7]$_DFFE_PN1P_/CLK
 #
 # Your clock tree must reach each clock port early by the mean latency to keep the block's
 # registers in step with yours. clk and reg_clk are asynchronous in operation, and the block
@@ -50,9 +50,9 @@ set_output_delay -clock clk -max 8.890 [get_ports {snap_ready beam_valid beam_i[
 set_output_delay -clock clk -min -1.004 [get_ports {snap_ready beam_valid beam_i[*] beam_q[*] beam_soft[*] beam_tag[*] beam_doppler[*] beam_stamp[*] beam_channel beam_first beam_last beam_error scan_out[*]}]
 
 # Ports on reg_clk, including the register reset
-set_input_delay -clock reg_clk -max 10.680 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -max 10.681 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay -clock reg_clk -min 0.616 [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -max 9.320 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -max 9.319 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay -clock reg_clk -min -0.616 [get_ports {reg_ack reg_rdata[*]}]
 
 # Test controls on clk
