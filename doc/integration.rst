@@ -5,7 +5,7 @@ The beamformer is delivered as a hard block for IHP SG13G2, 3207.36 x
 1617.84 um, with six SRAM macros inside. This page is for you if you place
 it in the chip: where the pins and supplies are, what the clocks, resets
 and test ports expect, and what each view leaves out. The figures are those
-of the release 1.4 layout, the metal-only change of release 1.3: its views,
+of the release 1.5 layout, the metal-only change of release 1.3: its views,
 the whole sign-off run of ``make signoff`` on it and the project checks
 (``make project-checks``) on it. Where a figure is release 1.3's, the text
 says so.
@@ -78,18 +78,18 @@ the registers is:
      - ``reg_clk``
    * - slow_1p08V_125C
      - 1.646 (1.564 to 1.728)
-     - 1.023 (0.970 to 1.072)
+     - 1.024 (0.971 to 1.074)
    * - typ_1p20V_25C
      - 1.057 (1.004 to 1.110)
-     - 0.648 (0.616 to 0.680)
+     - 0.648 (0.616 to 0.681)
    * - fast_1p32V_m40C
      - 0.716 (0.680 to 0.751)
-     - 0.433 (0.411 to 0.455)
+     - 0.433 (0.412 to 0.455)
 
-The latencies are those of ``make views`` on the 1.4 layout. The two
-loads that the change added to a ``reg_clk`` leaf moved the ``reg_clk``
-figures by up to 3 ps against 1.3 (release 1.2: 1.855 and 1.100 ns at
-slow). The register
+The latencies are those of ``make views`` on the 1.5 layout. The two
+loads that the change added to a ``reg_clk`` leaf and the rerouted nets
+beside the tree moved the ``reg_clk`` figures by up to 4 ps against 1.3
+(release 1.2: 1.855 and 1.100 ns at slow). The register
 skew inside the block is in ``build/flow/reports/clock_tree.txt`` for each
 clock, corner and clock gate. Sign-off measures the skew among the port
 registers at 0.186 ns at most (``runs/release_1_3.rst``), against 0.212 ns
@@ -195,30 +195,30 @@ their latency in its header. The resulting budget at the pins is:
      - 3.649, -0.680
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - input, max and min
-     - 21.072, 0.970
-     - 20.680, 0.616
-     - 20.455, 0.411
+     - 21.074, 0.971
+     - 20.681, 0.616
+     - 20.455, 0.412
    * - ``reg_ack``, ``reg_rdata``
      - output, max and min
-     - 18.928, -0.970
-     - 19.320, -0.616
-     - 19.545, -0.411
+     - 18.926, -0.971
+     - 19.319, -0.616
+     - 19.545, -0.412
    * - ``rst_n``
      - bound to every flop
-     - 8.195
-     - 8.747
-     - 9.062
+     - 8.193
+     - 8.746
+     - 9.061
    * - ``reg_rst_n``
      - bound to every flop
      - 8.749
      - 9.111
      - 9.316
 
-The delays are those of the hand-off SDC files of the 1.4 layout in
+The delays are those of the hand-off SDC files of the 1.5 layout in
 ``views/``. In mode shift every ``clk`` input takes the late ``clk``
 latency plus 10 ns as its maximum (11.728 ns at slow) and every ``clk``
 output 10 ns less the late latency (8.272 ns at slow), with the same
-minimums as above. The ``reg_clk`` ports take 11.072 and 8.928 ns at
+minimums as above. The ``reg_clk`` ports take 11.074 and 8.926 ns at
 slow.
 
 The timing model's reset arcs count the synchronizer's clock latency,
@@ -236,9 +236,9 @@ more would fail ``make check-liberty`` (``runs/handoff_timing.rst``). Each
 input pin's capacitance is a range: the routed pin net as the high end and
 its receivers alone as the low end, so that your timer loads its driver
 with the low end on early paths and the high end on late ones. In the
-project checks of the 1.4 layout the models read up to 0.280 ns less hold
+project checks of the 1.5 layout the models read up to 0.280 ns less hold
 slack than the flat block at slow, at ``snap_valid``, 0.143 ns less at
-typical and 0.084 ns less at fast, and at their closest 0.002 to 0.007 ns
+typical and 0.084 ns less at fast, and at their closest 0.002 to 0.006 ns
 less. The 0.280 ns comes from the layout: ``snap_valid``'s port buffer
 sits 1.45 mm from its pin, so the port net carries 0.224 pF, and the
 model loads your driver with the receivers' 0.003 pF on early paths, as it
@@ -259,7 +259,7 @@ of the obstruction. The timing models give the outline's area, 5,188,995
 um2, as the LEF does. ``make check-abstract`` places the block from its LEF
 and Liberty alone in a small top level, with a top pin in front of every
 signal pin and TopMetal2 straps on the supply pins, and routes it
-(``runs/abstract.rst``). On the 1.4 abstract it routed with no violation
+(``runs/abstract.rst``). On the 1.5 abstract it routed with no violation
 in the project checks. Inside the block every macro has a halo of 15 um.
 Leave the die edge free of your own wires on Metal2 to Metal5 in front of
 the pins.
@@ -292,9 +292,9 @@ The block has full scan in 8 chains, from ``scan_in[k]`` to
      - 1,372
      - 1,373
 
-The chains hold 10,982 flops in the 1.4 layout. Release 1.3 had 10,979,
+The chains hold 10,982 flops in the 1.5 layout. Release 1.3 had 10,979,
 866 fewer than release 1.2 (1,480 or 1,481 a chain), since the solver
-keeps its factor in the factor macro, and 1.4 adds three to chain 5:
+keeps its factor in the factor macro, and the metal-only change adds three to chain 5:
 ``lost`` after ``u_regs.u_core.response_data[10]``, and the ``LOST``
 synchronizer's two flops ahead of ``scan_lockup_5``. The first takes its
 scan input through a spare multiplexer, since the spare flops are not scan
@@ -361,9 +361,10 @@ cells, each of two inverters, a NAND, a NOR, an AOI21, an OAI21, a
 two-input multiplexer, an XOR, a buffer, two resettable flops and three
 tie-low cells that hold every spare input low. Every logic cell lies
 within 150 um of a group (148.5 um at most, ``make check-spares``). The
-unused spare flops are in no scan chain and no clock tree. Release 1.4
-used 19 cells of groups 6_11, 6_12 and 7_11 for ``STATUS`` bit 5 and the
-new ``ID``; 108 groups are whole. The groups in the routed layout, with the
+unused spare flops are in no scan chain and no clock tree. Release 1.5
+uses 21 cells of groups 6_11, 6_12, 7_11 and 5_12 for ``STATUS`` bit 5, the
+new ``ID`` and the finish term of the reset crossings; 107 groups are
+whole. The groups in the routed layout, with the
 cells in use, generated by ``make spare-table``:
 
 .. include:: spares.rst
@@ -371,7 +372,8 @@ cells in use, generated by ``make spare-table``:
 Making the next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.4 change shows the way, and its files serve as the pattern:
+The change of release 1.5 shows the way, and its files serve as the
+pattern:
 
 #. Write the RTL and bench change as a patch in ``eco/`` (``make eco-src``
    applies every ``eco/*.patch`` to a copy of the frozen sources in
@@ -398,9 +400,11 @@ The 1.4 change shows the way, and its files serve as the pattern:
    (``make project-checks``) on the changed layout, and regenerate the
    views (``make views``).
 
-The next change can start from the 1.4 database in place of 1.3's: make
-the 1.4 stages' output the start of the new stages, and keep 1.4's record,
-so that the spare check knows its cells.
+The next change can start from the 1.5 database in place of 1.3's: make
+the 1.5 stages' output the start of the new stages, and keep 1.5's record,
+so that the spare check knows its cells. A constant-high net for a pin
+that must stay high is traced from the netlist's tie cells, as the 1.5
+stage does for the reset-seen clears, so that no spare is spent on it.
 
 Views
 -----
@@ -453,7 +457,7 @@ build.
 
 The timing models read up to 0.30 ns less slack than the flat block at a
 port and at most 5 ps more before ``make check-liberty`` fails. On the
-1.4 layout none reads more, at any corner or in either mode. The most
+1.5 layout none reads more, at any corner or in either mode. The most
 pessimistic arc is ``snap_valid``'s hold in the slow models, 0.280 ns
 below the flat block (1.2: 0.138 ns), for the reason given in Port
 budgets.

@@ -429,6 +429,16 @@ that a run did not reach are marked with a dash.
      - -
      - -
      - -
+   * - `reset_seen <reset_seen.rst>`_
+     - reset-seen synchronizers on their data input and the finish term from 2 more spare cells, 58 nets routed with every other net held
+     - 95,135
+     - 2.70
+     - 53.1%
+     - +0.434
+     - 0
+     - +0.067
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -460,7 +470,7 @@ The ``factor_store`` row gives the flow's own figures of layout D, and the ``rel
 sign-off's figures of the same layout, built again from an empty build folder at the release
 commit. Area there is the standard cells and the six macros (1,515,472 and 1,185,224 um2).
 
-The ``metal_change`` row gives the flow's own figures of the changed layout (``reports/metal_timing.txt``),
+The ``metal_change`` and ``reset_seen`` rows give the flow's own figures of the 1.4 and 1.5 layouts (``reports/metal_timing.txt``),
 and the ``release_1_4`` row sign-off's figures of the same layout, built again from an empty build
 folder.
 

@@ -144,6 +144,24 @@ expects ``ID`` 0x54424632. The window again covers 20,490 cycles.
 The change adds three flops and 16 gates that the test leaves idle but for
 their clocks, so the power rises by 0.02 mW and the drop does not move.
 
+Release 1.5
+-----------
+
+``make test-power`` on the release 1.5 layout (final DEF
+6a1047d1793af19762d45d9feeaa1cc3) in the build from an empty folder at
+7bc7a0d gave the figures of 1.4, except the combinational power, which is
+0.001 mW higher. The two spare gates of the finish term and the moved
+reset pins do not switch in the test.
+
+.. code-block:: text
+
+   activity: 342298 signal pins, 339784 simulated, 1586 on ungated clock nets, 928 without (99.73% reached)
+   power combinational    2.691 mW (internal 0.696, switching 1.985, leakage 0.0099)
+   TEST POWER total 59.51 mW (macros 45.03 mW)
+   TEST IR VDD worst 3.95 mV (0.330%) limit 3%
+   TEST IR VSS worst 2.84 mV (0.237%) limit 3%
+   TEST POWER PASS
+
 Fails seen
 ----------
 
