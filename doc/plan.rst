@@ -1904,9 +1904,10 @@ Netlist
 
 The patch (``eco/rtl.patch``) adds a core flop ``lost``, a two-flop
 synchronizer ``u_regs.u_lost_sync`` into ``reg_clk`` and bit 5 of the
-``STATUS`` read value, and changes ``BLOCK_ID``. Synthesis of the patched
-RTL (``build/eco/synth``) gives 82,906 cells, 350 more than 1.3's 82,556,
-because it maps the register side's read multiplexer afresh. The three
+``STATUS`` read value, and changes ``BLOCK_ID``, and it holds the reset
+mend of `Reset crossings`_. Synthesis of the patched RTL
+(``build/eco/synth``) gives 83,135 cells, 579 more than 1.3's 82,556,
+because it maps the register side afresh. The three
 new registers are ``lost$_DFF_PN0_`` with ``or4_1`` of ``lost`` and the
 counters' bit 0 (nets ``_0112_``, ``_0144_`` and ``_0244_``, the same nets
 as in the 1.3 netlist) on its D pin, and ``u_regs.u_lost_sync.stage1`` and

@@ -31,13 +31,13 @@ beamformer_eco,cell_area_um2,1.51547e+06
 beamformer_eco,core_area_um2,5.08409e+06
 beamformer_eco,die_area_um2,5.189e+06
 beamformer_eco,die_aspect,1.9825
-beamformer_eco,excepted_endpoints,580
+beamformer_eco,excepted_endpoints,576
 beamformer_eco,exceptions,12
 beamformer_eco,hold_slack_ns,0.051932
 beamformer_eco,max_delays_ns,9.708
 beamformer_eco,period_ns,9.708
-beamformer_eco,power_mw,35.7392
-beamformer_eco,setup_slack_ns,0.370618
-beamformer_eco,synth_cells,82906
-beamformer_eco,timed_endpoints,49358
-beamformer_eco,wire_length_um,5.29457e+06
+beamformer_eco,power_mw,35.7396
+beamformer_eco,setup_slack_ns,0.370647
+beamformer_eco,synth_cells,83135
+beamformer_eco,timed_endpoints,49354
+beamformer_eco,wire_length_um,5.29563e+06
