@@ -29,8 +29,8 @@ empty, and by CI on another clean clone.
      - ``signoff run signoff/beamformer_eco.toml --release -j 8 --out
        build/signoff/release``, on a copy of the closure's build
      - 4d17aea
-     - not finished at the landing: 29 checks passed, none failed; ``rtl``,
-       ``faults``, ``goals`` and ``record`` still running
+     - not finished at the landing: 30 checks passed, goals failed on the
+       cell area alone; ``faults`` and ``record`` still running
      - over 60 min
    * - CI
      - ``.ci/run`` in a clean clone, ``HOME`` empty
@@ -165,14 +165,15 @@ again alone at 20:59 on the same copy of the build:
    PASS  rebuilt      13 of 13 items passed, 4 s       (the 1.5 views, committed at 8e46baa)
    PASS  lock design size structure bench crossings equiv placement grid antenna parasitics
    PASS  electrical slack corners frozen exceptions clocks constrained sdc coverage macros power
-   PASS  routing gatesim lvs ir mutants
+   PASS  routing gatesim lvs ir mutants rtl
    PASS  drc          3 of 3 items passed, 1786 s      (the kit's extra rules not run at over 10,000 cells,
                                                         density not checked, SRAMs black boxes)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        (cell_area_um2 1.5155e+06, at most 1.45e+06)
 
-``rtl``, ``faults``, ``goals`` and ``record`` had not reported when the
-release was landed, and the run ends with the session, so it gave no
-verdict. The closure run passed ``rtl`` and 27 of 27 faults on the same
-layout at 7bc7a0d; the release commit's third new fault
+``faults`` and ``record`` had not reported when the release was landed,
+and the run ends with the session, so it gave no verdict. The closure run
+passed 27 of 27 faults on the same layout at 7bc7a0d; the release commit's third new fault
 (``control_write_uncleared``) was seen to fail the register unit bench
 only in a run by hand (``runs/reset_seen.rst``). The cell area goal fails
 a release run by its nature, as in 1.3 and 1.4. A whole release run of
