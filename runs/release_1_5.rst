@@ -29,9 +29,9 @@ empty, and by CI on another clean clone.
      - ``signoff run signoff/beamformer_eco.toml --release -j 8 --out
        build/signoff/release``, on a copy of the closure's build
      - 4d17aea
-     - not finished at the landing: 30 checks passed, goals failed on the
-       cell area alone; ``faults`` and ``record`` still running
-     - over 60 min
+     - SIGNOFF FAIL, 31 passed; failed: goals (cell area), ``record``
+       (``excepted_endpoints`` against 1.4's row)
+     - 74 min
    * - CI
      - ``.ci/run`` in a clean clone, ``HOME`` empty
      - 4dfa5b6
@@ -169,16 +169,18 @@ again alone at 20:59 on the same copy of the build:
    PASS  drc          3 of 3 items passed, 1786 s      (the kit's extra rules not run at over 10,000 cells,
                                                         density not checked, SRAMs black boxes)
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   FAIL  goals        (cell_area_um2 1.5155e+06, at most 1.45e+06)
+   FAIL  goals        16 of 17 items passed, 0 s       (cell_area_um2 1.5155e+06, at most 1.45e+06)
+   PASS  faults       28 of 28 items passed, 2328 s
+   FAIL  record       22 of 23 items passed, 0 s       (excepted_endpoints: 576, recorded as 580)
+   SIGNOFF FAIL beamformer_eco (not signed off): 31 passed; failed: goals, record; not applicable: levels
 
-``faults`` and ``record`` had not reported when the release was landed,
-and the run ends with the session, so it gave no verdict. The closure run
-passed 27 of 27 faults on the same layout at 7bc7a0d; the release commit's third new fault
-(``control_write_uncleared``) was seen to fail the register unit bench
-only in a run by hand (``runs/reset_seen.rst``). The cell area goal fails
-a release run by its nature, as in 1.3 and 1.4. A whole release run of
-4d17aea to its verdict is open. The bench check noted 71 s for the twelve
-runs here.
+The cell area goal fails a release run by its nature, as in 1.3 and 1.4.
+The record check compared with ``runs/signoff.csv`` of 4d17aea, which
+still held release 1.4's figures: the 1.5 layout has 576 excepted
+endpoints against 1.4's 580, and the closure run's ``--record`` of 576 is
+committed after the release commit (3832e2b). Every other recorded figure
+lay within 2%. All 28 faults were caught, ``control_write_uncleared``
+among them. The bench check noted 71 s for the twelve runs here.
 
 Masks and timing
 ----------------
