@@ -1946,9 +1946,10 @@ the core, the configuration could change bit by bit within a cycle.
 
 The patch makes ``u_core_reset_seen`` and ``u_reg_reset_seen`` plain
 two-flop synchronizers of the other domain's reset (module ``reset_seen``,
-with the scan bypass kept), and every use in a domain, the clears of its
-end of the handshake included, comes from their output. The two ends of
-the handshake then clear at different times:
+in a file of its own, ``rtl/reset_seen.v``, with the scan bypass kept),
+and every use in a domain, the clears of its end of the handshake
+included, comes from their output. The two ends of the handshake then
+clear at different times:
 
 * Core reset. The core's end clears at once with the core's own reset,
   the register side's end two or three ``reg_clk`` cycles later, together

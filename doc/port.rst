@@ -241,8 +241,9 @@ the SRAM wrappers.
 Reset bypass
 ------------
 
-Each ``reset_sync`` holds one ``reset_mux`` wrapper, which selects the
-reset pin in scan mode and the synchronizer's second stage otherwise. The
+Each ``reset_sync``, and each ``reset_seen`` of the patched RTL, holds one
+``reset_mux`` wrapper, which selects the reset pin in scan mode and the
+synchronizer's second stage otherwise. The
 wrapper is one two-input mux cell in both kits (sky130_fd_sc_hd__mux2_1 and
 sg13g2_mux2_1), named ``<instance>.u_bypass.u_cell``. Both netlists hold
 four of them: ``u_core_reset``, ``u_reg_reset``,

@@ -23,6 +23,7 @@
     "build/eco/src/rtl/register_block.v",
     "build/eco/src/rtl/register_core.v",
     "build/eco/src/rtl/register_host.v",
+    "build/eco/src/rtl/reset_seen.v",
     "build/eco/src/rtl/reset_sync.v",
     "build/eco/src/rtl/snapshot_writer.v",
     "build/eco/src/rtl/solver.v",

@@ -130,13 +130,9 @@
              response_value = response_data;
          else if (write_table)
              response_value = {31'd0, state_finish ? table_refused : 1'b1};
---- a/rtl/reset_sync.v
-+++ b/rtl/reset_sync.v
-@@ -31,3 +31,29 @@
-     );
- 
- endmodule
-+
+--- /dev/null
++++ b/rtl/reset_seen.v
+@@ -0,0 +1,25 @@
 +// Reset seen in another domain
 +
 +module reset_seen (
