@@ -584,9 +584,10 @@ while the core is idle (``STATUS`` bit 2).
        ``TABLE_LOADED``.
      - The register values are kept. ``STATUS`` bit 3 is 1 while the core is
        in reset. An access in flight to the core completes as if the core
-       were in reset, unless the core answered it before its reset. The register side sends the whole configuration again
-       as soon as the core leaves reset, before it serves the next access
-       that needs the core.
+       were in reset. One that the core carried out before its reset can
+       complete normally instead. The register side sends the whole
+       configuration again as soon as the core leaves reset, before it
+       serves the next access that needs the core.
    * - ``reg_rst_n`` alone
      - The core's end of the handshake clears, and the configuration takes
        its reset values, so the search stops. Queued candidates and running
