@@ -103,10 +103,11 @@ scheme = "synchroniser"
 from = ["lost"]
 reason = "registered lost-work flag shown in STATUS bit 5, one bit that changes once after a core reset"
 
-# The change's bench on the release 1.3 RTL, which has no LOST and the old ID
+# The change's bench on the release 1.3 RTL, which has no LOST and the old ID. The 1.3 RTL has no
+# rtl/reset_seen.v, so the design description drops that file.
 [[fault]]
 name = "change_without_rtl"
-build = "rm -f eco/rtl.patch build/eco/src/patched && make eco-src"
+build = "rm -f eco/rtl.patch build/eco/src/patched && make eco-src && sed -i /reset_seen/d eco/design.json"
 fails = "bench"
 
 # Faults for the crossing checks of the testbench
