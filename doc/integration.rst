@@ -5,10 +5,10 @@ The beamformer is delivered as a hard block for IHP SG13G2, 3207.36 x
 1617.84 um, with six SRAM macros inside. This page is for you if you place
 it in the chip: where the pins and supplies are, what the clocks, resets
 and test ports expect, and what each view leaves out. The figures are those
-of the release 1.5 layout, the metal-only change of release 1.3: its views,
-the whole sign-off run of ``make signoff`` on it and the project checks
-(``make project-checks``) on it. Where a figure is release 1.3's, the text
-says so.
+of the release 1.5 layout, which release 1.5.1 keeps, the metal-only
+change of release 1.3: its views, the whole sign-off run of ``make
+signoff`` on it and the project checks (``make project-checks``) on it.
+Where a figure is release 1.3's, the text says so.
 
 Pins
 ----

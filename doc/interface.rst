@@ -234,7 +234,7 @@ except for ``TABLE_HI``.
      - ID
      - R
      - 0x54424632
-     - Block identifier. The layouts of releases 1.4 and 1.5 read
+     - Block identifier. The layouts of releases 1.4, 1.5 and 1.5.1 read
        0x54424632, and release 1.3's reads 0x54424631.
    * - 0x01
      - CONTROL

@@ -1888,7 +1888,8 @@ Metal-only change
 -----------------
 
 Release 1.5 is the 1.3 layout changed in its metal and via layers alone,
-with the spare cells, as a chip on a second metal set would be. It adds
+with the spare cells, as a chip on a second metal set would be, and
+release 1.5.1 keeps its layout and netlists. It adds
 ``STATUS`` bit 5 (``LOST``) and the new ``ID`` value, whose behaviour the
 register table of the interface specification gives, and it synchronizes
 each reset into the other domain on its assertion as well as its release

@@ -449,6 +449,16 @@ that a run did not reach are marked with a dash.
      - +0.052
      - 0
      - 0
+   * - `release_1_5_1 <release_1_5_1.rst>`_
+     - release run at 30f2897 on a build from empty at a663f98, with ``reset_seen`` in a file of its own; netlists and DEFs identical to 1.5's
+     - 95,135
+     - 2.70
+     - 53.1%
+     - +0.371
+     - 0
+     - +0.052
+     - 0
+     - 0
 
 Cells are those of the synthesized netlist, and for the routed runs those of the final layout
 without fill. The routed runs give slack with propagated clocks after hold repair, the worst over the
@@ -481,8 +491,8 @@ sign-off's figures of the same layout, built again from an empty build folder at
 commit. Area there is the standard cells and the six macros (1,515,472 and 1,185,224 um2).
 
 The ``metal_change`` and ``reset_seen`` rows give the flow's own figures of the 1.4 and 1.5 layouts (``reports/metal_timing.txt``),
-and the ``release_1_4`` and ``release_1_5`` rows sign-off's figures of the same layouts, built again
-from an empty build folder.
+and the ``release_1_4``, ``release_1_5`` and ``release_1_5_1`` rows sign-off's figures of the same
+layouts, built again from an empty build folder.
 
 The ``handoff_timing`` row gives the flat block's worst slack at the hand-off views' own extraction
 (setup at slow, hold at fast).
